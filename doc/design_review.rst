@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. A second
+review of the plan added five cases. Each row gives the failing case, its
+severity, the fix now in the specification, and the bench run or layout run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A stripe closes on its idle timer after its only page was released.
+       Its row is freed when the flush is queued, a new stripe takes the
+       row and writes bank 3, and the older flush then overwrites that page
+       with parity.
+     - serious
+     - A closed stripe is flushing until its fourth flush write. The row is
+       freed only when it is flushed and every data page is released.
+     - ``review`` (idle close of a released stripe, new stripe in the same
+       row at once, page read back)
+   * - R2
+     - With every context busy, a closed stripe's context and slot are
+       reused before its flush has read them, so the flush writes the next
+       stripe's beats as parity.
+     - serious
+     - A context and its slot are freed only after the fourth flush read.
+     - ``review`` (more subports than contexts, rebuilt reads of every
+       closed stripe)
+   * - R3
+     - With 17 subports and 16 contexts, a page waits at the head of the
+       write path for an idle timeout, and the rate falls to 0.75 beats a
+       cycle.
+     - serious
+     - Two contexts are kept free by closing the least recently written
+       stripe at once. Flush sequencers work per bank so one-page stripes
+       keep up.
+     - ``workload`` (20 subports, at least 883 written beats a kcycle)
+   * - R4
+     - A core reset alone sets the FIFO read pointer to 0 while the write
+       pointer stays, so stale beats are replayed as packets.
+     - serious
+     - Either reset clears both FIFO sides and their pointer
+       synchronizers, ``rx_ready`` stays low until both are out of reset,
+       and the minimum reset length covers the crossing.
+     - ``reset_rx``, ``reset_core``, ``reset_both``
+   * - R5
+     - A control frame that ends with ``rx_error`` is acted on from its
+       first beat and marks the wrong bank failed.
+     - serious
+     - A frame acts only at an error-free end and gets exactly one
+       acknowledgement, ``ERROR`` or ``CUT`` where it did not act.
+     - ``ctrl`` (errored and cut frames)
+   * - R6
+     - A ready output stays high to the next edge after its reset asserts,
+       so a transfer is counted as taken and then lost.
+     - serious
+     - ``rx_ready``, ``rd_req_ready`` and ``st_valid`` are forced low by
+       their asserted reset after their registers, with written timing
+       exceptions.
+     - reset runs, with an assertion that no port accepts a transfer in
+       reset
+   * - R7
+     - The top's share of the IR limit does not close with one source point
+       a bump.
+     - serious
+     - Bump sources spread over each 16 um pad on wide M9 straps, and the
+       limit shared as 0.5% in the partition and 1.5% at the top.
+     - IR runs at both levels in the first full pass
+   * - R8
+     - The kit's SRAM Liberty power adds to the requirements' macro power,
+       79 mW of SRAM a partition in place of 34.5 mW.
+     - serious
+     - The kit setup script zeroes the SRAMs' Liberty power in its run-time
+       copies.
+     - ``make test-kit``, and the power report of the first full pass
+   * - R9
+     - ``OPEN_STRIPES`` barely moves the cell count, so the nearest-count
+       rule picks 8 or 32 on noise.
+     - serious
+     - Counts at 8, 16 and 32, and 16 stays where they lie within 2%.
+     - the first synthesis's count table
+   * - R10
+     - 882 beats a kcycle rounds 882.35 down.
+     - minor
+     - The limit is 883.
+     - ``workload``
+   * - R11
+     - The east output has 320 ps after its output delay and uncertainty,
+       not 350.
+     - minor
+     - Every east output register sits within 20 um of its pin.
+     - placed timing, floorplan check
+   * - R12
+     - A 100 x 150 um partition gives about 46% utilization.
+     - minor
+     - The outline is derived from the first synthesized area at 52%.
+     - floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``FAILED_BANK`` is written while a stripe is open. Until the open
+       stripes have flushed, new stripes still use the failing bank, and
+       once the mark takes effect their pages are rebuilt from parity that
+       is still in the accumulator.
+     - serious
+     - The bank is excluded from new stripes when the frame acts. Reads
+       switch to rebuilding, and the frame is acknowledged, once the
+       stripes open at that moment have flushed.
+     - ``review``, ``mixed``
+   * - S2
+     - An rx reset asserts asynchronously into the synchronous-reset logic
+       of the running core domain, and a core reset lowers ``rx_ready`` at
+       any point of the ``clk_rx`` cycle.
+     - serious
+     - Assertion and release of each reset are both synchronized into the
+       other domain. ``rx_ready`` falls only from a ``clk_rx`` register.
+     - reset runs, crossing check
+   * - S3
+     - A flush and a parity update need one accumulator's read port in one
+       cycle, because the order of the plan covers bank memories only.
+     - serious
+     - Each accumulator's read port is a resource of its own. A data write
+       and its update go ahead of a flush read, unless the flush has waited
+       16 cycles.
+     - ``review``, and an assertion in the partition
+   * - S4
+     - Keeping two of 16 contexts free lets only 14 subports stripe, so 16
+       active subports get one-page stripes.
+     - serious
+     - 18 contexts, and 16 slots in each parity bank allocated apart, with
+       the rotation moving on when a bank has none free.
+     - ``review`` (16 subports, stripes fill)
+   * - S5
+     - The idle timer closes and flushes a stripe in the middle of a page
+       while the MAC pauses, and the page's later parity is lost.
+     - serious
+     - The idle timer starts at a page end, and a stripe is never closed
+       with a page in progress. ``STRIPE_IDLE`` resets to 256 and 0 turns
+       the idle close off.
+     - ``review``, ``ctrl``

@@ -1,0 +1,449 @@
+Eldorado-IBW interface
+======================
+
+This is the behaviour that you can see at the ports of ``ibw_top``. It is
+written so that a testbench can be built from it alone. Every number that a
+test needs is given once, here or in the specification's tables that are
+referenced by section.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk_core``
+     - in
+     - Core clock, 1.0 GHz. Everything but the MAC side of the input FIFO.
+   * - ``clk_rx``
+     - in
+     - MAC bus clock, 781.25 MHz, asynchronous to ``clk_core``.
+   * - ``rst_core_n``
+     - in
+     - Core reset, asserted low, asynchronous assertion.
+   * - ``rst_rx_n``
+     - in
+     - MAC-side reset, asserted low, asynchronous assertion.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held low in functional mode.
+   * - ``scan_mode``
+     - in
+     - Test mode. Holds the reset synchronizers released and puts clock
+       gates in test. Held low in functional mode.
+   * - ``scan_in[43:0]``, ``scan_out[43:0]``
+     - in, out
+     - Scan chains, see the specification, section Scan.
+
+Each reset must be held low for at least 16 cycles of ``clk_rx``
+(20.5 ns). Either reset may be asserted at any time, alone or with the
+other. What each one clears is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``rst_rx_n`` alone
+     - The input FIFO, both its sides and its pointer synchronizers, and the
+       aligner. The packet in progress at the page cutter is ended with a
+       drop report (a control frame with an acknowledgement of status
+       ``CUT``). Beats still in the FIFO are discarded without a report.
+     - Rows, pages, stripes, registers, counters, the status stream and the
+       read path.
+   * - ``rst_core_n`` (alone or with ``rst_rx_n``)
+     - Everything: the input FIFO and aligner, every row (all pages are
+       lost), every register to its reset value, counters, the status queue,
+       queued and in-flight reads. No report or acknowledgement is sent for
+       what was in progress.
+     - Nothing.
+
+While a reset is asserted, and until the logic behind a port has left reset,
+that port accepts no transfer:
+
+* ``rx_ready`` is low while ``rst_rx_n`` is low, and from at most three
+  ``clk_rx`` edges after ``rst_core_n`` falls. It rises only after both
+  domains have left reset, at least four ``clk_rx`` cycles after the later
+  of the two resets rises.
+* ``rd_req_ready`` and ``st_valid`` are low while ``rst_core_n`` is low and
+  for at least two ``clk_core`` edges after it rises.
+* ``rd_data_valid`` is low while ``rst_core_n`` is low and until a request
+  accepted after the reset returns data.
+
+The MAC stream (``rx_``)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``rx_valid``
+     - in
+     - A beat is offered.
+   * - ``rx_ready``
+     - out
+     - The beat is taken at a rising edge of ``clk_rx`` where both are high.
+   * - ``rx_data[255:0]``
+     - in
+     - 32 bytes. Byte ``i`` is ``rx_data[8*i+7:8*i]``; byte 0 comes first on
+       the wire.
+   * - ``rx_sop``, ``rx_sop_lane[1:0]``
+     - in
+     - A packet starts in this beat at byte ``8*rx_sop_lane``.
+   * - ``rx_eop``, ``rx_eop_byte[4:0]``
+     - in
+     - A packet ends in this beat at byte ``rx_eop_byte`` (inclusive).
+   * - ``rx_subport[4:0]``, ``rx_ctrl``
+     - in
+     - Subport and control tag of the packet that starts in this beat.
+       Read only with ``rx_sop``.
+   * - ``rx_error``
+     - in
+     - The packet that ends in this beat is bad. Read only with ``rx_eop``.
+
+Packets, control frames included, are 64 to 9,600 bytes long. One beat can
+hold the end of one packet and the start of the next, when ``rx_eop_byte``
+is below ``8*rx_sop_lane``. Bytes between the end of one packet and the
+start of the next, and bytes before a start or after an end, are ignored.
+``rx_valid`` may be low between any two beats. A beat with ``rx_valid`` high
+must hold its values until it is taken.
+
+Packet handling
+~~~~~~~~~~~~~~~
+
+Each packet that is not a control frame is aligned so that its byte 0 is
+byte 0 of its first aligned beat, and is cut into pages of four aligned
+beats. The last page holds the remaining one to four beats. Every page is
+written to one bank at one row, beat ``k`` of the page to word ``k``. A
+packet with ``rx_error`` at its end is written and reported like any other,
+with the error bit set in its last page report.
+
+A packet is dropped, from the page that cannot get a row onwards, when a new
+stripe must open and no row is free. Its remaining beats are discarded. Its
+pages before that point have been reported and stay in the buffer until
+released. The drop report ends the packet on the status stream.
+
+Stripes
+~~~~~~~
+
+A stripe is one row across the eight banks. It belongs to one subport. It
+holds up to seven data pages, six while a bank is marked failed, and one
+parity page, which is the XOR of the data pages' codewords word by word
+(a missing word counts as zero). Page placement is the design's choice
+within these rules, which the testbench checks:
+
+1. The pages of a stripe are in one row and in distinct banks.
+2. No data page is in the stripe's parity bank. No page of a stripe that
+   opened after a ``FAILED_BANK`` write acted is in the failed bank, and
+   none is its parity bank.
+3. Consecutive stripes of one subport have different parity banks.
+4. Consecutive pages of one subport go to the same stripe until it closes.
+5. A row is reused only after every data page of its previous stripe has
+   been released and its parity page has been written.
+
+A stripe closes when all its data banks are used, when its subport has sent
+no page end for ``STRIPE_IDLE`` cycles, when the stripe contexts run short,
+or when ``FAILED_BANK`` is written. It never closes while one of its pages
+is being written. With up to 16 subports (``OPEN_STRIPES``) sending in turn,
+no stripe is closed for want of a context. The buffer then holds up to
+448 data pages (64 rows of seven). With more subports than ``OPEN_STRIPES``,
+stripes close early and hold fewer pages each, down to one.
+
+The egress read interface (``rd_``)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``rd_req_valid``, ``rd_req_ready``
+     - in, out
+     - A request is accepted at a rising edge of ``clk_core`` where both are
+       high.
+   * - ``rd_req_bank[2:0]``, ``rd_req_row[5:0]``
+     - in
+     - The page, as its page report gave it.
+   * - ``rd_req_beats[1:0]``
+     - in
+     - The page's beat count less one, as its page report gave it.
+   * - ``rd_req_op[1:0]``
+     - in
+     - 0: read. 1: read and release. 2: release. 3: reserved, treated as 2.
+   * - ``rd_data_valid``
+     - out
+     - A beat of read data.
+   * - ``rd_data[255:0]``
+     - out
+     - The corrected data of one word, byte order as on ``rx_data``.
+   * - ``rd_data_last``
+     - out
+     - The last beat of the page.
+   * - ``rd_data_err``
+     - out
+     - The beat holds an uncorrectable error (in a rebuild: in any word that
+       was XORed, or a poisoned parity page).
+   * - ``rd_data_rebuilt``
+     - out
+     - The page was rebuilt from the other banks of its row.
+
+A read returns ``rd_req_beats + 1`` beats on consecutive cycles, in word
+order. The first beat is launched at the ninth rising edge after the
+accepting edge when the read path is idle, for normal and rebuilt reads
+alike (``RD_LATENCY`` = 9). Requests are served in order. A request
+accepted while an earlier page is still being returned starts its beats on
+the cycle after the earlier page's last beat, or later. ``rd_req_ready`` is
+low only during reset and while the request queue (four entries) is full, so
+a continuous stream of three- and four-beat requests is read at one beat a
+cycle.
+
+A read of the failed bank is rebuilt from the other members of the row
+once the failure has taken effect (see ``FAILED_BANK``). A rebuilt read
+holds writes for its beats, and the write path loses those cycles.
+
+A release decrements the row's count of live pages. It takes effect after
+the read of the same request, if any, has read memory. The egress must
+release each reported page exactly once, and read a page only between its
+report and its release. A read of any other page returns unspecified data.
+A release of a row with no live page is ignored.
+
+Requests meeting on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read of a page whose stripe is being flushed
+     - The page's own data is returned. The flush waits while the read holds
+       the bank.
+   * - A release during a read of the same page
+     - The release takes effect after every word of the read has been read,
+       so the row is not reused under the read.
+   * - A write and a read on one bank in one cycle
+     - The read goes first. The write waits a cycle and the write path
+       stalls, which can lower the write rate but never changes data.
+   * - A rebuilt read and any write or flush
+     - The rebuilt read goes first and holds every write and flush for its
+       beats.
+   * - Two control frames back to back
+     - Each acts at its own end, in order. The second is read only after the
+       first has been acknowledged.
+   * - A reset during a transfer
+     - See Clocks and resets. A transfer is either taken whole before the
+       reset reaches the port, or not at all.
+
+The status stream (``st_``)
+---------------------------
+
+``st_valid``, ``st_ready`` and ``st_data[63:0]`` form a valid/ready stream
+in ``clk_core``. A word is taken at a rising edge where both are high, and
+``st_data`` holds while ``st_valid`` is high and ``st_ready`` is low. The
+stream carries page reports, drop reports and acknowledgements in stream
+order: everything reported for a packet comes before anything reported for
+a later packet or control frame. A page is reported only after its last beat
+and its stripe map entry have been written, so the egress can read it at
+once.
+
+.. list-table:: Status word (bits 63:62 give the kind)
+   :header-rows: 1
+
+   * - Kind
+     - Bits
+     - Field
+   * - 0, page report
+     - 61 / 60
+     - first page of its packet / last page of its packet
+   * -
+     - 59
+     - the packet ended with ``rx_error`` (last page only)
+   * -
+     - 58:54
+     - subport
+   * -
+     - 53:51
+     - bank
+   * -
+     - 50:45
+     - row
+   * -
+     - 44:43
+     - beats less one
+   * -
+     - 42:38
+     - index of the last valid byte in the last beat (31 on pages that are
+       not the packet's last)
+   * -
+     - 37:24
+     - page sequence number within the packet, from 0
+   * - 1, drop report
+     - 58:54
+     - subport
+   * -
+     - 53:52
+     - reason: 0, no free row; 1, cut by an rx reset
+   * -
+     - 37:24
+     - number of pages of the packet that were reported before the drop
+   * - 2, acknowledgement
+     - 61:58
+     - status: 0 ``OK``, 1 ``ERROR`` (frame ended with ``rx_error``),
+       2 ``CUT`` (ended by an rx reset), 3 ``BAD_OP``, 4 ``BAD_ADDR``,
+       5 ``REFUSED``
+   * -
+     - 57:50
+     - tag
+   * -
+     - 49:42
+     - opcode
+   * -
+     - 41:34
+     - register address
+   * -
+     - 31:0
+     - value: the register as read after the frame acted (0 when the status
+       is not ``OK``)
+
+Unlisted bits are zero.
+
+Control frames
+--------------
+
+A packet with ``rx_ctrl`` at its start is a control frame. It is never
+written to a bank and gets no page report. Its first aligned beat holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - opcode: 1 write, 2 read
+   * - 15:8
+     - register address
+   * - 23:16
+     - tag, returned in the acknowledgement
+   * - 63:32
+     - value, for a write
+
+The rest of the frame is discarded. The frame acts only at its end, and only
+if ``rx_error`` is low there. It gets exactly one acknowledgement, in stream
+order, after every report of earlier packets. Packets after the frame are
+held until the acknowledgement has been queued. A frame that ends with
+``rx_error`` or is cut by an rx reset changes nothing and is acknowledged
+with ``ERROR`` or ``CUT``. A frame cut by a core reset gets no
+acknowledgement.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x1B57_0100
+     - design version
+   * - 0x01
+     - ``FAILED_BANK``
+     - read, write
+     - 0
+     - bit 3 valid, bits 2:0 bank
+   * - 0x02
+     - ``STRIPE_IDLE``
+     - read, write
+     - 256
+     - bits 15:0, idle cycles before an open stripe closes; 0 turns the idle
+       close off
+   * - 0x03
+     - ``ERR_INJECT``
+     - read, write
+     - 0
+     - see below
+   * - 0x10
+     - ``CNT_CORRECTED``
+     - read
+     - 0
+     - corrected words: read returns and accumulator reads
+   * - 0x11
+     - ``CNT_UNCORRECTABLE``
+     - read
+     - 0
+     - uncorrectable words: read returns and accumulator reads
+   * - 0x12
+     - ``CNT_REBUILT``
+     - read
+     - 0
+     - rebuilt pages
+   * - 0x13
+     - ``CNT_DROPPED``
+     - read
+     - 0
+     - drop reports
+   * - 0x14
+     - ``CNT_CTRL``
+     - read
+     - 0
+     - control frames acknowledged, this one included
+
+Counters are 32 bits and stop at their largest value. A write to a read-only
+register, or to an unlisted address, is refused with ``BAD_ADDR``. An opcode
+other than 1 or 2 gets ``BAD_OP``.
+
+``FAILED_BANK``
+~~~~~~~~~~~~~~~
+
+A write with bit 3 set marks a bank failed. When the frame acts, the bank is
+excluded from every stripe opened from then on, and every open stripe is
+closed. Once all stripes that were open at that moment have written their
+parity pages, the mark takes effect: reads of the failed bank are rebuilt,
+and the frame is acknowledged. Between acting and the acknowledgement, reads
+of the failed bank are normal reads. A second write with bit 3 set, while a
+bank is marked, is refused with ``REFUSED`` and changes nothing. A write with
+bit 3 clear is ignored (status ``OK``). The mark clears only with the core
+reset.
+
+``ERR_INJECT``
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - bank
+   * - 4:3
+     - lane (64 data bits and their 8 check bits)
+   * - 5
+     - 0: the bank's memory; 1: the bank's parity accumulator
+   * - 12:6, 13
+     - first bit to flip (0 to 63 data, 64 to 71 check) and its enable
+   * - 20:14, 21
+     - second bit and its enable
+   * - 31
+     - armed
+
+While armed, the next data word written to the bank's memory, or the next
+value written to its accumulator, has the chosen bits of the chosen lane
+inverted after encoding. Only that copy is affected: data written to memory
+is XORed into parity uncorrupted. The register then reads with bit 31 clear.
+
+Throughput
+----------
+
+With 65-byte packets on more subports than ``OPEN_STRIPES`` and continuous
+three-beat reads of other banks, at least 883 beats are written and at
+least 883 read every 1,000 ``clk_core`` cycles. The write path takes at most
+one aligned beat a cycle.

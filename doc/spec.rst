@@ -1,0 +1,615 @@
+Eldorado-IBW specification
+==========================
+
+Eldorado-IBW is the ingress buffer writer of one 200GbE port. It takes the
+MAC's packets on a 256-bit stream in ``clk_rx``, aligns each packet to its
+own 32-byte beats, cuts it into 128-byte pages and stripes consecutive pages
+of a subport across eight bank partitions. Each stripe holds up to seven data
+pages and one parity page, and its parity bank rotates from stripe to stripe.
+Every word is stored as a 288-bit codeword, SEC-DED (72,64) over each of four
+64-bit lanes. The egress scheduler learns of each page from the status
+stream and reads it back, rebuilt from the other seven banks when its own
+bank is marked failed. The design is built in ASAP7 at 1.0 GHz as a top
+level, ``ibw_top``, and one hardened partition, ``ibw_bank``, placed eight
+times.
+
+The ports, registers and the behaviour seen at them are in the interface
+document. This document gives the structure, the cycle timing and the rules
+inside.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``OPEN_STRIPES``
+     - 16
+     - stripes that can be open at once, one per active subport, and
+       accumulator slots per bank
+   * - contexts
+     - ``OPEN_STRIPES + 2`` = 18
+     - stripe contexts; two are kept free for stripes being flushed
+   * - rows
+     - 64
+     - rows per bank, one page (four words) each
+   * - ``RD_LATENCY``
+     - 9
+     - accepting edge of a read request to the edge that launches its first
+       beat
+   * - read queue
+     - 4
+     - accepted requests not yet granted
+   * - input FIFO
+     - 16
+     - entries of one MAC beat and its side band
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``ibw_rx_fifo``
+     - both
+     - asynchronous FIFO with Gray pointers; write side in ``clk_rx``
+   * - ``ibw_align``
+     - core
+     - shifts each packet to byte 0 of its beats; emits up to two aligned
+       beats from one input beat
+   * - ``ibw_ctrl``
+     - core
+     - control frames, registers, counters, the status queue and ``st_``
+   * - ``ibw_alloc``
+     - core
+     - page cutter, stripe contexts, row table, free-row list, bank choice,
+       flush sequencing
+   * - ``ibw_sched``
+     - core
+     - bank and accumulator port arbitration, ECC encoder, command bus and
+       write bus registers
+   * - ``ibw_read``
+     - core
+     - request register and queue, rebuild decision, return XOR, error
+       merge, egress output registers
+   * - ``ibw_bank``
+     - core
+     - bank memory, parity accumulator, stripe map, read correction
+   * - ``ibw_secded_enc``, ``ibw_secded_dec``
+     - core
+     - (72,64) Hsiao SEC-DED per lane
+   * - wrappers
+     - core
+     - ``ibw_sram_256x64``, ``ibw_sram_256x32``, ``ibw_rf_64x64``,
+       ``ibw_sram_64x28``, ``ibw_clock_gate``, ``ibw_sync``,
+       ``ibw_reset_sync``
+
+Codeword
+--------
+
+A word is four lanes. Lane ``l`` holds data bits ``64*l+63:64*l`` and eight
+check bits. In the 288-bit codeword, bits ``255:0`` are the data and bits
+``256+8*l+7:256+8*l`` the check bits of lane ``l``. Within a lane, bit
+positions 0 to 63 are data and 64 to 71 check bits, which is the numbering
+that ``ERR_INJECT`` uses. The code is linear and the all-zero word is a
+codeword, so the XOR of codewords is a codeword.
+
+The lane code is a Hsiao (72,64) code: each data bit has an odd-weight
+column of three or five of the eight check bits, and each check bit its own
+unit column. A decoder reports a lane as corrected when the syndrome equals
+a column, and as uncorrectable when the syndrome is non-zero and equals no
+column. ``ibw_secded_enc`` and ``ibw_secded_dec`` hold the one column table.
+
+Memories
+--------
+
+Each partition holds eleven macros, behind wrappers. The withdrawn
+``fakeram_256x128`` is used nowhere. The kit setup script writes run-time
+copies of the kit's views without it, so that an instance of it cannot
+link, and with the SRAMs' clock and leakage power zeroed, because the
+locked macro power already gives the whole SRAM power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Address
+     - Contents
+   * - data lanes
+     - ``fakeram_256x64``
+     - 4
+     - ``row*4 + word``
+     - data bits of lane 0 to 3
+   * - check bits
+     - ``fakeram7_256x32``
+     - 1
+     - ``row*4 + word``
+     - the 8 check bits of each lane, lane 0 lowest
+   * - accumulator
+     - ``fakeregfile_64x64``
+     - 5
+     - ``slot*4 + word``
+     - four data lanes, and the 32 check bits in the low half of the fifth
+   * - stripe map
+     - ``fakeram7_64x28``
+     - 1
+     - ``row``
+     - one entry a row, below
+
+Every macro reads in the cycle after its address is sampled. The
+register-file model returns the old contents when one address is read and
+written at one edge. Nothing in the design depends on a macro's power-up
+contents.
+
+.. list-table:: Stripe map entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 1
+     - parity page
+   * - 3:2
+     - beats less one (3 for a parity page)
+   * - 8:4
+     - last valid byte of the last beat
+   * - 9, 10
+     - first and last page of its packet
+   * - 15:11
+     - subport
+   * - 18:16
+     - parity bank of the stripe
+   * - 26:19
+     - members of the row (parity page only: data banks and parity bank)
+   * - 27
+     - poisoned (parity page only)
+
+Partition interface
+-------------------
+
+The top drives the command bus and the write bus from registers in
+``ibw_sched``, and every partition registers every input at its own edge
+(stage E0). Each partition compares the bank fields with its strap
+``cmd_bank_id``. The read, data write and update fields are one bus with bank fields, shared
+by all eight partitions. The flush fields are a separate set for each
+partition. The top guarantees that a partition never sees more than one
+memory operation (read, data write, flush write) and more than one
+accumulator read (update, flush read) in one cycle.
+
+.. list-table:: ``ibw_bank`` ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core_n``
+     - 1
+     - clock; reset, synchronous, asserted low, from a top register
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 4, 4
+     - scan shift enable and four chains
+   * - ``cmd_bank_id``
+     - 3
+     - this partition's index, tied at the top
+   * - ``cmd_rd_valid``, ``cmd_rd_mask``
+     - 1, 8
+     - read; the partitions whose mask bit is set take part
+   * - ``cmd_rd_row``, ``cmd_rd_word``
+     - 6, 2
+     - address of the read
+   * - ``cmd_rd_rebuild``
+     - 1
+     - a rebuilt read: each member returns zero for a word at or beyond its
+       page's beat count, from its map entry
+   * - ``cmd_wr_valid``, ``cmd_wr_bank``, ``cmd_wr_row``, ``cmd_wr_word``
+     - 1, 3, 6, 2
+     - data write of ``wr_data`` to memory
+   * - ``wr_data``
+     - 288
+     - the codeword of the data write and of the update
+   * - ``cmd_wr_map_valid``, ``cmd_wr_map``
+     - 1, 17
+     - write the data page's map entry in the same cycle (last beat of a
+       page); ``cmd_wr_map`` is entry bits 18:2, and the partition sets
+       valid, clears the parity bit and bits 27:19
+   * - ``cmd_upd_valid``, ``cmd_upd_bank``, ``cmd_upd_entry``
+     - 1, 3, 6
+     - parity update: accumulator entry ``slot*4+word`` becomes its
+       corrected value XOR ``wr_data``
+   * - ``cmd_upd_first``
+     - 1
+     - the update writes ``wr_data`` without reading (first beat of the
+       stripe to reach this word)
+   * - ``cmd_fl_valid``, ``cmd_fl_entry``
+     - 1, 6
+     - flush read: the entry's corrected value goes to the flush register.
+       The flush fields are driven separately to each partition, so all
+       eight can flush in one cycle
+   * - ``cmd_fl_zero``
+     - 1
+     - the flush register takes zero instead (word never reached)
+   * - ``cmd_fw_valid``, ``cmd_fw_row``, ``cmd_fw_word``
+     - 1, 6, 2
+     - flush write: the flush register is written to memory
+   * - ``cmd_fw_map_valid``, ``cmd_fw_members``, ``cmd_fw_slot``
+     - 1, 8, 4
+     - write the parity page's map entry with this flush write, with the
+       slot's poisoned flag, which is then cleared
+   * - ``cmd_inj_valid``, ``cmd_inj_acc``, ``cmd_inj_lane``
+     - 1, 1, 2
+     - error injection on this cycle's data write (``cmd_inj_acc`` 0) or
+       accumulator update (1) in bank ``cmd_wr_bank`` or ``cmd_upd_bank``
+   * - ``cmd_inj_bit_a``, ``cmd_inj_en_a``, ``cmd_inj_bit_b``, ``cmd_inj_en_b``
+     - 7, 1, 7, 1
+     - bits of the lane to invert
+   * - ``ret_data``
+     - 288
+     - registered return: the corrected codeword of a read, else zero
+   * - ``ret_corrected``, ``ret_uncorrectable``
+     - 1, 1
+     - of the return: a lane was corrected; a lane was uncorrectable, or a
+       rebuilt read met a poisoned parity page
+   * - ``ret_acc_corrected``, ``ret_acc_uncorrectable``
+     - 1, 1
+     - an accumulator read (update or flush) was corrected or was
+       uncorrectable
+
+Partition timing
+~~~~~~~~~~~~~~~~
+
+Stage E0 is the edge at which a partition registers a command. Every memory
+operation samples the macro at E0 + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - E0 + 1
+     - E0 + 2
+     - E0 + 3
+   * - read
+     - memory and map read
+     - ``ret_*`` registered
+     -
+   * - data write
+     - memory write (and map write)
+     -
+     -
+   * - update
+     - accumulator read
+     - new value registered
+     - accumulator write
+   * - flush read
+     - accumulator read
+     - flush register loaded
+     -
+   * - flush write
+     - memory write from the flush register (and map write)
+     -
+     -
+
+A flush write to a bank may be commanded no earlier than two cycles after
+that bank's flush read, and the next flush read no earlier than that flush
+write, since the flush register holds one word. An update or flush read that meets an update of the
+same entry still in the pipeline (commanded one or two cycles before) takes
+the newer value through a bypass, so one entry may be updated on
+consecutive cycles. The poisoned flag of a slot is set by an uncorrectable
+accumulator read of any of its entries.
+
+Read path
+---------
+
+The egress request is registered at the east edge. The request queue holds
+up to four accepted requests. The read unit then issues one word a cycle to
+the scheduler, which grants reads before anything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - A
+     - request accepted into the input register
+     - east edge
+   * - A+1
+     - decode and queue: rebuild decision and member mask from the row
+       table
+     - east end
+   * - A+2
+     - scheduler grant, command bus registers
+     - spine centre
+   * - A+3
+     - partition input registers (E0)
+     - partitions
+   * - A+4
+     - memory and map read
+     - partitions
+   * - A+5
+     - lane correction, return registers
+     - partitions, spine edge
+   * - A+6
+     - XOR of the eight returns, error flags
+     - spine
+   * - A+7
+     - wire stage
+     - spine, east half
+   * - A+8
+     - rebuilt word decode, error merge
+     - east end
+   * - A+9
+     - output registers, first beat launched
+     - east edge
+
+A rebuilt word is decoded again at A+8: a single-bit error in the XOR is
+corrected and counted, and any other non-zero syndrome sets ``rd_data_err``.
+A release is applied to the row table when the last word of its read is
+granted, or at the grant stage for a release alone, so a write to a reused
+row always follows the read in the bank.
+
+Write path
+----------
+
+The aligner delivers one aligned beat a cycle at most. Control frames go to
+``ibw_ctrl``. Other packets go to the page cutter in ``ibw_alloc``, which
+gives each beat a bank, row and word, and each page a stripe. The scheduler
+encodes each beat and grants it when its bank memory and its parity bank's
+accumulator port are free. The grant drives ``cmd_wr_*``, ``wr_data`` and
+``cmd_upd_*`` together in one cycle. A beat that is not granted holds the
+write pipeline.
+
+A page is reported when its last beat has been granted. Its map entry is
+written with that beat. Reports enter the status queue in page order.
+
+Bank and port arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank memory does one operation a cycle, and each accumulator one read.
+The scheduler decides both in every cycle, in this order:
+
+1. a rebuilt read, which holds every data write, update, flush read and
+   flush write for its cycle;
+2. a normal read, on its bank;
+3. a flush write or flush read that has waited 16 cycles or more, or that
+   a starved allocator needs (no free row or fewer than two free contexts);
+4. the data write and its update, which need both their bank and their
+   parity bank's accumulator;
+5. other flush reads and flush writes.
+
+Each bank has its own flush sequencer, so flushes in different banks go on
+in parallel. A stripe's flush takes about nine cycles in its parity bank.
+This matters when more subports are active than ``OPEN_STRIPES``: every
+packet of 65 bytes then opens and closes a stripe of one page, one every
+three cycles, and the flushes keep up only because they are spread over the
+eight parity banks. A data write loses a cycle only to a read of its bank or
+to an older flush on the same resource.
+
+A read is never refused by the scheduler. Instead the read unit holds a
+page's first word while a flush that a starved allocator needs waits for
+that page's bank, so such a flush goes ahead of normal reads and the read
+latency grows under that contention only.
+
+Stripes and the allocator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocator holds 18 stripe contexts. A context holds the subport, row,
+parity bank, accumulator slot, the banks used, the four accumulator words
+started, the page in progress, the idle time since its last page end, and
+its state: free, open, flushing.
+
+* A subport whose page starts with no open stripe opens one. It takes the
+  lowest free row and a free context. The parity bank is the next bank
+  after the subport's previous parity bank, skipping the failed or failing
+  bank and any bank whose 16 accumulator slots are all in use.
+* Each page takes the lowest-numbered unused data bank of its stripe that is
+  neither the bank of the read being issued nor that of the next queued
+  read; if all are, the lowest unused one.
+* The first beat of the stripe to reach a word sets ``cmd_upd_first``.
+* The allocator keeps two contexts free. When a stripe opens and fewer than
+  two remain free, the open stripe written least recently, with no page in
+  progress, is closed at once.
+* A stripe also closes when its last data bank is used, after
+  ``STRIPE_IDLE`` cycles without a page end (never with a page in
+  progress), and when ``FAILED_BANK`` acts.
+* A closing stripe's row becomes final. Its flush reads the four words in
+  order (a word never reached is read as zero), and writes each to the
+  parity bank at its row; the last write carries the parity map entry. The
+  context and slot are freed when the fourth flush read is granted. The row
+  is freed when the fourth flush write is granted and its live page count
+  is zero.
+* With no free row for a new stripe, the packet is dropped.
+
+Clocks and resets
+-----------------
+
+``clk_core`` clocks everything but the write side of the input FIFO and its
+synchronizers, which ``clk_rx`` clocks. Clock gates sit behind
+``ibw_clock_gate`` on the FIFO entries and the wide pipeline registers.
+
+Each external reset enters its own domain through ``ibw_reset_sync``
+(asynchronous assertion, release after two edges) and the other domain
+through ``ibw_sync`` (two flops, assertion and release both synchronous).
+The logic of each domain uses synchronous resets:
+
+* core logic: the core reset;
+* FIFO read side, aligner: core reset or the rx reset seen in core;
+* FIFO write side: rx reset or the core reset seen in rx.
+
+``rx_ready`` is a ``clk_rx`` register output, forced low by ``rst_rx_n``
+itself. ``rd_req_ready`` and ``st_valid`` are register outputs forced low by
+``rst_core_n`` itself, so no transfer is taken at the edge where a reset
+asserts. Each forcing gate has a written timing exception.
+
+The minimum reset length of 16 ``clk_rx`` cycles covers, with margin: the
+own-domain synchronizer (2 edges), the crossing synchronizer in the other
+domain (up to 3 edges of a clock that can be 1.28 times faster), the FIFO
+pointer synchronizers, which must be cleared while both sides are held
+(2 edges each side), and the output register that lowers ``rx_ready``.
+
+Scan
+----
+
+Scan is full. ASAP7's scan flop has no asynchronous reset, so every register
+but those inside ``ibw_reset_sync`` resets synchronously. ``scan_mode`` holds
+the reset synchronizers released. Chains keep to one clock domain and hold
+at most 1,500 flops. They are stitched by location after the first global
+placement, with ``scan_en`` as the enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Domain
+   * - ``scan_in[3:0]``
+     - top
+     - ``clk_rx``
+   * - ``scan_in[11:4]``
+     - top
+     - ``clk_core``
+   * - ``scan_in[12+4*b+c]``
+     - partition ``u_bank<b>``, its chain ``c``
+     - ``clk_core``
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+   * - ``func``
+     - ``clk_core`` 1.0 GHz, ``clk_rx`` 781.25 MHz, asynchronous
+     - ``scan_en`` 0, ``scan_mode`` 0
+   * - ``shift``
+     - both at 100 MHz from their own ports
+     - ``scan_en`` 1, ``scan_mode`` 1
+
+Internal interfaces
+-------------------
+
+All of these are in ``clk_core``. A valid/ready pair transfers at an edge
+where both are high.
+
+.. list-table:: ``ibw_align`` to ``ibw_ctrl`` (``al_``), and ``ibw_ctrl`` to ``ibw_alloc`` (``pk_``)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``al_valid``, ``al_ready``
+     - 1, 1
+     - one aligned beat
+   * - ``al_data``
+     - 256
+     - byte 0 of the packet is byte 0 of its first beat
+   * - ``al_sop``, ``al_eop``
+     - 1, 1
+     - first and last beat of the packet
+   * - ``al_last_byte``
+     - 5
+     - index of the last valid byte, with ``al_eop``
+   * - ``al_subport``, ``al_ctrl``
+     - 5, 1
+     - on every beat of the packet
+   * - ``al_error``
+     - 1
+     - with ``al_eop``
+   * - ``al_cut``
+     - 1
+     - a pulse, apart from any beat: an rx reset was seen, and the packet in
+       progress, if any, gets no more beats
+
+``pk_`` has the same signals but ``al_ctrl``, and carries only packets that
+are not control frames. ``ibw_ctrl`` holds the stream after a control frame
+until it has queued the frame's acknowledgement.
+
+.. list-table:: ``ibw_alloc`` and ``ibw_ctrl``
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``rp_valid``, ``rp_ready``, ``rp_data[63:0]``
+     - alloc
+     - page and drop reports into the status queue
+   * - ``alloc_idle``
+     - alloc
+     - no packet in progress, no beat or report waiting in the write path
+   * - ``stripe_idle[15:0]``
+     - ctrl
+     - the ``STRIPE_IDLE`` register
+   * - ``fail_act``, ``fail_bank[2:0]``
+     - ctrl
+     - a pulse: a ``FAILED_BANK`` write acts now
+   * - ``fail_flushed``
+     - alloc
+     - a pulse: every stripe open at ``fail_act`` has written its parity
+       page
+   * - ``fail_valid``, ``fail_bank[2:0]``
+     - ctrl
+     - the mark has taken effect (to ``ibw_read``)
+
+.. list-table:: ``ibw_ctrl`` to ``ibw_sched``
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``inj_armed``, ``inj_bank[2:0]``, ``inj_acc``, ``inj_lane[1:0]``
+     - the ``ERR_INJECT`` register
+   * - ``inj_bit_a[6:0]``, ``inj_en_a``, ``inj_bit_b[6:0]``, ``inj_en_b``
+     - bits to invert
+   * - ``inj_used``
+     - from sched, a pulse: the injection was applied; the register disarms
+
+.. list-table:: ``ibw_read`` and the write path
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``rq_valid``, ``rq_mask[7:0]``, ``rq_row[5:0]``, ``rq_word[1:0]``,
+       ``rq_rebuild``
+     - read
+     - registered: the word that the command bus registers take at the next
+       edge. The scheduler keeps these banks for it.
+   * - ``rq_hold[7:0]``
+     - sched
+     - banks on which a starved flush waits; no page starts on them
+   * - ``rd_now_valid``, ``rd_now_bank[2:0]``, ``rd_next_valid``,
+       ``rd_next_bank[2:0]``
+     - read
+     - the page being issued and the next queued one, for bank choice
+   * - ``rt_row[5:0]``, ``rt_members[7:0]``
+     - read, alloc
+     - row table lookup, combinational: the row's member banks
+   * - ``rel_valid``, ``rel_row[5:0]``
+     - read
+     - a release, applied at this edge
+
+.. list-table:: Counter events to ``ibw_ctrl``
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``ev_acc_corrected[7:0]``, ``ev_acc_uncorrectable[7:0]``
+     - partitions
+     - ``ret_acc_*`` of each partition
+   * - ``ev_rd_corrected``, ``ev_rd_uncorrectable``
+     - read
+     - a returned word was corrected, or was uncorrectable
+   * - ``ev_rebuilt``
+     - read
+     - a rebuilt page was returned
