@@ -1,0 +1,64 @@
+# Team tools
+
+TOOL_THREADS ?= 4
+
+# Synthesis (gatesyn)
+# $(1) top, $(2) output folder, $(3) SDC, $(4) RTL files, $(5) further settings of tools/synth.tcl
+SYNTH_TOOL := gatesyn
+define synthesize
+	$(SYNTH_TOOL) tools/synth.tcl top=$(1) out=$(2) sdc=$(3) "files=$(4)" threads=$(TOOL_THREADS) $(5) \
+	  > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@grep -h "^synthesis:\|FLOW-040" $(2)/synth.log
+endef
+
+# Simulator (poppy); the plusargs follow the command
+# $(1) top, $(2) file list
+SIM_TOOL := poppy
+simulator = $(SIM_TOOL) sim -f $(2) --top $(1) --seed 1 --threads $(TOOL_THREADS)
+
+# Router (laypnr, with OpenROAD's command line)
+PNR := laypnr
+OPENROAD_EXE := $(shell command -v laypnr)
+
+# Equivalence (eqcheck, against gatesyn's word-level reference)
+# $(1) top, $(2) folder, $(3) netlist, $(4) RTL files, $(5) clocks, $(6) inputs held, $(7) scan outputs
+EQUIV_TOOL := eqcheck
+EQUIV_WALL_S ?= 1800
+define equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(KIT_SS_LIBS) $(KIT_MACRO_LIBS)) \
+	  $(addprefix --remove-port ,$(7)) --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1
+	tclsh tools/strip_ports.tcl $(3) $(2)/in/net.v $(7)
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(abspath $(KIT_SS_LIBS) $(KIT_MACRO_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(space),$(comma) ,$(5))]" \
+	  "constants: {$(subst =,: ,$(subst $(space),$(comma) ,$(foreach input,$(6),$(input)=0)))}" \
+	  $(if $(word 2,$(5)),"control_rule: off") \
+	  "threads: $(TOOL_THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; [ $$status -eq 0 ] || { echo "equivalence: FAIL ($(1), exit $$status)"; exit 1; }
+	@echo "equivalence: PASS ($(1))"
+endef
+
+comma := ,
+space := $(empty) $(empty)
+
+# Installed tools that the flow calls
+TEAM_TOOLS := $(SYNTH_TOOL) $(PNR) $(SIM_TOOL) $(EQUIV_TOOL) signoff sta verilator
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TEAM_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: all present"
