@@ -1,0 +1,195 @@
+# Eldorado-IBW build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+-include flow/layout.mk
+
+BUILD := build
+LAYOUT_DIR ?= $(BUILD)/layout
+KIT_DIR := $(BUILD)/kit
+KIT_STAMP := $(KIT_DIR)/inputs.sha256
+MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeram7_64x28
+KIT_SS_LIBS = $(sort $(wildcard $(KIT_DIR)/lib/asap7sc7p5t_*_SS_*.lib))
+KIT_MACRO_LIBS = $(addprefix $(KIT_DIR)/lib/,$(addsuffix .lib,$(MACROS)))
+
+# Design files, as the design descriptions list them
+json = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print($(2))')
+RTL_FILES := $(call json,design.json," ".join(d["files"]))
+BANK_FILES := $(call json,designs/ibw_bank.json," ".join(d["files"]))
+BENCH_TOP := $(call json,design.json,d["bench"]["top"])
+BENCH_FILES := $(call json,design.json," ".join(d["bench"]["files"]))
+PERIOD_NS := $(call json,design.json,d["clocks"][0]["period_ns"])
+MODEL_FILES := $(call json,design.json," ".join(d["macros"]))
+
+# Model of the clock gate cell that ibw_clock_gate instantiates
+CELL_MODELS := kit/models/ICGx1_ASAP7_75t_R.v
+
+# Rewrite a hash file only when the content of its inputs changes
+# $(1) input files, $(2) settings that also select the result
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE all kit test-kit synth synth-bank synth-top cell-count lint bench sim test \
+	place-bank equiv-bank signoff-ci-bank signoff-ci-top early-bank early-top signoff ci
+
+all: synth
+
+# Kit views
+kit:
+	tclsh kit/setup_kit.tcl
+
+test-kit: kit
+	sta -no_splash -exit tests/test_kit.tcl 2>&1 | grep -v "^Warning 1212"; exit $${PIPESTATUS[0]}
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+BANK_NETLIST := $(SYNTH_DIR)/ibw_bank/ibw_bank.v
+TOP_NETLIST := $(SYNTH_DIR)/ibw_top/ibw_top.v
+BANK_TIMING_LIB ?=
+TOP_SYNTH_SETTINGS = "resets=rst_core_n rst_rx_n" blackboxes=ibw_bank $(if $(BANK_TIMING_LIB),block_libs=$(BANK_TIMING_LIB))
+
+synth: synth-bank synth-top
+synth-bank: $(BANK_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+BANK_SYNTH_INPUTS = $(BANK_FILES) constraints/ibw_bank.sdc constraints/ibw_bank.func.sdc tools/synth.tcl $(KIT_STAMP)
+TOP_SYNTH_INPUTS = $(RTL_FILES) constraints/ibw_top.sdc constraints/ibw_top.func.sdc tools/synth.tcl $(KIT_STAMP) $(BANK_TIMING_LIB)
+
+$(SYNTH_DIR)/ibw_bank/inputs.sha256: FORCE | kit
+	$(call hash_inputs,$(BANK_SYNTH_INPUTS),ibw_bank)
+
+$(SYNTH_DIR)/ibw_top/inputs.sha256: FORCE | kit
+	$(call hash_inputs,$(TOP_SYNTH_INPUTS),ibw_top $(TOP_SYNTH_SETTINGS))
+
+$(SYNTH_DIR)/%/ibw_bank/inputs.sha256: FORCE | kit
+	$(call hash_inputs,$(BANK_SYNTH_INPUTS),ibw_bank $(STRIPES_SETTING)=$*)
+
+$(SYNTH_DIR)/%/ibw_top/inputs.sha256: FORCE | kit
+	$(call hash_inputs,$(TOP_SYNTH_INPUTS),ibw_top $(STRIPES_SETTING)=$* $(TOP_SYNTH_SETTINGS))
+
+$(BANK_NETLIST): $(SYNTH_DIR)/ibw_bank/inputs.sha256
+	$(call synthesize,ibw_bank,$(@D),constraints/ibw_bank.func.sdc,$(BANK_FILES),resets=rst_core_n)
+
+# The partition is synthesized first, and stands as a black box at the top
+$(TOP_NETLIST): $(SYNTH_DIR)/ibw_top/inputs.sha256 | $(BANK_NETLIST)
+	$(call synthesize,ibw_top,$(@D),constraints/ibw_top.func.sdc,$(RTL_FILES),$(TOP_SYNTH_SETTINGS))
+
+# Cell count against OPEN_STRIPES, set as a parameter of each level's top (or defines=OPEN_STRIPES=)
+STRIPE_COUNTS := 8 16 32
+STRIPES_SETTING ?= parameters=OPEN_STRIPES
+
+cell-count: runs/cell_count.rst
+
+$(SYNTH_DIR)/open_stripes_%/ibw_bank/ibw_bank.v: $(SYNTH_DIR)/open_stripes_%/ibw_bank/inputs.sha256
+	$(call synthesize,ibw_bank,$(@D),constraints/ibw_bank.func.sdc,$(BANK_FILES),resets=rst_core_n $(STRIPES_SETTING)=$*)
+
+$(SYNTH_DIR)/open_stripes_%/ibw_top/ibw_top.v: $(SYNTH_DIR)/open_stripes_%/ibw_top/inputs.sha256
+	$(call synthesize,ibw_top,$(@D),constraints/ibw_top.func.sdc,$(RTL_FILES),$(TOP_SYNTH_SETTINGS) $(STRIPES_SETTING)=$*)
+
+runs/cell_count.rst: scripts/cell_count.tcl $(foreach count,$(STRIPE_COUNTS),$(SYNTH_DIR)/open_stripes_$(count)/ibw_bank/ibw_bank.v $(SYNTH_DIR)/open_stripes_$(count)/ibw_top/ibw_top.v)
+	tclsh scripts/cell_count.tcl $(SYNTH_DIR) $(STRIPE_COUNTS) > $@.new && mv $@.new $@
+	@cat $@
+
+# Lint
+lint:
+	verilator --lint-only -Wall --top-module ibw_top $(CELL_MODELS) $(MODEL_FILES) $(RTL_FILES)
+	@echo "lint: PASS"
+
+# Testbench in Verilator, one run for each plusargs entry of design.json
+BENCH_DIR := $(BUILD)/bench
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,design.json $(CELL_MODELS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES),$(BENCH_TOP))
+
+$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_DIR)/inputs.sha256
+	verilator --binary --timing -j $(TOOL_THREADS) -Wno-fatal --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	  $(CELL_MODELS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+# $(1) command that runs one entry, with the plusargs appended; $(2) log folder
+define bench_runs
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(2)/runs.txt
+	@passed=0; failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  $(1) $$args +period_ns=$(PERIOD_NS) > "$(2)/$$name.log" 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep "^BENCH" "$(2)/$$name.log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$(2)/$$name.log"; then \
+	    echo "PASS $$name"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$name (see $(2)/$$name.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(2)/runs.txt; \
+	echo "$$passed runs passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+	$(call bench_runs,$(BENCH_DIR)/obj/V$(BENCH_TOP),$(BENCH_DIR))
+
+# Testbench in the simulator, as a second opinion in four states
+SIM_DIR := $(BUILD)/sim
+
+$(SIM_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,design.json tools/tools.mk $(CELL_MODELS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES),$(BENCH_TOP))
+
+$(SIM_DIR)/results.txt: $(SIM_DIR)/inputs.sha256
+	@printf '%s\n' $(CELL_MODELS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/files.f
+	$(call bench_runs,$(call simulator,$(BENCH_TOP),$(SIM_DIR)/files.f),$(SIM_DIR)) | tee $@.new
+	@mv $@.new $@
+
+sim: $(SIM_DIR)/results.txt
+
+test: lint test-kit bench
+
+# Equivalence of the placed partition with its RTL
+# The layout flow stitches scan after global placement, so scan is held off and its outputs are compared by the flow's
+# own chain test instead.
+BANK_PLACED_NETLIST ?= $(LAYOUT_DIR)/ibw_bank/place.v
+BANK_PLACED_DEF ?= $(LAYOUT_DIR)/ibw_bank/place.def
+EQUIV_BANK_NETLIST ?= $(BANK_PLACED_NETLIST)
+
+equiv-bank: $(EQUIV_BANK_NETLIST) | kit
+	$(call equivalence,ibw_bank,$(BUILD)/equiv/ibw_bank,$(EQUIV_BANK_NETLIST),$(BANK_FILES),clk_core,scan_en,scan_out)
+
+# Partition flow through global placement, with the DEF and netlist that the later steps read
+place-bank: $(BANK_PLACED_DEF) $(BANK_PLACED_NETLIST)
+
+# Sign-off runs of CI
+signoff-ci-bank:
+	signoff run signoff/ibw_bank.toml --only lock,design,bench --out $(BUILD)/signoff_ci/ibw_bank
+
+signoff-ci-top:
+	signoff run signoff/ibw_top.toml --only lock,design,bench --out $(BUILD)/signoff_ci/ibw_top
+
+early-bank: $(BANK_PLACED_DEF)
+	signoff run signoff/ibw_bank.toml --early $(BANK_PLACED_DEF)
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/ibw_top.toml --early $(TOP_NETLIST)
+
+# Whole sign-off, one level at a time, the partition first
+signoff: synth layout
+	signoff run signoff/ibw_bank.toml
+	signoff run signoff/ibw_top.toml
+
+# Continuous integration: every step runs, and the last line counts them
+CI_STEPS := test signoff-ci-bank signoff-ci-top place-bank equiv-bank early-bank early-top check-floorplan
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

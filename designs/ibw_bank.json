@@ -1,0 +1,74 @@
+{
+  "top": "ibw_bank",
+  "files": [
+    "rtl/ibw_secded_pkg.sv",
+    "rtl/ibw_secded_enc.sv",
+    "rtl/ibw_secded_dec.sv",
+    "rtl/ibw_clock_gate.sv",
+    "rtl/ibw_sram_256x64.sv",
+    "rtl/ibw_sram_256x32.sv",
+    "rtl/ibw_rf_64x64.sv",
+    "rtl/ibw_sram_64x28.sv",
+    "rtl/ibw_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ibw_tb",
+    "files": [
+      "rtl/ibw_sync.sv",
+      "rtl/ibw_reset_sync.sv",
+      "rtl/ibw_rx_fifo.sv",
+      "rtl/ibw_align.sv",
+      "rtl/ibw_rx.sv",
+      "rtl/ibw_ctrl.sv",
+      "rtl/ibw_alloc.sv",
+      "rtl/ibw_sched.sv",
+      "rtl/ibw_read.sv",
+      "rtl/ibw_top.sv",
+      "tb/ibw_model_pkg.sv",
+      "tb/ibw_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [
+    "kit/models/fakeram_256x64.v",
+    "kit/models/fakeram7_256x32.v",
+    "kit/models/fakeregfile_64x64.v",
+    "kit/models/fakeram7_64x28.v"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/ibw_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_write_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,91 @@
+include = "signoff/ibw_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/ibw_top/ibw_top.v"
+def = "build/layout/ibw_top/final.def"
+gds = "build/layout/ibw_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ibw_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibw_top.shift.sdc"]
+
+[[macro]]
+name = "ibw_bank"
+lef = "build/layout/ibw_bank/abstract.lef"
+gds = "build/layout/ibw_bank/final.gds"
+lib = { slow = "build/layout/ibw_bank/ibw_bank_slow.lib", typical = "build/layout/ibw_bank/ibw_bank_typical.lib", fast = "build/layout/ibw_bank/ibw_bank_fast.lib" }
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/kit/lef/fakeram_256x64.lef"
+lib = { typical = "build/kit/lib/fakeram_256x64.lib" }
+model = ["kit/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "build/kit/lef/fakeram7_256x32.lef"
+lib = { typical = "build/kit/lib/fakeram7_256x32.lib" }
+model = ["kit/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "build/kit/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/kit/lib/fakeregfile_64x64.lib" }
+model = ["kit/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "build/kit/lef/fakeram7_64x28.lef"
+lib = { typical = "build/kit/lib/fakeram7_64x28.lib" }
+model = ["kit/models/fakeram7_64x28.v"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx.u_fifo.write_gray*"]
+to = ["u_rx.u_fifo.u_write_pointer_sync.*"]
+reason = "Gray write pointer of the input FIFO into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx.u_fifo.read_gray*"]
+to = ["u_rx.u_fifo.u_read_pointer_sync.*"]
+reason = "Gray read pointer of the input FIFO into clk_rx"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx.u_fifo.write_reset_q", "u_rx.u_fifo.u_rx_reset.*"]
+to = ["u_rx.u_fifo.u_rx_in_core.*"]
+reason = "rx reset and the FIFO write side's reset state, carried into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx.u_fifo.read_reset_q", "u_core_reset.*"]
+to = ["u_rx.u_fifo.u_core_in_rx.*"]
+reason = "core reset and the FIFO read side's reset state, carried into clk_rx"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx.u_fifo.g_entry*"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted at once and released on each clock by ibw_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rx_n"]
+modes = ["shift"]
+reason = "scan mode holds the reset synchronizers released, so the reset pins only gate the ready outputs"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
