@@ -380,7 +380,7 @@ The scheduler decides both in every cycle, in this order:
    flush write for its cycle;
 2. a normal read, on its bank;
 3. a flush write or flush read that has waited 16 cycles or more, or that
-   a starved allocator needs (no free row or fewer than two free contexts);
+   a starved allocator needs (see below);
 4. the data write and its update, which need both their bank and their
    parity bank's accumulator;
 5. other flush reads and flush writes.
@@ -409,24 +409,45 @@ its state: free, open, flushing.
 * A subport whose page starts with no open stripe opens one. It takes the
   lowest free row and a free context. The parity bank is the next bank
   after the subport's previous parity bank, skipping the failed or failing
-  bank and any bank whose 16 accumulator slots are all in use.
-* Each page takes the lowest-numbered unused data bank of its stripe that is
-  neither the bank of the read being issued nor that of the next queued
-  read; if all are, the lowest unused one.
+  bank and any bank whose 16 accumulator slots are all in use. Subport
+  ``p`` starts its rotation as if its previous parity bank were
+  ``(p + 7) mod 8``, so that subports start on different banks and their
+  flushes spread out.
+* Each page takes an unused data bank of its stripe, the lowest-numbered of
+  the first group that has one: banks with no read (``rd_now``,
+  ``rd_next``) and no flush activity, then banks with no read, then any.
+  The read banks are used as they arrive, without a register, because a
+  registered copy lost about 50 beats a kcycle to read conflicts.
 * The first beat of the stripe to reach a word sets ``cmd_upd_first``.
-* The allocator keeps two contexts free. When a stripe opens and fewer than
-  two remain free, the open stripe written least recently, with no page in
-  progress, is closed at once.
-* A stripe also closes when its last data bank is used, after
-  ``STRIPE_IDLE`` cycles without a page end (never with a page in
-  progress), and when ``FAILED_BANK`` acts.
-* A closing stripe's row becomes final. Its flush reads the four words in
-  order (a word never reached is read as zero), and writes each to the
-  parity bank at its row; the last write carries the parity map entry. The
+* When a page needs a new stripe and two or fewer contexts are free, the
+  two open stripes written least recently, with no page in progress, are
+  closed at once. For 64 cycles after such a close the threshold is four
+  free contexts. A flushing stripe holds its context for about eight
+  cycles, and a one-close rule gave only 586 to 760 written beats a
+  kcycle with 20 subports. With 16 subports or fewer in turn, no stripe is
+  closed this way.
+* A stripe also closes when its last data bank is used, ``STRIPE_IDLE`` + 1
+  cycles after its last page end with no page started since (never with a
+  page in progress), and when ``FAILED_BANK`` acts. ``STRIPE_IDLE`` = 0
+  turns the idle close off.
+* A closing stripe's row becomes final. Its parity bank's sequencer takes
+  the closed stripe with the lowest context index in that bank. It copies
+  the row, slot, words started and members, reads the four words in order
+  (a word never reached is read as zero), and writes each to the parity
+  bank at its row; the last write carries the parity map entry. The
   context and slot are freed when the fourth flush read is granted. The row
-  is freed when the fourth flush write is granted and its live page count
-  is zero.
-* With no free row for a new stripe, the packet is dropped.
+  is freed when the fourth flush write has been granted and its live page
+  count is zero, whichever comes later.
+* The allocator counts as starved while a page waits for a context or no
+  row is free. Its flushes then take priority 3 of the arbitration, and
+  ``rq_hold`` holds new reads on banks where such a flush write waits.
+* With no free row for a new stripe, the packet is dropped at once, with
+  reason 0.
+* A packet cut by an rx reset (``pk_cut``) with a partial page of ``k``
+  beats (1 to 3) gets a zero beat at word ``k`` and a map entry of
+  ``k + 1`` beats, so the row's parity and members stay consistent for
+  rebuilds of the other pages. That page is neither reported nor live. The
+  packet then gets its drop report with reason 1.
 
 Clocks and resets
 -----------------
