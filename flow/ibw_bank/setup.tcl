@@ -1,0 +1,48 @@
+# Partition settings
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+set design ibw_bank
+
+# Outline
+set target_utilization 0.52
+set aspect_ratio 1.5
+set core_margin 0.54
+
+# Snap macros and the core to 8 sites across and 8 rows up.
+set x_grid 0.432
+set y_grid 2.16
+
+# Macro rows
+set north_band 22.0
+set west_margin 1.08
+set pair_channel_share 2.0
+set lone_channel_share 1.2
+set pair_channel_min 4.752
+set lone_channel_min 3.024
+set file_channel 4.32
+set macro_keepout 1.0
+set acc_check_pattern *acc_check*
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_ver_layers {M3 M5}
+set pin_hor_layers {M4 M6}
+set signal_layer_limit 6
+set supply_layer_limit 6
+set supply_pin_layer M6
+
+# Power grid
+set strap_m5_pitch 4.32
+set strap_m6_pitch 4.32
+
+# Placement
+set place_density 0.62
+set io_band 12.0
+
+# Scan chains: clock, then the scan_in bits of its chains
+set scan_chains {clk_core {0 1 2 3}}
+set scan_max_length 1500
+set scan_exclude {}
+set scan_no_end {}

@@ -1,0 +1,65 @@
+# Top placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage pdn
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+# Keep the east output registers in a band at the east end of the spine
+# The east outputs have 320 ps after their port budget, so their registers stand by the pins.
+set spine_low 0
+set spine_high [[$block getDieArea] yMax]
+foreach bank [instances_of ibw_bank] {
+  set box [$bank getBBox]
+  if {[$bank getOrient] eq "MX"} {
+    set spine_high [expr {min($spine_high, [$box yMin])}]
+  } else {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+  }
+}
+set core [$block getCoreArea]
+set outputs [dict create]
+foreach bterm [$block getBTerms] {
+  if {[string match rd_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    set found [port_registers $bterm 2]
+    if {[llength $found] == 0} {
+      error "layout: no register drives [$bterm getName]"
+    }
+    dict set outputs $bterm $found
+  }
+}
+keep_in_box east_outputs [lsort -unique [concat {*}[dict values $outputs]]] [list \
+  [expr {[$core xMax] / $dbu - $output_register_band}] [expr {$spine_low / $dbu}] \
+  [expr {[$core xMax] / $dbu}] [expr {$spine_high / $dbu}]]
+
+# Place for the stitch
+global_placement -timing_driven -density $place_density
+
+# Stitch the chains, then place again with them
+source [file join $flow_dir scan_stitch.tcl]
+global_placement -incremental -timing_driven -density $place_density
+check_constraints
+
+# Move each east output register level with its pin before legalizing
+dict for {bterm found} $outputs {
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach register $found {
+    set width [[$register getMaster] getWidth]
+    $register setLocation [expr {[$core xMax] - $width - round(2.0 * $dbu)}] $y
+  }
+}
+
+# Repair and legalize
+# Gate pins stay as synthesized, so that the equivalence check stays short.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+save_stage place

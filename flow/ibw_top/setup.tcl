@@ -1,0 +1,56 @@
+# Top settings
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+set design ibw_top
+
+# Partition views from the partition's own run
+set bank_dir [file normalize $::env(BANK_DIR)]
+set bank_lef [file join $bank_dir abstract.lef]
+lappend slow_libs [file join $bank_dir ibw_bank_slow.lib]
+
+# Floorplan
+set core_margin 4.32
+set x_grid 0.432
+set y_grid 0.27
+# The spine holds most of the top's 41,000 cells beside the write, command and return buses.
+# At 40 um its global route overflowed on M2, M4 and M6, and at 60 um it did not.
+set spine_height 60.0
+set channel_width 10.0
+set west_column_width 30.0
+set east_column_width 20.0
+set macro_keepout 1.0
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_ver_layers {M5 M7}
+set pin_hor_layers {M4 M6}
+set signal_layer_limit 7
+set supply_layer_limit 9
+set supply_pin_layer M9
+
+# Power grid
+set strap_m5_pitch 4.32
+set strap_m6_pitch 4.32
+set strap_m7_pitch 8.64
+set mesh_pitch 20.0
+set bump_pitch 40.0
+set bump_pad 16.0
+set bump_x0 20.0
+set bump_y0 20.0
+
+# Placement
+set place_density 0.60
+set output_register_reach 20.0
+set output_register_band 12.0
+set channel_limit 12.0
+
+# Scan chains: clock, then the scan_in bits of its chains
+# The partitions' own chains pass through scan_in[12] and up, so they are not stitched here.
+# The reset synchronizers stay out of the chains, and no chain may end on a synchronizer's
+# first stage (stage[0] of every ibw_sync), whose input is asynchronous.
+set scan_chains {clk_rx {0 1 2 3} clk_core {4 5 6 7 8 9 10 11}}
+set scan_max_length 1500
+set scan_exclude {*u_core_reset.* *u_rx_reset.*}
+set scan_no_end {*.stage?\[0?\]* *.stage\[0\]*}
