@@ -1,6 +1,7 @@
 {
   "top": "ibw_top",
   "files": [
+    "rtl/ibw_pkg.sv",
     "rtl/ibw_secded_pkg.sv",
     "rtl/ibw_secded_enc.sv",
     "rtl/ibw_secded_dec.sv",

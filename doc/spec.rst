@@ -240,10 +240,10 @@ accumulator read (update, flush read) in one cycle.
    * - ``cmd_fw_valid``, ``cmd_fw_row``, ``cmd_fw_word``
      - 1, 6, 2
      - flush write: the flush register is written to memory
-   * - ``cmd_fw_map_valid``, ``cmd_fw_members``, ``cmd_fw_slot``
-     - 1, 8, 4
+   * - ``cmd_fw_map_valid``, ``cmd_fw_members``
+     - 1, 8
      - write the parity page's map entry with this flush write, with the
-       slot's poisoned flag, which is then cleared
+       poisoned flag captured at the flush read of word 3
    * - ``cmd_inj_valid``, ``cmd_inj_acc``, ``cmd_inj_lane``
      - 1, 1, 2
      - error injection on this cycle's data write (``cmd_inj_acc`` 0) or
@@ -303,7 +303,15 @@ write, since the flush register holds one word. An update or flush read that mee
 same entry still in the pipeline (commanded one or two cycles before) takes
 the newer value through a bypass, so one entry may be updated on
 consecutive cycles. The poisoned flag of a slot is set by an uncorrectable
-accumulator read of any of its entries.
+accumulator read of any of its entries. The flush read of word 3 (a zero
+flush too) captures the flag, with any poison that this read raises, and
+clears it, because the slot can be given to a new stripe before the parity
+map entry is written.
+
+Accumulator entries are ``4 * OPEN_STRIPES``, in sets of five 64x64
+register files: one set at 8 and 16, two at 32, the entry's top bit
+choosing the set. ``cmd_upd_entry`` and ``cmd_fl_entry`` are
+``log2(4 * OPEN_STRIPES)`` bits wide.
 
 Read path
 ---------

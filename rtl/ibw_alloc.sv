@@ -355,6 +355,8 @@ module ibw_alloc (
       s2_data <= ib_head[255:0];
   end
 
+  logic [4:0]          free_count;
+
   always_ff @(posedge clk_core) begin
     if (s2_load) begin
       s2_cut <= head_cut;
@@ -388,7 +390,6 @@ module ibw_alloc (
   logic [CONTEXTS-1:0] ctx_free;
   logic [4:0]          ctx_cand;
   logic                ctx_cand_ok;
-  logic [4:0]          free_count;
   logic [5:0]          row_cand;
   logic                row_cand_ok;
   logic [3:0]          slot_cand [BANKS];

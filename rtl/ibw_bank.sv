@@ -1,5 +1,7 @@
 // Bank partition
-module ibw_bank (
+module ibw_bank
+  import ibw_pkg::*;
+(
   input  logic         clk_core,
   input  logic         rst_core_n,
   input  logic         scan_en,
@@ -22,17 +24,19 @@ module ibw_bank (
   input  logic [16:0]  cmd_wr_map,
   input  logic         cmd_upd_valid,
   input  logic [2:0]   cmd_upd_bank,
-  input  logic [5:0]   cmd_upd_entry,
+  input  logic [ACC_ENTRY_BITS-1:0] cmd_upd_entry,
   input  logic         cmd_upd_first,
   input  logic         cmd_fl_valid,
-  input  logic [5:0]   cmd_fl_entry,
+  input  logic [ACC_ENTRY_BITS-1:0] cmd_fl_entry,
   input  logic         cmd_fl_zero,
   input  logic         cmd_fw_valid,
   input  logic [5:0]   cmd_fw_row,
   input  logic [1:0]   cmd_fw_word,
   input  logic         cmd_fw_map_valid,
   input  logic [7:0]   cmd_fw_members,
-  input  logic [3:0]   cmd_fw_slot,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [SLOT_BITS-1:0] cmd_fw_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         cmd_inj_valid,
   input  logic         cmd_inj_acc,
   input  logic [1:0]   cmd_inj_lane,
@@ -66,17 +70,16 @@ module ibw_bank (
   logic [16:0]  wr_map_e0;
   logic         upd_valid_e0;
   logic [2:0]   upd_bank_e0;
-  logic [5:0]   upd_entry_e0;
+  logic [ACC_ENTRY_BITS-1:0] upd_entry_e0;
   logic         upd_first_e0;
   logic         fl_valid_e0;
-  logic [5:0]   fl_entry_e0;
+  logic [ACC_ENTRY_BITS-1:0] fl_entry_e0;
   logic         fl_zero_e0;
   logic         fw_valid_e0;
   logic [5:0]   fw_row_e0;
   logic [1:0]   fw_word_e0;
   logic         fw_map_valid_e0;
   logic [7:0]   fw_members_e0;
-  logic [3:0]   fw_slot_e0;
   logic         inj_valid_e0;
   logic         inj_acc_e0;
   logic [1:0]   inj_lane_e0;
@@ -128,7 +131,6 @@ module ibw_bank (
     fw_row_e0 <= cmd_fw_row;
     fw_word_e0 <= cmd_fw_word;
     fw_members_e0 <= cmd_fw_members;
-    fw_slot_e0 <= cmd_fw_slot;
     inj_acc_e0 <= cmd_inj_acc;
     inj_lane_e0 <= cmd_inj_lane;
     inj_bit_a_e0 <= cmd_inj_bit_a;
@@ -146,7 +148,7 @@ module ibw_bank (
   logic       map_write_hit;
   logic       parity_map_write;
   logic       acc_read;
-  logic [5:0] acc_entry;
+  logic [ACC_ENTRY_BITS-1:0] acc_entry;
 
   assign read_hit = rd_valid_e0 & rd_mask_e0[bank_id_e0];
   assign write_hit = wr_valid_e0 & (wr_bank_e0 == bank_id_e0);
@@ -223,7 +225,8 @@ module ibw_bank (
   );
 
   // Build the map entries
-  logic [15:0] poisoned;
+  logic [OPEN_STRIPES-1:0] poisoned;
+  logic        flush_poisoned;
   logic [27:0] data_entry;
   logic [27:0] parity_entry;
   logic        map_enable;
@@ -234,7 +237,7 @@ module ibw_bank (
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign data_entry = {1'b0, 8'h00, wr_map_e0, 1'b0, 1'b1};
-  assign parity_entry = {poisoned[fw_slot_e0], fw_members_e0, bank_id_e0, 5'd0, 1'b0, 1'b0, 5'd31, 2'd3, 1'b1, 1'b1};
+  assign parity_entry = {flush_poisoned, fw_members_e0, bank_id_e0, 5'd0, 1'b0, 1'b0, 5'd31, 2'd3, 1'b1, 1'b1};
 
   assign map_enable = read_hit | map_write_hit | parity_map_write;
   assign map_write = map_write_hit | parity_map_write;
@@ -332,13 +335,13 @@ module ibw_bank (
 
   logic         update_e1;
   logic         flush_read_e1;
-  logic [5:0]   acc_entry_e1;
+  logic [ACC_ENTRY_BITS-1:0] acc_entry_e1;
   logic         use_memory_e1;
   logic         use_value_e1;
   logic         use_hold_e1;
   logic [287:0] acc_operand_e1;
   logic         acc_value_valid_e2;
-  logic [5:0]   acc_value_entry_e2;
+  logic [ACC_ENTRY_BITS-1:0] acc_value_entry_e2;
   logic [287:0] acc_value_e2;
   logic [287:0] acc_hold_e3;
 
@@ -387,33 +390,75 @@ module ibw_bank (
     acc_operand_e1 <= fl_valid_e0 ? '0 : wr_data_e0 ^ (inject_mask & {288{inject_acc}});
   end
 
-  // Read the accumulator
-  logic [287:0] acc_read_data;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0]  acc_check_spare;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Choose the register file set
+  // Each set of five register files holds 64 entries, and the entry bits
+  // above them choose the set. The read set is registered one-hot, so the
+  // read data passes one AND-OR level ahead of the lane decoders.
+  logic [5:0]          acc_read_address;
+  logic [5:0]          acc_write_address;
+  logic [ACC_SETS-1:0] acc_read_set;
+  logic [ACC_SETS-1:0] acc_write_set;
+  logic [287:0]        acc_set_data [ACC_SETS];
+  logic [287:0]        acc_read_data;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_acc_lane
-    ibw_rf_64x64 u_acc (
-      .clk           (clk_core),
-      .read_enable   (acc_read),
-      .read_address  (acc_entry),
-      .read_data     (acc_read_data[64*lane +: 64]),
-      .write_enable  (acc_value_valid_e2),
-      .write_address (acc_value_entry_e2),
-      .write_data    (acc_value_e2[64*lane +: 64])
-    );
+  assign acc_read_address = 6'(acc_entry);
+  assign acc_write_address = 6'(acc_value_entry_e2);
+
+  if (ACC_SETS == 1) begin : g_acc_one_set
+    assign acc_read_set = 1'b1;
+    assign acc_write_set = 1'b1;
+    assign acc_read_data = acc_set_data[0];
+  end else begin : g_acc_set_select
+    logic [ACC_SETS-1:0] read_set_e1;
+
+    for (genvar set = 0; set < ACC_SETS; set++) begin : g_decode
+      assign acc_read_set[set] = (acc_entry >> 6) == ACC_ENTRY_BITS'(set);
+      assign acc_write_set[set] = (acc_value_entry_e2 >> 6) == ACC_ENTRY_BITS'(set);
+    end
+
+    always_ff @(posedge clk_core) begin
+      read_set_e1 <= acc_read_set;
+    end
+
+    always_comb begin
+      acc_read_data = '0;
+      for (int set = 0; set < ACC_SETS; set++) begin
+        acc_read_data |= acc_set_data[set] & {288{read_set_e1[set]}};
+      end
+    end
   end
 
-  ibw_rf_64x64 u_acc_check (
-    .clk           (clk_core),
-    .read_enable   (acc_read),
-    .read_address  (acc_entry),
-    .read_data     ({acc_check_spare, acc_read_data[287:256]}),
-    .write_enable  (acc_value_valid_e2),
-    .write_address (acc_value_entry_e2),
-    .write_data    ({32'h0, acc_value_e2[287:256]})
-  );
+  // Read and write the accumulator
+  for (genvar set = 0; set < ACC_SETS; set++) begin : g_acc_set
+    logic [287:0] read_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0]  check_spare;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_acc_lane
+      ibw_rf_64x64 u_acc (
+        .clk           (clk_core),
+        .read_enable   (acc_read & acc_read_set[set]),
+        .read_address  (acc_read_address),
+        .read_data     (read_data[64*lane +: 64]),
+        .write_enable  (acc_value_valid_e2 & acc_write_set[set]),
+        .write_address (acc_write_address),
+        .write_data    (acc_value_e2[64*lane +: 64])
+      );
+    end
+
+    ibw_rf_64x64 u_acc_check (
+      .clk           (clk_core),
+      .read_enable   (acc_read & acc_read_set[set]),
+      .read_address  (acc_read_address),
+      .read_data     ({check_spare, read_data[287:256]}),
+      .write_enable  (acc_value_valid_e2 & acc_write_set[set]),
+      .write_address (acc_write_address),
+      .write_data    ({32'h0, acc_value_e2[287:256]})
+    );
+
+    assign acc_set_data[set] = read_data;
+  end
 
   // Correct the lanes read from the accumulator
   logic [287:0] acc_corrected;
@@ -437,11 +482,13 @@ module ibw_bank (
   logic [287:0] acc_result;
   logic         acc_read_corrected;
   logic         acc_read_uncorrectable;
+  logic         acc_lane_failed;
 
   assign acc_forward = (acc_value_e2 & {288{use_value_e1}}) | (acc_hold_e3 & {288{use_hold_e1}});
   assign acc_result = (use_memory_e1 ? acc_corrected : acc_forward) ^ acc_operand_e1;
   assign acc_read_corrected = use_memory_e1 & |acc_lane_corrected;
-  assign acc_read_uncorrectable = use_memory_e1 & |acc_lane_uncorrectable;
+  assign acc_lane_failed = |acc_lane_uncorrectable;
+  assign acc_read_uncorrectable = use_memory_e1 & acc_lane_failed;
 
   // Register the new value, written at E0+3
   logic value_clock;
@@ -497,20 +544,76 @@ module ibw_bank (
   end
 
   // Report accumulator errors and poison the slot
-  // An uncorrectable read that meets the clear of the same slot sets the
-  // flag, because the slot can already belong to the next stripe.
+  // A slot is freed at its last flush read (word 3), so its flag moves to the
+  // flush path there, with any poison from that read itself. An uncorrectable
+  // read of the slot after that belongs to its next stripe.
+  logic [SLOT_BITS-1:0] acc_slot_e1;
+  logic                 flush_last_e1;
+
+  assign acc_slot_e1 = acc_entry_e1[ACC_ENTRY_BITS-1:2];
+  assign flush_last_e1 = flush_read_e1 & (acc_entry_e1[1:0] == 2'd3);
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       ret_acc_corrected <= 1'b0;
       ret_acc_uncorrectable <= 1'b0;
-      poisoned <= '0;
     end else begin
       ret_acc_corrected <= acc_read_corrected;
       ret_acc_uncorrectable <= acc_read_uncorrectable;
-      if (parity_map_write)
-        poisoned[fw_slot_e0] <= 1'b0;
-      if (acc_read_uncorrectable)
-        poisoned[acc_entry_e1[5:2]] <= 1'b1;
+    end
+  end
+
+  // Update the flags
+  // Each next state is one AND-OR with the decoders' flag in its last gate,
+  // and every other term is decoded from registers, because that flag closes
+  // the accumulator read path.
+  for (genvar slot = 0; slot < OPEN_STRIPES; slot++) begin : g_poison
+    logic slot_read;
+    logic slot_clear;
+    logic slot_set;
+
+    assign slot_read = acc_slot_e1 == SLOT_BITS'(slot);
+    assign slot_clear = slot_read & flush_last_e1;
+    assign slot_set = slot_read & use_memory_e1 & ~flush_last_e1;
+
+    always_ff @(posedge clk_core) begin
+      poisoned[slot] <= rst_core_n & ((poisoned[slot] & ~slot_clear) | (acc_lane_failed & slot_set));
+    end
+  end
+
+  // Capture the flag for the parity map entry
+  always_ff @(posedge clk_core) begin
+    flush_poisoned <= (flush_poisoned & ~flush_last_e1)
+                    | (poisoned[acc_slot_e1] & flush_last_e1)
+                    | (acc_lane_failed & use_memory_e1 & flush_last_e1);
+  end
+
+  // Check the command rules
+  // The flush register holds one word, so every flush read must be written
+  // out before the next one. The pending flag serves these checks only.
+  logic flush_pending;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n)
+      flush_pending <= 1'b0;
+    else if (fl_valid_e0)
+      flush_pending <= 1'b1;
+    else if (fw_valid_e0)
+      flush_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n) begin
+      assert (!(read_hit & write_hit) && !(read_hit & fw_valid_e0) && !(write_hit & fw_valid_e0))
+        else $error("ibw_bank: two memory operations in one cycle");
+      assert (!(update_hit & fl_valid_e0))
+        else $error("ibw_bank: update and flush read in one cycle");
+      assert (!(fw_valid_e0 & flush_read_e1))
+        else $error("ibw_bank: flush write one cycle after its flush read");
+      assert (!(fw_valid_e0 & ~flush_pending))
+        else $error("ibw_bank: flush write without a flush read");
+      assert (!(fl_valid_e0 & flush_pending & ~fw_valid_e0))
+        else $error("ibw_bank: flush read before the last one was written");
     end
   end
 
