@@ -10,6 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 -include flow/layout.mk
+include model/model.mk
 
 BUILD := build
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -85,9 +86,9 @@ $(BANK_NETLIST): $(SYNTH_DIR)/ibw_bank/inputs.sha256
 $(TOP_NETLIST): $(SYNTH_DIR)/ibw_top/inputs.sha256 | $(BANK_NETLIST)
 	$(call synthesize,ibw_top,$(@D),constraints/ibw_top.func.sdc,$(RTL_FILES),$(TOP_SYNTH_SETTINGS))
 
-# Cell count against OPEN_STRIPES, set as a parameter of each level's top (or defines=OPEN_STRIPES=)
+# Cell count against OPEN_STRIPES, set by the IBW_OPEN_STRIPES define at both levels
 STRIPE_COUNTS := 8 16 32
-STRIPES_SETTING ?= parameters=OPEN_STRIPES
+STRIPES_SETTING ?= defines=IBW_OPEN_STRIPES
 
 cell-count: runs/cell_count.rst
 

@@ -406,8 +406,8 @@ other than 1 or 2 gets ``BAD_OP``.
 
 A write with bit 3 set marks a bank failed. When the frame acts, the bank is
 excluded from every stripe opened from then on, and every open stripe is
-closed. Once all stripes that were open at that moment have written their
-parity pages, the mark takes effect: reads of the failed bank are rebuilt,
+closed. Once all stripes that were open or flushing at that moment have
+written their parity pages, the mark takes effect: reads of the failed bank are rebuilt,
 and the frame is acknowledged. Between acting and the acknowledgement, reads
 of the failed bank are normal reads. A second write with bit 3 set, while a
 bank is marked, is refused with ``REFUSED`` and changes nothing. A write with

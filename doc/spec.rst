@@ -346,20 +346,27 @@ the scheduler, which grants reads before anything else.
      - lane correction, return registers
      - partitions, spine edge
    * - A+6
-     - XOR of the eight returns, error flags
-     - spine
+     - XOR of each column pair of returns (``u_bank<N>`` and
+       ``u_bank<N+4>``, which face each other across the spine) and their
+       flags
+     - spine, at each column
    * - A+7
-     - wire stage
+     - XOR of the four pair results
      - spine, east half
    * - A+8
-     - rebuilt word decode, error merge
+     - syndrome of the rebuilt word, error merge
      - east end
    * - A+9
-     - output registers, first beat launched
+     - correction of a rebuilt word, output registers, first beat launched
      - east edge
 
-A rebuilt word is decoded again at A+8: a single-bit error in the XOR is
-corrected and counted, and any other non-zero syndrome sets ``rd_data_err``.
+A rebuilt word is decoded again: its syndrome is registered at A+8 and the
+correction is applied ahead of the output registers. A single-bit error in
+the XOR is corrected and counted, and any other non-zero syndrome sets
+``rd_data_err``. The column pairs keep every return within half the spine
+in one cycle, which the first placement showed to be needed (the returns
+then crossed up to 291 um).
+
 A release is applied to the row table when the last word of its read is
 granted, or at the grant stage for a release alone, so a write to a reused
 row always follows the read in the bank.
@@ -457,6 +464,28 @@ its state: free, open, flushing.
   rebuilds of the other pages. That page is neither reported nor live. The
   packet then gets its drop report with reason 1.
 
+Protocol rules settled by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models (see the protocol model document) settled these rules,
+which the RTL follows:
+
+* ``FAILED_BANK`` takes effect after every stripe that was open or flushing
+  when the frame acted has written its parity page. Waiting for open
+  stripes alone lets a rebuilt read XOR parity that a flushing stripe has
+  not yet written.
+* A ``FAILED_BANK`` frame acts only when ``alloc_idle`` is high, so no page
+  is in progress when the stripes close.
+* A stripe whose last data bank has been taken closes at the end of that
+  page.
+* The parity bank search never returns the subport's previous parity bank.
+* Every update, first beats included, and every flush read, zero reads
+  included, takes its bank's accumulator read port for its cycle, and goes
+  through the same pipeline and bypass.
+* The bypass has two registers, the new value and the value being written
+  at this edge, and the newer wins.
+* A read is decided normal or rebuilt once, at decode.
+
 Clocks and resets
 -----------------
 
@@ -524,6 +553,99 @@ Modes
    * - ``shift``
      - both at 100 MHz from their own ports
      - ``scan_en`` 1, ``scan_mode`` 1
+
+Floorplan
+---------
+
+The partition is drawn once and placed eight times. Its width is set by the
+row of five data macros with their pin channels: four ``fakeram_256x64``
+(16.72 um each) and one ``fakeram7_256x32`` (8.36 um) between lanes 1 and
+2, about 89 um in all. Its height is 1.5 times that. The five accumulator
+register files lie along the south edge with the read-modify-write logic
+above them, and the map beside the read control. Every bus pin (``cmd_``,
+``wr_``, ``ret_``) is on the north edge, on M3 and M5, and the registers
+behind them sit in a band along that edge. Signals and supplies use M1 to
+M6, with the supply pins on M6.
+
+.. list-table:: Partition size
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - macros (eleven)
+     - 4,418
+   * - standard cells after placement (about 9,900)
+     - 1,518
+   * - core at 52% utilization, before the aspect is fixed
+     - 11,410
+
+The synthesized partition has about 9,100 cells, well under the plan's
+estimate of 21,000, because the accumulator sits in register files and the
+read correction is shared by all four words. The core is therefore set by
+the macro row's width at an aspect of 1:1.5, and its utilization follows.
+
+The top holds two rows of four partitions, ``u_bank0`` to ``u_bank3`` in
+the south row and ``u_bank4`` to ``u_bank7`` in the north row, west to east.
+The north row is mirrored, so that every partition's pins face the spine.
+Plain channels of about 10 um separate the partitions. The spine between
+the rows is 60 um tall rather than the plan's 40, because the top's own
+logic is about 40,000 cells instead of 17,000 and a 40 um spine left 1,969
+tracks of global-route overflow. The rx side (FIFO, aligner, control and
+allocator) sits in the spine's west end and a narrow west column, the read
+output registers within 20 um of the ``rd_`` pins at the east end. Pins:
+``rx_`` on the west edge at the spine, ``st_`` on the north edge above the
+west column, ``rd_`` on the east edge at the spine, ``clk_core`` at the
+south centre, ``clk_rx`` on the west edge and ``scan_`` on the south edge.
+The top routes signals on M1 to M7 and keeps M8 and M9 for the supply mesh.
+
+Clock trees and power
+---------------------
+
+``clk_core`` enters at the south centre and runs up the centre channel to
+the spine, where a tree along the spine feeds the eight partition clock
+pins and the top's registers. The top's tree is balanced against the
+insertion delay that each partition's timing view gives. The SRAMs' clock
+pins are on the register tree of their partition. ``clk_rx`` clocks only the
+write side of the input FIFO and its synchronizers, in the west column.
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top adds M7 straps that land on those pins, and an M8 and
+M9 mesh fed from a bump array of 40 um pitch for each rail. Each bump is
+modelled by source points spread over its 16 um pad on the M9 straps under
+it. The 2% static drop is shared as 0.5% in the partition and 1.5% at the
+top, because the two drops add.
+
+Timing budgets
+--------------
+
+The period is 1,000 ps at SS, 0.63 V and 100 C, with 30 ps of setup
+uncertainty and 5% OCV on cells and nets. The SRAM views are typical only,
+so their instances take a 10% derate, and their 218 ps clock-to-output
+counts as 240 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Budget
+     - Derivation
+   * - ``rx_`` ports
+     - 575 ps of 1,280
+     - requirement; 675 ps less uncertainty for the input register
+   * - ``rd_`` outputs
+     - 650 ps of 1,000
+     - requirement; 320 ps for the output register, its buffer and the
+       wire, so every output register sits within 20 um of its pin
+   * - ``st_`` ports
+     - 400 ps of 1,000
+     - requirement; 570 ps for the output register and wire
+   * - partition ``cmd_`` and ``wr_data`` inputs
+     - 550 ps
+     - the top's command register at the spine centre and up to 230 um of
+       buffered wire; 420 ps are left inside the partition
+   * - partition ``ret_`` outputs
+     - 550 ps
+     - the pair XOR register sits beside the partition pair on the spine
 
 Internal interfaces
 -------------------
