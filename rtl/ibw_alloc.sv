@@ -1,5 +1,7 @@
 // Write path allocator
-module ibw_alloc (
+module ibw_alloc
+  import ibw_pkg::*;
+(
   input  logic         clk_core,
   input  logic         rst,
   input  logic         scan_en,
@@ -39,7 +41,7 @@ module ibw_alloc (
   output logic [5:0]   wb_row,
   output logic [1:0]   wb_word,
   output logic [2:0]   wb_parity,
-  output logic [5:0]   wb_entry,
+  output logic [ACC_ENTRY_BITS-1:0] wb_entry,
   output logic         wb_first,
   output logic         wb_map_valid,
   output logic [16:0]  wb_map,
@@ -47,7 +49,7 @@ module ibw_alloc (
 
   output logic [7:0]   fl_req,
   output logic [7:0]   fl_after_fw,
-  output logic [47:0]  fl_entry,
+  output logic [8*ACC_ENTRY_BITS-1:0] fl_entry,
   output logic [7:0]   fl_zero,
   output logic [7:0]   fl_urgent,
   input  logic [7:0]   fl_grant,
@@ -57,12 +59,13 @@ module ibw_alloc (
   output logic [15:0]  fw_word,
   output logic [7:0]   fw_map_valid,
   output logic [63:0]  fw_members,
-  output logic [31:0]  fw_slot,
   output logic [7:0]   fw_urgent,
   input  logic [7:0]   fw_grant
 );
 
-  localparam int CONTEXTS = 18;
+  localparam int CONTEXTS = OPEN_STRIPES + 2;
+  localparam int CTX_BITS = $clog2(CONTEXTS);
+  localparam int COUNT_BITS = $clog2(CONTEXTS + 1);
   localparam int ROWS = 64;
   localparam int BANKS = 8;
   localparam int SUBPORTS = 32;
@@ -87,18 +90,18 @@ module ibw_alloc (
         first8 = 3'(i);
   endfunction
 
-  function automatic logic [3:0] first16(input logic [15:0] m);
-    first16 = 4'd0;
-    for (int i = 15; i >= 0; i--)
+  function automatic logic [SLOT_BITS-1:0] first_slot(input logic [OPEN_STRIPES-1:0] m);
+    first_slot = '0;
+    for (int i = OPEN_STRIPES - 1; i >= 0; i--)
       if (m[i])
-        first16 = 4'(i);
+        first_slot = SLOT_BITS'(i);
   endfunction
 
-  function automatic logic [4:0] first18(input logic [CONTEXTS-1:0] m);
-    first18 = 5'd0;
+  function automatic logic [CTX_BITS-1:0] first_ctx(input logic [CONTEXTS-1:0] m);
+    first_ctx = '0;
     for (int i = CONTEXTS - 1; i >= 0; i--)
       if (m[i])
-        first18 = 5'(i);
+        first_ctx = CTX_BITS'(i);
   endfunction
 
   function automatic logic [5:0] first64(input logic [63:0] m);
@@ -108,11 +111,11 @@ module ibw_alloc (
         first64 = 6'(i);
   endfunction
 
-  function automatic logic [4:0] encode18(input logic [CONTEXTS-1:0] m);
-    encode18 = 5'd0;
+  function automatic logic [CTX_BITS-1:0] encode_ctx(input logic [CONTEXTS-1:0] m);
+    encode_ctx = '0;
     for (int i = 0; i < CONTEXTS; i++)
       if (m[i])
-        encode18 = encode18 | 5'(i);
+        encode_ctx = encode_ctx | CTX_BITS'(i);
   endfunction
 
   // First bank of mask after bank last, in rotation order
@@ -130,7 +133,7 @@ module ibw_alloc (
   logic [4:0]  ctx_subport [CONTEXTS];
   logic [5:0]  ctx_row     [CONTEXTS];
   logic [2:0]  ctx_parity  [CONTEXTS];
-  logic [3:0]  ctx_slot    [CONTEXTS];
+  logic [SLOT_BITS-1:0] ctx_slot [CONTEXTS];
   logic [7:0]  ctx_used    [CONTEXTS];
   logic [3:0]  ctx_started [CONTEXTS];
   logic [15:0] ctx_idle    [CONTEXTS];
@@ -149,7 +152,7 @@ module ibw_alloc (
   logic [2:0]      row_live    [ROWS];
   logic [7:0]      row_members [ROWS];
 
-  logic [15:0] slot_used [BANKS];
+  logic [OPEN_STRIPES-1:0] slot_used [BANKS];
   logic [2:0]  last_parity [SUBPORTS];
 
   logic [7:0]  fail_mask;
@@ -355,7 +358,7 @@ module ibw_alloc (
       s2_data <= ib_head[255:0];
   end
 
-  logic [4:0]          free_count;
+  logic [COUNT_BITS-1:0] free_count;
 
   always_ff @(posedge clk_core) begin
     if (s2_load) begin
@@ -374,7 +377,8 @@ module ibw_alloc (
     // Ask for closes once per page start that will open a stripe
     if (s2_load)
       s2_lru_request <= !head_cut && (head_word == 2'd0) && !(|lookup_hit)
-                        && (free_count <= 5'd2 || (thrashing && free_count <= 5'(THRASH_FREE)));
+                        && (free_count <= COUNT_BITS'(2)
+                            || (thrashing && free_count <= COUNT_BITS'(THRASH_FREE)));
     else
       s2_lru_request <= 1'b0;
     if (s2_load || s2_replay) begin
@@ -388,38 +392,38 @@ module ibw_alloc (
   // ---------------------------------------------------------------
 
   logic [CONTEXTS-1:0] ctx_free;
-  logic [4:0]          ctx_cand;
+  logic [CTX_BITS-1:0] ctx_cand;
   logic                ctx_cand_ok;
   logic [5:0]          row_cand;
   logic                row_cand_ok;
-  logic [3:0]          slot_cand [BANKS];
+  logic [SLOT_BITS-1:0] slot_cand [BANKS];
   logic [7:0]          slot_cand_ok;
   logic                starved;
 
-  logic [4:0] free_total;
+  logic [COUNT_BITS-1:0] free_total;
   logic [CONTEXTS-1:0] ctx_free_soon;
 
   always_comb begin
-    free_total = 5'd0;
+    free_total = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       ctx_free[c] = (ctx_state[c] == CTX_FREE);
       ctx_free_soon[c] = ctx_free[c] || ctx_freed[c];
-      free_total = free_total + {4'd0, ctx_free[c]};
+      free_total = free_total + COUNT_BITS'(ctx_free[c]);
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
-      ctx_cand <= 5'd0;
+      ctx_cand <= '0;
       ctx_cand_ok <= 1'b0;
-      free_count <= 5'd0;
+      free_count <= '0;
       row_cand <= 6'd0;
       row_cand_ok <= 1'b0;
       slot_cand_ok <= 8'd0;
       starved <= 1'b0;
       idle_limit <= 16'd256;
     end else begin
-      ctx_cand <= first18(ctx_free_soon);
+      ctx_cand <= first_ctx(ctx_free_soon);
       ctx_cand_ok <= |ctx_free_soon;
       free_count <= free_total;
       row_cand <= first64(~row_busy);
@@ -430,7 +434,7 @@ module ibw_alloc (
       idle_limit <= stripe_idle;
     end
     for (int b = 0; b < BANKS; b++)
-      slot_cand[b] <= first16(~slot_used[b]);
+      slot_cand[b] <= first_slot(~slot_used[b]);
   end
 
   // ---------------------------------------------------------------
@@ -438,19 +442,19 @@ module ibw_alloc (
   // ---------------------------------------------------------------
 
   logic                dropping;
-  logic [4:0]          page_ctx;
+  logic [CTX_BITS-1:0] page_ctx;
   logic [2:0]          page_bank;
   logic [5:0]          page_row;
   logic [2:0]          page_parity;
-  logic [3:0]          page_slot;
+  logic [SLOT_BITS-1:0] page_slot;
   logic [3:0]          page_started;
 
   logic [CONTEXTS-1:0] hit_usable;
   logic                hit_any;
-  logic [4:0]          hit_ctx;
+  logic [CTX_BITS-1:0] hit_ctx;
   logic [5:0]          hit_row;
   logic [2:0]          hit_parity;
-  logic [3:0]          hit_slot;
+  logic [SLOT_BITS-1:0] hit_slot;
   logic [7:0]          hit_used;
   logic [3:0]          hit_started;
 
@@ -472,7 +476,7 @@ module ibw_alloc (
       end
     end
     hit_any = |hit_usable;
-    hit_ctx = encode18(hit_usable);
+    hit_ctx = encode_ctx(hit_usable);
   end
 
   logic       beat;
@@ -490,15 +494,15 @@ module ibw_alloc (
   logic [7:0] data_pref;
   logic [2:0] new_bank;
   logic       new_full;
-  logic [4:0] new_ctx;
+  logic [CTX_BITS-1:0] new_ctx;
   logic [5:0] new_row;
-  logic [3:0] new_slot;
+  logic [SLOT_BITS-1:0] new_slot;
   logic [3:0] started_now;
-  logic [4:0] beat_ctx;
+  logic [CTX_BITS-1:0] beat_ctx;
   logic [2:0] beat_bank;
   logic [5:0] beat_row;
   logic [2:0] beat_parity;
-  logic [3:0] beat_slot;
+  logic [SLOT_BITS-1:0] beat_slot;
   logic [1:0] beat_word;
 
   assign beat = s2_valid && !s2_cut;
@@ -531,7 +535,8 @@ module ibw_alloc (
       flush_banks[b] = seq_active[b] || (|closed_in_bank[b]);
   end
 
-  assign read_banks = ({7'd0, rd_now_valid} << rd_now_bank) | ({7'd0, rd_next_valid} << rd_next_bank);
+  assign read_banks = (rd_now_valid ? 8'd1 << rd_now_bank : 8'd0)
+                    | (rd_next_valid ? 8'd1 << rd_next_bank : 8'd0);
   assign data_pref = data_avail & ~read_banks;
   assign data_quiet = data_pref & ~flush_banks;
   assign new_bank = (|data_quiet) ? first8(data_quiet)
@@ -596,7 +601,7 @@ module ibw_alloc (
 
   logic [1:0]  s3_report;
   logic [63:0] s3_report_data;
-  logic [4:0]  s3_ctx;
+  logic [CTX_BITS-1:0] s3_ctx;
   logic        s3_end;
   logic        s3_report_ok;
   logic [1:0]  rp_count;
@@ -748,9 +753,10 @@ module ibw_alloc (
 
   // Close two stripes when a page needs a new one and fewer than two
   // contexts would stay free. A flushing stripe keeps its context for about
-  // eight cycles, so one close per open starves new stripes beyond 16 subports.
-  // Within 64 cycles of such a close, more subports are active than stripes,
-  // and the threshold rises to four free contexts.
+  // eight cycles, so one close per open starves new stripes once more than
+  // OPEN_STRIPES subports send. Within 64 cycles of such a close, more
+  // subports are active than stripes, and the threshold rises to four free
+  // contexts.
   assign lru_add = (s2_valid && s2_lru_request) ? 2'd2 : 2'd0;
 
   logic [7:0] thrash_time;
@@ -809,9 +815,9 @@ module ibw_alloc (
   // Flush sequencers, one per parity bank
   // ---------------------------------------------------------------
 
-  logic [4:0] seq_ctx     [BANKS];
+  logic [CTX_BITS-1:0] seq_ctx [BANKS];
   logic [5:0] seq_row     [BANKS];
-  logic [3:0] seq_slot    [BANKS];
+  logic [SLOT_BITS-1:0] seq_slot [BANKS];
   logic [3:0] seq_started [BANKS];
   logic [7:0] seq_members [BANKS];
   logic       seq_fail    [BANKS];
@@ -822,7 +828,7 @@ module ibw_alloc (
   logic [4:0] seq_write_wait [BANKS];
 
   logic [7:0]          seq_start;
-  logic [4:0]          start_ctx [BANKS];
+  logic [CTX_BITS-1:0] start_ctx [BANKS];
   logic [CONTEXTS-1:0] ctx_flush_start;
   logic [7:0]          flush_done;
 
@@ -833,7 +839,7 @@ module ibw_alloc (
       for (int c = 0; c < CONTEXTS; c++)
         closed_in_bank[b][c] = ((ctx_state[c] == CTX_CLOSED) || close_now[c]) && (ctx_parity[c] == 3'(b));
       seq_start[b] = !seq_active[b] && |closed_in_bank[b];
-      start_ctx[b] = first18(closed_in_bank[b]);
+      start_ctx[b] = first_ctx(closed_in_bank[b]);
       if (seq_start[b])
         ctx_flush_start[start_ctx[b]] = 1'b1;
       if (fl_grant[b] && seq_read[b] == 3'd3)
@@ -849,12 +855,11 @@ module ibw_alloc (
       fw_word[2*b +: 2] = seq_write[b][1:0];
       fw_map_valid[b] = (seq_write[b] == 3'd3);
       fw_members[8*b +: 8] = seq_members[b];
-      fw_slot[4*b +: 4] = seq_slot[b];
       fw_urgent[b] = starved || (seq_write_wait[b] >= 5'(URGENT_WAIT));
       fl_after_fw[b] = (seq_write[b] != seq_read[b]);
       fl_req[b] = seq_active[b] && (seq_read[b] < 3'd4)
                   && ((seq_write[b] == seq_read[b]) || fw_req[b]);
-      fl_entry[6*b +: 6] = {seq_slot[b], seq_read[b][1:0]};
+      fl_entry[ACC_ENTRY_BITS*b +: ACC_ENTRY_BITS] = {seq_slot[b], seq_read[b][1:0]};
       fl_zero[b] = !seq_started[b][seq_read[b][1:0]];
       fl_urgent[b] = starved || (seq_read_wait[b] >= 5'(URGENT_WAIT));
     end
@@ -926,7 +931,7 @@ module ibw_alloc (
           ctx_older[c][j] <= (c < j);
       end else begin
         // State
-        if (commit_open && new_ctx == 5'(c))
+        if (commit_open && new_ctx == CTX_BITS'(c))
           ctx_state[c] <= CTX_OPEN;
         else if (ctx_flush_start[c])
           ctx_state[c] <= CTX_FLUSH;
@@ -936,36 +941,36 @@ module ibw_alloc (
           ctx_state[c] <= CTX_FREE;
 
         // Page in progress
-        if (commit_start && new_ctx == 5'(c))
+        if (commit_start && new_ctx == CTX_BITS'(c))
           ctx_busy[c] <= 1'b1;
-        else if (grant_end && s3_ctx == 5'(c))
+        else if (grant_end && s3_ctx == CTX_BITS'(c))
           ctx_busy[c] <= 1'b0;
 
         // Close request
-        if (commit_open && new_ctx == 5'(c))
+        if (commit_open && new_ctx == CTX_BITS'(c))
           ctx_close[c] <= 1'b0;
-        if (commit_start && new_ctx == 5'(c) && new_full)
+        if (commit_start && new_ctx == CTX_BITS'(c) && new_full)
           ctx_close[c] <= 1'b1;
-        if (fail_act && (ctx_state[c] == CTX_OPEN || (commit_open && new_ctx == 5'(c))))
+        if (fail_act && (ctx_state[c] == CTX_OPEN || (commit_open && new_ctx == CTX_BITS'(c))))
           ctx_close[c] <= 1'b1;
 
         // Stripes that must flush before a failed bank takes effect
         if (ctx_freed[c])
           ctx_fail[c] <= 1'b0;
-        else if (fail_act && (ctx_state[c] != CTX_FREE || (commit_open && new_ctx == 5'(c))))
+        else if (fail_act && (ctx_state[c] != CTX_FREE || (commit_open && new_ctx == CTX_BITS'(c))))
           ctx_fail[c] <= 1'b1;
-        else if (commit_open && new_ctx == 5'(c))
+        else if (commit_open && new_ctx == CTX_BITS'(c))
           ctx_fail[c] <= 1'b0;
 
         // Idle time since the last page end
-        if ((commit_start && new_ctx == 5'(c)) || (grant_end && s3_ctx == 5'(c)))
+        if ((commit_start && new_ctx == CTX_BITS'(c)) || (grant_end && s3_ctx == CTX_BITS'(c)))
           ctx_idle[c] <= 16'd0;
         else if (ctx_state[c] == CTX_OPEN && !ctx_busy[c] && ctx_idle[c] != 16'hffff)
           ctx_idle[c] <= ctx_idle[c] + 16'd1;
 
         // Written order
         if (commit_start) begin
-          if (new_ctx == 5'(c))
+          if (new_ctx == CTX_BITS'(c))
             ctx_older[c] <= '0;
           else
             ctx_older[c][new_ctx] <= 1'b1;
@@ -976,16 +981,16 @@ module ibw_alloc (
 
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (commit_open && new_ctx == 5'(c)) begin
+      if (commit_open && new_ctx == CTX_BITS'(c)) begin
         ctx_subport[c] <= s2_subport;
         ctx_row[c] <= new_row;
         ctx_parity[c] <= new_parity;
         ctx_slot[c] <= new_slot;
         ctx_used[c] <= 8'd1 << new_bank;
-      end else if (commit_start && new_ctx == 5'(c)) begin
+      end else if (commit_start && new_ctx == CTX_BITS'(c)) begin
         ctx_used[c] <= ctx_used[c] | (8'd1 << new_bank);
       end
-      if ((commit_beat || commit_fill) && beat_ctx == 5'(c))
+      if ((commit_beat || commit_fill) && beat_ctx == CTX_BITS'(c))
         ctx_started[c] <= started_now | (4'd1 << beat_word);
     end
   end
@@ -1061,12 +1066,12 @@ module ibw_alloc (
 
   always_ff @(posedge clk_core) begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < 16; s++) begin
+      for (int s = 0; s < OPEN_STRIPES; s++) begin
         if (rst)
           slot_used[b][s] <= 1'b0;
-        else if (commit_open && new_parity == 3'(b) && new_slot == 4'(s))
+        else if (commit_open && new_parity == 3'(b) && new_slot == SLOT_BITS'(s))
           slot_used[b][s] <= 1'b1;
-        else if (fl_grant[b] && seq_read[b] == 3'd3 && seq_slot[b] == 4'(s))
+        else if (fl_grant[b] && seq_read[b] == 3'd3 && seq_slot[b] == SLOT_BITS'(s))
           slot_used[b][s] <= 1'b0;
       end
     end

@@ -34,9 +34,6 @@ module ibw_bank
   input  logic [1:0]   cmd_fw_word,
   input  logic         cmd_fw_map_valid,
   input  logic [7:0]   cmd_fw_members,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [SLOT_BITS-1:0] cmd_fw_slot,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         cmd_inj_valid,
   input  logic         cmd_inj_acc,
   input  logic [1:0]   cmd_inj_lane,

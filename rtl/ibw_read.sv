@@ -352,19 +352,15 @@ module ibw_read (
     .gated_clk   (clk_out)
   );
 
-  // XOR the eight returns
-  logic [287:0] xor_data;
-  logic         xor_last;
-  logic         xor_rebuilt;
-  logic         xor_corrected;
-  logic         xor_uncorrectable;
-  logic [287:0] return_sum;
-
-  always_comb begin
-    return_sum = '0;
-    for (int b = 0; b < 8; b++)
-      return_sum = return_sum ^ ret_data[b];
-  end
+  // XOR each pair of facing returns
+  // Partitions b and b+4 face each other across the spine, and each pair has
+  // its own register beside them, so that no return crosses more than half
+  // the spine before the wire stage.
+  logic [287:0]      pair_data [4];
+  logic [3:0]        pair_corrected;
+  logic [3:0]        pair_uncorrectable;
+  logic              xor_last;
+  logic              xor_rebuilt;
 
   always_ff @(posedge clk_core) begin
     if (rst)
@@ -374,14 +370,16 @@ module ibw_read (
   end
 
   always_ff @(posedge clk_xor) begin
-    xor_data <= return_sum;
+    for (int p = 0; p < 4; p++) begin
+      pair_data[p] <= ret_data[p] ^ ret_data[p + 4];
+      pair_corrected[p] <= ret_corrected[p] | ret_corrected[p + 4];
+      pair_uncorrectable[p] <= ret_uncorrectable[p] | ret_uncorrectable[p + 4];
+    end
     xor_last <= track_last[5];
     xor_rebuilt <= track_rebuilt[5];
-    xor_corrected <= |ret_corrected;
-    xor_uncorrectable <= |ret_uncorrectable;
   end
 
-  // Carry the word across the spine
+  // XOR the four pairs on the way across the spine
   logic [287:0] wire_data;
   logic         wire_last;
   logic         wire_rebuilt;
@@ -396,11 +394,11 @@ module ibw_read (
   end
 
   always_ff @(posedge clk_wire) begin
-    wire_data <= xor_data;
+    wire_data <= pair_data[0] ^ pair_data[1] ^ pair_data[2] ^ pair_data[3];
     wire_last <= xor_last;
     wire_rebuilt <= xor_rebuilt;
-    wire_corrected <= xor_corrected;
-    wire_uncorrectable <= xor_uncorrectable;
+    wire_corrected <= |pair_corrected;
+    wire_uncorrectable <= |pair_uncorrectable;
   end
 
   // Compute the syndromes of the four lanes

@@ -1,5 +1,7 @@
 // Bank scheduler and command bus
-module ibw_sched (
+module ibw_sched
+  import ibw_pkg::*;
+(
   input  logic         clk_core,
   input  logic         rst,
   input  logic         scan_en,
@@ -18,7 +20,7 @@ module ibw_sched (
   input  logic [5:0]   wb_row,
   input  logic [1:0]   wb_word,
   input  logic [2:0]   wb_parity,
-  input  logic [5:0]   wb_entry,
+  input  logic [ACC_ENTRY_BITS-1:0] wb_entry,
   input  logic         wb_first,
   input  logic         wb_map_valid,
   input  logic [16:0]  wb_map,
@@ -26,7 +28,7 @@ module ibw_sched (
 
   input  logic [7:0]   fl_req,
   input  logic [7:0]   fl_after_fw,
-  input  logic [47:0]  fl_entry,
+  input  logic [8*ACC_ENTRY_BITS-1:0] fl_entry,
   input  logic [7:0]   fl_zero,
   input  logic [7:0]   fl_urgent,
   output logic [7:0]   fl_grant,
@@ -36,7 +38,6 @@ module ibw_sched (
   input  logic [15:0]  fw_word,
   input  logic [7:0]   fw_map_valid,
   input  logic [63:0]  fw_members,
-  input  logic [31:0]  fw_slot,
   input  logic [7:0]   fw_urgent,
   output logic [7:0]   fw_grant,
 
@@ -64,17 +65,16 @@ module ibw_sched (
   output logic [16:0]  cmd_wr_map,
   output logic         cmd_upd_valid,
   output logic [2:0]   cmd_upd_bank,
-  output logic [5:0]   cmd_upd_entry,
+  output logic [ACC_ENTRY_BITS-1:0] cmd_upd_entry,
   output logic         cmd_upd_first,
   output logic [7:0]   cmd_fl_valid,
-  output logic [47:0]  cmd_fl_entry,
+  output logic [8*ACC_ENTRY_BITS-1:0] cmd_fl_entry,
   output logic [7:0]   cmd_fl_zero,
   output logic [7:0]   cmd_fw_valid,
   output logic [47:0]  cmd_fw_row,
   output logic [15:0]  cmd_fw_word,
   output logic [7:0]   cmd_fw_map_valid,
   output logic [63:0]  cmd_fw_members,
-  output logic [31:0]  cmd_fw_slot,
   output logic         cmd_inj_valid,
   output logic         cmd_inj_acc,
   output logic [1:0]   cmd_inj_lane,
@@ -142,21 +142,13 @@ module ibw_sched (
   assign rq_hold = fw_req & fw_urgent;
 
   // Error injection
-  logic inj_block;
+  // The disarm pulse goes out in the cycle of the hit, so the register clears
+  // at the edge that takes the command, and an arm written at that edge wins.
   logic inj_hit;
 
-  assign inj_hit = inj_armed && !inj_block && write_fire
+  assign inj_hit = inj_armed && write_fire
                    && (inj_acc ? (wb_parity == inj_bank) : (wb_bank == inj_bank));
-
-  always_ff @(posedge clk_core) begin
-    if (rst) begin
-      inj_block <= 1'b0;
-      inj_used <= 1'b0;
-    end else begin
-      inj_used <= inj_hit;
-      inj_block <= inj_hit || (inj_block && inj_armed);
-    end
-  end
+  assign inj_used = inj_hit;
 
   // Write bus register, clock gated
   logic write_clk;
@@ -218,14 +210,14 @@ module ibw_sched (
     end
     for (int b = 0; b < 8; b++) begin
       if (fl_grant[b]) begin
-        cmd_fl_entry[6*b +: 6] <= fl_entry[6*b +: 6];
+        cmd_fl_entry[ACC_ENTRY_BITS*b +: ACC_ENTRY_BITS]
+          <= fl_entry[ACC_ENTRY_BITS*b +: ACC_ENTRY_BITS];
         cmd_fl_zero[b] <= fl_zero[b];
       end
       if (fw_grant[b]) begin
         cmd_fw_row[6*b +: 6] <= fw_row[6*b +: 6];
         cmd_fw_word[2*b +: 2] <= fw_word[2*b +: 2];
         cmd_fw_members[8*b +: 8] <= fw_members[8*b +: 8];
-        cmd_fw_slot[4*b +: 4] <= fw_slot[4*b +: 4];
       end
     end
   end

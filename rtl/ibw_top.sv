@@ -1,5 +1,7 @@
 // Ingress buffer writer top
-module ibw_top (
+module ibw_top
+  import ibw_pkg::*;
+(
   input  logic         clk_core,
   input  logic         clk_rx,
   input  logic         rst_core_n,
@@ -129,7 +131,7 @@ module ibw_top (
   logic [5:0]   wb_row;
   logic [1:0]   wb_word;
   logic [2:0]   wb_parity;
-  logic [5:0]   wb_entry;
+  logic [ACC_ENTRY_BITS-1:0] wb_entry;
   logic         wb_first;
   logic         wb_map_valid;
   logic [16:0]  wb_map;
@@ -138,7 +140,7 @@ module ibw_top (
   // Flush requests
   logic [7:0]   fl_req;
   logic [7:0]   fl_after_fw;
-  logic [47:0]  fl_entry;
+  logic [8*ACC_ENTRY_BITS-1:0] fl_entry;
   logic [7:0]   fl_zero;
   logic [7:0]   fl_urgent;
   logic [7:0]   fl_grant;
@@ -147,7 +149,6 @@ module ibw_top (
   logic [15:0]  fw_word;
   logic [7:0]   fw_map_valid;
   logic [63:0]  fw_members;
-  logic [31:0]  fw_slot;
   logic [7:0]   fw_urgent;
   logic [7:0]   fw_grant;
 
@@ -166,17 +167,16 @@ module ibw_top (
   logic [16:0]  cmd_wr_map;
   logic         cmd_upd_valid;
   logic [2:0]   cmd_upd_bank;
-  logic [5:0]   cmd_upd_entry;
+  logic [ACC_ENTRY_BITS-1:0] cmd_upd_entry;
   logic         cmd_upd_first;
   logic [7:0]   cmd_fl_valid;
-  logic [47:0]  cmd_fl_entry;
+  logic [8*ACC_ENTRY_BITS-1:0] cmd_fl_entry;
   logic [7:0]   cmd_fl_zero;
   logic [7:0]   cmd_fw_valid;
   logic [47:0]  cmd_fw_row;
   logic [15:0]  cmd_fw_word;
   logic [7:0]   cmd_fw_map_valid;
   logic [63:0]  cmd_fw_members;
-  logic [31:0]  cmd_fw_slot;
   logic         cmd_inj_valid;
   logic         cmd_inj_acc;
   logic [1:0]   cmd_inj_lane;
@@ -331,7 +331,6 @@ module ibw_top (
     .fw_word       (fw_word),
     .fw_map_valid  (fw_map_valid),
     .fw_members    (fw_members),
-    .fw_slot       (fw_slot),
     .fw_urgent     (fw_urgent),
     .fw_grant      (fw_grant)
   );
@@ -370,7 +369,6 @@ module ibw_top (
     .fw_word          (fw_word),
     .fw_map_valid     (fw_map_valid),
     .fw_members       (fw_members),
-    .fw_slot          (fw_slot),
     .fw_urgent        (fw_urgent),
     .fw_grant         (fw_grant),
     .inj_armed        (inj_armed),
@@ -406,7 +404,6 @@ module ibw_top (
     .cmd_fw_word      (cmd_fw_word),
     .cmd_fw_map_valid (cmd_fw_map_valid),
     .cmd_fw_members   (cmd_fw_members),
-    .cmd_fw_slot      (cmd_fw_slot),
     .cmd_inj_valid    (cmd_inj_valid),
     .cmd_inj_acc      (cmd_inj_acc),
     .cmd_inj_lane     (cmd_inj_lane),
@@ -482,14 +479,13 @@ module ibw_top (
     .cmd_upd_entry         (cmd_upd_entry),
     .cmd_upd_first         (cmd_upd_first),
     .cmd_fl_valid          (cmd_fl_valid[0]),
-    .cmd_fl_entry          (cmd_fl_entry[5:0]),
+    .cmd_fl_entry          (cmd_fl_entry[ACC_ENTRY_BITS*0 +: ACC_ENTRY_BITS]),
     .cmd_fl_zero           (cmd_fl_zero[0]),
     .cmd_fw_valid          (cmd_fw_valid[0]),
     .cmd_fw_row            (cmd_fw_row[5:0]),
     .cmd_fw_word           (cmd_fw_word[1:0]),
     .cmd_fw_map_valid      (cmd_fw_map_valid[0]),
     .cmd_fw_members        (cmd_fw_members[7:0]),
-    .cmd_fw_slot           (cmd_fw_slot[3:0]),
     .cmd_inj_valid         (cmd_inj_valid),
     .cmd_inj_acc           (cmd_inj_acc),
     .cmd_inj_lane          (cmd_inj_lane),
@@ -528,14 +524,13 @@ module ibw_top (
     .cmd_upd_entry         (cmd_upd_entry),
     .cmd_upd_first         (cmd_upd_first),
     .cmd_fl_valid          (cmd_fl_valid[1]),
-    .cmd_fl_entry          (cmd_fl_entry[11:6]),
+    .cmd_fl_entry          (cmd_fl_entry[ACC_ENTRY_BITS*1 +: ACC_ENTRY_BITS]),
     .cmd_fl_zero           (cmd_fl_zero[1]),
     .cmd_fw_valid          (cmd_fw_valid[1]),
     .cmd_fw_row            (cmd_fw_row[11:6]),
     .cmd_fw_word           (cmd_fw_word[3:2]),
     .cmd_fw_map_valid      (cmd_fw_map_valid[1]),
     .cmd_fw_members        (cmd_fw_members[15:8]),
-    .cmd_fw_slot           (cmd_fw_slot[7:4]),
     .cmd_inj_valid         (cmd_inj_valid),
     .cmd_inj_acc           (cmd_inj_acc),
     .cmd_inj_lane          (cmd_inj_lane),
@@ -574,14 +569,13 @@ module ibw_top (
     .cmd_upd_entry         (cmd_upd_entry),
     .cmd_upd_first         (cmd_upd_first),
     .cmd_fl_valid          (cmd_fl_valid[2]),
-    .cmd_fl_entry          (cmd_fl_entry[17:12]),
+    .cmd_fl_entry          (cmd_fl_entry[ACC_ENTRY_BITS*2 +: ACC_ENTRY_BITS]),
     .cmd_fl_zero           (cmd_fl_zero[2]),
     .cmd_fw_valid          (cmd_fw_valid[2]),
     .cmd_fw_row            (cmd_fw_row[17:12]),
     .cmd_fw_word           (cmd_fw_word[5:4]),
     .cmd_fw_map_valid      (cmd_fw_map_valid[2]),
     .cmd_fw_members        (cmd_fw_members[23:16]),
-    .cmd_fw_slot           (cmd_fw_slot[11:8]),
     .cmd_inj_valid         (cmd_inj_valid),
     .cmd_inj_acc           (cmd_inj_acc),
     .cmd_inj_lane          (cmd_inj_lane),
@@ -620,14 +614,13 @@ module ibw_top (
     .cmd_upd_entry         (cmd_upd_entry),
     .cmd_upd_first         (cmd_upd_first),
     .cmd_fl_valid          (cmd_fl_valid[3]),
-    .cmd_fl_entry          (cmd_fl_entry[23:18]),
+    .cmd_fl_entry          (cmd_fl_entry[ACC_ENTRY_BITS*3 +: ACC_ENTRY_BITS]),
     .cmd_fl_zero           (cmd_fl_zero[3]),
     .cmd_fw_valid          (cmd_fw_valid[3]),
     .cmd_fw_row            (cmd_fw_row[23:18]),
     .cmd_fw_word           (cmd_fw_word[7:6]),
     .cmd_fw_map_valid      (cmd_fw_map_valid[3]),
     .cmd_fw_members        (cmd_fw_members[31:24]),
-    .cmd_fw_slot           (cmd_fw_slot[15:12]),
     .cmd_inj_valid         (cmd_inj_valid),
     .cmd_inj_acc           (cmd_inj_acc),
     .cmd_inj_lane          (cmd_inj_lane),
@@ -666,14 +659,13 @@ module ibw_top (
     .cmd_upd_entry         (cmd_upd_entry),
     .cmd_upd_first         (cmd_upd_first),
     .cmd_fl_valid          (cmd_fl_valid[4]),
-    .cmd_fl_entry          (cmd_fl_entry[29:24]),
+    .cmd_fl_entry          (cmd_fl_entry[ACC_ENTRY_BITS*4 +: ACC_ENTRY_BITS]),
     .cmd_fl_zero           (cmd_fl_zero[4]),
     .cmd_fw_valid          (cmd_fw_valid[4]),
     .cmd_fw_row            (cmd_fw_row[29:24]),
     .cmd_fw_word           (cmd_fw_word[9:8]),
     .cmd_fw_map_valid      (cmd_fw_map_valid[4]),
     .cmd_fw_members        (cmd_fw_members[39:32]),
-    .cmd_fw_slot           (cmd_fw_slot[19:16]),
     .cmd_inj_valid         (cmd_inj_valid),
     .cmd_inj_acc           (cmd_inj_acc),
     .cmd_inj_lane          (cmd_inj_lane),
@@ -712,14 +704,13 @@ module ibw_top (
     .cmd_upd_entry         (cmd_upd_entry),
     .cmd_upd_first         (cmd_upd_first),
     .cmd_fl_valid          (cmd_fl_valid[5]),
-    .cmd_fl_entry          (cmd_fl_entry[35:30]),
+    .cmd_fl_entry          (cmd_fl_entry[ACC_ENTRY_BITS*5 +: ACC_ENTRY_BITS]),
     .cmd_fl_zero           (cmd_fl_zero[5]),
     .cmd_fw_valid          (cmd_fw_valid[5]),
     .cmd_fw_row            (cmd_fw_row[35:30]),
     .cmd_fw_word           (cmd_fw_word[11:10]),
     .cmd_fw_map_valid      (cmd_fw_map_valid[5]),
     .cmd_fw_members        (cmd_fw_members[47:40]),
-    .cmd_fw_slot           (cmd_fw_slot[23:20]),
     .cmd_inj_valid         (cmd_inj_valid),
     .cmd_inj_acc           (cmd_inj_acc),
     .cmd_inj_lane          (cmd_inj_lane),
@@ -758,14 +749,13 @@ module ibw_top (
     .cmd_upd_entry         (cmd_upd_entry),
     .cmd_upd_first         (cmd_upd_first),
     .cmd_fl_valid          (cmd_fl_valid[6]),
-    .cmd_fl_entry          (cmd_fl_entry[41:36]),
+    .cmd_fl_entry          (cmd_fl_entry[ACC_ENTRY_BITS*6 +: ACC_ENTRY_BITS]),
     .cmd_fl_zero           (cmd_fl_zero[6]),
     .cmd_fw_valid          (cmd_fw_valid[6]),
     .cmd_fw_row            (cmd_fw_row[41:36]),
     .cmd_fw_word           (cmd_fw_word[13:12]),
     .cmd_fw_map_valid      (cmd_fw_map_valid[6]),
     .cmd_fw_members        (cmd_fw_members[55:48]),
-    .cmd_fw_slot           (cmd_fw_slot[27:24]),
     .cmd_inj_valid         (cmd_inj_valid),
     .cmd_inj_acc           (cmd_inj_acc),
     .cmd_inj_lane          (cmd_inj_lane),
@@ -804,14 +794,13 @@ module ibw_top (
     .cmd_upd_entry         (cmd_upd_entry),
     .cmd_upd_first         (cmd_upd_first),
     .cmd_fl_valid          (cmd_fl_valid[7]),
-    .cmd_fl_entry          (cmd_fl_entry[47:42]),
+    .cmd_fl_entry          (cmd_fl_entry[ACC_ENTRY_BITS*7 +: ACC_ENTRY_BITS]),
     .cmd_fl_zero           (cmd_fl_zero[7]),
     .cmd_fw_valid          (cmd_fw_valid[7]),
     .cmd_fw_row            (cmd_fw_row[47:42]),
     .cmd_fw_word           (cmd_fw_word[15:14]),
     .cmd_fw_map_valid      (cmd_fw_map_valid[7]),
     .cmd_fw_members        (cmd_fw_members[63:56]),
-    .cmd_fw_slot           (cmd_fw_slot[31:28]),
     .cmd_inj_valid         (cmd_inj_valid),
     .cmd_inj_acc           (cmd_inj_acc),
     .cmd_inj_lane          (cmd_inj_lane),
