@@ -67,11 +67,12 @@
       "+test=reset_core",
       "+test=reset_both",
       "+test=review",
-      "+test=stress"
+      "+test=stress +seed=1",
+      "+test=stress +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "tb/ibw_model_pkg.sv",
   "macros": [
     "kit/models/fakeram_256x64.v",
     "kit/models/fakeram7_256x32.v",

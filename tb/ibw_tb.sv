@@ -1,0 +1,1661 @@
+// Top-level testbench of the ingress buffer writer
+module ibw_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ibw_model_pkg::*;
+
+  // Run options
+  real period_ns = 1.0;
+  real rx_period_ns = 1.28;
+  real rx_offset_ns;
+  real reset_min_ns = 20.5;
+  real drive_ns = 0.1;
+  string test_name = "workload";
+  int seed = 1;
+  real time_limit_ns = 400000.0;
+
+  // Ports
+  logic clk_core = 0;
+  logic clk_rx = 0;
+  logic rst_core_n = 0;
+  logic rst_rx_n = 0;
+
+  logic rx_valid = 0;
+  logic rx_ready;
+  logic [255:0] rx_data = '0;
+  logic rx_sop = 0;
+  logic [1:0] rx_sop_lane = 0;
+  logic rx_eop = 0;
+  logic [4:0] rx_eop_byte = 0;
+  logic [4:0] rx_subport = 0;
+  logic rx_ctrl = 0;
+  logic rx_error = 0;
+
+  logic rd_req_valid = 0;
+  logic rd_req_ready;
+  logic [2:0] rd_req_bank = 0;
+  logic [5:0] rd_req_row = 0;
+  logic [1:0] rd_req_beats = 0;
+  logic [1:0] rd_req_op = 0;
+  logic rd_data_valid;
+  logic [255:0] rd_data;
+  logic rd_data_last;
+  logic rd_data_err;
+  logic rd_data_rebuilt;
+
+  logic st_valid;
+  logic st_ready = 0;
+  logic [63:0] st_data;
+
+  logic [43:0] scan_out;
+
+  ibw_top dut (
+    .clk_core        (clk_core),
+    .clk_rx          (clk_rx),
+    .rst_core_n      (rst_core_n),
+    .rst_rx_n        (rst_rx_n),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (44'd0),
+    .scan_out        (scan_out),
+    .rx_valid        (rx_valid),
+    .rx_ready        (rx_ready),
+    .rx_data         (rx_data),
+    .rx_sop          (rx_sop),
+    .rx_sop_lane     (rx_sop_lane),
+    .rx_eop          (rx_eop),
+    .rx_eop_byte     (rx_eop_byte),
+    .rx_subport      (rx_subport),
+    .rx_ctrl         (rx_ctrl),
+    .rx_error        (rx_error),
+    .rd_req_valid    (rd_req_valid),
+    .rd_req_ready    (rd_req_ready),
+    .rd_req_bank     (rd_req_bank),
+    .rd_req_row      (rd_req_row),
+    .rd_req_beats    (rd_req_beats),
+    .rd_req_op       (rd_req_op),
+    .rd_data_valid   (rd_data_valid),
+    .rd_data         (rd_data),
+    .rd_data_last    (rd_data_last),
+    .rd_data_err     (rd_data_err),
+    .rd_data_rebuilt (rd_data_rebuilt),
+    .st_valid        (st_valid),
+    .st_ready        (st_ready),
+    .st_data         (st_data)
+  );
+
+  ibw_model model = new();
+
+  int cyc;
+  int rx_cyc;
+  bit running;
+
+  // Traffic and reader settings, changed by the tests
+  int mac_pack_pct = 60;
+  int mac_gap_pct = 10;
+  int mac_gap_max = 3;
+  bit mac_lane_random = 1;
+  int st_ready_pct = 85;
+  bit rd_auto = 1;
+  int rd_gap_pct = 10;
+  int rd_gap_max = 3;
+  int op_read_release_pct = 60;
+  int op_split_pct = 15;
+  int op_double_pct = 10;
+  int op_release_pct = 8;
+  bit [7:0] hold_mask = 0;
+  int hold_cap = 1000;
+
+  bit tr_on;
+  int tr_subports = 8;
+  int tr_sub_base = 0;
+  bit tr_round_robin;
+  int tr_min_len = 64;
+  int tr_max_len = 2000;
+  int tr_small_pct = 50;
+  int tr_fixed_len;
+  int tr_err_pct = 3;
+  int tr_ctrl_pct = 0;
+  int tr_next_sub;
+  int frame_tags;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  //
+  // Inputs change drive_ns after the edge that computes them, because Verilator may
+  // commit a process's nonblocking writes at an edge before the design samples them.
+  // Processes keep flags beside their object handles: Verilator 5.046 misjudged a
+  // handle's test against null after a conditional assignment in the same process.
+
+  task automatic run_clocks();
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(rx_offset_ns);
+        forever #(rx_period_ns / 2.0) clk_rx = ~clk_rx;
+      end
+    join_none
+  endtask
+
+  always @(posedge clk_core) cyc <= cyc + 1;
+  always @(posedge clk_rx) rx_cyc <= rx_cyc + 1;
+
+  // Track the largest count of rows with live pages over the last cycles
+  int live_rows_max;
+  int live_rows_age;
+  always @(posedge clk_core) begin
+    int rows;
+    rows = model.live_rows();
+    if (rows >= live_rows_max || live_rows_age > 128) begin
+      live_rows_max = rows;
+      live_rows_age = 0;
+    end else begin
+      live_rows_age++;
+    end
+    model.live_rows_recent = live_rows_max;
+  end
+
+  function automatic int urange(int low, int high);
+    if (high <= low) return low;
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom_range(99)) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // MAC driver
+
+  ibw_packet mac_q[$];
+  ibw_packet bus_cur;
+  bit bus_open;
+  int bus_pos;
+  bit beat_pending;
+  ibw_packet beat_start;
+  ibw_packet beat_end;
+  ibw_packet beat_cont;
+  bit has_start;
+  bit has_end;
+  bit has_cont;
+  int mac_gap;
+  bit mac_marker_due;
+  int rx_accepts;
+  ibw_packet last_marker;
+
+  function automatic bit mac_busy();
+    return beat_pending || bus_open || mac_q.size() > 0;
+  endfunction
+
+  function automatic void mac_abandon();
+    if (beat_pending && has_start) begin
+      beat_start.beat_ns.delete();
+      beat_start.beats_sent = 0;
+      mac_q.push_front(beat_start);
+    end
+    bus_open = 0;
+    beat_pending = 0;
+    has_start = 0;
+    has_end = 0;
+    has_cont = 0;
+    mac_gap = 0;
+  endfunction
+
+  function automatic void mac_taken();
+    real now = $realtime;
+    rx_accepts++;
+    if (has_cont) begin
+      beat_cont.beat_ns.push_back(now);
+      if (has_end) begin
+        beat_cont.eop_sent = 1;
+        if (beat_cont.ctrl) model.frame_end_sent(beat_cont);
+      end
+    end
+    if (has_start) begin
+      beat_start.beat_ns.push_back(now);
+      if (!rst_core_n) beat_start.lost = 1;
+      else model.add_packet(beat_start);
+    end
+    beat_pending = 0;
+  endfunction
+
+  task automatic mac_build();
+    logic [255:0] data;
+    bit sop;
+    bit eop;
+    int lane;
+    int eop_byte;
+    int subport;
+    bit ctrl;
+    bit error;
+    bit any;
+    int n;
+    int lane_min;
+    int start_lane;
+    bit can;
+    bit bus_free;
+    ibw_packet next;
+
+    sop = 0;
+    eop = 0;
+    any = 0;
+    lane = urange(0, 3);
+    eop_byte = urange(0, 31);
+    subport = urange(0, 31);
+    ctrl = chance(50);
+    error = chance(50);
+    for (int i = 0; i < 8; i++) data[32 * i +: 32] = $urandom;
+    has_start = 0;
+    has_end = 0;
+    has_cont = 0;
+    bus_free = !bus_open;
+
+    // Continue the packet on the bus
+    if (!bus_free) begin
+      n = bus_cur.len - bus_pos;
+      if (n > 32) n = 32;
+      for (int i = 0; i < n; i++) data[8 * i +: 8] = bus_cur.data[bus_pos + i];
+      bus_pos += n;
+      bus_cur.beats_sent++;
+      beat_cont = bus_cur;
+      has_cont = 1;
+      any = 1;
+      if (bus_pos == bus_cur.len) begin
+        eop = 1;
+        eop_byte = n - 1;
+        error = bus_cur.error;
+        beat_end = bus_cur;
+        has_end = 1;
+        bus_open = 0;
+        bus_free = 1;
+      end else if (bus_cur.gap_after_beat == bus_cur.beats_sent - 1) begin
+        mac_gap = bus_cur.gap_cycles;
+      end
+    end
+
+    // Start the next packet, packed behind the end when it fits
+    if (bus_free && mac_q.size() > 0 && mac_gap == 0) begin
+      next = mac_q[0];
+      lane_min = eop ? eop_byte / 8 + 1 : 0;
+      can = lane_min <= 3 && (!eop || chance(mac_pack_pct));
+      start_lane = lane_min;
+      if (can) begin
+        if (next.force_lane >= 0) begin
+          start_lane = next.force_lane;
+          if (start_lane < lane_min) can = 0;
+        end else if (mac_lane_random) begin
+          start_lane = urange(lane_min, 3);
+        end
+      end
+      if (can) begin
+        n = 32 - 8 * start_lane;
+        void'(mac_q.pop_front());
+        sop = 1;
+        lane = start_lane;
+        subport = next.subport;
+        ctrl = next.ctrl;
+        next.sop_offset = 8 * start_lane;
+        next.beats_sent = 1;
+        for (int i = 0; i < n; i++) data[8 * (8 * start_lane + i) +: 8] = next.data[i];
+        bus_pos = n;
+        bus_cur = next;
+        bus_open = 1;
+        beat_start = next;
+        has_start = 1;
+        any = 1;
+        if (next.gap_after_beat == 0) mac_gap = next.gap_cycles;
+      end
+    end
+
+    if (any) begin
+      beat_pending = 1;
+      rx_valid <= #(drive_ns) 1;
+      rx_data <= #(drive_ns) data;
+      rx_sop <= #(drive_ns) sop;
+      rx_sop_lane <= #(drive_ns) 2'(lane);
+      rx_eop <= #(drive_ns) eop;
+      rx_eop_byte <= #(drive_ns) 5'(eop_byte);
+      rx_subport <= #(drive_ns) 5'(subport);
+      rx_ctrl <= #(drive_ns) ctrl;
+      rx_error <= #(drive_ns) error;
+      if (mac_gap == 0 && chance(mac_gap_pct)) mac_gap = urange(1, mac_gap_max);
+    end else begin
+      rx_valid <= #(drive_ns) 0;
+    end
+  endtask
+
+  task automatic mac_loop();
+    forever begin
+      @(posedge clk_rx);
+      if (beat_pending && rx_valid && rx_ready) mac_taken();
+      if (!rst_rx_n) begin
+        if (beat_pending || bus_open) mac_abandon();
+        rx_valid <= #(drive_ns) 0;
+        continue;
+      end
+      if (mac_marker_due) begin
+        mac_marker_due = 0;
+        last_marker = new(64, 5'd31);
+        mac_q.push_front(last_marker);
+      end
+      if (beat_pending) continue;
+      if (mac_gap > 0) begin
+        mac_gap--;
+        rx_valid <= #(drive_ns) 0;
+        continue;
+      end
+      mac_build();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic generator
+
+  function automatic int pick_len();
+    if (tr_fixed_len > 0) return tr_fixed_len;
+    if (chance(tr_small_pct)) return urange(tr_min_len, tr_min_len + 192 < tr_max_len ? tr_min_len + 192 : tr_max_len);
+    return urange(tr_min_len, tr_max_len);
+  endfunction
+
+  function automatic ibw_packet make_packet(int subport, int len, bit error = 0);
+    ibw_packet p = new(len, 5'(subport));
+    p.error = error;
+    return p;
+  endfunction
+
+  function automatic ibw_packet make_frame(bit [7:0] opcode, bit [7:0] address, bit [31:0] value,
+                                            int len = 64, bit error = 0);
+    ibw_packet p = new(len, 5'(urange(0, 30)));
+    p.set_frame(opcode, address, 8'(frame_tags++), value);
+    p.error = error;
+    return p;
+  endfunction
+
+  function automatic ibw_packet random_read_frame();
+    bit [7:0] address;
+    case (urange(0, 5))
+      0: address = REG_ID;
+      1: address = REG_FAILED_BANK;
+      2: address = REG_STRIPE_IDLE;
+      3: address = REG_CNT_CTRL;
+      4: address = REG_CNT_DROPPED;
+      default: address = REG_CNT_REBUILT;
+    endcase
+    return make_frame(8'd2, address, $urandom, urange(64, 160));
+  endfunction
+
+  task automatic traffic_loop();
+    forever begin
+      @(posedge clk_rx);
+      if (!tr_on || mac_q.size() >= 4) continue;
+      if (tr_ctrl_pct > 0 && chance(tr_ctrl_pct)) begin
+        mac_q.push_back(random_read_frame());
+      end else begin
+        int subport;
+        if (tr_round_robin) begin
+          subport = tr_sub_base + tr_next_sub;
+          tr_next_sub = (tr_next_sub + 1) % tr_subports;
+        end else begin
+          subport = tr_sub_base + urange(0, tr_subports - 1);
+        end
+        mac_q.push_back(make_packet(subport, pick_len(), chance(tr_err_pct)));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Status monitor
+
+  int last_status_cycle;
+
+  task automatic status_loop();
+    forever begin
+      @(posedge clk_core);
+      if (running && rst_core_n && st_valid && st_ready) begin
+        model.status_word(st_data, cyc);
+        last_status_cycle = cyc;
+      end
+      st_ready <= #(drive_ns) chance(st_ready_pct);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Egress reader
+
+  ibw_page avail[$];
+  ibw_page held[$];
+  ibw_request req_q[$];
+  ibw_request cur_req;
+  bit cur_has;
+  int rd_gap;
+  int rd_last_accept;
+
+  function automatic ibw_request make_request(ibw_page page, int op);
+    ibw_request r = new();
+    r.page = page;
+    r.op = op;
+    r.bank = page.bank;
+    r.row = page.row;
+    r.beats = page.beats;
+    return r;
+  endfunction
+
+  function automatic void issue(ibw_page page, int op);
+    req_q.push_back(make_request(page, op));
+  endfunction
+
+  // Choose how the egress treats one page
+  function automatic void plan(ibw_page page);
+    int r = urange(0, 99);
+    if (r < op_read_release_pct) begin
+      issue(page, OP_READ_RELEASE);
+    end else if (r < op_read_release_pct + op_split_pct) begin
+      issue(page, OP_READ);
+      issue(page, chance(20) ? OP_RESERVED : OP_RELEASE);
+    end else if (r < op_read_release_pct + op_split_pct + op_double_pct) begin
+      issue(page, OP_READ);
+      issue(page, OP_READ);
+      issue(page, OP_READ_RELEASE);
+    end else if (r < op_read_release_pct + op_split_pct + op_double_pct + op_release_pct) begin
+      issue(page, OP_RELEASE);
+    end else begin
+      issue(page, OP_READ_RELEASE);
+    end
+  endfunction
+
+  function automatic void reader_reset();
+    ibw_request dummy = new();
+    avail.delete();
+    held.delete();
+    req_q.delete();
+    dummy.op = OP_RELEASE;
+    dummy.dummy = 1;
+    cur_req = dummy;
+    cur_has = 1;
+    rd_gap = 0;
+  endfunction
+
+  function automatic bit reader_busy();
+    return cur_has || req_q.size() > 0 || model.rq.size() > 0 || rd_auto && avail.size() > 0;
+  endfunction
+
+  task automatic reader_loop();
+    forever begin
+      @(posedge clk_core);
+      if (cur_has && rd_req_valid && rd_req_ready) begin
+        rd_last_accept = cyc;
+        if (rst_core_n) model.read_accept(cur_req, cyc);
+        cur_has = 0;
+        if (chance(rd_gap_pct)) rd_gap = urange(1, rd_gap_max);
+      end
+      while (model.new_pages.size() > 0) begin
+        ibw_page page = model.new_pages.pop_front();
+        if (hold_mask[page.bank]) begin
+          held.push_back(page);
+          if (held.size() > hold_cap) avail.push_back(held.pop_front());
+        end else begin
+          avail.push_back(page);
+        end
+      end
+      if (!cur_has && rst_core_n) begin
+        if (rd_gap > 0) begin
+          rd_gap--;
+        end else begin
+          if (req_q.size() == 0 && rd_auto && avail.size() > 0) plan(avail.pop_front());
+          if (req_q.size() > 0) begin
+            cur_req = req_q.pop_front();
+            cur_has = 1;
+          end
+        end
+      end
+      rd_req_valid <= #(drive_ns) cur_has;
+      if (cur_has) begin
+        rd_req_bank <= #(drive_ns) 3'(cur_req.bank);
+        rd_req_row <= #(drive_ns) 6'(cur_req.row);
+        rd_req_beats <= #(drive_ns) 2'(cur_req.beats - 1);
+        rd_req_op <= #(drive_ns) 2'(cur_req.op);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Protocol checks
+
+  int rx_up_edges;
+  int rx_core_low_edges;
+  int core_up_edges;
+  logic st_valid_q;
+  logic st_ready_q;
+  logic [63:0] st_data_q;
+  bit rd_idle;
+  bit rd_idle_q;
+
+  // Outputs are judged only once the first reset has acted, since a netlist starts from random state
+  always @(posedge clk_rx) begin
+    if (running && !rst_rx_n && rx_ready) model.error("rx_ready is high while rst_rx_n is low");
+    if (!rst_core_n) rx_core_low_edges++;
+    else rx_core_low_edges = 0;
+    if (running && rx_core_low_edges >= 4 && rx_ready)
+      model.error($sformatf("rx_ready is high %0d clk_rx edges after rst_core_n fell", rx_core_low_edges));
+    if (!rst_rx_n || !rst_core_n) rx_up_edges = 0;
+    else if (rx_up_edges < 1000) rx_up_edges++;
+    if (running && rx_up_edges >= 1 && rx_up_edges <= 4 && rx_ready)
+      model.error($sformatf("rx_ready is high at clk_rx edge %0d after both resets ended", rx_up_edges));
+    if (running && rst_rx_n && rst_core_n && $isunknown(rx_ready)) model.error("rx_ready is unknown");
+  end
+
+  always @(posedge clk_core) begin
+    if (running && !rst_core_n && (rd_req_ready || st_valid || rd_data_valid))
+      model.error($sformatf("port active while rst_core_n is low (rd_req_ready %b st_valid %b rd_data_valid %b)",
+                            rd_req_ready, st_valid, rd_data_valid));
+    if (!rst_core_n) core_up_edges = 0;
+    else if (core_up_edges < 1000) core_up_edges++;
+    if (running && core_up_edges >= 1 && core_up_edges <= 2 && (rd_req_ready || st_valid))
+      model.error($sformatf("rd_req_ready or st_valid is high at clk_core edge %0d after rst_core_n rose", core_up_edges));
+    if (running && rst_core_n && $isunknown({rd_req_ready, st_valid, rd_data_valid}))
+      model.error("a ready or valid output is unknown");
+    if (running && rst_core_n && st_valid_q && !st_ready_q && core_up_edges > 1) begin
+      if (!st_valid) model.error("st_valid fell before its word was taken");
+      else if (st_data !== st_data_q) model.error("st_data changed while st_ready was low");
+    end
+    st_valid_q <= st_valid;
+    st_ready_q <= st_ready;
+    st_data_q <= st_data;
+    rd_idle = running && rst_core_n && core_up_edges > 16 && model.rq.size() == 0 && cyc - rd_last_accept > 4;
+    if (rd_idle && rd_idle_q && !rd_req_ready) model.error("rd_req_ready is low with no request outstanding");
+    rd_idle_q <= rd_idle;
+    if (running && rst_core_n && rd_data_valid) model.read_beat(rd_data, rd_data_last, rd_data_err, rd_data_rebuilt, cyc);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Helpers for the tests
+
+  task automatic clocks(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  function automatic void progress(string text);
+    $display("[%.1f ns] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  task automatic wait_done(ibw_packet p, int limit = 100000);
+    int start = cyc;
+    while (!p.done && !p.lost) begin
+      @(posedge clk_core);
+      if (cyc - start > limit) begin
+        model.error($sformatf("%s not reported within %0d cycles", p.name(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_until_sent();
+    int start = cyc;
+    while (mac_busy()) begin
+      @(posedge clk_core);
+      if (cyc - start > 200000) begin
+        model.error("MAC queue does not drain");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_reports(int limit = 100000);
+    int start = cyc;
+    while (model.pending() > 0) begin
+      bit only_affected = 1;
+      foreach (model.expect_q[i]) if (!model.expect_q[i].may_cut) only_affected = 0;
+      if (only_affected && cyc - last_status_cycle > 2000) break;
+      @(posedge clk_core);
+      if (cyc - start > limit) begin
+        model.error($sformatf("%0d packets not reported within %0d cycles, first %s",
+                              model.pending(), limit, model.expect_q[0].name()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_reads(int limit = 100000);
+    int start = cyc;
+    while (reader_busy()) begin
+      @(posedge clk_core);
+      if (cyc - start > limit) begin
+        model.error("egress reads do not complete");
+        return;
+      end
+    end
+  endtask
+
+  // Stop the MAC and let every report and read finish
+  task automatic quiesce(int extra = 100);
+    tr_on = 0;
+    wait_until_sent();
+    wait_reports();
+    wait_reads();
+    clocks(extra);
+  endtask
+
+  task automatic ctrl_op(bit [7:0] opcode, bit [7:0] address, bit [31:0] value, output bit [63:0] ack,
+                         input bit quiet = 0, int len = 64, bit error = 0);
+    ibw_packet p = make_frame(opcode, address, value, len, error);
+    p.check_value = quiet;
+    mac_q.push_back(p);
+    wait_done(p);
+    ack = p.ack;
+  endtask
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] value, input bit quiet = 1);
+    bit [63:0] ack;
+    ctrl_op(8'd1, address, value, ack, quiet);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] value, input bit quiet = 1);
+    bit [63:0] ack;
+    ctrl_op(8'd2, address, 0, ack, quiet);
+    value = ack[31:0];
+  endtask
+
+  // Read every counter at a quiet point, where the model predicts them exactly
+  task automatic check_counters();
+    bit [31:0] value;
+    quiesce();
+    reg_read(REG_CNT_CORRECTED, value);
+    reg_read(REG_CNT_UNCORRECTABLE, value);
+    reg_read(REG_CNT_REBUILT, value);
+    reg_read(REG_CNT_DROPPED, value);
+    reg_read(REG_CNT_CTRL, value);
+    progress($sformatf("counters corrected %0d uncorrectable %0d rebuilt %0d dropped %0d frames %0d",
+                       model.cnt_corrected, model.cnt_uncorrectable, model.cnt_rebuilt, model.cnt_dropped,
+                       model.cnt_ctrl));
+  endtask
+
+  // Move a reset edge off any clock edge
+  function automatic real off_edges(real delay);
+    real t = $realtime + delay;
+    real core_phase = t - period_ns / 2.0 * $floor(t / (period_ns / 2.0));
+    real rx_phase = (t - rx_offset_ns) - rx_period_ns / 2.0 * $floor((t - rx_offset_ns) / (rx_period_ns / 2.0));
+    if (core_phase < 0.004 || core_phase > period_ns / 2.0 - 0.004) delay += 0.011;
+    t = $realtime + delay;
+    rx_phase = (t - rx_offset_ns) - rx_period_ns / 2.0 * $floor((t - rx_offset_ns) / (rx_period_ns / 2.0));
+    if (rx_phase < 0.004 || rx_phase > rx_period_ns / 2.0 - 0.004) delay += 0.013;
+    return delay;
+  endfunction
+
+  function automatic void core_reset_fall();
+    rst_core_n = 0;
+    model.core_reset();
+    if (bus_open) bus_cur.lost = 1;
+    reader_reset();
+  endfunction
+
+  function automatic void rx_reset_fall();
+    rst_rx_n = 0;
+    model.rx_reset();
+    mac_marker_due = 1;
+  endfunction
+
+  task automatic core_reset_pulse(real len_ns);
+    core_reset_fall();
+    #(len_ns);
+    rst_core_n = 1;
+  endtask
+
+  task automatic rx_reset_pulse(real len_ns);
+    rx_reset_fall();
+    #(len_ns);
+    rst_rx_n = 1;
+  endtask
+
+  // Wait for the marker packet that follows an rx reset, so every packet before it is settled
+  task automatic settle_rx_reset();
+    int start = cyc;
+    while (mac_marker_due || !last_marker.done && !last_marker.lost) begin
+      @(posedge clk_core);
+      if (cyc - start > 100000) begin
+        model.error("packet after the rx reset not reported");
+        return;
+      end
+    end
+  endtask
+
+  // Clean start between sections: core reset at the minimum length
+  task automatic clean_core_reset();
+    quiesce(20);
+    #(off_edges(0.3));
+    core_reset_pulse(reset_min_ns);
+    clocks(10);
+  endtask
+
+  function automatic void default_settings();
+    mac_pack_pct = 60;
+    mac_gap_pct = 10;
+    mac_gap_max = 3;
+    mac_lane_random = 1;
+    st_ready_pct = 85;
+    rd_auto = 1;
+    rd_gap_pct = 10;
+    rd_gap_max = 3;
+    op_read_release_pct = 60;
+    op_split_pct = 15;
+    op_double_pct = 10;
+    op_release_pct = 8;
+    hold_mask = 0;
+    hold_cap = 1000;
+    tr_subports = 8;
+    tr_sub_base = 0;
+    tr_round_robin = 0;
+    tr_min_len = 64;
+    tr_max_len = 2000;
+    tr_small_pct = 50;
+    tr_fixed_len = 0;
+    tr_err_pct = 3;
+    tr_ctrl_pct = 0;
+  endfunction
+
+  function automatic void release_held();
+    while (held.size() > 0) avail.push_back(held.pop_front());
+  endfunction
+
+  // Bank holding the most of the given pages
+  function automatic int busiest_bank(ibw_page pages[$]);
+    int count[8];
+    int best = 0;
+    foreach (pages[i]) count[pages[i].bank]++;
+    for (int b = 1; b < 8; b++) if (count[b] > count[best]) best = b;
+    return best;
+  endfunction
+
+  // Wait for a new page of a subport to be reported
+  task automatic wait_page(ibw_packet p, int seq, output ibw_page page, output bit found);
+    int start = cyc;
+    found = 0;
+    while (!found) begin
+      foreach (avail[i]) if (avail[i].pkt == p && avail[i].seq == seq) begin page = avail[i]; found = 1; end
+      foreach (held[i]) if (held[i].pkt == p && held[i].seq == seq) begin page = held[i]; found = 1; end
+      if (found) break;
+      @(posedge clk_core);
+      if (cyc - start > 50000) begin
+        model.error($sformatf("page %0d of %s not reported", seq, p.name()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void take_page(ibw_page page);
+    ibw_page rest[$];
+    foreach (avail[i]) if (avail[i] != page) rest.push_back(avail[i]);
+    avail = rest;
+    rest.delete();
+    foreach (held[i]) if (held[i] != page) rest.push_back(held[i]);
+    held = rest;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    longint write0;
+    longint read0;
+    int cycle0;
+    int write_rate;
+    int read_rate;
+    int rx0;
+    int rx_cycle0;
+    int ready_low;
+    default_settings();
+    tr_subports = 20;
+    void'($value$plusargs("subports=%d", tr_subports));
+    tr_round_robin = 1;
+    tr_fixed_len = 65;
+    tr_err_pct = 0;
+    mac_pack_pct = 100;
+    mac_gap_pct = 0;
+    mac_lane_random = 0;
+    st_ready_pct = 100;
+    rd_gap_pct = 0;
+    op_read_release_pct = 100;
+    model.drops_allowed = 1;
+    progress("65-byte packets on 20 subports, continuous reads");
+    tr_on = 1;
+    clocks(2000);
+    write0 = model.write_beats;
+    read0 = model.read_beats;
+    cycle0 = cyc;
+    rx0 = rx_accepts;
+    rx_cycle0 = rx_cyc;
+    ready_low = 0;
+    repeat (8000) begin
+      @(posedge clk_core);
+      if (!rx_ready) ready_low++;
+    end
+    write_rate = int'((model.write_beats - write0) * 1000 / (cyc - cycle0));
+    read_rate = int'((model.read_beats - read0) * 1000 / (cyc - cycle0));
+    $display("FIGURE write_beats_per_kcycle %0d", write_rate);
+    $display("FIGURE read_beats_per_kcycle %0d", read_rate);
+    progress($sformatf("MAC beats taken in %0d of %0d clk_rx cycles, rx_ready low in %0d of %0d clk_core cycles",
+                       rx_accepts - rx0, rx_cyc - rx_cycle0, ready_low, cyc - cycle0));
+    progress($sformatf("%0d stripes filled, %0d pages in stripes closed early, %0d drops", model.full_stripes, model.early_pages, model.drops_seen));
+    quiesce();
+  endtask
+
+  task automatic test_latency();
+    ibw_packet p;
+    ibw_page pages[$];
+    int bank;
+    int normal_max = 0;
+    int rebuilt_max = 0;
+    default_settings();
+    rd_auto = 0;
+    model.strict_timing = 1;
+    st_ready_pct = 100;
+    progress("writing pages for idle reads");
+    for (int i = 0; i < 6; i++) begin
+      p = make_packet(2, i < 3 ? 512 : urange(64, 400));
+      mac_q.push_back(p);
+    end
+    quiesce();
+    pages = avail;
+    avail.delete();
+    progress($sformatf("%0d normal reads on an idle read path", pages.size() / 2));
+    for (int i = 0; i < pages.size() / 2; i++) begin
+      issue(pages[i], i % 2 ? OP_READ_RELEASE : OP_READ);
+      wait_reads();
+      clocks(urange(12, 30));
+    end
+    if (pages.size() == 0) begin
+      model.error("no page was reported");
+      return;
+    end
+    bank = pages[pages.size() - 1].bank;
+    reg_write(REG_FAILED_BANK, 32'h8 | bank);
+    progress($sformatf("rebuilt reads of bank %0d on an idle read path", bank));
+    foreach (pages[i]) begin
+      if (pages[i].live && pages[i].bank == bank) begin
+        issue(pages[i], OP_READ);
+        wait_reads();
+        clocks(urange(12, 30));
+        issue(pages[i], OP_READ_RELEASE);
+        wait_reads();
+        clocks(urange(12, 30));
+      end
+    end
+    foreach (pages[i]) begin
+      if (pages[i].live) begin
+        issue(pages[i], OP_READ_RELEASE);
+        wait_reads();
+        clocks(12);
+      end
+    end
+    foreach (model.lat_normal[i]) if (model.lat_normal[i] > normal_max) normal_max = model.lat_normal[i];
+    foreach (model.lat_rebuilt[i]) if (model.lat_rebuilt[i] > rebuilt_max) rebuilt_max = model.lat_rebuilt[i];
+    $display("FIGURE read_latency_cycles %0d", normal_max);
+    $display("FIGURE rebuild_latency_cycles %0d", rebuilt_max);
+    if (model.lat_normal.size() == 0 || normal_max != RD_LATENCY)
+      model.error($sformatf("read latency %0d over %0d reads, expected %0d", normal_max, model.lat_normal.size(), RD_LATENCY));
+    if (model.lat_rebuilt.size() == 0 || rebuilt_max != RD_LATENCY)
+      model.error($sformatf("rebuild latency %0d over %0d reads, expected %0d", rebuilt_max, model.lat_rebuilt.size(), RD_LATENCY));
+    check_counters();
+  endtask
+
+  // Arm one memory injection and send packets until it lands
+  task automatic inject_memory(int bank, int lane, int bit_a, int bit_b, int subport, int len,
+                               output ibw_page page, output bit found);
+    bit [31:0] value = 32'h8000_0000 | bank | lane << 3 | bit_a << 6 | 1 << 13;
+    int start_count = model.mem_injections;
+    if (bit_b >= 0) value |= bit_b << 14 | 1 << 21;
+    quiesce();
+    reg_write(REG_ERR_INJECT, value);
+    found = 0;
+    for (int i = 0; i < 12 && model.mem_injections == start_count; i++) begin
+      ibw_packet p = make_packet(subport, len);
+      mac_q.push_back(p);
+      wait_done(p);
+    end
+    if (model.mem_injections == start_count) begin
+      model.error($sformatf("memory injection into bank %0d never landed", bank));
+      return;
+    end
+    foreach (held[i]) if (held[i].bank == bank && held[i].pkt.id > model.inject_arm_id && !found) begin
+      page = held[i];
+      found = 1;
+    end
+    foreach (avail[i]) if (avail[i].bank == bank && avail[i].pkt.id > model.inject_arm_id && !found) begin
+      page = avail[i];
+      found = 1;
+    end
+    progress($sformatf("memory injection of %0d bits in bank %0d lane %0d landed in row %0d",
+                       bit_b >= 0 ? 2 : 1, bank, lane, found ? page.row : -1));
+  endtask
+
+  task automatic test_mixed();
+    int bank = seed % 8;
+    ibw_page page;
+    bit found;
+    ibw_page injected[$];
+    ibw_packet frame;
+    default_settings();
+    tr_subports = 12;
+    tr_min_len = 64;
+    tr_max_len = 9600;
+    tr_small_pct = 60;
+    tr_err_pct = 5;
+    tr_ctrl_pct = 2;
+    model.strict_close = 1;
+    model.strict_timing = 1;
+    model.drops_allowed = 1;
+    progress("mixed sizes on 12 subports");
+    tr_on = 1;
+    clocks(4000);
+    progress($sformatf("holding the pages of bank %0d", bank));
+    hold_mask = 8'(1 << bank);
+    hold_cap = 24;
+    clocks(2000);
+    for (int i = 0; i < 3; i++) begin
+      inject_memory(bank, i, 3 + 20 * i, i == 2 ? 68 : 40 + i, i, 600, page, found);
+      if (found) begin
+        take_page(page);
+        injected.push_back(page);
+        issue(page, OP_READ);
+      end
+      tr_on = 1;
+      clocks(600);
+    end
+    progress("FAILED_BANK in mid-traffic");
+    frame = make_frame(8'd1, REG_FAILED_BANK, 32'h8 | bank);
+    mac_q.push_back(frame);
+    wait_done(frame);
+    foreach (injected[i]) held.push_back(injected[i]);
+    fail_and_rebuild_held(bank);
+    clocks(2500);
+    check_counters();
+  endtask
+
+  // The failure has taken effect: read the held pages of the bank, rebuilt
+  task automatic fail_and_rebuild_held(int bank);
+    int start_count = model.rebuilt_reads;
+    int count = 0;
+    foreach (held[i]) begin
+      if (held[i].live && held[i].bank == bank) begin
+        issue(held[i], OP_READ_RELEASE);
+        count++;
+      end else if (held[i].live) begin
+        avail.push_back(held[i]);
+      end
+    end
+    held.delete();
+    hold_mask = 0;
+    wait_reads();
+    progress($sformatf("%0d of %0d held pages of bank %0d read rebuilt", model.rebuilt_reads - start_count, count, bank));
+    if (model.rebuilt_reads - start_count < count) model.error("a held page of the failed bank was not read rebuilt");
+  endtask
+
+  task automatic test_ecc();
+    int fail = (seed + 5) % 8;
+    int acc_bank = (fail + 4) % 8;
+    ibw_page page;
+    bit found;
+    ibw_packet p;
+    bit [31:0] value;
+    default_settings();
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    model.strict_timing = 1;
+    model.strict_close = 1;
+    progress("full stripes of one subport");
+    for (int i = 0; i < 2; i++) mac_q.push_back(make_packet(0, 896));
+    quiesce();
+
+    progress("single and double errors in bank memory");
+    inject_memory((fail + 1) % 8, 2, 17, -1, 0, 896, page, found);
+    if (found) begin
+      issue(page, OP_READ);
+      issue(page, OP_READ);
+    end
+    reg_read(REG_ERR_INJECT, value);
+    inject_memory((fail + 2) % 8, 1, 5, 66, 0, 896, page, found);
+    if (found) issue(page, OP_READ);
+    inject_memory((fail + 3) % 8, 3, 70, -1, 0, 896, page, found);
+    if (found) issue(page, OP_READ);
+    check_counters();
+
+    progress("single and double errors in the parity accumulator");
+    for (int flips = 1; flips <= 2; flips++) begin
+      int start_count = model.acc_injections;
+      value = 32'h8000_0020 | acc_bank | (flips == 1 ? 0 : 3) << 3 | (flips == 1 ? 9 : 1) << 6 | 1 << 13;
+      if (flips == 2) value |= 2 << 14 | 1 << 21;
+      quiesce();
+      reg_write(REG_ERR_INJECT, value);
+      for (int i = 0; i < 9 && model.acc_injections == start_count; i++) begin
+        p = make_packet(0, 896);
+        mac_q.push_back(p);
+        quiesce();
+        reg_read(REG_ERR_INJECT, value);
+      end
+      if (model.acc_injections == start_count) model.error($sformatf("accumulator injection into bank %0d never landed", acc_bank));
+      else progress($sformatf("accumulator injection of %0d bits landed in the stripe in row %0d", flips, model.acc_target.row));
+    end
+    check_counters();
+
+    progress($sformatf("rebuilt reads with bank %0d failed", fail));
+    reg_write(REG_FAILED_BANK, 32'h8 | fail);
+    foreach (held[i]) if (held[i].bank == fail) issue(held[i], OP_READ);
+    wait_reads();
+    foreach (held[i]) if (held[i].bank != fail) issue(held[i], OP_READ_RELEASE);
+    foreach (held[i]) if (held[i].bank == fail) issue(held[i], OP_RELEASE);
+    held.delete();
+    wait_reads();
+    check_counters();
+  endtask
+
+  task automatic test_full();
+    bit [31:0] value;
+    int pages0;
+    int start;
+    default_settings();
+    tr_subports = 12;
+    tr_max_len = 1500;
+    st_ready_pct = 70;
+    model.strict_close = 1;
+    model.drops_allowed = 1;
+    reg_write(REG_STRIPE_IDLE, 0);
+    progress("filling the buffer with the egress stopped");
+    rd_auto = 0;
+    model.full_check = 1;
+    pages0 = model.pages_reported;
+    tr_on = 1;
+    start = cyc;
+    while (model.drops_seen < 8 && cyc - start < 40000) clocks(100);
+    progress($sformatf("%0d pages stored before the first drop, %0d drops", model.first_drop_pages - pages0, model.drops_seen));
+    if (model.drops_seen == 0) model.error("the buffer never filled");
+    else if (model.first_drop_pages - pages0 < 352)
+      model.error($sformatf("only %0d data pages stored before the first drop", model.first_drop_pages - pages0));
+    progress("egress resumes");
+    model.full_check = 0;
+    op_read_release_pct = 100;
+    rd_gap_pct = 0;
+    rd_auto = 1;
+    clocks(6000);
+    start = model.drops_seen;
+    clocks(3000);
+    if (model.drops_seen != start) model.error("packets still dropped after the egress recovered");
+    check_counters();
+  endtask
+
+  task automatic test_ctrl();
+    bit [63:0] ack;
+    bit [31:0] value;
+    ibw_packet p;
+    ibw_packet frames[$];
+    ibw_page page;
+    default_settings();
+    model.strict_close = 1;
+    model.strict_timing = 1;
+
+    progress("reset values and every register");
+    reg_read(REG_ID, value);
+    reg_read(REG_FAILED_BANK, value);
+    reg_read(REG_STRIPE_IDLE, value);
+    reg_read(REG_ERR_INJECT, value);
+    reg_read(REG_CNT_CORRECTED, value);
+    reg_read(REG_CNT_UNCORRECTABLE, value);
+    reg_read(REG_CNT_REBUILT, value);
+    reg_read(REG_CNT_DROPPED, value);
+    reg_read(REG_CNT_CTRL, value);
+
+    progress("unlisted addresses, read-only registers and bad opcodes");
+    reg_read(8'h04, value);
+    reg_read(8'h0F, value);
+    reg_read(8'h15, value);
+    reg_read(8'hFF, value);
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_write(REG_CNT_CORRECTED, 32'h1);
+    reg_write(REG_CNT_UNCORRECTABLE, 32'h1);
+    reg_write(REG_CNT_REBUILT, 32'h1);
+    reg_write(REG_CNT_DROPPED, 32'h1);
+    reg_write(REG_CNT_CTRL, 32'h1);
+    reg_write(8'h05, 32'h1);
+    reg_write(8'h20, 32'h1);
+    ctrl_op(8'd0, REG_STRIPE_IDLE, 32'h5, ack);
+    ctrl_op(8'd3, REG_STRIPE_IDLE, 32'h5, ack);
+    ctrl_op(8'h81, REG_STRIPE_IDLE, 32'h5, ack);
+    ctrl_op(8'hFF, REG_FAILED_BANK, 32'h9, ack);
+    reg_read(REG_ID, value);
+    reg_read(REG_STRIPE_IDLE, value);
+    reg_read(REG_FAILED_BANK, value);
+
+    progress("writable registers");
+    reg_write(REG_STRIPE_IDLE, 32'hFFFF_0123);
+    reg_write(REG_STRIPE_IDLE, 32'h0);
+    reg_write(REG_STRIPE_IDLE, 32'd256);
+    reg_write(REG_ERR_INJECT, 32'h7FFF_FFFF);
+    reg_read(REG_ERR_INJECT, value);
+    reg_write(REG_ERR_INJECT, 32'h0);
+
+    progress("frames that end in error");
+    ctrl_op(8'd1, REG_FAILED_BANK, 32'hD, ack, 1, 100, 1);
+    ctrl_op(8'd1, REG_STRIPE_IDLE, 32'h5, ack, 1, 64, 1);
+    ctrl_op(8'd2, REG_ID, 32'h0, ack, 1, 64, 1);
+    ctrl_op(8'd2, REG_STRIPE_IDLE, 32'h0, ack, 1, 4000, 1);
+    reg_read(REG_FAILED_BANK, value);
+    reg_read(REG_STRIPE_IDLE, value);
+    ctrl_op(8'd2, REG_ID, 32'h0, ack, 1, 9600);
+
+    progress("back-to-back frames between packets");
+    mac_pack_pct = 100;
+    mac_gap_pct = 0;
+    for (int i = 0; i < 12; i++) begin
+      if (i % 4 == 3) mac_q.push_back(make_packet(3, urange(64, 300)));
+      else if (i % 4 == 1) frames.push_back(make_frame(8'd1, REG_STRIPE_IDLE, 32'd200 + i, urange(64, 90)));
+      else frames.push_back(make_frame(8'd2, i % 3 ? REG_CNT_CTRL : REG_ID, 0, urange(64, 90)));
+      if (i % 4 != 3) mac_q.push_back(frames[frames.size() - 1]);
+    end
+    foreach (frames[i]) wait_done(frames[i]);
+    frames.delete();
+    mac_pack_pct = 60;
+    mac_gap_pct = 10;
+
+    progress("frames in mid-traffic");
+    tr_subports = 6;
+    tr_max_len = 1200;
+    tr_ctrl_pct = 10;
+    tr_on = 1;
+    clocks(3000);
+    quiesce();
+    tr_ctrl_pct = 0;
+
+    progress("FAILED_BANK, a refused second one and one without the valid bit");
+    reg_write(REG_FAILED_BANK, 32'hB);
+    reg_write(REG_FAILED_BANK, 32'hD);
+    reg_write(REG_FAILED_BANK, 32'h5);
+    reg_read(REG_FAILED_BANK, value);
+    tr_on = 1;
+    clocks(2000);
+    quiesce();
+
+    progress("frames and a packet cut by an rx reset");
+    for (int i = 0; i < 3; i++) begin
+      ibw_packet victim = i == 1 ? make_packet(4, 9600) : make_frame(8'd1, REG_STRIPE_IDLE, 32'd77, 9600);
+      if (i == 2) victim = make_frame(8'd2, REG_ID, 0, 9600);
+      mac_q.push_back(victim);
+      while (victim.beat_ns.size() < 60) @(posedge clk_rx);
+      #(off_edges(0.2 + 0.3 * i));
+      rx_reset_pulse(reset_min_ns);
+      settle_rx_reset();
+      if (victim.acked && victim.ack[61:58] != ST_CUT || !victim.acked && !victim.dropped)
+        model.error($sformatf("%s was not cut by the rx reset", victim.name()));
+      reg_read(REG_STRIPE_IDLE, value);
+    end
+    p = make_frame(8'd1, REG_STRIPE_IDLE, 32'd99, 64);
+    mac_q.push_back(p);
+    while (p.beat_ns.size() < 1) @(posedge clk_rx);
+    #(off_edges(1.5));
+    rx_reset_pulse(reset_min_ns);
+    settle_rx_reset();
+    reg_read(REG_STRIPE_IDLE, value);
+
+    progress("STRIPE_IDLE values, 0 included");
+    hold_mask = 8'hFF;
+    reg_write(REG_STRIPE_IDLE, 0);
+    idle_pair(7, 600);
+    reg_write(REG_STRIPE_IDLE, 20);
+    idle_pair(8, 200);
+    reg_write(REG_STRIPE_IDLE, 300);
+    idle_pair(9, 150);
+    hold_mask = 0;
+    release_held();
+    check_counters();
+  endtask
+
+  // Two one-page packets of a subport, some idle cycles apart
+  task automatic idle_pair(int subport, int gap);
+    ibw_packet first = make_packet(subport, 100);
+    ibw_packet second = make_packet(subport, 100);
+    ibw_page a;
+    ibw_page b;
+    bit found_a;
+    bit found_b;
+    mac_q.push_back(first);
+    wait_done(first);
+    clocks(gap);
+    mac_q.push_back(second);
+    wait_done(second);
+    wait_page(first, 0, a, found_a);
+    wait_page(second, 0, b, found_b);
+    if (found_a && found_b)
+      progress($sformatf("STRIPE_IDLE %0d, gap %0d: rows %0d and %0d", model.stripe_idle, gap, a.row, b.row));
+  endtask
+
+  // Resets in mid-traffic (kind 0 rx alone, 1 core alone, 2 both)
+  task automatic test_resets(int kind);
+    int reps = kind == 1 ? 10 : 14;
+    bit [31:0] value;
+    int idle_value = 100 + seed % 50;
+    default_settings();
+    tr_subports = 8;
+    tr_max_len = 2000;
+    tr_ctrl_pct = 3;
+    st_ready_pct = 80;
+    model.drops_allowed = 0;
+    reg_write(REG_STRIPE_IDLE, idle_value);
+    reg_write(REG_ERR_INJECT, 32'h0000_1234);
+    for (int rep = 0; rep < reps; rep++) begin
+      int n0;
+      real offset;
+      bit pin = kind != 0 && rep % 3 == 2;
+      if (kind == 0 && rep == reps / 2) reg_write(REG_FAILED_BANK, 32'h8 | seed % 8, 0);
+      tr_on = 1;
+      if (pin) hold_mask = 8'hFF;
+      clocks(urange(200, pin ? 900 : 1400));
+      if (kind == 0) begin
+        hold_mask = 8'hFF;
+        clocks(urange(50, 300));
+      end
+      n0 = rx_accepts;
+      while (rx_accepts == n0) @(posedge clk_rx);
+      offset = (rep * 0.77 + (seed % 7) * 0.31);
+      offset = offset - 12.0 * $floor(offset / 12.0);
+      #(off_edges(offset + 0.05));
+      progress($sformatf("reset %0d of %0d, %.2f ns after a beat, %0d rows live", rep + 1, reps, offset, model.live_rows()));
+      if (kind == 0) begin
+        rx_reset_pulse(reset_min_ns);
+      end else if (kind == 1) begin
+        core_reset_pulse(reset_min_ns);
+      end else begin
+        real skew = off_edges(urange(1, 14000) / 1000.0);
+        case (rep % 4)
+          0: fork
+               core_reset_pulse(reset_min_ns);
+               rx_reset_pulse(reset_min_ns);
+             join
+          1: fork
+               rx_reset_pulse(reset_min_ns);
+               begin #(skew); core_reset_pulse(reset_min_ns); end
+             join
+          2: fork
+               core_reset_pulse(reset_min_ns);
+               begin #(skew); rx_reset_pulse(reset_min_ns); end
+             join
+          default: fork
+               rx_reset_pulse(reset_min_ns + 10.0);
+               begin #(skew * 0.5); core_reset_pulse(reset_min_ns); end
+             join
+        endcase
+      end
+
+      // Accesses from the first cycle after the reset are already offered
+      if (kind == 0) begin
+        settle_rx_reset();
+        hold_mask = 0;
+        release_held();
+        reg_read(REG_STRIPE_IDLE, value, 0);
+        reg_read(REG_ERR_INJECT, value, 0);
+        reg_read(REG_FAILED_BANK, value, 0);
+        reg_read(REG_CNT_CTRL, value, 0);
+      end else begin
+        hold_mask = 0;
+        reg_read(REG_ID, value, 0);
+        reg_read(REG_FAILED_BANK, value, 0);
+        reg_read(REG_STRIPE_IDLE, value, 0);
+        reg_read(REG_ERR_INJECT, value, 0);
+        reg_read(REG_CNT_CTRL, value, 0);
+        if (pin) begin
+          progress("rows after the reset: filling without releases");
+          rd_auto = 0;
+          for (int t = 0; t < 400 && model.live_rows() < 48; t++) clocks(50);
+          progress($sformatf("%0d rows hold live pages", model.live_rows()));
+          rd_auto = 1;
+        end
+        reg_write(REG_STRIPE_IDLE, idle_value, 0);
+        reg_write(REG_ERR_INJECT, 32'h0000_1234, 0);
+      end
+    end
+    check_counters();
+    if (kind == 0) begin
+      for (int rep = 0; rep < 4; rep++) rebuild_after_cut(rep);
+      check_counters();
+    end
+  endtask
+
+  // A packet cut mid-page leaves beats in its stripe: later pages of the stripe must still rebuild
+  task automatic rebuild_after_cut(int rep);
+    ibw_packet first;
+    ibw_packet victim;
+    ibw_packet after;
+    ibw_page page;
+    bit found;
+    clean_core_reset();
+    progress($sformatf("rebuilt reads in the stripe of a packet cut by an rx reset (%0d)", rep + 1));
+    default_settings();
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    mac_gap_pct = 0;
+    reg_write(REG_STRIPE_IDLE, 0);
+    first = make_packet(9, 200 + 64 * rep);
+    victim = make_packet(9, 9600);
+    victim.force_lane = 0;
+    mac_q.push_back(first);
+    mac_q.push_back(victim);
+    while (victim.beat_ns.size() < 41 + 5 * rep) @(posedge clk_rx);
+    #(off_edges(0.4));
+    rx_reset_pulse(reset_min_ns);
+    settle_rx_reset();
+    after = make_packet(9, 600);
+    mac_q.push_back(after);
+    quiesce();
+    if (!victim.dropped) model.error($sformatf("%s was not cut by the rx reset", victim.name()));
+    wait_page(after, 0, page, found);
+    if (found) rebuild_page_bank(page.bank);
+  endtask
+
+  // Design review cases R1 and R2, and the second review cases 1, 3, 4 and 5
+  task automatic test_review();
+    bit [31:0] value;
+    ibw_packet a;
+    ibw_packet b;
+    ibw_page page_a;
+    ibw_page page_b;
+    bit found;
+    int same_row = 0;
+    default_settings();
+    rd_auto = 0;
+    st_ready_pct = 100;
+    model.strict_timing = 1;
+
+    progress("R1: idle close of a released stripe, then a stripe in the same row");
+    reg_write(REG_STRIPE_IDLE, 16);
+    for (int rep = 0; rep < 24; rep++) begin
+      a = make_packet(1, 100);
+      mac_q.push_back(a);
+      wait_page(a, 0, page_a, found);
+      if (!found) break;
+      take_page(page_a);
+      issue(page_a, OP_READ_RELEASE);
+      clocks(rep * 2);
+      b = make_packet(rep % 2 ? 1 : 2, 128);
+      mac_q.push_back(b);
+      wait_page(b, 0, page_b, found);
+      if (!found) break;
+      take_page(page_b);
+      issue(page_b, OP_READ_RELEASE);
+      wait_reads();
+      if (page_b.row == page_a.row) same_row++;
+      clocks(60);
+    end
+    progress($sformatf("R1: the new stripe took the released row in %0d of 24 cases", same_row));
+    if (same_row == 0) model.note("R1: no stripe reused the row of the stripe just closed");
+
+    for (int rep = 0; rep < 2; rep++) begin
+      clean_core_reset();
+      progress($sformatf("R2: 20 subports, one-page stripes, rebuilt reads (%0d)", rep + 1));
+      hold_mask = 8'hFF;
+      for (int i = 0; i < 46; i++) mac_q.push_back(make_packet(i % 20, urange(64, 128)));
+      quiesce();
+      rebuild_busiest();
+    end
+
+    clean_core_reset();
+    progress("second review 1: FAILED_BANK while stripes are open and traffic continues");
+    hold_mask = 8'hFF;
+    rd_auto = 1;
+    tr_subports = 10;
+    tr_min_len = 300;
+    tr_max_len = 1500;
+    tr_small_pct = 0;
+    tr_on = 1;
+    clocks(500);
+    begin
+      int bank = busiest_bank(held);
+      ibw_packet frame = make_frame(8'd1, REG_FAILED_BANK, 32'h8 | bank);
+      ibw_page keep[$];
+      hold_mask = 8'(1 << bank);
+      foreach (held[i]) if (held[i].bank == bank) keep.push_back(held[i]); else avail.push_back(held[i]);
+      held = keep;
+      mac_q.push_back(frame);
+      clocks(800);
+      wait_done(frame);
+      tr_on = 0;
+      quiesce();
+      fail_and_rebuild_held(bank);
+    end
+
+    for (int rep = 0; rep < 2; rep++) begin
+      clean_core_reset();
+      progress($sformatf("second review 3: idle closes while other stripes of the parity bank update (%0d)", rep + 1));
+      default_settings();
+      rd_auto = 0;
+      hold_mask = 8'hFF;
+      reg_write(REG_STRIPE_IDLE, 24);
+      tr_subports = 12;
+      tr_min_len = 64;
+      tr_max_len = 700;
+      tr_small_pct = 50;
+      mac_gap_pct = 30;
+      mac_gap_max = 12;
+      tr_on = 1;
+      for (int t = 0; t < 2000 && model.live_rows() < 44; t++) clocks(20);
+      quiesce();
+      rebuild_busiest();
+    end
+
+    clean_core_reset();
+    progress("second review 4: 16 subports with one-page packets in turn");
+    default_settings();
+    model.strict_close = 1;
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    reg_write(REG_STRIPE_IDLE, 0);
+    tr_subports = 16;
+    tr_round_robin = 1;
+    tr_next_sub = 0;
+    tr_min_len = 97;
+    tr_max_len = 128;
+    tr_small_pct = 0;
+    begin
+      int full0 = model.full_stripes;
+      for (int i = 0; i < 16 * 15; i++) begin
+        mac_q.push_back(make_packet(i % 16, urange(97, 128)));
+        while (mac_q.size() > 3) @(posedge clk_rx);
+      end
+      quiesce();
+      progress($sformatf("second review 4: %0d stripes filled to seven pages", model.full_stripes - full0));
+      if (model.full_stripes - full0 < 32) model.error("16 subports in turn did not fill their stripes");
+    end
+    model.strict_close = 0;
+    hold_mask = 0;
+    release_held();
+    rd_auto = 1;
+
+    for (int rep = 0; rep < 4; rep++) begin
+      ibw_packet p;
+      ibw_page page;
+      bit found5;
+      clean_core_reset();
+      progress($sformatf("second review 5: rx_valid low mid-page beyond STRIPE_IDLE (%0d)", rep + 1));
+      default_settings();
+      rd_auto = 0;
+      hold_mask = 8'hFF;
+      mac_gap_pct = 0;
+      reg_write(REG_STRIPE_IDLE, 8);
+      mac_q.push_back(make_packet(3, 200));
+      p = make_packet(5, 384);
+      p.force_lane = 0;
+      p.gap_after_beat = 4 * (rep % 3) + 1 + rep % 2;
+      p.gap_cycles = 40;
+      mac_q.push_back(p);
+      mac_q.push_back(make_packet(6, 300));
+      quiesce();
+      wait_page(p, rep % 3, page, found5);
+      if (found5) begin
+        rebuild_page_bank(page.bank);
+      end
+    end
+    check_counters();
+  endtask
+
+  // Fail the bank that holds the most held pages and read them all rebuilt
+  task automatic rebuild_busiest();
+    int bank = busiest_bank(held);
+    rebuild_page_bank(bank);
+  endtask
+
+  task automatic rebuild_page_bank(int bank);
+    foreach (held[i]) if (held[i].bank != bank) avail.push_back(held[i]);
+    begin
+      ibw_page keep[$];
+      foreach (held[i]) if (held[i].bank == bank) keep.push_back(held[i]);
+      held = keep;
+    end
+    hold_mask = 8'(1 << bank);
+    rd_auto = 1;
+    wait_reads();
+    reg_write(REG_FAILED_BANK, 32'h8 | bank);
+    fail_and_rebuild_held(bank);
+  endtask
+
+  task automatic test_stress();
+    int phases = 14;
+    bit [31:0] value;
+    model.drops_allowed = 1;
+    for (int phase = 0; phase < phases; phase++) begin
+      int event_kind = urange(0, 9);
+      default_settings();
+      tr_subports = urange(1, 24);
+      tr_min_len = 64;
+      tr_max_len = chance(30) ? 9600 : urange(64, 2000);
+      tr_small_pct = urange(0, 80);
+      tr_err_pct = urange(0, 10);
+      tr_ctrl_pct = urange(0, 4);
+      tr_round_robin = chance(30);
+      mac_pack_pct = urange(0, 100);
+      mac_gap_pct = urange(0, 40);
+      mac_gap_max = urange(1, 20);
+      st_ready_pct = urange(40, 100);
+      rd_gap_pct = urange(0, 40);
+      op_read_release_pct = urange(20, 90);
+      progress($sformatf("phase %0d: %0d subports, up to %0d bytes, event %0d", phase, tr_subports, tr_max_len, event_kind));
+      if (event_kind == 3 && !model.fail_valid) begin
+        hold_mask = 8'(1 << urange(0, 7));
+        hold_cap = 20;
+      end
+      tr_on = 1;
+      clocks(urange(800, 2500));
+      case (event_kind)
+        0: reg_write(REG_STRIPE_IDLE, chance(30) ? 0 : urange(4, 400), 0);
+        1: begin
+             #(off_edges(urange(0, 3000) / 1000.0));
+             rx_reset_pulse(reset_min_ns + urange(0, 10));
+             settle_rx_reset();
+           end
+        2: begin
+             #(off_edges(urange(0, 3000) / 1000.0));
+             core_reset_pulse(reset_min_ns + urange(0, 10));
+           end
+        3: if (hold_mask != 0) begin
+             int bank = 0;
+             ibw_packet frame;
+             for (int b = 0; b < 8; b++) if (hold_mask[b]) bank = b;
+             frame = make_frame(8'd1, REG_FAILED_BANK, 32'h8 | bank);
+             mac_q.push_back(frame);
+             wait_done(frame);
+             fail_and_rebuild_held(bank);
+           end
+        4: check_counters();
+        default: clocks(urange(100, 1000));
+      endcase
+      hold_mask = 0;
+      release_held();
+    end
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  task automatic start_resets();
+    real core_up = 25.0 + urange(0, 3000) / 1000.0;
+    real rx_up = 25.0 + urange(0, 3000) / 1000.0;
+    fork
+      begin #(core_up); rst_core_n = 1; end
+      begin #(rx_up); rst_rx_n = 1; end
+    join
+  endtask
+
+  task automatic drain();
+    tr_on = 0;
+    hold_mask = 0;
+    release_held();
+    rd_auto = 1;
+    wait_until_sent();
+    wait_reports();
+    wait_reads();
+    clocks(50);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "mixed": test_mixed();
+      "ecc": test_ecc();
+      "full": test_full();
+      "ctrl": test_ctrl();
+      "reset_rx": test_resets(0);
+      "reset_core": test_resets(1);
+      "reset_both": test_resets(2);
+      "review": test_review();
+      "stress": test_stress();
+      default: model.error($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+  endtask
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    rx_offset_ns = 0.05 + (seed * 173 % 1200) / 1000.0;
+    model.period_ns = period_ns;
+    progress($sformatf("seed %0d, clk_core %.3f ns, clk_rx %.3f ns starting at %.3f ns", seed, period_ns, rx_period_ns, rx_offset_ns));
+    run_clocks();
+    fork
+      mac_loop();
+      traffic_loop();
+      status_loop();
+      reader_loop();
+    join_none
+    start_resets();
+    clocks(2);
+    running = 1;
+    clocks(8);
+    run_test();
+    finish_run();
+  end
+
+  // Watchdogs
+  initial begin
+    #(time_limit_ns);
+    model.error($sformatf("watchdog: test still running at %.1f ns", $realtime));
+    finish_run();
+  end
+
+  always begin
+    clocks(1000);
+    if (running && model.pending() > 0 && cyc - last_status_cycle > 60000) begin
+      model.error($sformatf("no status word for %0d cycles with %0d packets outstanding", cyc - last_status_cycle, model.pending()));
+      finish_run();
+    end
+  end
+
+  function automatic void finish_run();
+    progress($sformatf("%0d pages, %0d drops, %0d cut reports, %0d discarded, %0d reads rebuilt, %0d beats written, %0d read, %0d cycles",
+                       model.pages_reported, model.drops_seen, model.cuts_seen, model.vanished, model.rebuilt_reads,
+                       model.write_beats, model.read_beats, cyc));
+    $display("FIGURE cycles %0d", cyc);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", model.errors);
+    $finish;
+  endfunction
+
+endmodule
