@@ -70,7 +70,10 @@ that port accepts no transfer:
   domains have left reset, at least four ``clk_rx`` cycles after the later
   of the two resets rises.
 * ``rd_req_ready`` and ``st_valid`` are low while ``rst_core_n`` is low and
-  for at least two ``clk_core`` edges after it rises.
+  for at least two ``clk_core`` edges after it rises. ``rd_req_ready`` is
+  high again within 16 edges.
+* After a core reset alone, the MAC may go on with the packet it was
+  sending. Its remaining beats arrive without a start and are ignored.
 * ``rd_data_valid`` is low while ``rst_core_n`` is low and until a request
   accepted after the reset returns data.
 
@@ -150,9 +153,12 @@ within these rules, which the testbench checks:
 A stripe closes when all its data banks are used, when its subport has sent
 no page end for ``STRIPE_IDLE`` cycles, when the stripe contexts run short,
 or when ``FAILED_BANK`` is written. It never closes while one of its pages
-is being written. With up to 16 subports (``OPEN_STRIPES``) sending in turn,
-no stripe is closed for want of a context. The buffer then holds up to
-448 data pages (64 rows of seven). With more subports than ``OPEN_STRIPES``,
+is being written. With up to 16 subports (``OPEN_STRIPES``) sending
+one-page packets in turn, no stripe is closed for want of a context, and
+with up to 12 subports this holds for packets of any size. With 13 to 16
+subports and longer packets, the contexts of full stripes being flushed
+can force an early close now and then. The buffer holds up to 448 data
+pages (64 rows of seven). With more subports than ``OPEN_STRIPES``,
 stripes close early and hold fewer pages each, down to one.
 
 The egress read interface (``rd_``)
@@ -397,9 +403,13 @@ acknowledgement.
      - 0
      - control frames acknowledged, this one included
 
-Counters are 32 bits and stop at their largest value. A write to a read-only
-register, or to an unlisted address, is refused with ``BAD_ADDR``. An opcode
-other than 1 or 2 gets ``BAD_OP``.
+Counters are 32 bits and stop at their largest value. A returned beat
+counts once, however many partitions corrected it, and every beat of a
+rebuild that meets a poisoned parity page counts as uncorrectable. An
+accumulator word with a double error counts at each later read of it.
+A write to a read-only register, or a read or write of an unlisted address,
+is refused with ``BAD_ADDR``. An opcode other than 1 or 2 gets ``BAD_OP``.
+Bits that a register does not define read as zero.
 
 ``FAILED_BANK``
 ~~~~~~~~~~~~~~~
@@ -438,7 +448,8 @@ reset.
 While armed, the next data word written to the bank's memory, or the next
 value written to its accumulator, has the chosen bits of the chosen lane
 inverted after encoding. Only that copy is affected: data written to memory
-is XORed into parity uncorrupted. The register then reads with bit 31 clear.
+is XORed into parity uncorrupted. Flush writes are never affected. The
+register then reads with bit 31 clear.
 
 Throughput
 ----------

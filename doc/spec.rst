@@ -47,6 +47,17 @@ Parameters
      - 16
      - entries of one MAC beat and its side band
 
+``OPEN_STRIPES`` was counted at 8, 16 and 32 in the first synthesis (the
+cell count table in ``runs/``). The design with partitions came to 110,344,
+114,926 and 132,370 cells, far below the 185,000 estimated, because the
+accumulator sits in register files and the partition is about 9,200 cells
+rather than 21,000. The count nearest the estimate is at 32, but 32 needs
+sixteen macros a partition (128 in all, against the 88 of the
+requirements), and its top level of 53,778 cells exceeds one and a half
+times the specification's planned 34,000 for the top. ``OPEN_STRIPES``
+therefore stays at 16, and the planned size is corrected to about 115,000
+cells: about 9,200 a partition and 41,500 at the top.
+
 Units
 -----
 
