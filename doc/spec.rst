@@ -439,11 +439,16 @@ its state: free, open, flushing.
   ``p`` starts its rotation as if its previous parity bank were
   ``(p + 7) mod 8``, so that subports start on different banks and their
   flushes spread out.
-* Each page takes an unused data bank of its stripe, the lowest-numbered of
-  the first group that has one: banks with no read (``rd_now``,
-  ``rd_next``) and no flush activity, then banks with no read, then any.
-  The read banks are used as they arrive, without a register, because a
-  registered copy lost about 50 beats a kcycle to read conflicts.
+* Each page takes an unused data bank of its stripe from the first group
+  that has one: banks with no read in ``rd_banks``, not taken by the last
+  two pages and with no flush activity, then banks with no read and not
+  taken by the last two pages, then any. Within the group the search starts
+  at the bank after the previous page's bank, in rotation order, so that
+  consecutive pages spread over the banks. The last two pages are avoided
+  because their reads reach the read unit only after the report has gone
+  out. Without the rotation, new stripes piled their pages onto banks 0
+  and 1, which the egress was reading, and the workload fell to 751 beats
+  a kcycle.
 * The first beat of the stripe to reach a word sets ``cmd_upd_first``.
 * When a page needs a new stripe and two or fewer contexts are free, the
   two open stripes written least recently, with no page in progress, are
@@ -749,10 +754,10 @@ until it has queued the frame's acknowledgement.
    * - ``rq_hold[7:0]``
      - sched
      - banks on which a starved flush waits; no page starts on them
-   * - ``rd_now_valid``, ``rd_now_bank[2:0]``, ``rd_next_valid``,
-       ``rd_next_bank[2:0]``
+   * - ``rd_banks[7:0]``
      - read
-     - the page being issued and the next queued one, for bank choice
+     - registered: the banks of every read accepted at the pin, in the
+       input register, queued or still issuing, for bank choice
    * - ``rt_row[5:0]``, ``rt_members[7:0]``
      - read, alloc
      - row table lookup, combinational: the row's member banks

@@ -25,10 +25,7 @@ module ibw_alloc
   input  logic [2:0]   fail_bank,
   output logic         fail_flushed,
 
-  input  logic         rd_now_valid,
-  input  logic [2:0]   rd_now_bank,
-  input  logic         rd_next_valid,
-  input  logic [2:0]   rd_next_bank,
+  input  logic [7:0]   rd_banks,
   input  logic [5:0]   rt_row,
   output logic [7:0]   rt_members,
   input  logic         rel_valid,
@@ -159,7 +156,6 @@ module ibw_alloc
   logic        fail_changed;
   logic        fail_pending;
   logic [15:0] idle_limit;
-  logic [7:0]  read_banks;
 
   // ---------------------------------------------------------------
   // Input buffer
@@ -527,21 +523,47 @@ module ibw_alloc
   assign new_used = hit_any ? hit_used : 8'd0;
   assign data_avail = ~new_used & ~(8'd1 << new_parity) & ~fail_mask;
   logic [7:0] flush_banks;
+  logic [7:0] recent_banks;
+  logic [7:0] busy_banks;
   logic [7:0] data_quiet;
+  logic [7:0] data_group;
+  logic [7:0] data_later;
+  logic [7:0] later_banks;
+  logic [7:0] last_bank;
+  logic [7:0] before_last_bank;
 
-  // Prefer a bank that no read and no flush will use soon
+  // Prefer a bank that no read, no recent page and no flush will use soon
   always_comb begin
     for (int b = 0; b < BANKS; b++)
       flush_banks[b] = seq_active[b] || (|closed_in_bank[b]);
   end
 
-  assign read_banks = (rd_now_valid ? 8'd1 << rd_now_bank : 8'd0)
-                    | (rd_next_valid ? 8'd1 << rd_next_bank : 8'd0);
-  assign data_pref = data_avail & ~read_banks;
+  // Avoid the banks of the last two pages as well, because their reads
+  // reach the read unit only after the report has gone out
+  assign recent_banks = last_bank | before_last_bank;
+  assign busy_banks = rd_banks | recent_banks;
+  assign data_pref = data_avail & ~busy_banks;
   assign data_quiet = data_pref & ~flush_banks;
-  assign new_bank = (|data_quiet) ? first8(data_quiet)
-                  : (|data_pref) ? first8(data_pref)
-                  : first8(data_avail);
+  assign data_group = (|data_quiet) ? data_quiet
+                    : (|data_pref) ? data_pref
+                    : data_avail;
+
+  // Search from the bank after the last page's, so that pages spread
+  assign data_later = data_group & later_banks;
+  assign new_bank = (|data_later) ? first8(data_later) : first8(data_group);
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      last_bank <= 8'd0;
+      before_last_bank <= 8'd0;
+      later_banks <= 8'hfe;
+    end else if (commit_start) begin
+      last_bank <= 8'd1 << new_bank;
+      before_last_bank <= last_bank;
+      later_banks <= 8'hfe << new_bank;
+    end
+  end
+
   assign new_full = (data_avail & ~(8'd1 << new_bank)) == 8'd0;
   assign new_ctx = hit_any ? hit_ctx : ctx_cand;
   assign new_row = hit_any ? hit_row : row_cand;

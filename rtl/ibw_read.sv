@@ -31,10 +31,7 @@ module ibw_read (
   output logic                  rq_rebuild,
   input  logic [7:0]            rq_hold,
 
-  output logic                  rd_now_valid,
-  output logic [2:0]            rd_now_bank,
-  output logic                  rd_next_valid,
-  output logic [2:0]            rd_next_bank,
+  output logic [7:0]            rd_banks,
 
   output logic                  rel_valid,
   output logic [5:0]            rel_row,
@@ -280,21 +277,39 @@ module ibw_read (
 
   assign rel_row = rq_row;
 
-  // Show the banks of the reads in progress and next. The next one is a cycle
-  // late, so that the long wire to the allocator starts at a register.
-  assign rd_now_valid = rq_valid;
-  assign rd_now_bank = issue_bank;
+  // Show the banks of every read accepted, waiting or in progress. The mask
+  // is a cycle late, so that the long wire to the allocator starts at a
+  // register, and it takes the request at the pin to make up for that.
+  logic [QUEUE_DEPTH-1:0] entry_live;
+  logic [7:0]             banks_next;
 
   always_ff @(posedge clk_core) begin
-    if (rst) begin
-      rd_next_valid <= 1'b0;
-      rd_next_bank <= 3'd0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (rst)
+        entry_live[i] <= 1'b0;
+      else if (push && write_pointer == 2'(i))
+        entry_live[i] <= 1'b1;
+      else if (take_queue && read_pointer == 2'(i))
+        entry_live[i] <= 1'b0;
     end
-    else begin
-      rd_next_valid <= head_valid & head.read;
-      if (head_valid)
-        rd_next_bank <= head.bank;
-    end
+  end
+
+  always_comb begin
+    banks_next = (accept && !rd_req_op[1]) ? (8'd1 << rd_req_bank) : 8'd0;
+    if (in_valid && in_read)
+      banks_next = banks_next | in_onehot;
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      if (entry_live[i] && queue[i].read)
+        banks_next = banks_next | (8'd1 << queue[i].bank);
+    if (continuing)
+      banks_next = banks_next | (8'd1 << issue_bank);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst)
+      rd_banks <= 8'd0;
+    else
+      rd_banks <= banks_next;
   end
 
   // Track each issued word to its return

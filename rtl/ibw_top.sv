@@ -114,10 +114,7 @@ module ibw_top
   logic [1:0]   rq_word;
   logic         rq_rebuild;
   logic [7:0]   rq_hold;
-  logic         rd_now_valid;
-  logic [2:0]   rd_now_bank;
-  logic         rd_next_valid;
-  logic [2:0]   rd_next_bank;
+  logic [7:0]   rd_banks;
   logic [5:0]   rt_row;
   logic [7:0]   rt_members;
   logic         rel_valid;
@@ -300,10 +297,7 @@ module ibw_top
     .fail_act      (fail_act),
     .fail_bank     (fail_bank),
     .fail_flushed  (fail_flushed),
-    .rd_now_valid  (rd_now_valid),
-    .rd_now_bank   (rd_now_bank),
-    .rd_next_valid (rd_next_valid),
-    .rd_next_bank  (rd_next_bank),
+    .rd_banks      (rd_banks),
     .rt_row        (rt_row),
     .rt_members    (rt_members),
     .rel_valid     (rel_valid),
@@ -440,10 +434,7 @@ module ibw_top
     .rq_word             (rq_word),
     .rq_rebuild          (rq_rebuild),
     .rq_hold             (rq_hold),
-    .rd_now_valid        (rd_now_valid),
-    .rd_now_bank         (rd_now_bank),
-    .rd_next_valid       (rd_next_valid),
-    .rd_next_bank        (rd_next_bank),
+    .rd_banks            (rd_banks),
     .rel_valid           (rel_valid),
     .rel_row             (rel_row),
     .ret_data            (ret_data),
