@@ -27,7 +27,7 @@ BANK_FILES := $(call json,designs/ibw_bank.json," ".join(d["files"]))
 BENCH_TOP := $(call json,design.json,d["bench"]["top"])
 BENCH_FILES := $(call json,design.json," ".join(d["bench"]["files"]))
 PERIOD_NS := $(call json,design.json,d["clocks"][0]["period_ns"])
-MODEL_FILES := $(call json,design.json," ".join(d["macros"]))
+MODEL_FILES := $(call json,design.json," ".join(m for m in d["macros"] if m.endswith(".v")))
 
 # Model of the clock gate cell that ibw_clock_gate instantiates
 CELL_MODELS := kit/models/ICGx1_ASAP7_75t_R.v

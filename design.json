@@ -77,7 +77,8 @@
     "kit/models/fakeram_256x64.v",
     "kit/models/fakeram7_256x32.v",
     "kit/models/fakeregfile_64x64.v",
-    "kit/models/fakeram7_64x28.v"
+    "kit/models/fakeram7_64x28.v",
+    "ibw_bank"
   ],
   "platform": "asap7",
   "flow": {
