@@ -64,13 +64,20 @@ foreach inst [$block getInsts] {
 }
 
 # Check utilization and shape
+# The aspect ratio may miss 1.5 by 5%. The width is fixed by the lane row, so that tolerance alone moves
+# the utilization by 2.6 points, the row grid by 0.8 and placement repair by about 1, hence 52% +/- 4 points.
+set aspect_tolerance 0.05
+set utilization_points 0.04
 if {$level eq "ibw_bank"} {
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
-  verdict utilization [expr {$utilization >= $target_utilization - 0.02 && $utilization <= 0.65}] \
-    [format "%.1f%% of %.0f um2 (starting target %.0f%%, at most 65%% placed)" \
-      [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}]]
+  set low [expr {$target_utilization - $utilization_points}]
+  set high [expr {$target_utilization + $utilization_points}]
+  verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.1f%% of %.0f um2 (target %.0f%%, %.0f%% to %.0f%%)" \
+      [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}] [expr {100 * $low}] [expr {100 * $high}]]
   set aspect [expr {double([$die dy]) / [$die dx]}]
-  verdict aspect [expr {abs($aspect - $aspect_ratio) <= 0.15}] [format "1:%.2f (target 1:%.2f)" $aspect $aspect_ratio]
+  verdict aspect [expr {abs($aspect / $aspect_ratio - 1) <= $aspect_tolerance}] \
+    [format "1:%.3f (target 1:%.2f within %.0f%%)" $aspect $aspect_ratio [expr {100 * $aspect_tolerance}]]
 }
 
 # Check that macros lie inside the core, apart, with their keep-out free of cells
@@ -492,7 +499,8 @@ if {$level eq "ibw_top"} {
     [expr {[llength $problems] ? [join $problems "; "] : "channels [join $widths { }] um, at most $channel_limit"}]
   set box [[lindex $banks 0] getBBox]
   set aspect [expr {double([$box getDY]) / [$box getDX]}]
-  verdict partition_aspect [expr {abs($aspect - 1.5) <= 0.15}] [format "1:%.2f (target about 1:1.5)" $aspect]
+  verdict partition_aspect [expr {abs($aspect / 1.5 - 1) <= $aspect_tolerance}] \
+    [format "1:%.3f (target 1:1.5 within %.0f%%)" $aspect [expr {100 * $aspect_tolerance}]]
 }
 
 if {$failures} {

@@ -15,15 +15,20 @@ set cell_lefs [lmap vt {L R SL} {file join $kit_dir lef asap7sc7p5t_28_${vt}_1x_
 set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeram7_64x28}
 set macro_lefs [lmap name $macro_masters {file join $kit_dir lef $name.lef}]
 
-set slow_libs {}
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {LVT RVT SLVT} {
-    lappend slow_libs {*}[glob [file join $kit_dir lib asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]]
+# Timing views by corner
+# The SRAM views are typical only and serve every corner.
+set timing_libs [dict create]
+foreach {corner tag} {slow SS fast FF typical TT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach vt {LVT RVT SLVT} {
+      dict lappend timing_libs $corner {*}[glob [file join $kit_dir lib asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib]]
+    }
+  }
+  foreach name $macro_masters {
+    dict lappend timing_libs $corner [file join $kit_dir lib $name.lib]
   }
 }
-foreach name $macro_masters {
-  lappend slow_libs [file join $kit_dir lib $name.lib]
-}
+set timing_corners {slow}
 
 # Platform data read at run time
 set platform_dir $::env(PLATFORM_DIR)
@@ -45,10 +50,20 @@ proc read_views {} {
   read_timing_views
 }
 
+# Read the Liberty of each corner in timing_corners
 proc read_timing_views {} {
-  global slow_libs
-  foreach lib $slow_libs {
-    read_liberty $lib
+  global timing_libs timing_corners
+  if {[llength $timing_corners] == 1} {
+    foreach lib [dict get $timing_libs [lindex $timing_corners 0]] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib [dict get $timing_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -116,6 +131,13 @@ proc report_stage {name} {
   puts $out [vt_share]
   close $out
   puts "layout: $name wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.1f [sta::worst_slack -min]]"
+  global timing_corners
+  if {[llength $timing_corners] > 1} {
+    foreach corner $timing_corners {
+      puts [format "layout: %s %s wns %.1f hold %.1f" $name $corner \
+        [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+    }
+  }
 }
 
 # Count cells by threshold voltage
@@ -136,6 +158,14 @@ proc vt_share {} {
     lappend lines [format "cells %s %d (%.1f%%)" $flavor $count [expr {100.0 * $count / max($total, 1)}]]
   }
   return [join $lines \n]
+}
+
+# Count the markers in a report of the router's check
+proc count_markers {report} {
+  set channel [open $report]
+  set count [llength [lsearch -all [split [read $channel] \n] "violation type*"]]
+  close $channel
+  return $count
 }
 
 proc matches_any {name patterns} {

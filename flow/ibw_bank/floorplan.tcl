@@ -52,16 +52,18 @@ proc height_of {inst} {
 }
 
 # Size the core
-# The lane row and its pin channels set the least width, and the height then keeps the utilization.
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+# The lane row and its pin channels set the least width, and the height keeps the die at the aspect
+# ratio. The utilization follows from the outline.
 set lane_width [width_of [lindex $lane_rams 0]]
 set row_width [expr {4 * $lane_width + [width_of $check_ram]}]
 set row_least [expr {$row_width + $west_margin + 2 * $pair_channel_min + $lone_channel_min}]
-set core_width [snap [expr {max(sqrt($core_area / $aspect_ratio), $row_least + $x_grid)}] $x_grid]
-set core_height [snap [expr {$core_area / $core_width}] $y_grid]
+set core_width [expr {ceil($row_least / $x_grid - 1e-6) * $x_grid}]
+set core_height [expr {round(($aspect_ratio * ($core_width + 2 * $core_margin) - 2 * $core_margin) / $y_grid) * $y_grid}]
 set channel_room [expr {$core_width - $row_width - $west_margin}]
-puts [format "layout: core %.3f x %.3f um (1:%.2f), %.1f um for pin channels" \
-  $core_width $core_height [expr {$core_height / $core_width}] $channel_room]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "layout: core %.3f x %.3f um, die 1:%.3f, utilization %.1f%% (starting target %.0f%%), %.1f um for pin channels" \
+  $core_width $core_height [expr {($core_height + 2 * $core_margin) / ($core_width + 2 * $core_margin)}] \
+  [expr {100 * $utilization}] [expr {100 * $target_utilization}] $channel_room]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -94,8 +96,10 @@ put_macro [lindex $lane_rams 3] $x $row_y MY
 set file_width [width_of [lindex $acc_files 0]]
 set files_span [expr {5 * $file_width + 3 * $file_channel}]
 set x [snap [expr {$core_margin + ($core_width - $files_span) / 2}] $x_grid]
+# Their pins must sit on M4 tracks, so the row stands on the 0.048 um grid as the lane row does.
+set files_y [expr {ceil($core_margin / 0.048 - 1e-6) * 0.048}]
 foreach inst $acc_files orientation {MY R0 MY R0 MY} {
-  put_macro $inst $x $core_margin $orientation
+  put_macro $inst $x $files_y $orientation
   set x [expr {$x + $file_width}]
   if {$orientation eq "MY"} {
     set x [expr {$x + $file_channel}]

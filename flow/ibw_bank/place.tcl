@@ -27,6 +27,10 @@ source [file join $flow_dir scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $place_density
 check_constraints
 
+# Buffer the ports
+# Sign-off wants a buffer between every port and the logic that it meets.
+buffer_ports -inputs -outputs
+
 # Repair and legalize
 # Gate pins stay as synthesized, so that the equivalence check stays short.
 estimate_parasitics -placement

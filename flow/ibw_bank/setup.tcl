@@ -46,3 +46,21 @@ set scan_chains {clk_core {0 1 2 3}}
 set scan_max_length 1500
 set scan_exclude {}
 set scan_no_end {}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_wire_layer M5
+
+# Timing repair after the tree
+# Hold inside the partition reads 4 to 6 ps worse in flat timing, and sign-off's reference register
+# reads a few ps worse again than the flow's, so repair aims 20 ps beyond the SDC's.
+set hold_margin 20
+set setup_margin 5
+
+# Routing
+# The vertical layers carry the memory pins up channels of the least width, so they keep a smaller reserve.
+set global_route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25}
+set diode_cell ""
+# Every threshold flavour has its own fill, since the implant must run on beside each cell.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

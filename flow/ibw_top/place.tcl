@@ -34,6 +34,9 @@ keep_in_box east_outputs [lsort -unique [concat {*}[dict values $outputs]]] [lis
   [expr {[$core xMax] / $dbu - $output_register_band}] [expr {$spine_low / $dbu}] \
   [expr {[$core xMax] / $dbu}] [expr {$spine_high / $dbu}]]
 
+# Keep a site free on each side of the widest complex gates
+set_placement_padding -masters [get_lib_cells $padded_masters] -left 1 -right 1
+
 # Place for the stitch
 global_placement -timing_driven -density $place_density
 
@@ -41,6 +44,10 @@ global_placement -timing_driven -density $place_density
 source [file join $flow_dir scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $place_density
 check_constraints
+
+# Buffer the ports
+# Sign-off wants a buffer between every port and the logic that it meets.
+buffer_ports -inputs -outputs
 
 # Move each east output register level with its pin before legalizing
 dict for {bterm found} $outputs {

@@ -7,7 +7,9 @@ set design ibw_top
 # Partition views from the partition's own run
 set bank_dir [file normalize $::env(BANK_DIR)]
 set bank_lef [file join $bank_dir abstract.lef]
-lappend slow_libs [file join $bank_dir ibw_bank_slow.lib]
+foreach corner [dict keys $timing_libs] {
+  dict lappend timing_libs $corner [file join $bank_dir ibw_bank_$corner.lib]
+}
 
 # Floorplan
 set core_margin 4.32
@@ -42,6 +44,8 @@ set bump_y0 20.0
 
 # Placement
 set place_density 0.60
+# Wide complex gates packed side by side left the router no way into their pins in the spine.
+set padded_masters {AO33* OA33* AO222* OA222* AO331* OA331* AO332* OA332*}
 set output_register_reach 20.0
 set output_register_band 12.0
 set channel_limit 12.0
@@ -54,3 +58,29 @@ set scan_chains {clk_rx {0 1 2 3} clk_core {4 5 6 7 8 9 10 11}}
 set scan_max_length 1500
 set scan_exclude {*u_core_reset.* *u_rx_reset.*}
 set scan_no_end {*.stage?\[0?\]* *.stage\[0\]*}
+
+# Clock tree
+# The trunk runs up the centre channel from the clk_core pin, and the H-tree along the spine ends in
+# one tap for each partition column.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 70.0
+set clock_max_skew 30
+set clock_wire_layer M5
+
+# Timing repair after the tree
+# Hold is repaired 20 ps beyond the SDC's, as in the partition.
+set hold_margin 20
+set setup_margin 5
+
+# Routing
+set global_route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25 M7 0.25}
+set diode_cell ""
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Give the mesh layers resistance
+# The platform gives M8 and M9 none, which stops the grid's drop analysis, so they take the extraction rules' values.
+proc set_mesh_rc {} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
