@@ -1,0 +1,101 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. Setup is the worst
+slack at SS (0.63 V, 100 C) in ``func``, hold the worst at FF, both in ps
+with 5% OCV, the SRAMs' 10% derate and 30 ps (setup) or 8 ps (hold) of
+uncertainty. Overflow is global-route overflow in tracks. DRC is the
+router's marker count. Area is the placed standard-cell area. A run's
+record, where it decided something, is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - 2d292b9
+     - ``ibw_top``
+     - global route, 40 um spine
+     - -394
+     -
+     -
+     - 1,969
+     -
+     -
+     - first placement
+   * - P2
+     - 2d292b9
+     - ``ibw_bank``
+     - placement, global route
+     - +36.0, +1.4 at global route
+     - 0
+     - -0.7 (ideal clocks)
+     - 0
+     -
+     - 1,518
+     - first placement
+   * - P3
+     - 2d292b9
+     - ``ibw_top``
+     - placement, global route, 60 um spine
+     - -11.5, -72.3 at global route
+     - -11.5, -295.6
+     - +13.4 (ideal clocks)
+     - 0
+     -
+     - 8,872
+     - first placement
+   * - B1
+     - 180c970
+     - ``ibw_top``
+     - testbench, workload run
+     -
+     -
+     -
+     -
+     -
+     -
+     - write rate
+   * - B2
+     - 20db8f6
+     - ``ibw_top``
+     - testbench, workload run
+     -
+     -
+     -
+     -
+     -
+     -
+     - write rate
+   * - R1
+     - a5fec60
+     - ``ibw_bank``
+     - routed, GDS, views
+     - +37.2 (sign-off +47.7)
+     - 0
+     - +16.8 (sign-off +12.7)
+     - 0 (10 edges over reserve)
+     - 0
+     - 1,781
+     - first route
+   * - R2
+     - a5fec60
+     - ``ibw_top``
+     - routed, GDS
+     - -35.1
+     - -35.1
+     - +13.7
+     - 0 (535 edges over reserve)
+     - 0
+     -
+     - first route
