@@ -62,3 +62,6 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "check-tools: all present"
+
+# Simulator options for netlists: cell models run without their timing checks and path delays
+SIM_NETLIST_FLAGS := -nospecify
