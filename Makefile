@@ -194,3 +194,4 @@ ci:
 	done; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+include scripts/checks.mk

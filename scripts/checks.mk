@@ -1,0 +1,165 @@
+# Project checks beyond sign-off
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_LEVELS := ibw_bank ibw_top
+PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
+CHECK_PNR_FLAGS := -exit -no_init -no_splash -threads $(TOOL_THREADS)
+
+# Layout stage that the checks read: latest takes the furthest stage present
+CHECK_STAGE ?= latest
+CHECK_STAGES := final route groute cts place
+check_file = $(if $(filter latest,$(CHECK_STAGE)),$(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/$(1)/,$(addsuffix .$(2),$(CHECK_STAGES)))) $(LAYOUT_DIR)/$(1)/final.$(2)),$(LAYOUT_DIR)/$(1)/$(CHECK_STAGE).$(2))
+
+# $(1) log, $(2) name of the check: the log must hold the check's PASS line and no FAIL line
+define expect_pass
+	@grep -q "^$(2)[^:]*: PASS" $(1) && ! grep -q "^$(2)[^:]*: FAIL" $(1) || { echo "$(2): FAIL (see $(1))"; exit 1; }
+endef
+
+# $(1) command, $(2) log, $(3) name, $(4) pattern that the failure must show
+define expect_failure
+	@echo "$(3): expecting a failure"
+	@if $(1) > $(2) 2>&1; then echo "$(3): FAIL, the bad case passed (see $(2))"; exit 1; fi
+	@grep -q -- "$(4)" $(2) || { echo "$(3): FAIL, the bad case failed for another reason (see $(2))"; exit 1; }
+	@grep -- "$(4)" $(2) | head -n 1
+	@echo "$(3): PASS, the bad case failed as expected"
+endef
+
+.PHONY: checks checks-bad vt-share vt-share-bad flat-timing flat-timing-slow flat-timing-fast flat-timing-bad \
+	xcheck xcheck-netlist xcheck-bad scan-shift scan-shift-bank scan-shift-top scan-shift-bad
+
+checks: vt-share flat-timing xcheck scan-shift
+checks-bad: vt-share-bad flat-timing-bad xcheck-bad scan-shift-bad
+
+# Cell models for gate-level runs, one copy for each threshold voltage
+# Drop the kit's clock gate model, because the project's own model of that cell is read beside it.
+CHECK_CELL_DIR := /opt/orfs/flow/platforms/asap7/verilog/stdcell
+CHECK_CELL_MODELS := $(CHECKS_DIR)/models/asap7_cells.v
+
+$(CHECK_CELL_MODELS): $(wildcard $(CHECK_CELL_DIR)/asap7sc7p5t_*.v)
+	@mkdir -p $(@D)
+	for vt in L R SL; do \
+	  for file in $^; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file; done; \
+	done | sed '/^module ICGx1_ASAP7_75t_R /,/^endmodule/d' > $@.new
+	@mv $@.new $@
+
+NETLIST_MODELS = $(CHECK_CELL_MODELS) $(CELL_MODELS) $(MODEL_FILES)
+
+# SLVT share at each level
+VT_LIMIT_PCT := 32
+VT_DIR := $(CHECKS_DIR)/vt_share
+
+vt-share:
+	@mkdir -p $(VT_DIR)
+	tclsh scripts/vt_share.tcl $(VT_LIMIT_PCT) $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_file,$(level),v)) \
+	  2>&1 | tee $(VT_DIR)/vt_share.log
+	$(call expect_pass,$(VT_DIR)/vt_share.log,vt share)
+
+vt-share-bad:
+	@mkdir -p $(VT_DIR)
+	$(call expect_failure,tclsh scripts/vt_share.tcl $(VT_LIMIT_PCT) case=tests/cases/vt_share_slvt.v,$(VT_DIR)/bad.log,vt-share-bad,over the limit)
+
+# Flat timing across the hierarchy, one session a corner
+# The parasitics come from the layout flow's extraction, or from a sign-off run with FLAT_SPEF_FROM=signoff.
+# The top's SPEF is taken only beside its final netlist; before that the script estimates the top's wires.
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_CORNERS := slow fast
+FLAT_SPEF_FROM ?= layout
+SIGNOFF_DIR ?= $(BUILD)/signoff
+FLAT_SDC ?= constraints/ibw_top.func.sdc
+FLAT_TOP_NETLIST ?= $(call check_file,ibw_top,v)
+FLAT_TOP_DEF ?= $(call check_file,ibw_top,def)
+FLAT_BANK_NETLIST ?= $(call check_file,ibw_bank,v)
+corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+flat_spef = $(if $(filter signoff,$(FLAT_SPEF_FROM)),$(SIGNOFF_DIR)/$(1)/parasitics/$(call corner_tag,$(2)).spef,$(LAYOUT_DIR)/$(1)/final.spef)
+FLAT_TOP_SPEF ?= $(if $(filter %/final.v,$(FLAT_TOP_NETLIST)),$(call flat_spef,ibw_top,$(1)))
+FLAT_BANK_SPEF ?= $(call flat_spef,ibw_bank,$(1))
+
+# $(1) corner, $(2) output folder, $(3) SDC
+flat_timing = mkdir -p $(2) && CORNER=$(1) KIT_DIR=$(KIT_DIR) OUT_DIR=$(2) SDC_FILE=$(3) \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	TOP_SPEF=$(call FLAT_TOP_SPEF,$(1)) BANK_SPEF=$(call FLAT_BANK_SPEF,$(1)) \
+	TOP_DEF=$(FLAT_TOP_DEF) BANK_DIR=$(BANK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PARTITIONS="$(PARTITIONS)" \
+	$(PNR) $(CHECK_PNR_FLAGS) -log $(2)/flat_timing.log scripts/flat_timing.tcl
+
+flat-timing:
+	@failed=0; for corner in $(FLAT_CORNERS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-$$corner || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "flat timing: PASS (every corner)"; else echo "flat timing: FAIL ($$failed corners)"; exit 1; fi
+
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: | kit
+	@echo "flat timing $*: $(FLAT_TOP_NETLIST) with $(FLAT_BANK_NETLIST) in $(PARTITIONS)"
+	@$(call flat_timing,$*,$(FLAT_DIR)/$*,$(FLAT_SDC)) > /dev/null 2>&1; \
+	  grep "^flat timing" $(FLAT_DIR)/$*/flat_timing.log
+	$(call expect_pass,$(FLAT_DIR)/$*/flat_timing.log,flat timing $*)
+
+# A 500 ps core clock must fail setup by far more than the design misses it
+FLAT_BAD_LINE := flat timing slow: FAIL (setup -
+
+flat-timing-bad: | kit
+	$(call expect_failure,$(call flat_timing,slow,$(FLAT_DIR)/bad,tests/cases/flat_timing_tight.sdc),$(FLAT_DIR)/bad/run.log,flat-timing-bad,$(FLAT_BAD_LINE))
+	@awk '$$1 == "setup_slack_ps" { found = 1; exit !($$2 < -300) } END { if (!found) exit 1 }' $(FLAT_DIR)/bad/summary.txt \
+	  || { echo "flat-timing-bad: FAIL, setup did not fall below -300 ps"; exit 1; }
+
+# Four-state run from reset: no control output unknown once the resets have risen
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_BENCH := tests/xcheck/ibw_xcheck_tb.sv
+XCHECK_TOP := ibw_xcheck_tb
+XCHECK_TOP_NETLIST ?= $(TOP_NETLIST)
+XCHECK_BANK_NETLIST ?= $(BANK_NETLIST)
+
+# $(1) folder, $(2) files, $(3) further options
+define xcheck_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) > $(1)/files.f
+	$(call simulator,$(XCHECK_TOP),$(1)/files.f) $(3) > $(1)/sim.log 2>&1; status=$$?; \
+	  grep "^xcheck" $(1)/sim.log; [ $$status -eq 0 ] || { echo "xcheck: FAIL (simulator exit $$status, see $(1)/sim.log)"; exit 1; }
+	$(call expect_pass,$(1)/sim.log,xcheck)
+endef
+
+xcheck:
+	$(call xcheck_run,$(XCHECK_DIR)/rtl,$(CELL_MODELS) $(MODEL_FILES) $(RTL_FILES) $(XCHECK_BENCH))
+
+xcheck-netlist: $(CHECK_CELL_MODELS)
+	$(call xcheck_run,$(XCHECK_DIR)/netlist,$(NETLIST_MODELS) $(XCHECK_BANK_NETLIST) $(XCHECK_TOP_NETLIST) $(XCHECK_BENCH),$(SIM_NETLIST_FLAGS))
+
+# A reset synchronizer that never asserts leaves the registers unknown
+xcheck-bad:
+	@mkdir -p $(XCHECK_DIR)/bad
+	@printf '%s\n' $(CELL_MODELS) $(MODEL_FILES) $(subst rtl/ibw_reset_sync.sv,tests/cases/xcheck_reset_stuck.sv,$(RTL_FILES)) \
+	  $(XCHECK_BENCH) > $(XCHECK_DIR)/bad/files.f
+	$(call expect_failure,$(call simulator,$(XCHECK_TOP),$(XCHECK_DIR)/bad/files.f),$(XCHECK_DIR)/bad/sim.log,xcheck-bad,xcheck: FAIL)
+
+# Scan shift through every chain of the latest netlists
+SCAN_DIR := $(CHECKS_DIR)/scan_shift
+SCAN_BANK_NETLIST ?= $(call check_file,ibw_bank,v)
+SCAN_TOP_NETLIST ?= $(call check_file,ibw_top,v)
+SCAN_BANK_CHAINS ?= $(LAYOUT_DIR)/ibw_bank/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(LAYOUT_DIR)/ibw_top/scan_chains.txt
+
+# $(1) folder, $(2) level, $(3) netlists, $(4) chain lists and partitions for scripts/scan_shift.tcl
+define scan_run
+	@mkdir -p $(1)
+	@echo "scan shift $(2): $(3)"
+	tclsh scripts/scan_shift.tcl $(2) $(lastword $(3)) $(4)
+	@printf '%s\n' $(NETLIST_MODELS) $(3) $(1)/scan_tb.sv > $(1)/files.f
+	$(call simulator,scan_tb,$(1)/files.f) $(SIM_NETLIST_FLAGS) > $(1)/sim.log 2>&1; status=$$?; \
+	  grep "^scan shift" $(1)/sim.log | grep -v " edges$$"; \
+	  [ $$status -eq 0 ] || { echo "scan shift $(2): FAIL (simulator exit $$status, see $(1)/sim.log)"; exit 1; }
+	$(call expect_pass,$(1)/sim.log,scan shift $(2))
+endef
+
+scan-shift: scan-shift-bank scan-shift-top
+
+scan-shift-bank: $(CHECK_CELL_MODELS)
+	$(call scan_run,$(SCAN_DIR)/ibw_bank,ibw_bank,$(SCAN_BANK_NETLIST),$(SCAN_BANK_CHAINS) $(SCAN_DIR)/ibw_bank)
+
+scan-shift-top: $(CHECK_CELL_MODELS)
+	$(call scan_run,$(SCAN_DIR)/ibw_top,ibw_top,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST),$(SCAN_TOP_CHAINS) $(SCAN_DIR)/ibw_top $(SCAN_BANK_CHAINS) "$(PARTITIONS)")
+
+# A chain list one flop short on chain 2 must fail there
+scan-shift-bad: $(CHECK_CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)/bad
+	tclsh scripts/scan_shift.tcl ibw_bank $(SCAN_BANK_NETLIST) tests/cases/scan_chains_short.txt $(SCAN_DIR)/bad
+	@printf '%s\n' $(NETLIST_MODELS) $(SCAN_BANK_NETLIST) $(SCAN_DIR)/bad/scan_tb.sv > $(SCAN_DIR)/bad/files.f
+	$(call expect_failure,$(call simulator,scan_tb,$(SCAN_DIR)/bad/files.f) $(SIM_NETLIST_FLAGS),$(SCAN_DIR)/bad/sim.log,scan-shift-bad,ibw_bank chain 2 .* [1-9][0-9]* of 64 bits wrong)
