@@ -46,7 +46,18 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=mixed",
+      "+test=ecc",
+      "+test=full",
+      "+test=ctrl",
+      "+test=reset_rx",
+      "+test=reset_core",
+      "+test=reset_both",
+      "+test=review",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
