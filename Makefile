@@ -165,11 +165,14 @@ equiv-bank: $(EQUIV_BANK_NETLIST) | kit
 place-bank: $(BANK_PLACED_DEF) $(BANK_PLACED_NETLIST)
 
 # Sign-off runs of CI
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
+SIGNOFF_CI_CORES ?= 8
+
 signoff-ci-bank:
-	signoff run signoff/ibw_bank.toml --only lock,design,bench --out $(BUILD)/signoff_ci/ibw_bank
+	signoff run signoff/ibw_bank.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) --out $(BUILD)/signoff_ci/ibw_bank
 
 signoff-ci-top:
-	signoff run signoff/ibw_top.toml --only lock,design,bench --out $(BUILD)/signoff_ci/ibw_top
+	signoff run signoff/ibw_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) --out $(BUILD)/signoff_ci/ibw_top
 
 early-bank: $(BANK_PLACED_DEF)
 	signoff run signoff/ibw_bank.toml --early $(BANK_PLACED_DEF)
@@ -177,13 +180,16 @@ early-bank: $(BANK_PLACED_DEF)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/ibw_top.toml --early $(TOP_NETLIST)
 
-# Whole sign-off, one level at a time, the partition first
+# Whole sign-off, one level at a time, the partition first, then the own checks
 signoff: synth layout
-	signoff run signoff/ibw_bank.toml
-	signoff run signoff/ibw_top.toml
+	@status=0; \
+	signoff run signoff/ibw_bank.toml || status=1; \
+	signoff run signoff/ibw_top.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
-# Continuous integration: every step runs, and the last line counts them
-CI_STEPS := test signoff-ci-bank signoff-ci-top place-bank equiv-bank early-bank early-top check-floorplan
+CI_STEPS := test xcheck signoff-ci-bank signoff-ci-top place-bank equiv-bank early-bank early-top check-floorplan \
+  check-floorplan-bad vt-share-bad xcheck-bad scan-shift-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -195,3 +201,12 @@ ci:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 include scripts/checks.mk
+
+# Small layout pictures for the README, made from the final layout's picture
+PICTURE_WIDTH_ibw_bank := 300
+PICTURE_WIDTH_ibw_top := 640
+runs/%.png: $(LAYOUT_DIR)/%/final.png
+	convert $< -resize $(PICTURE_WIDTH_$*)x -colors 64 $@
+
+.PHONY: pictures
+pictures: runs/ibw_bank.png runs/ibw_top.png
