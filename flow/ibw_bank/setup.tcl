@@ -34,7 +34,10 @@ set supply_layer_limit 6
 set supply_pin_layer M6
 
 # Power grid
-set strap_m5_pitch 4.32
+# Clock leaf buffers gather in the narrow channels between the accumulator files and beside the map
+# memory. M5 straps at half the M6 pitch, wide enough for six cuts a via, keep a via stack near every rail there.
+set strap_m5_width 0.216
+set strap_m5_pitch 2.16
 set strap_m6_pitch 4.32
 
 # Placement
