@@ -50,6 +50,7 @@ package ibw_model_pkg;
     bit check_value;
 
     int force_lane = -1;
+    int acc_bank = -1;
     int gap_after_beat = -1;
     int gap_cycles;
     int sop_offset;
@@ -166,6 +167,7 @@ package ibw_model_pkg;
     ibw_page page;
     int op;
     bit dummy;
+    bit tight;
     int bank;
     int row;
     int beats;
@@ -178,6 +180,7 @@ package ibw_model_pkg;
     int beats;
     int rebuilt;
     bit exact;
+    bit tight;
     int seen;
     int got_rebuilt;
     bit normal_err[4];
@@ -447,6 +450,8 @@ package ibw_model_pkg;
       if (word[42:38] != 5'(last_byte)) error($sformatf("%s: last byte %0d, expected %0d", where, word[42:38], last_byte));
       if (word[23:0] != 0) error($sformatf("%s: unlisted bits set in %h", where, word));
 
+      if (seq == 0 && p.acc_bank >= 0) accumulator_inject(p);
+
       page = new();
       page.pkt = p;
       page.seq = seq;
@@ -693,6 +698,16 @@ package ibw_model_pkg;
       end
     endfunction
 
+    // Accumulator injection lands on the first beat of a packet whose stripe parity bank the test knows
+    function void accumulator_inject(ibw_packet p);
+      int flips;
+      if (!err_inject[31] || !err_inject[5] || p.id <= inject_arm_id || p.acc_bank != err_inject[2:0]) return;
+      flips = err_inject[13] + err_inject[21];
+      if (flips == 1) cnt_corrected++;
+      acc_injections++;
+      err_inject[31] = 0;
+    endfunction
+
     // Memory injection lands on word 0 of the next page written to the bank
     function void memory_inject(ibw_page page);
       ibw_inject record;
@@ -731,6 +746,7 @@ package ibw_model_pkg;
       e.accept = cycle;
       e.beats = page.beats;
       e.exact = strict_timing && rq.size() == 0 && cycle - last_release_cycle >= 3 && live_rows() < 40;
+      e.tight = request.tight;
       if (fail_state == 2 && page.bank == fail_bank) e.rebuilt = 1;
       else if (fail_state == 1 && page.bank == fail_pending_bank) e.rebuilt = 2;
       else e.rebuilt = 0;
@@ -818,6 +834,8 @@ package ibw_model_pkg;
           error($sformatf("%s launched %0d cycles after acceptance with the read path idle, expected %0d",
                           where, launch - e.accept, RD_LATENCY));
         if (launch > earliest + LATE_LIMIT) error($sformatf("%s launched %0d cycles late", where, launch - earliest));
+        if (e.tight && launch != earliest)
+          error($sformatf("%s launched at cycle %0d, expected %0d: no flush waits on its bank", where, launch, earliest));
         e.got_rebuilt = rebuilt;
         if (e.rebuilt != 2 && rebuilt != e.rebuilt)
           error($sformatf("%s: rebuilt flag %0b, expected %0d", where, rebuilt, e.rebuilt));

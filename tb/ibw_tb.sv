@@ -106,6 +106,7 @@ module ibw_tb;
   int op_release_pct = 8;
   bit [7:0] hold_mask = 0;
   int hold_cap = 1000;
+  int hold_rows_below = 0;
 
   bit tr_on;
   int tr_subports = 8;
@@ -491,7 +492,7 @@ module ibw_tb;
       end
       while (model.new_pages.size() > 0) begin
         ibw_page page = model.new_pages.pop_front();
-        if (hold_mask[page.bank]) begin
+        if (hold_mask[page.bank] || page.row < hold_rows_below) begin
           held.push_back(page);
           if (held.size() > hold_cap) avail.push_back(held.pop_front());
         end else begin
@@ -518,6 +519,32 @@ module ibw_tb;
       end
     end
   endtask
+
+  // Continuous reads of a list of pages, for contention cases
+  bit stream_on;
+  ibw_page stream_pages[$];
+  bit stream_tight[$];
+  int stream_pos;
+
+  task automatic stream_loop();
+    forever begin
+      @(posedge clk_core);
+      if (stream_on && rst_core_n && req_q.size() < 2 && stream_pages.size() > 0) begin
+        ibw_request request;
+        if (stream_pos >= stream_pages.size()) stream_pos = 0;
+        request = make_request(stream_pages[stream_pos], OP_READ);
+        request.tight = stream_tight[stream_pos];
+        req_q.push_back(request);
+        stream_pos++;
+      end
+    end
+  endtask
+
+  function automatic void stream_set(ibw_page pages[$], bit tight[$]);
+    stream_pages = pages;
+    stream_tight = tight;
+    stream_pos = 0;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Protocol checks
@@ -742,6 +769,8 @@ module ibw_tb;
     op_release_pct = 8;
     hold_mask = 0;
     hold_cap = 1000;
+    hold_rows_below = 0;
+    stream_on = 0;
     tr_subports = 8;
     tr_sub_base = 0;
     tr_round_robin = 0;
@@ -1046,6 +1075,224 @@ module ibw_tb;
     held.delete();
     wait_reads();
     check_counters();
+
+    ecc_sweep();
+    poison_slots(5);
+    slot_reuse_under_flush(1);
+  endtask
+
+  // A slot stays in use until the last flush read of its stripe, even when the flush waits behind reads
+  task automatic slot_reuse_under_flush(int bank);
+    int subports[16];
+    ibw_page base[$];
+    ibw_page pages[$];
+    bit tight[$];
+    ibw_packet fill;
+    ibw_packet next;
+    ibw_page page;
+    bit found;
+    clean_core_reset();
+    progress($sformatf("a new stripe opens in bank %0d while the stripe in slot 6 flushes behind reads", bank));
+    open_slot_stripes(bank, subports, 7);
+    pages_in_every_bank(base);
+    pages.push_back(base[page_in_bank(base, bank)]);
+    tight.push_back(0);
+    stream_set(pages, tight);
+    stream_on = 1;
+    clocks(20);
+    fill = make_packet(subports[6], 768);
+    next = make_packet(subports[7], 128);
+    mac_q.push_back(fill);
+    mac_q.push_back(next);
+    wait_done(next);
+    clocks(150);
+    stream_on = 0;
+    quiesce();
+    wait_page(next, 0, page, found);
+    if (!found) return;
+    reg_write(REG_FAILED_BANK, 32'h8 | page.bank);
+    rd_auto = 1;
+    fail_and_rebuild_held(page.bank);
+    check_counters();
+  endtask
+
+  // Single-bit errors at every position of every lane of bank 0, and at every other position of the
+  // other banks, in bank memory and in the accumulators
+  task automatic ecc_sweep();
+    int memory0;
+    int accumulator0;
+    int bank0_done;
+    int other_done;
+    int fill_pages;
+    int page_count;
+    ibw_packet previous;
+    clean_core_reset();
+    default_settings();
+    mac_gap_pct = 0;
+    mac_pack_pct = 100;
+    st_ready_pct = 100;
+    rd_gap_pct = 0;
+    op_read_release_pct = 100;
+    reg_write(REG_STRIPE_IDLE, 0);
+
+    // Subport 11 sends one full stripe a packet, so every bank but the parity bank takes a page of it
+    progress("single-bit errors in bank memory");
+    memory0 = model.mem_injections;
+    bank0_done = 0;
+    other_done = 0;
+    for (int i = 0; bank0_done < 288 || other_done < 144; i++) begin
+      int parity = (11 + i) % 8;
+      int bank;
+      int code;
+      ibw_packet frame;
+      if (parity != 0 && bank0_done < 288) begin
+        bank = 0;
+        code = bank0_done++;
+      end else begin
+        bank = (parity + 1 + other_done % 7) % 8;
+        code = 2 * other_done++;
+      end
+      frame = make_frame(8'd1, REG_ERR_INJECT, 32'h8000_2000 | bank | (code / 72) << 3 | (code % 72) << 6);
+      frame.check_value = 1;
+      if (previous != null) wait_done(previous);
+      mac_q.push_back(frame);
+      previous = make_packet(11, 896);
+      mac_q.push_back(previous);
+    end
+    quiesce();
+    progress($sformatf("%0d of 432 memory injections landed", model.mem_injections - memory0));
+    if (model.mem_injections - memory0 != 432) model.error("a memory injection of the sweep did not land on its packet");
+
+    // Subport 12 fills stripes of seven one-page packets, so the parity bank of each page is known.
+    // Pages without an injection go out as longer packets.
+    progress("single-bit errors in the accumulators");
+    accumulator0 = model.acc_injections;
+    previous = null;
+    bank0_done = 0;
+    other_done = 0;
+    fill_pages = 0;
+    page_count = 0;
+    while (bank0_done < 288 || page_count % 7 != 0) begin
+      int parity = (12 + page_count / 7) % 8;
+      int code = -1;
+      if (parity == 0 && bank0_done < 288) code = bank0_done++;
+      else if (parity != 0 && other_done < 144) code = 2 * other_done++ + 1;
+      if (code < 0) begin
+        fill_pages++;
+      end else begin
+        ibw_packet frame;
+        if (fill_pages > 0) begin
+          mac_q.push_back(make_packet(12, 128 * fill_pages));
+          fill_pages = 0;
+        end
+        frame = make_frame(8'd1, REG_ERR_INJECT, 32'h8000_2020 | parity | (code / 72) << 3 | (code % 72) << 6);
+        frame.check_value = 1;
+        if (previous != null) wait_done(previous);
+        while (mac_q.size() > 0 || bus_open) @(posedge clk_core);
+        if (model.pending() > 0) wait_reports();
+        mac_q.push_back(frame);
+        previous = make_packet(12, 128);
+        previous.acc_bank = parity;
+        mac_q.push_back(previous);
+      end
+      page_count++;
+      if (fill_pages == 70) begin
+        mac_q.push_back(make_packet(12, 128 * fill_pages));
+        fill_pages = 0;
+      end
+    end
+    if (fill_pages > 0) mac_q.push_back(make_packet(12, 128 * fill_pages));
+    quiesce();
+    progress($sformatf("%0d of 432 accumulator injections landed", model.acc_injections - accumulator0));
+    if (model.acc_injections - accumulator0 != 432) model.error("an accumulator injection of the sweep did not land on its packet");
+    check_counters();
+  endtask
+
+  // Open one stripe on each of 16 subports whose rotation reaches the bank after 0 to 3 full stripes,
+  // so that the stripes take accumulator slots 0 to 15 of that bank in order
+  task automatic open_slot_stripes(int bank, output int subports[16], input int count = 16);
+    int n = 0;
+    ibw_packet p;
+    default_settings();
+    mac_gap_pct = 0;
+    st_ready_pct = 100;
+    op_read_release_pct = 100;
+    reg_write(REG_STRIPE_IDLE, 0);
+    for (int advance = 0; advance < 4; advance++) begin
+      for (int k = 0; k < 4; k++) begin
+        int subport = (bank - advance + 8 * k + 32) % 32;
+        subports[n++] = subport;
+        for (int a = 0; a < advance; a++) mac_q.push_back(make_packet(subport, 896));
+      end
+    end
+    quiesce();
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    for (int slot = 0; slot < count; slot++) begin
+      p = make_packet(subports[slot], 128);
+      mac_q.push_back(p);
+      wait_done(p);
+    end
+    progress($sformatf("%0d stripes open with parity bank %0d", count, bank));
+  endtask
+
+  // Arm a double error in the accumulator of a bank, in the lane and bits given by a slot number.
+  // Some slots take two check bits, whose syndrome of weight two lies one bit from a data column.
+  function automatic bit [31:0] double_error(int bank, int slot);
+    int first = slot * 7 % 64;
+    int second = 64 + slot % 8;
+    if (slot == 9) begin
+      first = 68;
+      second = 70;
+    end else if (slot % 4 == 3) begin
+      first = 64 + slot % 8;
+      second = 64 + (slot + 3) % 8;
+    end
+    return 32'h8020_2020 | bank | (slot % 4) << 3 | first << 6 | second << 14;
+  endfunction
+
+  // A double accumulator error poisons the parity page of its stripe in every slot, and a core reset clears it
+  task automatic poison_slots(int bank);
+    int subports[16];
+    bit poison[16] = '{1, 1, 0, 1, 1, 0, 1, 0, 1, 1, 0, 1, 1, 0, 1, 0};
+    int fail = (bank + 3) % 8;
+    ibw_packet p;
+    ibw_page page;
+    bit found;
+
+    clean_core_reset();
+    progress("poisoned slot 15, then a core reset before its flush");
+    open_slot_stripes(bank, subports);
+    reg_write(REG_ERR_INJECT, double_error(bank, 15));
+    p = make_packet(subports[15], 256);
+    mac_q.push_back(p);
+    wait_done(p);
+    clean_core_reset();
+
+    progress($sformatf("double accumulator errors in slots of bank %0d, rebuilt reads of bank %0d", bank, fail));
+    open_slot_stripes(bank, subports);
+    for (int slot = 0; slot < 16; slot++) begin
+      if (poison[slot]) reg_write(REG_ERR_INJECT, double_error(bank, slot));
+      p = make_packet(subports[slot], 768);
+      mac_q.push_back(p);
+      wait_done(p);
+      wait_page(p, 5, page, found);
+      if (!found) continue;
+      if (page.stripe.parity != bank)
+        model.error($sformatf("stripe of subport %0d in row %0d has parity bank %0d, expected %0d",
+                              subports[slot], page.row, page.stripe.parity, bank));
+      // The error lands on word 0 of the stripe's second page and is read by five updates and the flush
+      if (poison[slot]) begin
+        model.err_inject[31] = 0;
+        model.acc_injections++;
+        page.stripe.poisoned = 1;
+        model.cnt_uncorrectable += 6;
+      end
+    end
+    reg_write(REG_FAILED_BANK, 32'h8 | fail);
+    rd_auto = 1;
+    fail_and_rebuild_held(fail);
+    check_counters();
   endtask
 
   task automatic test_full();
@@ -1079,6 +1326,42 @@ module ibw_tb;
     start = model.drops_seen;
     clocks(3000);
     if (model.drops_seen != start) model.error("packets still dropped after the egress recovered");
+    check_counters();
+
+    live_rows_kept();
+  endtask
+
+  // Rows 0 to 31 keep live pages while releases and new stripes cycle through the other rows
+  task automatic live_rows_kept();
+    int start;
+    int kept = 0;
+    clean_core_reset();
+    progress("rows 0 to 31 hold live pages while the other rows are reused");
+    default_settings();
+    tr_subports = 10;
+    tr_max_len = 900;
+    model.drops_allowed = 1;
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    tr_on = 1;
+    start = cyc;
+    while (model.live_rows() < 36 && cyc - start < 20000) clocks(20);
+    hold_rows_below = 32;
+    foreach (held[i]) if (held[i].row < 32) kept++;
+    hold_mask = 0;
+    begin
+      ibw_page keep[$];
+      foreach (held[i]) if (held[i].row < 32) keep.push_back(held[i]); else avail.push_back(held[i]);
+      held = keep;
+    end
+    rd_auto = 1;
+    op_read_release_pct = 70;
+    progress($sformatf("%0d pages held in rows 0 to 31, %0d rows live", kept, model.live_rows()));
+    clocks(5000);
+    tr_on = 0;
+    quiesce();
+    hold_rows_below = 0;
+    release_held();
     check_counters();
   endtask
 
@@ -1202,6 +1485,99 @@ module ibw_tb;
     idle_pair(8, 200);
     reg_write(REG_STRIPE_IDLE, 300);
     idle_pair(9, 150);
+    hold_mask = 0;
+    release_held();
+    check_counters();
+
+    idle_every_context();
+    idle_close_while_flushing();
+  endtask
+
+  // Idle stripes close at once, two of them in one parity bank whose flushes wait behind reads,
+  // and the later one must not take another page while it waits for its flush
+  task automatic idle_close_while_flushing();
+    ibw_page base[$];
+    ibw_page pages[$];
+    bit tight[$];
+    ibw_packet first;
+    ibw_packet again;
+    ibw_page a;
+    ibw_page b;
+    bit found_a;
+    bit found_b;
+    ibw_packet p;
+    clean_core_reset();
+    progress("idle closes of two stripes with parity bank 5 behind reads of bank 5");
+    default_settings();
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    mac_gap_pct = 0;
+    mac_pack_pct = 100;
+    st_ready_pct = 100;
+    reg_write(REG_STRIPE_IDLE, 0);
+    pages_in_every_bank(base);
+    for (int s = 0; s < 12; s++) mac_q.push_back(make_packet(s, 128));
+    mac_q.push_back(make_packet(13, 128));
+    first = make_packet(21, 128);
+    mac_q.push_back(first);
+    wait_done(first);
+    pages.push_back(base[page_in_bank(base, 5)]);
+    tight.push_back(0);
+    stream_set(pages, tight);
+    stream_on = 1;
+    clocks(20);
+    reg_write(REG_STRIPE_IDLE, 40);
+    clocks(30);
+    again = make_packet(21, 128);
+    mac_q.push_back(again);
+    wait_done(again);
+    clocks(100);
+    stream_on = 0;
+    quiesce();
+    wait_page(first, 0, a, found_a);
+    wait_page(again, 0, b, found_b);
+    if (found_a && found_b && a.stripe == b.stripe)
+      model.error($sformatf("subport 21 added a page to its stripe in row %0d after it had been idle for STRIPE_IDLE", a.row));
+    hold_mask = 0;
+    release_held();
+    check_counters();
+  endtask
+
+  // Sixteen stripes open one after another and each closes on its own idle time
+  task automatic idle_every_context();
+    ibw_packet first[16];
+    ibw_packet second[16];
+    ibw_page a;
+    ibw_page b;
+    bit found_a;
+    bit found_b;
+    int closed = 0;
+    clean_core_reset();
+    progress("16 one-page stripes, each closed by its own idle time");
+    default_settings();
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    mac_gap_pct = 0;
+    mac_pack_pct = 100;
+    reg_write(REG_STRIPE_IDLE, 150);
+    for (int s = 0; s < 16; s++) begin
+      first[s] = make_packet(s, 128);
+      mac_q.push_back(first[s]);
+    end
+    foreach (first[s]) wait_done(first[s]);
+    clocks(500);
+    for (int s = 15; s >= 0; s--) begin
+      second[s] = make_packet(s, 128);
+      mac_q.push_back(second[s]);
+    end
+    foreach (second[s]) wait_done(second[s]);
+    for (int s = 0; s < 16; s++) begin
+      wait_page(first[s], 0, a, found_a);
+      wait_page(second[s], 0, b, found_b);
+      if (found_a && found_b && a.stripe != b.stripe) closed++;
+    end
+    progress($sformatf("%0d of 16 idle stripes closed before the next page of their subport", closed));
+    if (closed != 16) model.error("an idle stripe took a page after STRIPE_IDLE had passed");
     hold_mask = 0;
     release_held();
     check_counters();
@@ -1348,7 +1724,7 @@ module ibw_tb;
     if (found) rebuild_page_bank(page.bank);
   endtask
 
-  // Design review cases R1 and R2, and the second review cases 1, 3, 4 and 5
+  // Design review cases R1 and R2, the second review cases 1, 3, 4 and 5, and the protocol models' cases
   task automatic test_review();
     bit [31:0] value;
     ibw_packet a;
@@ -1491,6 +1867,216 @@ module ibw_tb;
       end
     end
     check_counters();
+
+    for (int parity = 0; parity < 8; parity++) fail_under_reads(parity, parity % 2 == 0);
+    for (int rep = 0; rep < 3; rep++) fail_behind_stalled_page(rep);
+    for (int index = 0; index < 7; index += 2) small_pages_rebuild(64, 7, index);
+    for (int index = 0; index < 2; index++) small_pages_rebuild(160, 14, 3 * index + 1);
+  endtask
+
+  // Pages of earlier full stripes of subport 20, held, in every bank
+  task automatic pages_in_every_bank(output ibw_page pages[$]);
+    mac_q.push_back(make_packet(20, 896));
+    mac_q.push_back(make_packet(20, 896));
+    quiesce();
+    pages = held;
+  endtask
+
+  function automatic int page_in_bank(ibw_page pages[$], int bank);
+    foreach (pages[i]) if (pages[i].bank == bank && pages[i].beats == 4) return i;
+    return -1;
+  endfunction
+
+  // Wait for an acknowledgement while reads go on, then stop them if it is late
+  task automatic wait_ack_under_reads(ibw_packet frame, int limit, string what);
+    int start = cyc;
+    while (!frame.done && !frame.lost && cyc - start < limit) @(posedge clk_core);
+    if (!frame.done) begin
+      model.error($sformatf("%s: no acknowledgement within %0d cycles of continuous reads", what, limit));
+      stream_on = 0;
+      wait_done(frame);
+    end else begin
+      progress($sformatf("%s: acknowledged %0d cycles after the frame ended", what, cyc - start));
+    end
+  endtask
+
+  // A stripe waits to flush behind continuous reads of its parity bank when FAILED_BANK names the bank
+  // of its page: open, among nine other open stripes, or flushing after its idle close
+  task automatic fail_under_reads(int parity, bit flushing);
+    ibw_page base[$];
+    ibw_page pages[$];
+    bit tight[$];
+    ibw_page target;
+    ibw_packet p;
+    ibw_packet frame;
+    bit found;
+    int fail;
+    int index;
+    int other;
+    int subport = 24 + parity;
+    clean_core_reset();
+    progress($sformatf("FAILED_BANK while a stripe with parity bank %0d %s behind reads of that bank",
+                       parity, flushing ? "flushes" : "is open"));
+    default_settings();
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    mac_gap_pct = 0;
+    st_ready_pct = 100;
+    reg_write(REG_STRIPE_IDLE, 0);
+    pages_in_every_bank(base);
+    if (flushing) begin
+      reg_write(REG_STRIPE_IDLE, 1);
+    end else begin
+      for (int s = 10; s < 19; s++) begin
+        p = make_packet(s, 128);
+        mac_q.push_back(p);
+        wait_done(p);
+      end
+    end
+
+    // Start the reads of the parity bank, then write the page
+    index = page_in_bank(base, parity);
+    pages.push_back(base[index]);
+    tight.push_back(0);
+    stream_set(pages, tight);
+    stream_on = 1;
+    clocks(20);
+    p = make_packet(subport, 128);
+    mac_q.push_back(p);
+    wait_page(p, 0, target, found);
+    if (!found) begin
+      stream_on = 0;
+      return;
+    end
+    fail = target.bank;
+    frame = make_frame(8'd1, REG_FAILED_BANK, 32'h8 | fail);
+    mac_q.push_back(frame);
+    while (!frame.eop_sent) @(posedge clk_core);
+    wait_ack_under_reads(frame, 1500, $sformatf("FAILED_BANK %0d", fail));
+
+    // Read the page rebuilt while the reads of the parity bank go on
+    take_page(target);
+    issue(target, OP_READ_RELEASE);
+    clocks(60);
+
+    // Flush full stripes, the first in the same parity bank, while reads of another bank pass the waiting flush writes
+    other = -1;
+    foreach (base[i]) if (base[i].bank != parity && base[i].bank != fail && other < 0) other = i;
+    pages.delete();
+    tight.delete();
+    for (int n = 4; n < 10; n++) begin
+      for (int k = 0; k < n; k++) begin
+        pages.push_back(base[index]);
+        tight.push_back(0);
+      end
+      pages.push_back(base[other]);
+      tight.push_back(1);
+    end
+    stream_set(pages, tight);
+    for (int rep = 0; rep < 3; rep++) begin
+      p = make_packet(parity, 896);
+      mac_q.push_back(p);
+      wait_done(p);
+      clocks(80);
+    end
+    stream_on = 0;
+    wait_reads();
+    rd_auto = 1;
+    fail_and_rebuild_held(fail);
+    check_counters();
+  endtask
+
+  // FAILED_BANK right behind the page that completes a stripe, while reads of its bank stall its data writes
+  task automatic fail_behind_stalled_page(int rep);
+    ibw_page base[$];
+    ibw_page pages[$];
+    ibw_page page;
+    bit tight[$];
+    bit [7:0] used;
+    ibw_packet first;
+    ibw_packet last;
+    ibw_packet frame;
+    bit found;
+    int subport = 3 + rep;
+    int parity = subport;
+    int fail = -1;
+    int index;
+    clean_core_reset();
+    progress($sformatf("FAILED_BANK right behind a page whose writes wait for reads of its bank (%0d)", rep + 1));
+    default_settings();
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    mac_gap_pct = 0;
+    mac_pack_pct = 100;
+    st_ready_pct = 100;
+    reg_write(REG_STRIPE_IDLE, 0);
+    pages_in_every_bank(base);
+
+    // Six pages leave one data bank of the stripe, which the seventh must take
+    first = make_packet(subport, 768);
+    mac_q.push_back(first);
+    wait_done(first);
+    used = 8'(1 << parity);
+    for (int seq = 0; seq < 6; seq++) begin
+      wait_page(first, seq, page, found);
+      if (found) used[page.bank] = 1;
+    end
+    for (int b = 0; b < 8; b++) if (!used[b]) fail = b;
+    if ($countones(used) != 7 || fail < 0) begin
+      model.error($sformatf("six pages of subport %0d with parity bank %0d leave banks %b unused", subport, parity, ~used));
+      return;
+    end
+    index = page_in_bank(base, fail);
+    for (int k = 0; k < 6 + 2 * rep; k++) begin
+      pages.push_back(base[index]);
+      tight.push_back(0);
+    end
+    stream_set(pages, tight);
+    stream_on = 1;
+    last = make_packet(subport, 64 + 32 * rep);
+    last.force_lane = 0;
+    frame = make_frame(8'd1, REG_FAILED_BANK, 32'h8 | fail);
+    mac_q.push_back(last);
+    mac_q.push_back(frame);
+    while (!frame.eop_sent) @(posedge clk_core);
+    clocks(10 + 8 * rep);
+    stream_on = 0;
+    wait_done(frame);
+    wait_page(last, 0, page, found);
+    if (found && page.bank != fail)
+      model.error($sformatf("the seventh page of the stripe went to bank %0d, the only unused data bank is %0d", page.bank, fail));
+
+    // Later pages avoid the failed bank
+    for (int i = 0; i < 4; i++) mac_q.push_back(make_packet(subport + 8 * i, 900));
+    quiesce();
+    rd_auto = 1;
+    fail_and_rebuild_held(fail);
+    check_counters();
+  endtask
+
+  // Short pages of one subport back to back fill stripes, then every page in the failed bank is rebuilt
+  task automatic small_pages_rebuild(int len, int count, int index);
+    ibw_packet packets[$];
+    ibw_page page;
+    bit found;
+    clean_core_reset();
+    progress($sformatf("%0d packets of %0d bytes back to back on one subport, failing the bank of page %0d",
+                       count, len, index));
+    default_settings();
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    mac_gap_pct = 0;
+    mac_pack_pct = 100;
+    mac_lane_random = 0;
+    st_ready_pct = 100;
+    for (int i = 0; i < count; i++) begin
+      packets.push_back(make_packet(6, len));
+      mac_q.push_back(packets[i]);
+    end
+    quiesce();
+    wait_page(packets[index / ((len + 127) / 128)], index % ((len + 127) / 128), page, found);
+    if (found) rebuild_page_bank(page.bank);
+    check_counters();
   endtask
 
   // Fail the bank that holds the most held pages and read them all rebuilt
@@ -1624,6 +2210,7 @@ module ibw_tb;
       traffic_loop();
       status_loop();
       reader_loop();
+      stream_loop();
     join_none
     start_resets();
     clocks(2);
