@@ -163,19 +163,28 @@ $(TOP_HASH)/finish.sha256: flow/ibw_top/finish.tcl $(TOP_COMMON) $(PLATFORM_DIR)
 $(TOP_DIR)/final.odb: $(TOP_HASH)/finish.sha256
 	$(call layout_stage,ibw_top,finish,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_HASH)/gds.sha256: $(GDS_FILES) $(TOP_DIR)/final.odb $(BANK_DIR)/final.gds FORCE
-	$(call stage_hash,$(filter-out FORCE,$^) $(TOP_DIR)/final.def,ibw_top gds)
+# Timing ECO on the final database; the GDS and sign-off take its result
+$(TOP_HASH)/eco.sha256: flow/ibw_top/eco.tcl $(TOP_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules $(TOP_DIR)/final.odb FORCE
+	$(call stage_hash,$(filter-out FORCE,$^),ibw_top eco)
+
+$(TOP_DIR)/eco.odb: $(TOP_HASH)/eco.sha256
+	$(call layout_stage,ibw_top,eco,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_HASH)/gds.sha256: $(GDS_FILES) $(TOP_DIR)/eco.odb $(BANK_DIR)/final.gds FORCE
+	$(call stage_hash,$(filter-out FORCE,$^) $(TOP_DIR)/eco.def,ibw_top gds)
 
 $(TOP_DIR)/final.gds: $(TOP_HASH)/gds.sha256
-	$(call merge_gds,ibw_top,$(BANK_DIR)/abstract.lef,fake.*,,$(BANK_DIR)/final.gds)
+	$(call merge_gds,ibw_top,$(BANK_DIR)/abstract.lef,fake.*,,$(BANK_DIR)/final.gds,eco)
 
 $(TOP_DIR)/place.def $(TOP_DIR)/place.v: $(TOP_DIR)/place.odb ;
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
+$(TOP_DIR)/eco.def $(TOP_DIR)/eco.v: $(TOP_DIR)/eco.odb ;
 
 # GDS: the final DEF streamed with the cells' own layouts
-# $(1) level, $(2) macro LEFs, $(3) macros that have no layout, $(4) pins copied to drawing, $(5) block layouts
+# $(1) level, $(2) macro LEFs, $(3) macros that have no layout, $(4) pins copied to drawing, $(5) block layouts,
+# $(6) stage whose DEF is streamed (default final)
 define merge_gds
-	$(PYTHON_EXE) flow/common/merge_gds.py --def $(LAYOUT_DIR)/$(1)/final.def --out $@ \
+	$(PYTHON_EXE) flow/common/merge_gds.py --def $(LAYOUT_DIR)/$(1)/$(or $(6),final).def --out $@ \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(2) \
 	  --gds $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(5) \
@@ -193,6 +202,14 @@ $(LAYOUT_DIR)/%/hash/place_png.sha256: $(LAYOUT_DIR)/%/place.odb flow/common/pic
 $(LAYOUT_DIR)/%/place.png: $(LAYOUT_DIR)/%/hash/place_png.sha256
 	LEVEL=$* RESULTS_DIR=$(LAYOUT_DIR)/$* KIT_DIR=$(KIT_DIR) BANK_DIR=$(BANK_DIR) QT_QPA_PLATFORM=offscreen \
 	$(VIEWER) -exit -no_init -no_splash flow/common/picture.tcl
+
+# The top's final picture shows its ECO database
+$(TOP_HASH)/final_png.sha256: $(TOP_DIR)/eco.odb flow/common/picture.tcl FORCE
+	$(call stage_hash,flow/common/picture.tcl $(TOP_DIR)/eco.def,ibw_top final picture)
+
+$(TOP_DIR)/final.png: $(TOP_HASH)/final_png.sha256
+	LEVEL=ibw_top RESULTS_DIR=$(TOP_DIR) KIT_DIR=$(KIT_DIR) BANK_DIR=$(BANK_DIR) PICTURE_STAGE=eco PICTURE_NAME=final \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash flow/common/picture.tcl
 
 $(LAYOUT_DIR)/%/hash/final_png.sha256: $(LAYOUT_DIR)/%/final.odb flow/common/picture.tcl FORCE
 	$(call stage_hash,flow/common/picture.tcl $(LAYOUT_DIR)/$*/final.def,$* final picture)
@@ -246,3 +263,15 @@ $(TOP_DIR)/power_sources.toml: $(TOP_HASH)/bumps.sha256
 	$(call layout_stage,ibw_top,bumps,$(TOP_NETLIST),$(TOP_SDC))
 
 layout-bumps: $(TOP_DIR)/power_sources.toml
+
+# The sign-off configuration includes a committed copy of the sources, since it reads no build file
+POWER_SOURCES ?= signoff/ibw_top.power.toml
+
+.PHONY: power-sources check-power-sources
+
+power-sources: $(TOP_DIR)/power_sources.toml
+	cp $< $(POWER_SOURCES)
+
+check-power-sources: $(TOP_DIR)/power_sources.toml
+	@if cmp -s $< $(POWER_SOURCES); then echo "check-power-sources: PASS, $(POWER_SOURCES) is current"; \
+	else echo "check-power-sources: FAIL, $(POWER_SOURCES) differs from $<, run make power-sources"; exit 1; fi

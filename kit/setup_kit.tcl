@@ -9,14 +9,18 @@ if {[llength $argv] > 0} {
 }
 
 # Collect the standard-cell views
+# The SIMPLE RVT FF view is taken from its 250407 release by name. The platform's 211120 name for it is a
+# link to that file, which holds every arc of the other corners' views and adds one XOR2, XNOR2 and HAxp5
+# arc without a condition. The timer passes that arc by (STA-1122) and times the conditional ones.
 set inputs {}
 foreach corner {SS TT FF} {
     foreach vt {LVT RVT SLVT} {
+        set simple_release [expr {$vt eq "RVT" && $corner eq "FF" ? "250407" : "211120"}]
         foreach name [list \
                 asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
                 asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                 asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-                asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_${simple_release}.lib.gz \
                 asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
             lappend inputs [file join $platform lib NLDM $name] lib
         }

@@ -1,9 +1,9 @@
-include = "signoff/ibw_top.limits.toml"
+include = ["signoff/ibw_top.limits.toml", "signoff/ibw_top.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/ibw_top/ibw_top.v"
-def = "build/layout/ibw_top/final.def"
+def = "build/layout/ibw_top/eco.def"
 gds = "build/layout/ibw_top/final.gds"
 
 [[mode]]

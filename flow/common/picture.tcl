@@ -4,6 +4,7 @@ set kit_dir [file normalize $::env(KIT_DIR)]
 set level $::env(LEVEL)
 set results_dir [file normalize $::env(RESULTS_DIR)]
 set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+set picture_name [expr {[info exists ::env(PICTURE_NAME)] ? $::env(PICTURE_NAME) : $stage}]
 
 # Read the views and the stage's DEF
 read_lef [file join $kit_dir lef asap7_tech_1x_201209.lef]
@@ -22,5 +23,5 @@ read_def [file join $results_dir $stage.def]
 save_image -width [expr {$level eq "ibw_top" ? 2400 : 1000}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  [file join $results_dir $stage.png]
-puts "picture: [file join $results_dir $stage.png]"
+  [file join $results_dir $picture_name.png]
+puts "picture: [file join $results_dir $picture_name.png]"

@@ -198,6 +198,203 @@ foreach inst [$block getInsts] {
   puts [format "layout: %s has %.1f ps behind it, hung on %s, %.1f ps from its aim" [$inst getName] $behind [$best getName] $best_error]
 }
 estimate_parasitics -placement
+
+# Insertion delay of the partition's timing view at the slow corner
+# The view gives the earliest and latest register of the partition against a clock pin slew. Its
+# registers count at the midpoint, read at the slew that the top gives the pin.
+proc view_insertion {lib_file slew} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $type;" $text]
+    if {$start < 0} {
+      error "layout: no $type in $lib_file"
+    }
+    regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template table
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+    regexp $pattern $text -> index
+    set index [split $index ,]
+    set table [split $table ,]
+    set value [lindex $table end]
+    for {set k 1} {$k < [llength $index]} {incr k} {
+      if {$slew <= [lindex $index $k]} {
+        set x0 [lindex $index [expr {$k - 1}]]
+        set x1 [lindex $index $k]
+        set y0 [lindex $table [expr {$k - 1}]]
+        set y1 [lindex $table $k]
+        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Output net of a clock buffer, inverter or gate, or nothing for a sink
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|INV)} $master]} {
+    return [[$inst findITerm Y] getNet]
+  }
+  if {[string match ICG* $master]} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return ""
+}
+
+# Effective arrivals of the sinks below a net: registers as they are, partitions with their view's insertion
+proc branch_arrivals {net} {
+  global sink_arrival
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $sink_arrival [$inst getName]]} {
+      lappend found [dict get $sink_arrival [$inst getName]]
+      continue
+    }
+    set output [clock_output $inst]
+    if {$output ne "" && $output ne "NULL"} {
+      lappend found {*}[branch_arrivals $output]
+    }
+  }
+  return $found
+}
+
+# Put a chain of delay buffers ahead of a clock pin of a driver
+proc insert_clock_delay {iterm stages} {
+  global balance_buffer balance_count dbu
+  set net [$iterm getNet]
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  $iterm disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [add_clock_buffer clock_delay_$balance_count $balance_buffer [expr {$x / $dbu}] [expr {$y / $dbu}] $net]
+    incr balance_count
+  }
+  $iterm connect $net
+}
+
+# Move a group of register clock pins off a net onto a chain of delay buffers
+# The last stage is a clock buffer strong enough for the group.
+proc delay_registers {net iterms stages} {
+  global balance_buffer balance_count dbu
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+    set x [expr {$x + $pin_x / $dbu / [llength $iterms]}]
+    set y [expr {$y + $pin_y / $dbu / [llength $iterms]}]
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set master [expr {$stage == $stages - 1 ? "BUFx6f_ASAP7_75t_L" : $balance_buffer}]
+    set net [add_clock_buffer clock_delay_$balance_count $master $x $y $net]
+    incr balance_count
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Walk down from a net, and delay every driver below it whose sinks are all early
+# A partition's clock pin is delayed on its own, since it shares its driver with registers.
+proc balance_below {net applied} {
+  global target balance_step sink_arrival
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [dict exists $sink_arrival [$inst getName]]} {
+      set early [expr {$target - [dict get $sink_arrival [$inst getName]] - $applied}]
+      set stages [expr {int(($early + 0.4 * $balance_step) / $balance_step)}]
+      if {$stages > 0} {
+        insert_clock_delay $iterm $stages
+      }
+      continue
+    }
+    set output [clock_output $inst]
+    if {$output eq "" || $output eq "NULL"} {
+      continue
+    }
+    set arrivals [branch_arrivals $output]
+    if {![llength $arrivals]} {
+      continue
+    }
+    set early [expr {$target - [tcl::mathfunc::max {*}$arrivals] - $applied}]
+    set stages [expr {int(($early + 0.4 * $balance_step) / $balance_step)}]
+    if {$stages > 0} {
+      insert_clock_delay $iterm $stages
+    }
+    balance_below $output [expr {$applied + max($stages, 0) * $balance_step}]
+  }
+
+  # Delay the registers that hang on this net beside later branches, when all of them are early
+  set registers {}
+  set least_early 1e9
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] && [dict exists $sink_arrival $name]} {
+      lappend registers $iterm
+      set least_early [expr {min($least_early, $target - [dict get $sink_arrival $name] - $applied)}]
+    }
+  }
+  if {[llength $registers] && [llength $registers] < [llength [$net getITerms]] - 1} {
+    set stages [expr {int(($least_early + 0.4 * $balance_step) / $balance_step)}]
+    if {$stages > 0} {
+      delay_registers $net $registers $stages
+    }
+  }
+}
+
+# Balance the sinks' clock arrival at the slow corner
+# The column taps, the gated branches and the partitions come out of the tree builder at different
+# depths. Every driver whose sinks are all early gets a chain of buffers ahead of it, aimed at a high
+# percentile of the registers' arrival, so that a few late registers hold nothing back. The second
+# pass mends what the first one's assumed buffer delay missed.
+unset_dont_touch $fixed_buffers
+set balance_count 0
+set bank_lib [file join $bank_dir ibw_bank_slow.lib]
+set targets [dict create]
+foreach pass {1 2} {
+  foreach clock {clk_core clk_rx} {
+    set sink_arrival [dict create]
+    set arrivals {}
+    dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      dict set sink_arrival [$inst getName] $latency
+      lappend arrivals $latency
+    }
+    if {![dict exists $targets $clock]} {
+      set arrivals [lsort -real $arrivals]
+      dict set targets $clock [lindex $arrivals [expr {int($balance_percentile / 100.0 * ([llength $arrivals] - 1))}]]
+    }
+    set target [dict get $targets $clock]
+    if {$clock eq "clk_core"} {
+      foreach bank [instances_of ibw_bank] {
+        set arrival [clock_arrival [get_pins [$bank getName]/clk_core] clk_core]
+        dict set sink_arrival [$bank getName] [expr {$arrival + [view_insertion $bank_lib $bank_pin_slew]}]
+      }
+    }
+    set before $balance_count
+    balance_below [[$block findBTerm $clock] getNet] 0.0
+    estimate_parasitics -placement
+    puts [format "layout: balance pass %d, %s aimed at %.1f ps, %d delay buffers, mean now %.1f ps" $pass $clock \
+      $target [expr {$balance_count - $before}] [mean_clock_arrival $clock slow]]
+  }
+}
+set_dont_touch [get_cells {clock_trunk_* clock_root clock_h_* clock_tap_* clock_delay_*}]
+
+# Read the constraints again against the balanced tree
+read_constraints
+set_mesh_rc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_skew -include_internal_latency -digits 1
 report_stage cts_before_repair

@@ -68,10 +68,22 @@ set trunk_step 70.0
 set clock_max_skew 30
 set clock_wire_layer M5
 
+# Tree balance after the tree is built
+# Each delay stage is assumed to take balance_step ps at the slow corner until it is measured.
+set balance_buffer BUFx2_ASAP7_75t_L
+set balance_step 18.0
+set balance_percentile 90
+set bank_pin_slew 20.0
+
 # Timing repair after the tree
-# Hold is repaired 20 ps beyond the SDC's, as in the partition.
-set hold_margin 20
+# Hold is repaired 10 ps beyond the SDC's. The partition keeps 20, since flat timing finds its own
+# hold a few ps worse than its views show.
+set hold_margin 10
 set setup_margin 5
+
+# Timing ECO on the routed database
+# Routing takes a few ps of the hold margin from port inputs, which the ECO repairs on extracted wires.
+set eco_hold_margin 5
 
 # Routing
 set global_route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25 M7 0.25}

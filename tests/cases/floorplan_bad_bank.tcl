@@ -31,15 +31,37 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Join the four chains into one of 1,883 flops
+# Find the first scan input that a net reaches through port buffers
+proc first_scan_input {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set found [first_scan_input [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# Join the four chains into one of 1,880 flops
+# Each chain's last flop reaches scan_out through its port buffer, and the next chain's first SI is
+# taken off its scan_in buffer and hung on that buffer's output.
 foreach port {0 1 2} {
   set out [$block findBTerm "scan_out\[$port\]"]
   set tail [$out getNet]
-  set head [[$block findBTerm "scan_in\[[expr {$port + 1}]\]"] getNet]
-  $out disconnect
-  foreach iterm [$head getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      $iterm connect $tail
-    }
+  set head [first_scan_input [[$block findBTerm "scan_in\[[expr {$port + 1}]\]"] getNet]]
+  if {$head eq ""} {
+    error "floorplan_bad_bank: no scan input behind scan_in\[[expr {$port + 1}]\]"
   }
+  $out disconnect
+  $head disconnect
+  $head connect $tail
 }
