@@ -77,3 +77,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[extra_bench]]
+top = "ibw_bank_tb"
+files = ["tb/ibw_bank_model_pkg.sv", "tb/ibw_bank_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=errors"]
