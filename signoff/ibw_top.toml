@@ -6,6 +6,38 @@ synth = "build/synth/ibw_top/ibw_top.v"
 def = "build/layout/ibw_top/eco.def"
 gds = "build/layout/ibw_top/final.gds"
 
+# Port budgets that the locked limits leave to the implementation: scan ports in both modes,
+# and the functional ports in shift mode, where the SDC keeps their functional budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
+
+[[timing.port]]
+name = "rd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "st_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ibw_top.func.sdc"]
