@@ -599,8 +599,16 @@ module ibw_bank
       flush_pending <= 1'b0;
   end
 
+  // Arm the checks with a reset signature, because a random start state can hold any command before the first reset
+  logic [15:0] check_armed;
+
   always_ff @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (!rst_core_n)
+      check_armed <= 16'hA5C3;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n && check_armed == 16'hA5C3) begin
       assert (!(read_hit & write_hit) && !(read_hit & fw_valid_e0) && !(write_hit & fw_valid_e0))
         else $error("ibw_bank: two memory operations in one cycle");
       assert (!(update_hit & fl_valid_e0))

@@ -95,7 +95,7 @@ reason = "rx reset and the FIFO write side's reset state, carried into clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx.u_fifo.read_reset_q", "u_core_reset.*"]
+from = ["u_rx.u_fifo.read_reset_q", "core_rst"]
 to = ["u_rx.u_fifo.u_core_in_rx.*"]
 reason = "core reset and the FIFO read side's reset state, carried into clk_rx"
 
@@ -109,12 +109,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_rx_n"]
 modes = ["func"]
 reason = "outside reset pins, asserted at once and released on each clock by ibw_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_rx_n"]
-modes = ["shift"]
-reason = "scan mode holds the reset synchronizers released, so the reset pins only gate the ready outputs"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
