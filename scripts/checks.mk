@@ -6,9 +6,12 @@ PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
 CHECK_PNR_FLAGS := -exit -no_init -no_splash -threads $(TOOL_THREADS)
 
 # Layout stage that the checks read: latest takes the furthest stage present
+# The top's final database is the one that its ECO writes.
 CHECK_STAGE ?= latest
 CHECK_STAGES := final route groute cts place
-check_file = $(if $(filter latest,$(CHECK_STAGE)),$(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/$(1)/,$(addsuffix .$(2),$(CHECK_STAGES)))) $(LAYOUT_DIR)/$(1)/final.$(2)),$(LAYOUT_DIR)/$(1)/$(CHECK_STAGE).$(2))
+CHECK_STAGES_ibw_top := eco $(CHECK_STAGES)
+final_stage = $(if $(filter ibw_top,$(1)),eco,final)
+check_file = $(if $(filter latest,$(CHECK_STAGE)),$(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/$(1)/,$(addsuffix .$(2),$(or $(CHECK_STAGES_$(1)),$(CHECK_STAGES))))) $(LAYOUT_DIR)/$(1)/$(call final_stage,$(1)).$(2)),$(LAYOUT_DIR)/$(1)/$(CHECK_STAGE).$(2))
 
 # $(1) log, $(2) name of the check: the log must hold the check's PASS line and no FAIL line
 define expect_pass
@@ -60,7 +63,7 @@ vt-share-bad:
 
 # Flat timing across the hierarchy, one session a corner
 # The parasitics come from the layout flow's extraction, or from a sign-off run with FLAT_SPEF_FROM=signoff.
-# The top's SPEF is taken only beside its final netlist; before that the script estimates the top's wires.
+# The top's SPEF is taken only beside its final or ECO netlist; before that the script estimates the top's wires.
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_CORNERS := slow fast
 FLAT_SPEF_FROM ?= layout
@@ -70,8 +73,8 @@ FLAT_TOP_NETLIST ?= $(call check_file,ibw_top,v)
 FLAT_TOP_DEF ?= $(call check_file,ibw_top,def)
 FLAT_BANK_NETLIST ?= $(call check_file,ibw_bank,v)
 corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
-flat_spef = $(if $(filter signoff,$(FLAT_SPEF_FROM)),$(SIGNOFF_DIR)/$(1)/parasitics/$(call corner_tag,$(2)).spef,$(LAYOUT_DIR)/$(1)/final.spef)
-FLAT_TOP_SPEF ?= $(if $(filter %/final.v,$(FLAT_TOP_NETLIST)),$(call flat_spef,ibw_top,$(1)))
+flat_spef = $(if $(filter signoff,$(FLAT_SPEF_FROM)),$(SIGNOFF_DIR)/$(1)/parasitics/$(call corner_tag,$(2)).spef,$(LAYOUT_DIR)/$(1)/$(call final_stage,$(1)).spef)
+FLAT_TOP_SPEF ?= $(if $(filter %/eco.v %/final.v,$(FLAT_TOP_NETLIST)),$(if $(filter signoff,$(FLAT_SPEF_FROM)),$(call flat_spef,ibw_top,$(1)),$(FLAT_TOP_NETLIST:.v=.spef)))
 FLAT_BANK_SPEF ?= $(call flat_spef,ibw_bank,$(1))
 
 # $(1) corner, $(2) output folder, $(3) SDC

@@ -254,3 +254,37 @@ proc keep_in_box {name registers box} {
   }
   puts [format "layout: %d registers kept in %s {%s}" [llength $registers] $name [join [lmap value $box {format %.1f $value}]]]
 }
+
+# Find the buffers, inverters and nets of the tree below an input port
+proc buffer_tree {port_name} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set cells {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend cells [$inst getName]
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return [list $cells [lmap net $nets {$net getName}]]
+}
+
+# Keep the tree below an input port through later repairs
+proc keep_buffer_tree {port_name} {
+  lassign [buffer_tree $port_name] cells nets
+  set_dont_touch [concat $cells $nets]
+  puts "layout: $port_name tree of [llength $cells] cells and [llength $nets] nets kept"
+}
+
+proc release_buffer_tree {port_name} {
+  lassign [buffer_tree $port_name] cells nets
+  unset_dont_touch [concat $cells $nets]
+}

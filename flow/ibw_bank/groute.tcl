@@ -17,8 +17,14 @@ estimate_parasitics -global_routing
 report_stage groute_before_repair
 
 # Repair on the routed wires, then route the changed nets again
+# The scan_en tree is freed from its case analysis and its mark for the design repair, so that it is
+# sized again on these wires, and kept again before timing repair.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+release_buffer_tree scan_en
+repair_design -slew_margin $groute_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+keep_buffer_tree scan_en
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -27,14 +27,21 @@ source [file join $flow_dir scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $place_density
 check_constraints
 
-# Buffer the ports
-# Sign-off wants a buffer between every port and the logic that it meets.
+# Buffer the ports, scan_en freed
+# Sign-off wants a buffer between every port and the logic that it meets. The functional SDC holds
+# scan_en at 0, so a repair under it sees no slew on the scan_en tree, which sign-off holds to the
+# limit in both modes. It stays free until the design repair is done.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 
 # Repair and legalize
 # Gate pins stay as synthesized, so that the equivalence check stays short.
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Keep the scan_en tree, which later repairs would thin out
+keep_buffer_tree scan_en
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

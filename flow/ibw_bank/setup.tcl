@@ -60,6 +60,9 @@ set clock_wire_layer M5
 # reads a few ps worse again than the flow's, so repair aims 20 ps beyond the SDC's.
 set hold_margin 20
 set setup_margin 5
+# Global-route estimates read slew a few percent under extraction, and the scan_en tree is not
+# repaired after global route.
+set groute_slew_margin 10
 
 # Routing
 # The vertical layers carry the memory pins up channels of the least width, so they keep a smaller reserve.

@@ -33,12 +33,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, hold beyond the flow's margin, then setup, on the routed wires
-# The functional SDC holds scan_en at 0, so earlier repairs passed over its tree, which sign-off holds
-# to the slew limit in both modes. It is freed for the slew repair alone.
+# The functional SDC holds scan_en at 0 and its tree is kept from timing repair, while sign-off holds
+# the tree to the slew limit in both modes. It is freed for the slew repair alone.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+release_buffer_tree scan_en
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+keep_buffer_tree scan_en
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 detailed_placement

@@ -80,6 +80,9 @@ set bank_pin_slew 20.0
 # hold a few ps worse than its views show.
 set hold_margin 10
 set setup_margin 5
+# Global-route estimates read slew a few percent under extraction, and the scan_en tree is repaired
+# again only in the ECO.
+set groute_slew_margin 10
 
 # Timing ECO on the routed database
 # Routing takes a few ps of the hold margin from port inputs, which the ECO repairs on extracted wires.
