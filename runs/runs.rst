@@ -99,3 +99,36 @@ record, where it decided something, is named in the last column.
      - 0
      -
      - first route
+   * - R3
+     - a2fec01
+     - ``ibw_top``
+     - routed, ECO, GDS; clock taps balanced
+     - +27.3 (sign-off +34.9)
+     - 0
+     - +10.3 (sign-off +10.4)
+     - 0 (82 edges over reserve)
+     - 0
+     -
+     - top closure
+   * - R4
+     - 7e731a9
+     - ``ibw_bank``
+     - rebuilt to GDS and views, M5 straps doubled
+     - +30.1 (sign-off +34.5)
+     - 0
+     - +18.8 (sign-off +17.4)
+     - 0 (64 edges over reserve)
+     - 0 (sign-off DRC 1)
+     - 1,747
+     - final layouts
+   * - R5
+     - 7e731a9
+     - ``ibw_top``
+     - rebuilt to GDS, ECO
+     - +17.2 (sign-off +8.8)
+     - 0
+     - +9.9 (sign-off +9.8)
+     - 0 (91 edges over reserve)
+     - 0
+     -
+     - final layouts
