@@ -132,3 +132,25 @@ record, where it decided something, is named in the last column.
      - 0
      -
      - final layouts
+   * - S1
+     - 7e731a9
+     - ``ibw_bank``
+     - whole sign-off
+     - +34.5
+     - 0
+     - +17.4
+     -
+     - 1
+     - 1,747
+     - ``signoff_ibw_bank.txt``
+   * - S2
+     - 7e731a9
+     - ``ibw_top``
+     - whole sign-off
+     - +8.8
+     - 0
+     - +9.8
+     -
+     - 4,464
+     - 11,062
+     - ``signoff_ibw_top.txt``, top sign-off
