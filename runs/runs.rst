@@ -154,3 +154,25 @@ record, where it decided something, is named in the last column.
      - 4,464
      - 11,062
      - ``signoff_ibw_top.txt``, top sign-off
+   * - S0
+     - a5fec60
+     - ``ibw_bank``
+     - whole sign-off
+     - +47.7
+     - 0
+     - +12.7
+     -
+     - 0
+     - 1,781
+     - ``signoff_ibw_bank_first.txt``, partition IR
+   * - I1
+     - 157e6b8
+     - ``ibw_bank``
+     - routed in a scratch folder, power, IR, routing and slack only
+     - +41.9
+     - 0
+     - +16.4
+     -
+     - 0
+     -
+     - partition IR
