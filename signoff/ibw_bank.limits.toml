@@ -23,3 +23,8 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw = { fakeram_256x64 = 4.0, fakeram7_256x32 = 2.5, fakeregfile_64x64 = 3.0, fakeram7_64x28 = 1.0 }
+
+# Outline at the 52% starting utilization and an aspect of 1:1.5
+[[goal]]
+figure = "die_area_um2"
+max = 12200

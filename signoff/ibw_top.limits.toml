@@ -50,8 +50,8 @@ modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
-[power]
-macro_mw = { fakeram_256x64 = 4.0, fakeram7_256x32 = 2.5, fakeregfile_64x64 = 3.0, fakeram7_64x28 = 1.0 }
+# The SRAMs sit inside the hardened ibw_bank; each partition instance carries its own run's power,
+# which includes the SRAM power that ibw_bank.limits.toml states.
 
 [[goal]]
 figure = "bench_write_beats_per_kcycle"
@@ -68,3 +68,8 @@ max = 12
 [[goal]]
 figure = "bench_rebuild_latency_cycles"
 max = 12
+
+# Outline: eight 52% partitions in two rows of four, 10 um channels and the routed 60 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 152200
