@@ -22,9 +22,25 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Land the M5 straps on the macros' M4 supply bars
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [lrepeat 4 $macro_keepout]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1
 
 pdngen
+
+# Trim the pads of the vias on the supply bars to three M4 widths
+# The bars are 96 nm tall, an even multiple of the M4 width, which the deck rejects (M4.W.3). The
+# memories' layouts are empty, so a pad that fills the bar stands alone in the stream.
+set trimmed 0
+foreach via [[ord::get_db_block] getVias] {
+  if {[string match via4_5_*_96_* [$via getName]]} {
+    set params [$via getViaParams]
+    $params setYBottomEnclosure 24
+    $via setViaParams $params
+    incr trimmed
+  }
+}
+if {$trimmed == 0} {
+  error "layout: no via on the macros' supply bars to trim"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
