@@ -181,10 +181,12 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/ibw_top.toml --early $(TOP_NETLIST)
 
 # Whole sign-off, one level at a time, the partition first, then the own checks
+SIGNOFF_CORES ?= 8
+
 signoff: synth layout
 	@status=0; \
-	signoff run signoff/ibw_bank.toml || status=1; \
-	signoff run signoff/ibw_top.toml || status=1; \
+	signoff run signoff/ibw_bank.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/ibw_top.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
