@@ -1,67 +1,200 @@
 Eldorado-IBW integration notes
 ==============================
 
-The block is delivered as one hardened top, ``ibw_top``, which holds eight
-copies of the hardened partition ``ibw_bank``. You place ``ibw_top`` as a
-macro and connect its ports as the interface document describes. This
-document gives what chip integration needs beyond the ports.
+``ibw_top`` is delivered as one hardened block of 449.280 x 338.580 um that
+holds eight copies of the hardened partition ``ibw_bank``. The chip places
+sixteen copies of ``ibw_top``, one for each 200GbE port. What is seen at its
+ports is specified in the interface document. These notes give what you
+need to place, connect, power and test the block, and how to rebuild the
+views that you receive.
+
+Figures marked R4 and R5 come from the routed databases of the partition
+and the top in those runs (see the table of runs). They are replaced when
+the final layouts are run.
 
 Hand-off views
 --------------
 
-``make layout`` writes every view under ``build/layout/<level>/``.
+Each level is handed off as one folder of views. You rebuild them from a
+checkout with::
+
+    make handoff
+    make check-handoff
+
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/``, from the partition's final database and from
+the top's database after its ECO. ``make check-handoff`` compares the views
+with each other and with the layout that they come from. It checks the
+LEF's outline and pins against the DEF, the GDS and the netlist's ports,
+the timing of each Liberty view against the flow's own timing of the same
+database at that corner, and the MANIFEST against the files.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``ibw_bank``
-     - ``ibw_top``
+     - File (``ibw_top``; ``ibw_bank`` alike)
+     - Contents
    * - GDS
-     - ``final.gds``
-     - ``final.gds``, with the partition's GDS merged in
+     - ``ibw_top.gds``
+     - the final layout, with the partition's GDS merged in
    * - LEF
-     - ``abstract.lef``
-     - ``abstract.lef``
-   * - Liberty, one file a corner
-     - ``ibw_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``ibw_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``ibw_top.lef``
+     - abstract: outline, pins, supply pins and blocked layers
+   * - Liberty
+     - ``ibw_top_slow.lib``, ``ibw_top_typical.lib``, ``ibw_top_fast.lib``
+     - timing view of one corner each
    * - netlist
-     - ``final.v``
-     - ``final.v``
+     - ``ibw_top.v``
+     - the final netlist, with the partitions as instances of ``ibw_bank``
    * - SPEF
-     - ``final.spef``
-     - ``final.spef``
+     - ``ibw_top_slow_max.spef``, ``ibw_top_fast_min.spef``
+     - parasitics for setup at the slow corner and for hold at the fast
+       corner
    * - SDC
-     - ``final.sdc``
-     - ``final.sdc``
+     - ``sdc/ibw_top.func.sdc``, ``sdc/ibw_top.shift.sdc``,
+       ``sdc/ibw_top.sdc``
+     - one file for each mode, each sourcing the common ``ibw_top.sdc``
+   * - MANIFEST
+     - ``MANIFEST``
+     - every file of the folder with its size, its sha256 and the commit
+       that wrote it
 
-Each Liberty view is written in a session with only its corner loaded and
-from constraints without ``set_driving_cell``, because with several corners
-loaded the fast view took the slow clock-to-output and hid hold misses one
-level up.
+Each Liberty view is written in a session that loads only its own corner.
+With several corners loaded, the fast view took the slow clock-to-output
+and hid hold misses one level up. The views are also written from
+constraints without ``set_driving_cell``, because the view would count the
+driving cell into every arc and read hold about 25 ps better than it is.
 
-Clocks, resets and scan
------------------------
+The kit's extraction rules hold a single model, so the slow-max and the
+fast-min SPEF come from one extraction and are the same file under two
+names. The SRAMs have typical timing views only, so every timing figure
+that passes through them is an estimate (see the specification, section
+Timing budgets).
 
-``clk_core`` and ``clk_rx`` are asynchronous to each other. Drive each reset
-low for at least 16 ``clk_rx`` cycles; either may be asserted alone. In
-test, hold ``scan_mode`` high in capture and shift, and shift with
-``scan_en``. The 44 chains are listed in the specification's Scan section;
-each partition chain passes straight through the top on
-``scan_in[12+4*b+c]`` and ``scan_out[12+4*b+c]``. Every scan flop has only
-an inverting output, so a chain of odd length returns the complement of its
-input.
+The common SDC takes the mean clock arrival at the block's registers from
+a procedure that the sign-off command installs (``/opt/signoff/sdc.tcl``).
+Your timer needs that file, or the port budgets rewritten as plain delays
+against the clocks.
 
-Power
------
+Check the commit in ``MANIFEST`` against the one you expect before you use
+a folder. A commit that ends in ``-dirty`` was built from a checkout with
+changes that were not committed.
 
-The top's supply mesh is on M8 and M9, fed from a bump array of 40 um pitch
-for each rail. The static drop budget is 1.5% at the top and 0.5% in each
-partition, because the two drops add. The SRAMs have no characterized
-power, so their power is the requirements' figures (4.0, 2.5, 3.0 and
-1.0 mW for the four macro kinds), about 34.5 mW a partition.
+Clocks and resets
+-----------------
 
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Function
+     - Place (R5)
+   * - ``clk_core``
+     - 1.0 GHz in ``func``, 100 MHz in ``shift``. Clocks everything but
+       the write side of the input FIFO. Its tree runs up the centre
+       channel to the spine.
+     - south edge, x = 229.692 um, M5
+   * - ``clk_rx``
+     - 781.25 MHz in ``func``, asynchronous to ``clk_core``, 100 MHz in
+       ``shift``. Clocks the write side of the input FIFO and its
+       synchronizers.
+     - west edge, y = 157.840 um, M6
+   * - ``rst_core_n``
+     - core reset, asserted low, asynchronous assertion
+     - west edge, y = 177.516 um, M4
+   * - ``rst_rx_n``
+     - MAC-side reset, asserted low, asynchronous assertion
+     - west edge, y = 158.864 um, M6
+
+The constraints allow 30 ps of setup and 8 ps of hold uncertainty on each
+clock, which must cover the jitter that the chip's clocks bring. The port
+budgets count from the mean clock arrival at the block's own registers, and
+the Liberty views carry the block's insertion delay. Balance the chip's
+clock tree against that delay, as the top balances its tree against its
+partitions.
+
+Each reset pin enters an ``ibw_reset_sync`` in its own domain, which
+asserts at once and releases after two edges, and reaches the other domain
+through a two-flop ``ibw_sync``. The core reset is registered once more for
+the top and once for each partition, so the partitions get a synchronous
+reset from the top. Either reset may be asserted alone and at any time.
+Hold each one low for at least 16 ``clk_rx`` cycles (20.5 ns). The
+specification derives that length in its section Clocks and resets, and
+the interface document lists what each reset clears.
+
+The asserted reset also forces four outputs low without a clock, so that
+no transfer is taken at the edge where a reset asserts. ``rst_core_n``
+gates ``rd_req_ready``, ``rd_data_valid`` and ``st_valid``, and
+``rst_rx_n`` gates ``rx_ready``. These are combinational arcs from an
+asynchronous input to an output. The block's constraints bound each within
+one period of the output's clock. The logic that receives these outputs
+must accept a low that starts between clock edges.
+
+In test, ``scan_mode`` held high keeps both reset synchronizers released,
+so the chains shift through them.
+
+Ports and pins
+--------------
+
+Every port is timed with a ``BUFx4_ASAP7_75t_L`` driving each input and a
+load of 5 fF on each pin. Minimum delays are 0, so each side of the
+boundary closes its own hold. Place the register or buffer that meets each
+pin next to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge and place (R5)
+     - Layers
+     - Clock
+     - Delay outside the block
+   * - ``rx_``
+     - 274
+     - west edge, y = 139.40 to 195.60 um
+     - M4, M6
+     - ``clk_rx``
+     - 575 ps of 1,280, inputs and ``rx_ready``
+   * - ``clk_rx``, ``rst_core_n``, ``rst_rx_n``
+     - 3
+     - west edge, among the ``rx_`` pins
+     - M4, M6
+     -
+     -
+   * - ``rd_``
+     - 275
+     - east edge, y = 145.68 to 189.33 um
+     - M4, M6
+     - ``clk_core``
+     - 650 ps of 1,000, inputs and outputs
+   * - ``st_``
+     - 66
+     - north edge above the west end column, x = 30.74 to 34.32 um
+     - M5, M7
+     - ``clk_core``
+     - 400 ps of 1,000, outputs and ``st_ready``
+   * - ``scan_``
+     - 90
+     - south edge, x = 2.03 to 423.82 um
+     - M5, M7
+     - the chain's clock
+     - a fifth of the period (200 ps for ``clk_core`` chains and 256 ps
+       for ``clk_rx`` chains in ``func``, 2 ns in ``shift``)
+   * - ``clk_core``
+     - 1
+     - south edge, below the centre channel
+     - M5
+     -
+     -
+
+In ``shift`` the functional ports keep their functional budgets. The pins
+of each interface are placed inside a region that the floorplan gives it.
+On the west and east edges that region is the spine band, y = 139.32 to
+199.26 um. On the north edge it ends at x = 34.32 um, and on the south edge
+it is the whole edge. Positions within a region can move when the layout
+is rebuilt, so take them from the LEF of the folder you receive.
 
 Partition port budgets
 ----------------------
@@ -71,7 +204,7 @@ spine edge. The command bus and the write bus (``cmd_*``, ``wr_data``) and
 the synchronous ``rst_core_n`` come from registers in ``ibw_sched`` and the
 core reset logic at the spine centre. The return (``ret_*``) goes to the
 XOR stage register on the spine. Each of these paths therefore crosses the
-partition boundary once, and the 1000 ps cycle is split between the two
+partition boundary once, and the 1,000 ps cycle is split between the two
 levels at that boundary.
 
 Both levels count their port delays from the mean clock arrival at their
@@ -98,18 +231,290 @@ one period when the partition and top latencies match.
      - output delay 550 ps
 
 The partition share is the period less the top share and the 30 ps setup
-uncertainty (1000 - 550 - 30 = 420 ps). The top takes the larger share
-because its side holds the long wires: the farthest partition's pins lie
-about two partition widths and two channels (roughly 210 um) from the
-spine centre, and ``wr_data`` fans out to all eight partitions. Inside the
+uncertainty (1,000 - 550 - 30 = 420 ps). The top takes the larger share
+because its side holds the long wires. The farthest partition's pins lie
+about two partition widths and two channels (roughly 210 um) from the spine
+centre, and ``wr_data`` fans out to all eight partitions. Inside the
 partition the port registers sit within a few microns of their pins.
 
-Minimum delays are 0 at every port, so each level holds hold time on its own
-side of the boundary. The scan ports take a fifth of the period at each end
-(200 ps in functional mode, 2 ns in shift). Every port is driven by
-``BUFx4_ASAP7_75t_L`` and loaded with 5 fF, as at the top.
+The partition's ports take the top's drive, load and minimum delays, and
+its scan ports a fifth of the period at each end (200 ps in ``func``, 2 ns
+in ``shift``).
 
 If placed timing shows that one side needs more, move the split in both
 ``constraints/ibw_bank.sdc`` and the partition's ``[[timing.port]]`` entries
 in ``signoff/ibw_bank.toml``, and check the top's spine paths against the
 new share with flat timing.
+
+Power and IR drop
+-----------------
+
+The top's own cells and its eight partitions share one supply pair, VDD and
+VSS, which enters from above through bumps onto the top's M9 straps. The
+top's grid has M1 and M2 rails and M5 and M6 straps for its own cells, M7
+straps (0.544 um wide at an 8.64 um pitch) that also land on the
+partitions' M6 supply pins, M8 straps 1.6 um wide at a 20 um pitch, and M9
+straps 1.6 um wide, three under each bump column of their rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Source
+   * - ``ibw_bank``, each
+     - 38.97 mW, of which 34.58 mW in the SRAMs at the requirements'
+       figures
+     - whole sign-off run S1, typical corner, activity of the testbench's
+       workload run
+   * - ``ibw_top``, its own cells
+     - not measured
+     - see Open items
+
+The 2% static drop that the requirements allow on each rail is shared
+between the levels, because the partition's grid hangs from the top's and
+the two drops add. The analysis holds the supply ideal at each bump, so the
+drop in the package and in the chip's bumps lies outside the 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+     - Measured
+   * - ``ibw_bank``
+     - 0.5%
+     - 3.5 mV
+     - 0.22% (1.56 mV), run S1
+   * - ``ibw_top``
+     - 1.5%
+     - 10.5 mV
+     - not measured
+   * - both
+     - 2%
+     - 14 mV
+     -
+
+The top expects one bump array for each rail at a 40 um pitch, with the
+rails' columns 20 um apart. Each pad is 16 um across and sits over three
+M9 straps of its rail, at its centre and 6 um to either side. In R0 the pad
+centres, in the block's own coordinates, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Bumps
+   * - VDD
+     - 24.32 + 40 i, i = 0 to 10
+     - 24.32 + 40 j, j = 0 to 7
+     - 88
+   * - VSS
+     - 44.32 + 40 i, i = 0 to 9
+     - 24.32 + 40 j, j = 0 to 7
+     - 80
+
+The IR analysis models each pad by source points every 2 um along the
+straps under it, 2,112 for VDD and 1,920 for VSS. They stand in
+``signoff/ibw_top.power.toml``, which ``make power-sources`` writes from
+the top's grid and ``make check-power-sources`` compares with the layout.
+
+Scan
+----
+
+Scan is full. Every flop is on a chain except those inside the reset
+synchronizers. ``scan_en`` shifts the chains and opens every clock gate.
+Hold ``scan_mode`` high in capture and in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``scan_mode``
+   * - ``func``
+     - ``clk_core`` 1.0 GHz, ``clk_rx`` 781.25 MHz
+     - 0
+     - 0
+   * - ``shift``
+     - both 100 MHz from their own pins
+     - 1
+     - 1
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Level
+     - Clock
+     - Flops (R5, R4)
+   * - 3:0
+     - top
+     - ``clk_rx``
+     - 1,094 or 1,095
+   * - 11:4
+     - top
+     - ``clk_core``
+     - 1,085 or 1,086
+   * - ``12 + 4*b + c``
+     - partition ``u_bank<b>``, its chain ``c``
+     - ``clk_core``
+     - 470
+
+Each partition chain passes straight through the top. The chains are
+stitched by location after the first global placement, so their lengths
+change with each layout. Every scan flop has only an inverting output, so a
+chain with an odd number of flops returns the complement of what was
+shifted in.
+
+Placing the sixteen copies
+--------------------------
+
+The block's standard cells lie at least 4.32 um inside its outline, and its
+grid ends inside it. It needs no halo of its own. Keep the chip's cells
+1 um from its edge, as the top does around its partitions, and leave
+channels wide enough for the wires of its pins. About 275 pins leave each
+of the west and east edges within the 60 um of the spine band, on M4 and
+M6.
+
+The chip can route no signal over the block. The top routes its signals on
+M2 to M7 over its whole core, and its M8 and M9 straps cover the core from
+edge to edge (R5: M8 from x = 5.0 to 445.1 um, M9 from y = 4.3 to
+334.3 um). The abstract must therefore block M1 to M9 over the whole
+outline, and the only connection from above is the bumps onto M9. The
+partition's abstract (R4) blocks M1 to M6 over its outline. The top's
+abstract was not yet written when these notes were updated, so check its
+blocked layers in the LEF you receive.
+
+Place every copy in R0. The block's pins lie on the kit's routing tracks,
+counted from its own origin, on M4 and M6 at the west and east edges and on
+M5 and M7 at the north and south edges. An origin on a 0.192 um grid in x
+and y, the common multiple of the 0.048 um and 0.064 um track pitches,
+puts every pin on the chip's tracks. The kit's track offsets are not
+symmetric, so no origin does that for a mirrored copy. In MX the west and
+east pins of one of M4 and M6 fall between tracks, and in MY the north and
+south pins of one of M5 and M7. The bump positions above also hold for R0
+only.
+
+Memory release
+--------------
+
+The memory release withdraws ``fakeram_256x128``. The kit setup script,
+``kit/setup_kit.tcl``, writes run-time copies of the ASAP7 views that the
+project uses, with the withdrawn macro left out. Synthesis and layout read
+these copies, and sign-off takes its macro views from them. Run it with::
+
+    make kit
+
+It reads the ASAP7 platform under ``$FLOW_HOME/platforms/asap7``
+(``/opt/orfs/flow`` by default):
+
+* the standard-cell Liberty of the AO, INVBUF, OA, SIMPLE and SEQ groups in
+  LVT, RVT and SLVT at the SS, TT and FF corners, 45 files;
+* the technology LEF and the three standard-cell LEFs;
+* the LEF and Liberty of every SRAM macro of the platform except
+  ``fakeram_256x128``, 17 macros.
+
+It writes into ``build/kit/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Contents
+   * - ``lib/``
+     - the Liberty copies, uncompressed, 62 files
+   * - ``lef/``
+     - the LEF copies, 21 files
+   * - ``macros.txt``
+     - the names of the macros copied
+   * - ``inputs.txt``, ``inputs.sha256``
+     - the sha256 of every input and of the script, and one digest of them
+       all
+
+The withdrawn macro is stripped by name. Its LEF and Liberty are never
+copied, and before the copies are published the script reads every file it
+wrote and stops with an error if any of them still names
+``fakeram_256x128``. A design that instantiates it therefore finds no
+cell for it. The script also stops when one of the four macros that the
+design uses is missing from the platform.
+
+In the Liberty copies of those four macros (``fakeram_256x64``,
+``fakeram7_256x32``, ``fakeregfile_64x64`` and ``fakeram7_64x28``), the
+internal power tables and the leakage power are set to zero. The kit's
+made-up SRAM power would otherwise be added to the requirements' macro
+power, which sign-off already counts as the whole SRAM power. For the
+SIMPLE cells in RVT at FF the script reads the 250407 release, to which the
+platform's 211120 name links.
+
+The copies are written into a fresh folder that replaces ``build/kit/``
+only when the script has finished, so a failed run leaves the last good
+copies. When the digest of the inputs matches the one in ``build/kit/``,
+the script writes nothing and prints ``kit: build/kit is up to date``.
+The models of ``fakeram7_64x28`` and ``fakeregfile_64x64`` for simulation
+are the project's own, in ``kit/models/``, since the kit's are a stub and a
+model with the wrong ports.
+
+The link test
+~~~~~~~~~~~~~
+
+``make test-kit`` runs ``make kit`` and then ``tests/test_kit.tcl`` in the
+static timing analyzer. It reads the typical Liberty copies of the
+standard cells and every macro copy, and checks four things:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Passes when
+   * - the withdrawn macro does not link against the copies
+     - ``tests/cases/kit_withdrawn.v``, one ``fakeram_256x128``
+     - linking with black boxes forbidden fails
+   * - the four used macros link
+     - ``tests/cases/kit_macros.v``, one instance of each
+     - linking succeeds
+   * - their internal and leakage power is zero in the copies
+     - the same, clocked at 1 GHz with an input activity of 0.5
+     - the summed power is 0 W
+   * - control case on the platform's own views
+     - both designs again
+     - the withdrawn macro links and the power is above zero, which shows
+       that the test can see both faults
+
+A run at commit 8512050 gave::
+
+    read 32 libraries from build/kit
+    Warning 199: tests/cases/kit_withdrawn.v line 11, module fakeram_256x128 not found for instance u_data.
+    ok   fakeram_256x128 does not link against the kit copies (no black box allowed)
+    ok   the four used macros link (4 instances)
+    ok   macro internal and leakage power is zero in the kit copies (0.0 W)
+    ok   fakeram_256x128 links against the platform views (control case)
+    ok   macro power is not zero in the platform views (0.013490000000000002 W)
+    kit test: PASS
+
+The second line is how an instance of the withdrawn macro fails. The
+copies define no cell ``fakeram_256x128``, so the linker finds nothing for
+the instance ``u_data``, and with black boxes forbidden the link stops. The
+test links with the static timing analyzer only.
+
+Open items
+----------
+
+These items were open when the notes were last updated. The sign-off
+configuration's pending list holds each one with its figure.
+
+* Neither level is signed off. The partition's whole run fails one DRC
+  marker, and the top's fails 4,459 M4.W.3 markers and five V0.M1.AUX.3
+  markers in its routing.
+* The top's power and IR drop are not measured.
+* The east end column can be narrowed from 20 um to 12 um, which would
+  make the block 441.072 um wide (specification, section End columns).
+  This has not been run.
+* The top's abstract and Liberty views were not yet written when these
+  notes were updated. The figures from R4 and R5 will be replaced from the
+  final runs.

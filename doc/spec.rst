@@ -47,16 +47,43 @@ Parameters
      - 16
      - entries of one MAC beat and its side band
 
-``OPEN_STRIPES`` was counted at 8, 16 and 32 in the first synthesis (the
-cell count table in ``runs/``). The design with partitions came to 110,344,
-114,926 and 132,370 cells, far below the 185,000 estimated, because the
-accumulator sits in register files and the partition is about 9,200 cells
-rather than 21,000. The count nearest the estimate is at 32, but 32 needs
-sixteen macros a partition (128 in all, against the 88 of the
-requirements), and its top level of 53,778 cells exceeds one and a half
-times the specification's planned 34,000 for the top. ``OPEN_STRIPES``
-therefore stays at 16, and the planned size is corrected to about 115,000
-cells: about 9,200 a partition and 41,500 at the top.
+``OPEN_STRIPES`` was counted at 8, 16 and 32 in synthesis (the cell count
+table in ``runs/``, made at commit 180c970). The totals with eight
+partitions came to 110,344, 114,926 and 132,370 cells. A value of 32 needs
+sixteen macros a partition, 128 in all against the 88 of the requirements,
+and 8 saves only 4.0% of the cells, so ``OPEN_STRIPES`` stays at 16.
+
+Size
+~~~~
+
+The requirements estimate about 185,000 placed cells. A synthesized count
+cannot be set against that figure, because placement, clock tree synthesis
+and routing add the clock tree and the buffers for slew, long wires and
+hold. The table gives both counts at ``OPEN_STRIPES`` = 16. The placed
+counts hold every standard cell of the final database, and leave out the
+fill and tap cells and the macros.
+
+.. list-table:: Cell counts
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed
+   * - ``ibw_bank``, one partition
+     - 9,174
+     - 12,878
+   * - ``ibw_top``, its own cells
+     - 42,435
+     - 79,386
+   * - total, the top and eight partitions
+     - 115,827
+     - 182,410
+
+The synthesized counts come from ``make synth`` at commit 20db8f6. The
+placed counts come from the final routed databases of runs R4 (partition)
+and R5 (top, after its ECO), and are refreshed from each final layout run.
+The placed total is 1.4% below the estimate. Placed counts at 8 and 32 were
+not made.
 
 Units
 -----
@@ -365,18 +392,64 @@ the scheduler, which grants reads before anything else.
      - XOR of the four pair results
      - spine, east half
    * - A+8
-     - syndrome of the rebuilt word, error merge
+     - syndrome of the returned word, error merge
      - east end
    * - A+9
-     - correction of a rebuilt word, output registers, first beat launched
+     - correction of the returned word, output registers, first beat
+       launched
      - east edge
 
-A rebuilt word is decoded again: its syndrome is registered at A+8 and the
-correction is applied ahead of the output registers. A single-bit error in
-the XOR is corrected and counted, and any other non-zero syndrome sets
-``rd_data_err``. The column pairs keep every return within half the spine
-in one cycle, which the first placement showed to be needed (the returns
-then crossed up to 291 um).
+The column pairs keep every return within half the spine in one cycle,
+which the first placement showed to be needed (the returns then crossed up
+to 291 um).
+
+Every returned word is decoded a second time in the read unit, for normal
+and rebuilt reads alike. Its syndrome is registered at A+8 and the
+correction is applied ahead of the output registers. This decode protects
+the path from the partitions' return registers to the east end: the wires
+from the partitions, the pair XOR at A+6 and the XOR of the four pair
+results at A+7, which forms a rebuilt word. The flags are merged as
+follows:
+
+* In a rebuilt read, a single-bit error found by this decode is corrected
+  and counted as corrected, and any other non-zero syndrome sets
+  ``rd_data_err``. The partitions' flags are merged as well.
+* In a normal read, ``rd_data_err`` and the corrected count come from the
+  addressed partition's flags alone. A single-bit error between the
+  partition and the read unit is corrected without a count, and a double
+  error there is neither corrected nor flagged.
+
+Because the second decode corrects any single-bit error that a partition
+returns, the ports cannot show whether a partition corrected its own word.
+A fault in a partition's lane correction can show in the error flag and
+the counters, but never in ``rd_data``. The partition's correction is
+therefore covered by the partition-level testbench (``tb/ibw_bank_tb.sv``).
+It drives the partition's ports against a cycle model and compares
+``ret_data`` (all 288 bits), ``ret_corrected``, ``ret_uncorrectable``,
+``ret_acc_corrected`` and ``ret_acc_uncorrectable`` in every cycle. The
+partition's sign-off runs it three times, and every run injects errors.
+
+.. list-table:: Partition testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Errors injected
+   * - ``+test=random +seed=1`` and ``+test=random +seed=2``
+     - One or two bits flipped in about one memory write in six (349 and
+       361 of about 2,050 writes in the runs of S1), among random commands
+       with a core reset midway. The accumulator gets none.
+   * - ``+test=errors``
+     - A single-bit error at each of the 288 codeword positions in memory,
+       read back normally or rebuilt, and 96 double errors. A single-bit
+       error at each of the 288 positions in the accumulator, corrected by
+       a flush read or an update and read back after the flush write, and
+       32 double errors. Poison capture and clearing through the parity
+       map entry, also across a core reset.
+
+These runs belong to the partition's coverage and mutant checks. Its bench
+check runs the top-level testbench with the partition in place. In the
+partition's whole sign-off run (S1), three mutants of the partition's read
+decoders survived every top-level run and were caught only by these runs.
 
 A release is applied to the row table when the last word of its read is
 granted, or at the grant stage for a release alone, so a write to a reused
@@ -607,12 +680,113 @@ Plain channels of about 10 um separate the partitions. The spine between
 the rows is 60 um tall rather than the plan's 40, because the top's own
 logic is about 40,000 cells instead of 17,000 and a 40 um spine left 1,969
 tracks of global-route overflow. The rx side (FIFO, aligner, control and
-allocator) sits in the spine's west end and a narrow west column, the read
-output registers within 20 um of the ``rd_`` pins at the east end. Pins:
+allocator) sits in the spine's west end, with most of the FIFO in the west
+end column, and the read output registers stand within 20 um of the
+``rd_`` pins in the east end column. Pins:
 ``rx_`` on the west edge at the spine, ``st_`` on the north edge above the
 west column, ``rd_`` on the east edge at the spine, ``clk_core`` at the
 south centre, ``clk_rx`` on the west edge and ``scan_`` on the south edge.
 The top routes signals on M1 to M7 and keeps M8 and M9 for the supply mesh.
+
+End columns
+~~~~~~~~~~~
+
+The top's core lies 4.32 um inside the die on every side. The west end
+column runs from the core's west edge to the first partition column, and
+the east end column from the last partition column to the core's east
+edge. Each spans the full core height of 329.94 um, across the spine band
+(y = 139.32 to 199.26 um) and beside both partition rows. The floorplan
+asks for 30 um and 20 um. Snapping the partitions and the core width to
+the 0.432 um grid makes them 29.808 um and 20.088 um.
+
+The figures below come from the placed top of run R5 after its ECO. A cell
+is counted in a column when its centre lies west of x = 34.128 um or east
+of x = 424.872 um. Fill cells are left out, and taps are counted apart.
+
+.. list-table:: End columns, run R5
+   :header-rows: 1
+
+   * - Item
+     - West column
+     - East column
+   * - x (um)
+     - 4.32 to 34.128
+     - 424.872 to 444.96
+   * - standard cells
+     - 11,584
+     - 1,033
+   * - cell area (um2)
+     - 1,990.4
+     - 148.5
+   * - tap cells
+     - 2,843
+     - 2,338
+   * - utilization, whole column
+     - 20.2%
+     - 2.2%
+   * - utilization, spine band
+     - 73.5%
+     - 11.2%
+   * - utilization beside the south and north rows
+     - 10.8% and 6.1%
+     - 0.4% and 0.1%
+   * - input FIFO entry flops (of 4,352)
+     - 3,027, of which 1,086 beside the rows
+     - none
+   * - other FIFO flops and the 16 entry clock gates
+     - 226
+     - none
+   * - egress output registers (``rd_data``, its flags, ``rd_req_ready``)
+     - none
+     - 261
+   * - combinational cells
+     - 1,748
+     - 261, nearly all inverters behind the output registers
+   * - hold buffers
+     - 4,305
+     - 6
+   * - buffers for slew, wire length and timing repair
+     - 1,591
+     - 230
+   * - port buffers
+     - 340
+     - 265
+   * - clock tree cells
+     - 347
+     - 10
+   * - pins on the west or east edge
+     - ``rx_`` (274), ``clk_rx``, ``rst_core_n`` and ``rst_rx_n``, at
+       y = 139.40 to 195.60 um
+     - ``rd_`` (275), at y = 145.68 to 189.33 um
+   * - pins on the north edge
+     - ``st_`` (66), at x = 30.74 to 34.32 um
+     - none
+   * - pins on the south edge
+     - 12 of the ``scan_`` pins
+     - none
+
+The west column holds the input FIFO. Its 16 entries of 272 bits are written
+from the ``rx_`` pins in ``clk_rx``, and they cannot all sit in the spine's
+west end beside the aligner, control and allocator. The spine band of the
+west column is 73.5% full, and the next 40 um of the spine band 59.4%, so
+1,086 entry flops already sit beside the partition rows. Most of the hold
+buffers in the column lie on scan shift paths. The column is only 20.2% full
+as a whole, but its spare area lies away from the spine. A narrower column
+takes its loss from the spine band, the densest part of the top, and would
+need a new placement to show that the FIFO still fits. No narrower width has
+been tried.
+
+The east column holds the egress output registers with their inverters and
+port buffers. Placement keeps the registers in a band 12 um wide at the east
+edge of the spine band and puts each one level with its pin. Their west
+sides lie 1.5 to 6.6 um from the core's edge, far inside the 20 um that the
+output budget allows. The spine band of the column is 11.2% full, and beside
+the partition rows it is almost empty. The column can therefore be narrowed
+to the 12 um band, 11.88 um after the snap. The die then becomes 441.072 x
+338.580 um (149,338 um2), 2,779 um2 less than today's 152,117 um2 and 2,862
+um2 under the limit of 152,200 um2. Every bump stays in place. About 590
+cells that now sit more than 12 um from the edge would move into the spine's
+east end, which is about 8% full. This change has not been run.
 
 Clock trees and power
 ---------------------
