@@ -29,11 +29,12 @@ Clocks and resets
      - MAC-side reset, asserted low, asynchronous assertion.
    * - ``scan_en``
      - in
-     - Scan shift enable. Held low in functional mode.
+     - Scan shift enable. Also opens every clock gate while the chains
+       shift. Held low in functional mode.
    * - ``scan_mode``
      - in
-     - Test mode. Holds the reset synchronizers released and puts clock
-       gates in test. Held low in functional mode.
+     - Test mode. Holds the reset synchronizers released. Held low in
+       functional mode.
    * - ``scan_in[43:0]``, ``scan_out[43:0]``
      - in, out
      - Scan chains, see the specification, section Scan.

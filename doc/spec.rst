@@ -354,7 +354,8 @@ choosing the set. ``cmd_upd_entry`` and ``cmd_fl_entry`` are
 Read path
 ---------
 
-The egress request is registered at the east edge. The request queue holds
+The egress request is registered once on entry to the read unit, whose
+input registers sit in the spine's east half. The request queue holds
 up to four accepted requests. The read unit then issues one word a cycle to
 the scheduler, which grants reads before anything else.
 
