@@ -203,6 +203,7 @@ ci:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Small layout pictures for the README, made from the final layout's picture
 PICTURE_WIDTH_ibw_bank := 300
