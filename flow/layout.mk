@@ -24,7 +24,7 @@ CORNERS := slow typical fast
 BANK_VIEWS := $(BANK_DIR)/abstract.lef $(foreach corner,$(CORNERS),$(BANK_DIR)/ibw_bank_$(corner).lib)
 
 # Files that every stage reads besides its own
-KIT_FILES := $(KIT_DIR)/inputs.sha256 $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+KIT_FILES := $(KIT_DIR)/inputs.sha256 flow/common/rc.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 BANK_COMMON := $(BANK_SETUP) $(BANK_SDC) constraints/ibw_bank.sdc /opt/signoff/sdc.tcl $(KIT_FILES)
 TOP_COMMON := $(TOP_SETUP) $(TOP_SDC) constraints/ibw_top.sdc /opt/signoff/sdc.tcl $(KIT_FILES) $(BANK_VIEWS)
 GDS_FILES := flow/common/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)

@@ -50,7 +50,7 @@ if {$step eq "estimate"} {
   }
   read_liberty [file join $bank_dir ibw_bank_$corner.lib]
   read_def $::env(TOP_DEF)
-  source [file join $::env(PLATFORM_DIR) setRC.tcl]
+  source [file join [file dirname [info script]] .. flow common rc.tcl]
   estimate_parasitics -placement -spef_file $top_spef
   puts "flat timing $corner: estimated the top's wires from $::env(TOP_DEF)"
   exit 0

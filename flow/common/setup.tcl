@@ -32,7 +32,9 @@ set timing_corners {slow}
 
 # Platform data read at run time
 set platform_dir $::env(PLATFORM_DIR)
-set rc_script [file join $platform_dir setRC.tcl]
+
+# Wire and via parasitics
+set rc_script [file join $flow_dir common rc.tcl]
 
 # Cells kept out of the layout
 # DFFHQx4 has no scan twin, and scan flops come only from the swap.

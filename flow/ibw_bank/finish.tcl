@@ -32,6 +32,12 @@ write_spef [file join $results_dir final.spef]
 foreach corner $timing_corners {
   read_spef -corner $corner [file join $results_dir final.spef]
 }
+
+# Read the constraints again on the extracted wires
+# The port budgets count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read and moves once the wires are extracted.
+read_constraints
+set_propagated_clock [all_clocks]
 report_clock_skew -digits 1
 report_stage final
 write_sdc [file join $results_dir final.sdc]

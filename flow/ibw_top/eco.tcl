@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set timing_corners {slow fast}
 set ::clock_tree_built 1
 open_stage final
-set_mesh_rc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -13,6 +12,12 @@ set block [ord::get_db_block]
 foreach corner $timing_corners {
   read_spef -corner $corner [file join $results_dir final.spef]
 }
+
+# Read the constraints again on the extracted wires
+# The port budgets count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read and moves once the wires are extracted.
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage eco_before
 
 # Record each cell's master and place, to find what the repair adds, resizes or moves
@@ -100,6 +105,12 @@ write_spef [file join $results_dir eco.spef]
 foreach corner $timing_corners {
   read_spef -corner $corner [file join $results_dir eco.spef]
 }
+
+# Read the constraints again on the extracted wires
+# The port budgets count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read and moves once the wires are extracted.
+read_constraints
+set_propagated_clock [all_clocks]
 report_clock_skew -digits 1
 report_stage eco
 puts "layout: saved eco"

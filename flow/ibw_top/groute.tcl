@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set timing_corners {slow fast}
 set ::clock_tree_built 1
 open_stage cts
-set_mesh_rc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
