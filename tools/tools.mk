@@ -19,6 +19,7 @@ simulator = $(SIM_TOOL) sim -f $(2) --top $(1) --seed 1 --threads $(TOOL_THREADS
 # Router (laypnr, with OpenROAD's command line)
 PNR := laypnr
 OPENROAD_EXE := $(shell command -v laypnr)
+PNR_SETTINGS := tools/router_settings.tcl
 
 # Equivalence (eqcheck, against gatesyn's word-level reference)
 # $(1) top, $(2) folder, $(3) netlist, $(4) RTL files, $(5) clocks, $(6) inputs held, $(7) scan outputs
