@@ -25,8 +25,8 @@ BANK_VIEWS := $(BANK_DIR)/abstract.lef $(foreach corner,$(CORNERS),$(BANK_DIR)/i
 
 # Files that every stage reads besides its own
 KIT_FILES := $(KIT_DIR)/inputs.sha256 flow/common/rc.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl
-BANK_COMMON := $(BANK_SETUP) $(BANK_SDC) constraints/ibw_bank.sdc /opt/signoff/sdc.tcl $(KIT_FILES)
-TOP_COMMON := $(TOP_SETUP) $(TOP_SDC) constraints/ibw_top.sdc /opt/signoff/sdc.tcl $(KIT_FILES) $(BANK_VIEWS)
+BANK_COMMON := $(BANK_SETUP) $(BANK_SDC) constraints/ibw_bank.sdc /opt/signoff/sdc.tcl $(KIT_FILES) $(PNR_SETTINGS)
+TOP_COMMON := $(TOP_SETUP) $(TOP_SDC) constraints/ibw_top.sdc /opt/signoff/sdc.tcl $(KIT_FILES) $(PNR_SETTINGS) $(BANK_VIEWS)
 GDS_FILES := flow/common/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)
 
 # Rewrite a stage's hash file only when the content of its inputs changes
@@ -43,7 +43,7 @@ endef
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/$(1)/logs
 	LEVEL=$(1) RESULTS_DIR=$(LAYOUT_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(3) SDC_FILE=$(4) BANK_DIR=$(BANK_DIR) $(5) \
+	LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(3) SDC_FILE=$(4) BANK_DIR=$(BANK_DIR) PNR_SETTINGS=$(PNR_SETTINGS) $(5) \
 	$(PNR) $(PNR_FLAGS) -log $(LAYOUT_DIR)/$(1)/logs/$(2)$(if $(5),_$(lastword $(subst =, ,$(5)))).log flow/$(1)/$(2).tcl
 endef
 

@@ -106,6 +106,11 @@ proc open_stage {name} {
   read_timing_views
   read_db [file join $results_dir $name.odb]
   read_constraints
+
+  # Apply the router's own settings, named by the tool set in use
+  if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+  }
 }
 
 # Save a stage as database and DEF
