@@ -68,7 +68,10 @@
       "+test=reset_both",
       "+test=review",
       "+test=stress +seed=1",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=lru",
+      "+test=hold",
+      "+test=rows"
     ]
   },
   "spec": "doc/spec.rst",

@@ -454,7 +454,9 @@ decoders survived every top-level run and were caught only by these runs.
 
 A release is applied to the row table when the last word of its read is
 granted, or at the grant stage for a release alone, so a write to a reused
-row always follows the read in the bank.
+row always follows the read in the bank. A release alone takes one issue
+cycle of the read unit, so a read queued behind it is issued one cycle
+later than it would be behind nothing.
 
 Write path
 ----------

@@ -181,6 +181,7 @@ package ibw_model_pkg;
     int rebuilt;
     bit exact;
     bit tight;
+    int slots = 1;
     int seen;
     int got_rebuilt;
     bit normal_err[4];
@@ -241,6 +242,7 @@ package ibw_model_pkg;
     ibw_read_exp rq[$];
     int last_launch;
     int last_release_cycle;
+    int releases_since_read;
     int lat_normal[$];
     int lat_rebuilt[$];
 
@@ -257,6 +259,11 @@ package ibw_model_pkg;
     int first_drop_pages = -1;
     int mem_injections;
     int acc_injections;
+    int packets_seen;
+    int frames_seen;
+    longint counted_total;
+    longint counted_corrected;
+    longint counted_uncorrectable;
 
     function new();
       reset_state();
@@ -304,6 +311,10 @@ package ibw_model_pkg;
       cnt_ctrl = 0;
       last_launch = -1000;
       last_release_cycle = -1000;
+      releases_since_read = 0;
+      counted_total += counted_corrected + counted_uncorrectable;
+      counted_corrected = 0;
+      counted_uncorrectable = 0;
     endfunction
 
     // Core reset clears everything that the design holds
@@ -325,6 +336,8 @@ package ibw_model_pkg;
     function void add_packet(ibw_packet p);
       p.id = packet_ids++;
       p.in_model = 1;
+      if (p.ctrl) frames_seen++;
+      else packets_seen++;
       expect_q.push_back(p);
     endfunction
 
@@ -558,6 +571,8 @@ package ibw_model_pkg;
         error($sformatf("%s: status %0d, expected %0d", where, status, expect_status));
         return;
       end
+      if (expect_status == ST_OK && p.opcode == 8'd2 && p.addr == REG_CNT_CORRECTED) counted_corrected = word[31:0];
+      if (expect_status == ST_OK && p.opcode == 8'd2 && p.addr == REG_CNT_UNCORRECTABLE) counted_uncorrectable = word[31:0];
       if (expect_status != ST_OK || p.opcode != 8'd2 || value_checked(p)) begin
         if (word[31:0] != expect_value)
           error($sformatf("%s: value %h, expected %h", where, word[31:0], expect_value));
@@ -728,6 +743,7 @@ package ibw_model_pkg;
       ibw_read_exp e;
 
       if (request.op >= OP_RELEASE) begin
+        releases_since_read++;
         if (!live.exists(key)) begin
           if (!request.dummy) error($sformatf("release of bank %0d row %0d, which holds no live page", request.bank, request.row));
         end else begin
@@ -747,6 +763,10 @@ package ibw_model_pkg;
       e.beats = page.beats;
       e.exact = strict_timing && rq.size() == 0 && cycle - last_release_cycle >= 3 && live_rows() < 40;
       e.tight = request.tight;
+
+      // A release alone takes one issue cycle between the reads around it
+      e.slots = 1 + releases_since_read;
+      releases_since_read = 0;
       if (fail_state == 2 && page.bank == fail_bank) e.rebuilt = 1;
       else if (fail_state == 1 && page.bank == fail_pending_bank) e.rebuilt = 2;
       else e.rebuilt = 0;
@@ -826,7 +846,7 @@ package ibw_model_pkg;
                         k, e.page.seq, e.page.pkt.name(), e.page.bank, e.page.row, e.accept);
       if (k == 0) begin
         int earliest = e.accept + RD_LATENCY;
-        if (last_launch + 1 > earliest) earliest = last_launch + 1;
+        if (last_launch + e.slots > earliest) earliest = last_launch + e.slots;
         if (launch < e.accept + RD_LATENCY)
           error($sformatf("%s launched %0d cycles after acceptance, before RD_LATENCY", where, launch - e.accept));
         if (launch <= last_launch) error($sformatf("%s overlaps the previous read", where));

@@ -107,6 +107,7 @@ module ibw_tb;
   bit [7:0] hold_mask = 0;
   int hold_cap = 1000;
   int hold_rows_below = 0;
+  bit hold_first_pages;
 
   bit tr_on;
   int tr_subports = 8;
@@ -120,6 +121,14 @@ module ibw_tb;
   int tr_ctrl_pct = 0;
   int tr_next_sub;
   int frame_tags;
+
+  // Window of the summary's beat rates, the whole run unless a test sets it
+  int rate_cycle0;
+  int rate_cycle1 = -1;
+  longint rate_write0;
+  longint rate_read0;
+  longint rate_write1;
+  longint rate_read1;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -492,7 +501,7 @@ module ibw_tb;
       end
       while (model.new_pages.size() > 0) begin
         ibw_page page = model.new_pages.pop_front();
-        if (hold_mask[page.bank] || page.row < hold_rows_below) begin
+        if (hold_mask[page.bank] || page.row < hold_rows_below || hold_first_pages && page.stripe.pages[0] == page) begin
           held.push_back(page);
           if (held.size() > hold_cap) avail.push_back(held.pop_front());
         end else begin
@@ -524,6 +533,7 @@ module ibw_tb;
   bit stream_on;
   ibw_page stream_pages[$];
   bit stream_tight[$];
+  int stream_ops[$];
   int stream_pos;
 
   task automatic stream_loop();
@@ -532,8 +542,9 @@ module ibw_tb;
       if (stream_on && rst_core_n && req_q.size() < 2 && stream_pages.size() > 0) begin
         ibw_request request;
         if (stream_pos >= stream_pages.size()) stream_pos = 0;
-        request = make_request(stream_pages[stream_pos], OP_READ);
+        request = make_request(stream_pages[stream_pos], stream_pos < stream_ops.size() ? stream_ops[stream_pos] : OP_READ);
         request.tight = stream_tight[stream_pos];
+        request.dummy = request.op >= OP_RELEASE && !stream_pages[stream_pos].live;
         req_q.push_back(request);
         stream_pos++;
       end
@@ -543,6 +554,7 @@ module ibw_tb;
   function automatic void stream_set(ibw_page pages[$], bit tight[$]);
     stream_pages = pages;
     stream_tight = tight;
+    stream_ops.delete();
     stream_pos = 0;
   endfunction
 
@@ -770,6 +782,7 @@ module ibw_tb;
     hold_mask = 0;
     hold_cap = 1000;
     hold_rows_below = 0;
+    hold_first_pages = 0;
     stream_on = 0;
     tr_subports = 8;
     tr_sub_base = 0;
@@ -860,6 +873,12 @@ module ibw_tb;
     end
     write_rate = int'((model.write_beats - write0) * 1000 / (cyc - cycle0));
     read_rate = int'((model.read_beats - read0) * 1000 / (cyc - cycle0));
+    rate_cycle0 = cycle0;
+    rate_write0 = write0;
+    rate_read0 = read0;
+    rate_cycle1 = cyc;
+    rate_write1 = model.write_beats;
+    rate_read1 = model.read_beats;
     $display("FIGURE write_beats_per_kcycle %0d", write_rate);
     $display("FIGURE read_beats_per_kcycle %0d", read_rate);
     progress($sformatf("MAC beats taken in %0d of %0d clk_rx cycles, rx_ready low in %0d of %0d clk_core cycles",
@@ -1078,11 +1097,14 @@ module ibw_tb;
 
     ecc_sweep();
     poison_slots(5);
-    slot_reuse_under_flush(1);
+    slot_reuse_under_flush(1, 0);
+    slot_reuse_under_flush(1, 12);
   endtask
 
-  // A slot stays in use until the last flush read of its stripe, even when the flush waits behind reads
-  task automatic slot_reuse_under_flush(int bank);
+  // A slot stays in use until the last flush read of its stripe, even when the flush waits behind reads.
+  // The new stripe opens right behind the stripe's last page, or some cycles after its report, once the
+  // flush has read its first word.
+  task automatic slot_reuse_under_flush(int bank, int delay);
     int subports[16];
     ibw_page base[$];
     ibw_page pages[$];
@@ -1091,8 +1113,9 @@ module ibw_tb;
     ibw_packet next;
     ibw_page page;
     bit found;
+    string when = delay > 0 ? $sformatf("%0d cycles after", delay) : "right behind";
     clean_core_reset();
-    progress($sformatf("a new stripe opens in bank %0d while the stripe in slot 6 flushes behind reads", bank));
+    progress($sformatf("a new stripe opens in bank %0d %s the stripe in slot 6, which flushes behind reads", bank, when));
     open_slot_stripes(bank, subports, 7);
     pages_in_every_bank(base);
     pages.push_back(base[page_in_bank(base, bank)]);
@@ -1103,6 +1126,10 @@ module ibw_tb;
     fill = make_packet(subports[6], 768);
     next = make_packet(subports[7], 128);
     mac_q.push_back(fill);
+    if (delay > 0) begin
+      wait_done(fill);
+      clocks(delay);
+    end
     mac_q.push_back(next);
     wait_done(next);
     clocks(150);
@@ -2155,6 +2182,171 @@ module ibw_tb;
     check_counters();
   endtask
 
+  // The two stripes written least recently close when a new stripe finds two free contexts. Subport 0
+  // writes first and subport 13 second. With an rx reset, a packet of subport 20 is cut in its first
+  // page in between, and the cut entry looks subport 0 up.
+  task automatic lru_close(bit cut);
+    ibw_packet first[14];
+    ibw_packet again[14];
+    ibw_packet later[3];
+    ibw_packet p;
+    ibw_packet victim;
+    string after_cut = cut ? ", after an rx reset" : "";
+    ibw_page old_page;
+    ibw_page new_page;
+    bit found_old;
+    bit found_new;
+    int subports[3] = '{1, 0, 13};
+    clean_core_reset();
+    progress($sformatf("two stripes closed for want of a context%s", after_cut));
+    default_settings();
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    mac_gap_pct = 0;
+    st_ready_pct = 100;
+    reg_write(REG_STRIPE_IDLE, 0);
+
+    // Open 14 stripes in turn, then write again to all but the first and the last
+    for (int s = 0; s < 14; s++) begin
+      first[s] = make_packet(s, 128);
+      mac_q.push_back(first[s]);
+      wait_done(first[s]);
+    end
+    for (int s = 1; s < 13; s++) begin
+      again[s] = make_packet(s, 128);
+      mac_q.push_back(again[s]);
+      wait_done(again[s]);
+    end
+    if (cut) begin
+      victim = make_packet(20, 9600);
+      victim.force_lane = 0;
+      victim.gap_after_beat = 1;
+      victim.gap_cycles = 200;
+      mac_q.push_back(victim);
+      while (victim.beat_ns.size() < 2) @(posedge clk_rx);
+      clocks(40);
+      #(off_edges(0.3));
+      rx_reset_pulse(reset_min_ns);
+      settle_rx_reset();
+      if (!victim.dropped) model.error($sformatf("%s was not cut by the rx reset", victim.name()));
+    end
+
+    // New stripes leave two contexts free, and the last of them closes two stripes
+    for (int s = 14; s < (cut ? 15 : 17); s++) begin
+      p = make_packet(s, 128);
+      mac_q.push_back(p);
+      wait_done(p);
+      clocks(40);
+    end
+
+    // Subport 1 goes on in its stripe, subports 0 and 13 open new ones
+    foreach (subports[i]) begin
+      later[i] = make_packet(subports[i], 128);
+      mac_q.push_back(later[i]);
+      wait_done(later[i]);
+      wait_page(subports[i] == 1 ? again[1] : first[subports[i]], 0, old_page, found_old);
+      wait_page(later[i], 0, new_page, found_new);
+      if (!found_old || !found_new) continue;
+      if (subports[i] == 1 && old_page.stripe != new_page.stripe)
+        model.error($sformatf("the stripe of subport 1 in row %0d closed, but two stripes were written before it", old_page.row));
+      if (subports[i] != 1 && old_page.stripe == new_page.stripe)
+        model.error($sformatf("the stripe of subport %0d in row %0d took a page, but it was one of the two written least recently",
+                              subports[i], old_page.row));
+    end
+    progress("the two stripes written least recently closed");
+    hold_mask = 0;
+    release_held();
+    check_counters();
+  endtask
+
+  task automatic test_lru();
+    lru_close(0);
+    lru_close(1);
+  endtask
+
+  // Reads of other banks and releases pass a flush that has waited for reads of its parity bank. A release
+  // of an unused row takes one issue cycle and is ignored, so the read behind it starts one cycle later.
+  task automatic test_hold();
+    int bank = 2;
+    int subports[16];
+    int target;
+    int other;
+    ibw_page base[$];
+    ibw_page pages[$];
+    ibw_page unused = new();
+    bit tight[$];
+    int ops[$];
+    progress($sformatf("releases and reads of other banks while 16 stripes flush in bank %0d behind its reads", bank));
+    open_slot_stripes(bank, subports);
+    pages_in_every_bank(base);
+    target = page_in_bank(base, bank);
+    other = page_in_bank(base, (bank + 3) % 8);
+    if (target < 0 || other < 0) begin
+      model.error("no four-beat page in the banks of the test");
+      return;
+    end
+    unused.bank = bank;
+    unused.row = 63;
+    unused.beats = 1;
+
+    // Five reads of the bank take 20 cycles, so a waiting flush write turns urgent in the fifth, just
+    // ahead of the release. Seven requests a group put the release in every queue entry in turn.
+    for (int k = 0; k < 5; k++) begin
+      pages.push_back(base[target]);
+      tight.push_back(0);
+      ops.push_back(OP_READ);
+    end
+    pages.push_back(unused);
+    tight.push_back(0);
+    ops.push_back(OP_RELEASE);
+    pages.push_back(base[other]);
+    tight.push_back(1);
+    ops.push_back(OP_READ);
+    stream_set(pages, tight);
+    stream_ops = ops;
+    stream_on = 1;
+    clocks(20);
+    reg_write(REG_STRIPE_IDLE, 1);
+    clocks(2500);
+    stream_on = 0;
+    wait_reads();
+    rd_auto = 1;
+    hold_mask = 0;
+    release_held();
+    check_counters();
+  endtask
+
+  // Keep the first page of every stripe and release the others as they come, so every row stays in use
+  // and the first drop comes only once all 64 rows hold a live page
+  task automatic test_rows();
+    for (int round = 0; round < 3; round++) begin
+      int start;
+      int drops0 = model.drops_seen;
+      if (round > 0) clean_core_reset();
+      progress($sformatf("first page of every stripe kept, the rest read and released (%0d)", round + 1));
+      default_settings();
+      tr_subports = 8;
+      tr_max_len = 2000;
+      tr_err_pct = 0;
+      op_read_release_pct = 100;
+      rd_gap_pct = 0;
+      mac_gap_pct = 0;
+      model.drops_allowed = 1;
+      hold_first_pages = 1;
+      tr_on = 1;
+      start = cyc;
+      while (model.drops_seen == drops0 && cyc - start < 30000) @(posedge clk_core);
+      progress($sformatf("first drop with %0d rows holding a live page", model.live_rows()));
+      if (model.drops_seen == drops0) model.error("no packet was dropped with every row kept");
+      else if (model.live_rows() != 64) model.error($sformatf("a packet was dropped while only %0d rows held a live page", model.live_rows()));
+      tr_on = 0;
+      quiesce();
+      hold_first_pages = 0;
+      release_held();
+      check_counters();
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
 
@@ -2191,6 +2383,9 @@ module ibw_tb;
       "reset_both": test_resets(2);
       "review": test_review();
       "stress": test_stress();
+      "lru": test_lru();
+      "hold": test_hold();
+      "rows": test_rows();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     drain();
@@ -2235,11 +2430,45 @@ module ibw_tb;
     end
   end
 
+  // Smallest or largest of the timed latencies, or none
+  function automatic string latency_bound(int values[$], bit largest);
+    int bound;
+    if (values.size() == 0) return "none";
+    bound = values[0];
+    foreach (values[i]) if (largest ? values[i] > bound : values[i] < bound) bound = values[i];
+    return $sformatf("%0d", bound);
+  endfunction
+
+  // Print one line of figures for the results table
+  function automatic void print_summary();
+    int cycle0 = rate_cycle1 < 0 ? 0 : rate_cycle0;
+    int cycle1 = rate_cycle1 < 0 ? cyc : rate_cycle1;
+    longint write_beats = rate_cycle1 < 0 ? model.write_beats : rate_write1 - rate_write0;
+    longint read_beats = rate_cycle1 < 0 ? model.read_beats : rate_read1 - rate_read0;
+    string line;
+    line = $sformatf("SUMMARY test=%s seed=%0d cycles=%0d packets=%0d frames=%0d pages=%0d stripes=%0d rebuilt_pages=%0d",
+                     test_name, seed, cyc, model.packets_seen, model.frames_seen, model.pages_reported, model.stripe_ids,
+                     model.rebuilt_reads);
+    line = {line, $sformatf(" write_beats_per_kcycle=%0d read_beats_per_kcycle=%0d",
+                            cycle1 > cycle0 ? write_beats * 1000 / (cycle1 - cycle0) : 0,
+                            cycle1 > cycle0 ? read_beats * 1000 / (cycle1 - cycle0) : 0)};
+    line = {line, $sformatf(" model_latency=%0d normal_timed=%0d normal_latency_min=%s normal_latency_max=%s",
+                            RD_LATENCY, model.lat_normal.size(), latency_bound(model.lat_normal, 0),
+                            latency_bound(model.lat_normal, 1))};
+    line = {line, $sformatf(" rebuilt_timed=%0d rebuilt_latency_min=%s rebuilt_latency_max=%s",
+                            model.lat_rebuilt.size(), latency_bound(model.lat_rebuilt, 0), latency_bound(model.lat_rebuilt, 1))};
+    line = {line, $sformatf(" errors_injected=%0d errors_counted=%0d errors=%0d",
+                            model.mem_injections + model.acc_injections,
+                            model.counted_total + model.counted_corrected + model.counted_uncorrectable, model.errors)};
+    $display("%s", line);
+  endfunction
+
   function automatic void finish_run();
     progress($sformatf("%0d pages, %0d drops, %0d cut reports, %0d discarded, %0d reads rebuilt, %0d beats written, %0d read, %0d cycles",
                        model.pages_reported, model.drops_seen, model.cuts_seen, model.vanished, model.rebuilt_reads,
                        model.write_beats, model.read_beats, cyc));
     $display("FIGURE cycles %0d", cyc);
+    print_summary();
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", model.errors);
     $finish;

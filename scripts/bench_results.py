@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+"""Bench results table from the bench logs"""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import textwrap
+
+FIELDS = [
+    "test", "seed", "cycles", "packets", "frames", "pages", "stripes", "rebuilt_pages",
+    "write_beats_per_kcycle", "read_beats_per_kcycle", "model_latency",
+    "normal_timed", "normal_latency_min", "normal_latency_max",
+    "rebuilt_timed", "rebuilt_latency_min", "rebuilt_latency_max",
+    "errors_injected", "errors_counted", "errors",
+]
+LATENCY_FIELDS = {"normal_latency_min", "normal_latency_max", "rebuilt_latency_min", "rebuilt_latency_max"}
+TEXT_FIELDS = {"test"}
+
+
+class LogError(Exception):
+    pass
+
+
+def run_name(plusargs):
+    """Log name of one bench run, as the Makefile writes it"""
+    return re.sub(r" \+", ",", plusargs.strip()).lstrip("+")
+
+
+def parse_log(path):
+    if not os.path.isfile(path):
+        raise LogError(f"{path}: no such log")
+    summary = None
+    verdict = None
+    with open(path, errors="replace") as log:
+        for line in log:
+            if line.startswith("SUMMARY "):
+                if summary is not None:
+                    raise LogError(f"{path}: more than one SUMMARY line")
+                summary = line.split()[1:]
+            elif line.startswith("BENCH PASS") or line.startswith("BENCH FAIL"):
+                verdict = line.split()[1]
+    if summary is None:
+        raise LogError(f"{path}: no SUMMARY line")
+    if verdict is None:
+        raise LogError(f"{path}: no BENCH verdict")
+
+    figures = {}
+    for item in summary:
+        key, sep, value = item.partition("=")
+        if not sep or key not in FIELDS or key in figures:
+            raise LogError(f"{path}: unexpected item '{item}' in the SUMMARY line")
+        if key in TEXT_FIELDS:
+            figures[key] = value
+        elif key in LATENCY_FIELDS and value == "none":
+            figures[key] = None
+        elif re.fullmatch(r"\d+", value):
+            figures[key] = int(value)
+        else:
+            raise LogError(f"{path}: '{item}' is not a count")
+    missing = [key for key in FIELDS if key not in figures]
+    if missing:
+        raise LogError(f"{path}: SUMMARY line lacks {', '.join(missing)}")
+    for kind in ("normal", "rebuilt"):
+        timed = figures[f"{kind}_timed"]
+        bounds = (figures[f"{kind}_latency_min"], figures[f"{kind}_latency_max"])
+        if (timed == 0) != (bounds == (None, None)) or (None in bounds and bounds != (None, None)):
+            raise LogError(f"{path}: {kind} latency bounds disagree with {timed} timed reads")
+    figures["verdict"] = verdict
+    if verdict == "PASS" and figures["errors"] != 0:
+        raise LogError(f"{path}: BENCH PASS with {figures['errors']} errors")
+    return figures
+
+
+def latency_text(figures, kind):
+    low = figures[f"{kind}_latency_min"]
+    high = figures[f"{kind}_latency_max"]
+    if low is None:
+        return "none"
+    return str(low) if low == high else f"{low} to {high}"
+
+
+def cells(figures):
+    """Cells of one run in one simulation, or marked cells when it was not run"""
+    if figures is None:
+        return ["not run"] * 7
+    timed = [kind for kind in ("normal", "rebuilt") if figures[f"{kind}_timed"] > 0]
+    model = figures["model_latency"]
+    if not timed:
+        equal = "no idle reads"
+    elif all(figures[f"{kind}_latency_min"] == model and figures[f"{kind}_latency_max"] == model for kind in timed):
+        equal = f"yes ({model})"
+    else:
+        equal = f"no ({model})"
+    return [
+        figures["verdict"],
+        f"{latency_text(figures, 'normal')} / {latency_text(figures, 'rebuilt')}",
+        equal,
+        f"{figures['write_beats_per_kcycle']} / {figures['read_beats_per_kcycle']}",
+        f"{figures['packets']} / {figures['pages']} / {figures['stripes']}",
+        str(figures["rebuilt_pages"]),
+        f"{figures['errors_injected']} / {figures['errors_counted']}",
+    ]
+
+
+HEADERS = [
+    "Result",
+    "Idle read latency, normal / rebuilt (cycles)",
+    "Equal to the model's",
+    "Beats a kcycle, write / read",
+    "Packets / pages / stripes",
+    "Rebuilt pages",
+    "Errors injected / counted",
+]
+
+
+def table(runs, rtl, gate, gate_label):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    header = ["Run"]
+    for name in HEADERS:
+        header += [f"{name}, RTL", f"{name}, {gate_label}"]
+    rows = [header]
+    for run in runs:
+        rtl_cells = cells(rtl[run])
+        gate_cells = cells(gate.get(run))
+        row = [f"``{run}``"]
+        for rtl_cell, gate_cell in zip(rtl_cells, gate_cells):
+            row += [rtl_cell, gate_cell]
+        rows.append(row)
+    for row in rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines
+
+
+def paragraph(text):
+    return textwrap.wrap(text, width=100, break_on_hyphens=False)
+
+
+def bench_runs(design_file):
+    with open(design_file) as design:
+        return [run_name(args) for args in json.load(design)["bench"]["plusargs"]]
+
+
+def read_logs(runs, pattern):
+    return {run: parse_log(pattern.format(run=run)) for run in runs}
+
+
+def commit_text():
+    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "tb", "design.json", "designs"],
+                             capture_output=True, text=True, check=True).stdout.split("\n")
+    changed = sorted(line[3:] for line in changed if line.strip())
+    if not changed:
+        return f"commit {head}"
+    return f"commit {head} with uncommitted changes to {', '.join(changed)}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl", default="build/bench/{run}.log",
+                        help="RTL bench log of each run, {run} standing for its name (default %(default)s)")
+    parser.add_argument("--gate-top", help="gate simulation log of each run of the top")
+    parser.add_argument("--gate-bank", help="gate simulation log of each run with the partition's netlist in place")
+    parser.add_argument("--out", default="runs/bench_results.rst")
+    args = parser.parse_args()
+
+    levels = [
+        ("ibw_top", "design.json", args.gate_top),
+        ("ibw_bank", "designs/ibw_bank.json", args.gate_bank),
+    ]
+    text = []
+    try:
+        for level, design_file, gate_pattern in levels:
+            runs = bench_runs(design_file)
+            print(f"bench_results: {level}: {len(runs)} runs")
+            rtl = read_logs(runs, args.rtl)
+            gate = read_logs(runs, gate_pattern) if gate_pattern else {}
+            text.append((level, design_file, runs, rtl, gate, gate_pattern))
+    except (LogError, OSError, KeyError, ValueError) as error:
+        print(f"bench_results: FAIL: {error}", file=sys.stderr)
+        return 1
+
+    command = " ".join(["python3", "scripts/bench_results.py"] + sys.argv[1:])
+    out = ["Bench results", "=============", ""]
+    out += paragraph(
+        "Each run of the top-level testbench checks the design against the reference model and ends with a "
+        "``SUMMARY`` line of figures. This page was generated from those lines by::")
+    out += ["", f"    {command}", ""]
+    out += paragraph(
+        f"It read the bench logs of {commit_text()}. The RTL columns come from Verilator. The netlist columns "
+        "come from the gate simulation logs given with ``--gate-top`` and ``--gate-bank``, and read \"not run\" "
+        "where none were given.")
+    out.append("")
+    out += paragraph(
+        "Idle read latency is counted from the accepting edge to the edge that launches the first beat, over "
+        "the reads that found the read path idle in the runs with exact timing checks, and the model's figure "
+        "is ``RD_LATENCY``. Beat rates are taken over the measuring window of the workload run and over the "
+        "whole run elsewhere. Errors injected are the injections that landed on a stored word. Errors counted "
+        "are the words that the design counted as corrected or uncorrectable, as read from its counters, "
+        "which the bench compares with the model. A stored error is counted at each read of it.")
+    out.append("")
+    for level, design_file, runs, rtl, gate, gate_pattern in text:
+        title = f"``{level}`` runs"
+        out += [title, "-" * len(title), ""]
+        if level == "ibw_bank":
+            out += paragraph("These are the runs of the top-level testbench with the partition in place. At RTL they "
+                             "are the top's runs, since the partition is simulated from the same RTL.")
+            out.append("")
+        if not gate_pattern:
+            out += ["**Netlist columns: not run.** No gate simulation log was given for this level.", ""]
+        out += table(runs, rtl, gate, "netlist")
+        out.append("")
+    with open(args.out, "w") as result:
+        result.write("\n".join(out))
+    print(f"bench_results: wrote {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
