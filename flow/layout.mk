@@ -68,7 +68,7 @@ $(BANK_HASH)/place.sha256: flow/ibw_bank/place.tcl flow/scan_stitch.tcl $(BANK_C
 $(BANK_DIR)/place.odb: $(BANK_HASH)/place.sha256
 	$(call layout_stage,ibw_bank,place,$(BANK_NETLIST),$(BANK_SDC))
 
-$(BANK_HASH)/cts.sha256: flow/ibw_bank/cts.tcl $(BANK_COMMON) $(BANK_DIR)/place.odb FORCE
+$(BANK_HASH)/cts.sha256: flow/ibw_bank/cts.tcl flow/scan_stitch.tcl $(BANK_COMMON) $(BANK_DIR)/place.odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_bank cts)
 
 $(BANK_DIR)/cts.odb: $(BANK_HASH)/cts.sha256
@@ -139,7 +139,7 @@ $(TOP_HASH)/place.sha256: flow/ibw_top/place.tcl flow/scan_stitch.tcl $(TOP_COMM
 $(TOP_DIR)/place.odb: $(TOP_HASH)/place.sha256
 	$(call layout_stage,ibw_top,place,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_HASH)/cts.sha256: flow/ibw_top/cts.tcl $(TOP_COMMON) $(TOP_DIR)/place.odb FORCE
+$(TOP_HASH)/cts.sha256: flow/ibw_top/cts.tcl flow/scan_stitch.tcl $(TOP_COMMON) $(TOP_DIR)/place.odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_top cts)
 
 $(TOP_DIR)/cts.odb: $(TOP_HASH)/cts.sha256

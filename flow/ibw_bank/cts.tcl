@@ -21,6 +21,12 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Stitch the chains again, leaf by leaf
+# A scan hop between two leaves sees their skew and needs hold buffers, so chains keep to one leaf
+# where they can.
+source [file join $flow_dir scan_stitch.tcl]
+estimate_parasitics -placement
 report_clock_skew -digits 1
 report_stage cts_before_repair
 

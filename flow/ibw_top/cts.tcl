@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set timing_corners {slow fast}
 open_stage place
-set_mesh_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -120,7 +119,6 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -max_skew $cl
 # Port delays then count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_constraints
-set_mesh_rc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -392,8 +390,13 @@ set_dont_touch [get_cells {clock_trunk_* clock_root clock_h_* clock_tap_* clock_
 
 # Read the constraints again against the balanced tree
 read_constraints
-set_mesh_rc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Stitch the chains again, leaf by leaf
+# A scan hop between two leaves sees their skew and needs hold buffers, so chains keep to one leaf
+# where they can.
+source [file join $flow_dir scan_stitch.tcl]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_skew -include_internal_latency -digits 1

@@ -93,9 +93,3 @@ set global_route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25 M7 0.25}
 set diode_cell ""
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Give the mesh layers resistance
-# The platform gives M8 and M9 none, which stops the grid's drop analysis, so they take the extraction rules' values.
-proc set_mesh_rc {} {
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-}
