@@ -5,9 +5,6 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_LEVELS := ibw_bank ibw_top
 TOP_WORK = $(HANDOFF_WORK)/ibw_top
 
-# Side products of the final stages
-$(BANK_DIR)/final.spef: $(BANK_DIR)/final.odb ;
-$(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb ;
 
 # Write the commit of the checkout, marked dirty when any file differs from it or is new
 commit_stamp = { git rev-parse HEAD | tr -d '\n'; if [ -n "$$(git status --porcelain)" ]; then echo -dirty; else echo; fi; } > $(1)
@@ -58,9 +55,9 @@ HANDOFF_SOURCES_ibw_bank := \
   ibw_bank.gds=$(BANK_DIR)/final.gds \
   ibw_bank.lef=$(BANK_DIR)/abstract.lef \
   $(foreach corner,$(CORNERS),ibw_bank_$(corner).lib=$(BANK_DIR)/ibw_bank_$(corner).lib) \
-  ibw_bank.v=$(BANK_DIR)/final.v \
-  ibw_bank_slow_max.spef=$(BANK_DIR)/final.spef \
-  ibw_bank_fast_min.spef=$(BANK_DIR)/final.spef \
+  ibw_bank.v=$(BANK_DIR)/eco.v \
+  ibw_bank_slow_max.spef=$(BANK_DIR)/eco.spef \
+  ibw_bank_fast_min.spef=$(BANK_DIR)/eco.spef \
   $(foreach file,ibw_bank.func.sdc ibw_bank.shift.sdc ibw_bank.sdc,sdc/$(file)=constraints/$(file))
 
 HANDOFF_SOURCES_ibw_top := \
@@ -114,7 +111,7 @@ check_views = LEVEL=$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_
 
 check-handoff: handoff
 	@status=0; \
-	$(call check_views,ibw_bank,final,--manifest) || status=1; \
+	$(call check_views,ibw_bank,eco,--manifest) || status=1; \
 	$(call check_views,ibw_top,eco,--manifest) || status=1; \
 	if [ $$status -eq 0 ]; then echo "check-handoff: PASS"; else echo "check-handoff: FAIL"; exit 1; fi
 
@@ -125,8 +122,8 @@ BANK_HANDOFF = $(HANDOFF_DIR)/ibw_bank
 check-handoff-bad: handoff-bank
 	@mkdir -p $(VIEWS_BAD_DIR)
 	awk -f tests/cases/views_pin_missing.awk $(BANK_HANDOFF)/ibw_bank.lef > $(VIEWS_BAD_DIR)/pin_missing.lef
-	$(call expect_failure,$(call check_views,ibw_bank,final,--lef $(VIEWS_BAD_DIR)/pin_missing.lef),$(VIEWS_BAD_DIR)/pin_missing.log,check-handoff-bad pin missing,FAIL pins lef-def: cmd_fl_valid)
+	$(call expect_failure,$(call check_views,ibw_bank,eco,--lef $(VIEWS_BAD_DIR)/pin_missing.lef),$(VIEWS_BAD_DIR)/pin_missing.log,check-handoff-bad pin missing,FAIL pins lef-def: cmd_fl_valid)
 	awk -f tests/cases/views_outline_shifted.awk $(BANK_HANDOFF)/ibw_bank.lef > $(VIEWS_BAD_DIR)/outline_shifted.lef
-	$(call expect_failure,$(call check_views,ibw_bank,final,--lef $(VIEWS_BAD_DIR)/outline_shifted.lef),$(VIEWS_BAD_DIR)/outline_shifted.log,check-handoff-bad outline shifted,FAIL pins lef-def: .* shapes differ)
+	$(call expect_failure,$(call check_views,ibw_bank,eco,--lef $(VIEWS_BAD_DIR)/outline_shifted.lef),$(VIEWS_BAD_DIR)/outline_shifted.log,check-handoff-bad outline shifted,FAIL pins lef-def: .* shapes differ)
 	awk -f tests/cases/views_wrong_corner.awk $(BANK_HANDOFF)/ibw_bank_slow.lib > $(VIEWS_BAD_DIR)/ibw_bank_fast.lib
-	$(call expect_failure,$(call check_views,ibw_bank,final,--lib fast=$(VIEWS_BAD_DIR)/ibw_bank_fast.lib),$(VIEWS_BAD_DIR)/wrong_corner.log,check-handoff-bad wrong corner,FAIL timing fast)
+	$(call expect_failure,$(call check_views,ibw_bank,eco,--lib fast=$(VIEWS_BAD_DIR)/ibw_bank_fast.lib),$(VIEWS_BAD_DIR)/wrong_corner.log,check-handoff-bad wrong corner,FAIL timing fast)

@@ -92,21 +92,29 @@ $(BANK_HASH)/finish.sha256: flow/ibw_bank/finish.tcl $(BANK_COMMON) $(PLATFORM_D
 $(BANK_DIR)/final.odb: $(BANK_HASH)/finish.sha256
 	$(call layout_stage,ibw_bank,finish,$(BANK_NETLIST),$(BANK_SDC))
 
-$(BANK_HASH)/gds.sha256: $(GDS_FILES) $(BANK_DIR)/final.odb FORCE
-	$(call stage_hash,$(filter-out FORCE,$^) $(BANK_DIR)/final.def,ibw_bank gds)
+# ECO on the final database; the GDS, views and sign-off take its result
+$(BANK_HASH)/eco.sha256: flow/ibw_bank/eco.tcl flow/common/pin_access.tcl $(BANK_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules \
+  $(BANK_DIR)/final.odb FORCE
+	$(call stage_hash,$(filter-out FORCE,$^),ibw_bank eco)
+
+$(BANK_DIR)/eco.odb: $(BANK_HASH)/eco.sha256
+	$(call layout_stage,ibw_bank,eco,$(BANK_NETLIST),$(BANK_SDC))
+
+$(BANK_HASH)/gds.sha256: $(GDS_FILES) $(BANK_DIR)/eco.odb FORCE
+	$(call stage_hash,$(filter-out FORCE,$^) $(BANK_DIR)/eco.def,ibw_bank gds)
 
 $(BANK_DIR)/final.gds: $(BANK_HASH)/gds.sha256
 	$(call merge_gds,ibw_bank,$(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef \
-	  $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram7_64x28.lef,fake.*,pins)
+	  $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram7_64x28.lef,fake.*,pins,,eco)
 
 # Views for the top: the outline and pins, and one timing view for each corner
-$(BANK_HASH)/abstract.sha256: flow/ibw_bank/abstract.tcl $(BANK_COMMON) $(BANK_DIR)/final.odb FORCE
+$(BANK_HASH)/abstract.sha256: flow/ibw_bank/abstract.tcl $(BANK_COMMON) $(BANK_DIR)/eco.odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_bank abstract)
 
 $(BANK_DIR)/abstract.lef: $(BANK_HASH)/abstract.sha256
 	$(call layout_stage,ibw_bank,abstract,$(BANK_NETLIST),$(BANK_SDC))
 
-$(BANK_HASH)/views_%.sha256: flow/ibw_bank/views.tcl $(BANK_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules $(BANK_DIR)/final.odb FORCE
+$(BANK_HASH)/views_%.sha256: flow/ibw_bank/views.tcl $(BANK_COMMON) $(BANK_DIR)/eco.odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_bank views $*)
 
 .PRECIOUS: $(BANK_HASH)/views_%.sha256
@@ -117,6 +125,7 @@ $(BANK_DIR)/ibw_bank_%.lib: $(BANK_HASH)/views_%.sha256
 # Side products of the stages
 $(BANK_DIR)/place.def $(BANK_DIR)/place.v: $(BANK_DIR)/place.odb ;
 $(BANK_DIR)/final.def $(BANK_DIR)/final.v: $(BANK_DIR)/final.odb ;
+$(BANK_DIR)/eco.def $(BANK_DIR)/eco.v $(BANK_DIR)/eco.spef: $(BANK_DIR)/eco.odb ;
 
 # Top
 TOP_HASH := $(TOP_DIR)/hash
@@ -164,7 +173,7 @@ $(TOP_DIR)/final.odb: $(TOP_HASH)/finish.sha256
 	$(call layout_stage,ibw_top,finish,$(TOP_NETLIST),$(TOP_SDC))
 
 # Timing ECO on the final database; the GDS and sign-off take its result
-$(TOP_HASH)/eco.sha256: flow/ibw_top/eco.tcl $(TOP_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules $(TOP_DIR)/final.odb FORCE
+$(TOP_HASH)/eco.sha256: flow/ibw_top/eco.tcl flow/common/pin_access.tcl $(TOP_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules $(TOP_DIR)/final.odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_top eco)
 
 $(TOP_DIR)/eco.odb: $(TOP_HASH)/eco.sha256
@@ -178,7 +187,7 @@ $(TOP_DIR)/final.gds: $(TOP_HASH)/gds.sha256
 
 $(TOP_DIR)/place.def $(TOP_DIR)/place.v: $(TOP_DIR)/place.odb ;
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
-$(TOP_DIR)/eco.def $(TOP_DIR)/eco.v: $(TOP_DIR)/eco.odb ;
+$(TOP_DIR)/eco.def $(TOP_DIR)/eco.v $(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb ;
 
 # GDS: the final DEF streamed with the cells' own layouts
 # $(1) level, $(2) macro LEFs, $(3) macros that have no layout, $(4) pins copied to drawing, $(5) block layouts,
@@ -203,20 +212,13 @@ $(LAYOUT_DIR)/%/place.png: $(LAYOUT_DIR)/%/hash/place_png.sha256
 	LEVEL=$* RESULTS_DIR=$(LAYOUT_DIR)/$* KIT_DIR=$(KIT_DIR) BANK_DIR=$(BANK_DIR) QT_QPA_PLATFORM=offscreen \
 	$(VIEWER) -exit -no_init -no_splash flow/common/picture.tcl
 
-# The top's final picture shows its ECO database
-$(TOP_HASH)/final_png.sha256: $(TOP_DIR)/eco.odb flow/common/picture.tcl FORCE
-	$(call stage_hash,flow/common/picture.tcl $(TOP_DIR)/eco.def,ibw_top final picture)
-
-$(TOP_DIR)/final.png: $(TOP_HASH)/final_png.sha256
-	LEVEL=ibw_top RESULTS_DIR=$(TOP_DIR) KIT_DIR=$(KIT_DIR) BANK_DIR=$(BANK_DIR) PICTURE_STAGE=eco PICTURE_NAME=final \
-	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash flow/common/picture.tcl
-
-$(LAYOUT_DIR)/%/hash/final_png.sha256: $(LAYOUT_DIR)/%/final.odb flow/common/picture.tcl FORCE
-	$(call stage_hash,flow/common/picture.tcl $(LAYOUT_DIR)/$*/final.def,$* final picture)
+# The final picture of each level shows its ECO database
+$(LAYOUT_DIR)/%/hash/final_png.sha256: $(LAYOUT_DIR)/%/eco.odb flow/common/picture.tcl FORCE
+	$(call stage_hash,flow/common/picture.tcl $(LAYOUT_DIR)/$*/eco.def,$* final picture)
 
 $(LAYOUT_DIR)/%/final.png: $(LAYOUT_DIR)/%/hash/final_png.sha256
-	LEVEL=$* RESULTS_DIR=$(LAYOUT_DIR)/$* KIT_DIR=$(KIT_DIR) BANK_DIR=$(BANK_DIR) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
-	$(VIEWER) -exit -no_init -no_splash flow/common/picture.tcl
+	LEVEL=$* RESULTS_DIR=$(LAYOUT_DIR)/$* KIT_DIR=$(KIT_DIR) BANK_DIR=$(BANK_DIR) PICTURE_STAGE=eco PICTURE_NAME=final \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash flow/common/picture.tcl
 
 # Floorplan and scan check
 CHECK_FLOORPLAN = LEVEL=$(1) RESULTS_DIR=$(LAYOUT_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) BANK_DIR=$(BANK_DIR) CHECK_CASE=$(2) \

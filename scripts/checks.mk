@@ -6,12 +6,11 @@ PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
 CHECK_PNR_FLAGS := -exit -no_init -no_splash -threads $(TOOL_THREADS)
 
 # Layout stage that the checks read: latest takes the furthest stage present
-# The top's final database is the one that its ECO writes.
+# The final database of each level is the one that its ECO writes.
 CHECK_STAGE ?= latest
-CHECK_STAGES := final route groute cts place
-CHECK_STAGES_ibw_top := eco $(CHECK_STAGES)
-final_stage = $(if $(filter ibw_top,$(1)),eco,final)
-check_file = $(if $(filter latest,$(CHECK_STAGE)),$(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/$(1)/,$(addsuffix .$(2),$(or $(CHECK_STAGES_$(1)),$(CHECK_STAGES))))) $(LAYOUT_DIR)/$(1)/$(call final_stage,$(1)).$(2)),$(LAYOUT_DIR)/$(1)/$(CHECK_STAGE).$(2))
+CHECK_STAGES := eco final route groute cts place
+final_stage = eco
+check_file = $(if $(filter latest,$(CHECK_STAGE)),$(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/$(1)/,$(addsuffix .$(2),$(CHECK_STAGES)))) $(LAYOUT_DIR)/$(1)/$(call final_stage,$(1)).$(2)),$(LAYOUT_DIR)/$(1)/$(CHECK_STAGE).$(2))
 
 # $(1) log, $(2) name of the check: the log must hold the check's PASS line and no FAIL line
 define expect_pass

@@ -3,7 +3,7 @@ design = "designs/ibw_bank.json"
 
 [files]
 synth = "build/synth/ibw_bank/ibw_bank.v"
-def = "build/layout/ibw_bank/final.def"
+def = "build/layout/ibw_bank/eco.def"
 gds = "build/layout/ibw_bank/final.gds"
 
 # Partition budgets, derived in the integration notes

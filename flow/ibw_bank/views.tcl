@@ -8,7 +8,7 @@ set corner $::env(CORNER)
 set timing_corners [list $corner]
 set ::clock_tree_built 1
 read_timing_views
-read_db [file join $results_dir final.odb]
+read_db [file join $results_dir eco.odb]
 
 # Read the constraints without the port drivers
 # The view counts a driving cell into every arc, which would make the top read hold 25 ps too well.
@@ -16,7 +16,7 @@ rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef [file join $results_dir final.spef]
+read_spef [file join $results_dir eco.spef]
 
 # Write the view
 report_stage views_$corner

@@ -1,6 +1,7 @@
 # Top timing ECO on the routed database
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir common pin_access.tcl]
 
 set timing_corners {slow fast}
 set ::clock_tree_built 1
@@ -77,9 +78,8 @@ dict for {name net} $touched {
 puts "layout: eco rewires [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file [file join $reports_dir eco_congestion.rpt]
 
-# Route the changed nets and check antennas
-detailed_route -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc [file join $reports_dir eco_drc.rpt]
+# Route the changed nets clear of the cells' finger ends, and check antennas
+route_clear_of_finger_ends $block [lindex [split $signal_layers -] 1] [file join $reports_dir eco_drc.rpt]
 set antennas [check_antennas -report_file [file join $reports_dir eco_antenna.rpt]]
 puts "layout: $antennas antenna violations after the eco"
 if {$antennas > 0} {
