@@ -27,7 +27,7 @@ define expect_failure
 endef
 
 .PHONY: checks checks-bad vt-share vt-share-bad flat-timing flat-timing-slow flat-timing-fast flat-timing-bad \
-	xcheck xcheck-netlist xcheck-bad scan-shift scan-shift-bank scan-shift-top scan-shift-bad
+	xcheck xcheck-netlist xcheck-bad scan-shift scan-shift-bank scan-shift-top scan-shift-bad hold-kinds repaired-wires
 
 checks: vt-share flat-timing xcheck scan-shift
 checks-bad: vt-share-bad flat-timing-bad xcheck-bad scan-shift-bad
@@ -165,3 +165,20 @@ scan-shift-bad: $(CHECK_CELL_MODELS)
 	tclsh scripts/scan_shift.tcl ibw_bank $(SCAN_BANK_NETLIST) tests/cases/scan_chains_short.txt $(SCAN_DIR)/bad
 	@printf '%s\n' $(NETLIST_MODELS) $(SCAN_BANK_NETLIST) $(SCAN_DIR)/bad/scan_tb.sv > $(SCAN_DIR)/bad/files.f
 	$(call expect_failure,$(call simulator,scan_tb,$(SCAN_DIR)/bad/files.f) $(SIM_NETLIST_FLAGS),$(SCAN_DIR)/bad/sim.log,scan-shift-bad,ibw_bank chain 2 .* [1-9][0-9]* of 64 bits wrong)
+
+# Layout reports: hold buffers by path kind, and the longest repaired wires of the top
+HOLD_STAGE ?= eco
+
+hold-kinds:
+	@mkdir -p $(CHECKS_DIR)
+	@for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level RESULTS_DIR=$(LAYOUT_DIR)/$$level STAGE=$(HOLD_STAGE) \
+	  $(PNR) $(CHECK_PNR_FLAGS) scripts/hold_kinds.tcl 2>&1 | grep "^hold kinds" || exit 1; \
+	done
+
+repaired-wires:
+	@mkdir -p $(CHECKS_DIR)
+	LAYOUT_DB=$(LAYOUT_DIR)/ibw_top/groute.odb KIT_DIR=$(KIT_DIR) REPORT_FILE=$(CHECKS_DIR)/repaired_wires.csv \
+	$(PNR) $(CHECK_PNR_FLAGS) scripts/repaired_wires.tcl > $(CHECKS_DIR)/repaired_wires.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/repaired_wires.log; exit 1; }
+	@sed -n '/the 20 longest/,$$p' $(CHECKS_DIR)/repaired_wires.log
