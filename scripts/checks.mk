@@ -29,8 +29,8 @@ endef
 .PHONY: checks checks-bad vt-share vt-share-bad flat-timing flat-timing-slow flat-timing-fast flat-timing-bad \
 	xcheck xcheck-netlist xcheck-bad scan-shift scan-shift-bank scan-shift-top scan-shift-bad hold-kinds repaired-wires
 
-checks: vt-share flat-timing xcheck scan-shift
-checks-bad: vt-share-bad flat-timing-bad xcheck-bad scan-shift-bad
+checks: vt-share flat-timing xcheck scan-shift check-handoff
+checks-bad: vt-share-bad flat-timing-bad xcheck-bad scan-shift-bad check-handoff-bad
 
 # Cell models for gate-level runs, one copy for each threshold voltage
 # Drop the kit's clock gate model, because the project's own model of that cell is read beside it.
