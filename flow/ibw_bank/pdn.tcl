@@ -21,14 +21,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Land the M5 straps on the macros' M4 supply bars
+# The bars are 96 nm tall, an even multiple of the M4 width, which the deck rejects (M4.W.3), and the
+# memories' layouts are empty, so each via pad on a bar stands alone in the stream. One cut a via
+# leaves room to trim its pad below. Where a strap crosses only part of a bar's end, no via rule
+# fits and the array of fixed vias there would fill the bar, so those crossings get no via.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [lrepeat 4 $macro_keepout]
-add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1
+add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1 -dont_use_vias VIA45
 
 pdngen
 
 # Trim the pads of the vias on the supply bars to three M4 widths
-# The bars are 96 nm tall, an even multiple of the M4 width, which the deck rejects (M4.W.3). The
-# memories' layouts are empty, so a pad that fills the bar stands alone in the stream.
 set trimmed 0
 foreach via [[ord::get_db_block] getVias] {
   if {[string match via4_5_*_96_* [$via getName]]} {
