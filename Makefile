@@ -42,7 +42,7 @@ endef
 
 FORCE:
 .PHONY: FORCE all kit test-kit synth synth-bank synth-top cell-count lint bench sim test \
-	place-bank equiv-bank signoff-ci-bank signoff-ci-top early-bank early-top signoff ci
+	place-bank equiv-bank signoff-ci-bank signoff-ci-top early-bank early-top signoff corner-reports ci
 
 all: synth
 
@@ -189,6 +189,14 @@ signoff: synth layout
 	signoff run signoff/ibw_top.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# Power and IR drop at the slow and fast corners, for the hand-off reports
+CORNER_CONFIGS := ibw_bank_ss ibw_bank_ff ibw_top_ss ibw_top_ff
+
+corner-reports:
+	@for config in $(CORNER_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_corners/$$config || exit 1; \
+	done
 
 CI_STEPS := test xcheck signoff-ci-bank signoff-ci-top place-bank equiv-bank early-bank early-top check-floorplan \
   check-floorplan-bad vt-share-bad xcheck-bad scan-shift-bad
