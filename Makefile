@@ -185,8 +185,8 @@ SIGNOFF_CORES ?= 8
 
 signoff: synth layout
 	@status=0; \
-	signoff run signoff/ibw_bank.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/ibw_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/ibw_bank.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/ibw_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
