@@ -92,9 +92,18 @@ $(BANK_HASH)/finish.sha256: flow/ibw_bank/finish.tcl $(BANK_COMMON) $(PLATFORM_D
 $(BANK_DIR)/final.odb: $(BANK_HASH)/finish.sha256
 	$(call layout_stage,ibw_bank,finish,$(BANK_NETLIST),$(BANK_SDC))
 
+# Contacts of the standard cells, which the ECO stages keep the router's M1 from enclosing
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(KIT_DIR)/cell_contacts.sha256: flow/common/cell_contacts.py $(CELL_GDS) FORCE | kit
+	$(call stage_hash,$(filter-out FORCE,$^),cell contacts)
+
+$(KIT_DIR)/cell_contacts.txt: $(KIT_DIR)/cell_contacts.sha256
+	$(PYTHON_EXE) flow/common/cell_contacts.py --gds $(CELL_GDS) --out $@
+
 # ECO on the final database; the GDS, views and sign-off take its result
-$(BANK_HASH)/eco.sha256: flow/ibw_bank/eco.tcl flow/common/pin_access.tcl $(BANK_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules \
-  $(BANK_DIR)/final.odb FORCE
+$(BANK_HASH)/eco.sha256: flow/ibw_bank/eco.tcl flow/common/pin_access.tcl $(KIT_DIR)/cell_contacts.txt $(BANK_COMMON) \
+  $(PLATFORM_DIR)/rcx_patterns.rules $(BANK_DIR)/final.odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_bank eco)
 
 $(BANK_DIR)/eco.odb: $(BANK_HASH)/eco.sha256
@@ -173,7 +182,7 @@ $(TOP_DIR)/final.odb: $(TOP_HASH)/finish.sha256
 	$(call layout_stage,ibw_top,finish,$(TOP_NETLIST),$(TOP_SDC))
 
 # Timing ECO on the final database; the GDS and sign-off take its result
-$(TOP_HASH)/eco.sha256: flow/ibw_top/eco.tcl flow/common/pin_access.tcl $(TOP_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules $(TOP_DIR)/final.odb FORCE
+$(TOP_HASH)/eco.sha256: flow/ibw_top/eco.tcl flow/common/pin_access.tcl $(KIT_DIR)/cell_contacts.txt $(TOP_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules $(TOP_DIR)/final.odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_top eco)
 
 $(TOP_DIR)/eco.odb: $(TOP_HASH)/eco.sha256

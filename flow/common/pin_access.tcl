@@ -84,10 +84,97 @@ proc finger_ends {iterm layer} {
   return $ends
 }
 
-# Find pin accesses whose router M1 crosses a finger's open end
-# The cut under the end then has M1 past all four of its edges, which breaks the kit's rule that
-# a V0 is exactly as wide as its M1 across the wire. The router does not see the cut, since the
-# cell's LEF draws no V0, so the access is found by its shape: M1 above and below the end at once.
+# Read the contacts of every standard cell, in nanometres of the cell's own frame
+proc read_cell_contacts {path} {
+  global cell_contacts
+  set cell_contacts [dict create]
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 5} {
+      dict lappend cell_contacts [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $channel
+  if {![dict size $cell_contacts]} {
+    error "layout: no cell contacts in $path"
+  }
+}
+
+# Place a cell's contacts in the design
+proc contact_boxes {inst} {
+  global cell_contacts
+  set master [$inst getMaster]
+  if {![dict exists $cell_contacts [$master getName]]} {
+    return {}
+  }
+  set bbox [$inst getBBox]
+  set x0 [$bbox xMin]
+  set y0 [$bbox yMin]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set boxes {}
+  foreach box [dict get $cell_contacts [$master getName]] {
+    lassign $box x1 y1 x2 y2
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    lappend boxes [list [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+  }
+  return $boxes
+}
+
+# Whether spans cover the interval from low to high
+proc spans_cover {spans low high} {
+  set reach $low
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span start stop
+    if {$start > $reach} {
+      break
+    }
+    set reach [expr {max($reach, $stop)}]
+  }
+  return [expr {$reach >= $high}]
+}
+
+# Whether M1 runs past a contact on all four sides
+# The kit's rule wants at least one edge of every V0 to lie on an M1 edge.
+proc enclosed_on_all_sides {contact boxes} {
+  lassign $contact x1 y1 x2 y2
+  set above {}
+  set below {}
+  set left {}
+  set right {}
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$bx1 < $x2 && $bx2 > $x1} {
+      if {$by1 <= $y2 && $by2 > $y2} {
+        lappend above [list $bx1 $bx2]
+      }
+      if {$by1 < $y1 && $by2 >= $y1} {
+        lappend below [list $bx1 $bx2]
+      }
+    }
+    if {$by1 < $y2 && $by2 > $y1} {
+      if {$bx1 < $x1 && $bx2 >= $x1} {
+        lappend left [list $by1 $by2]
+      }
+      if {$bx1 <= $x2 && $bx2 > $x2} {
+        lappend right [list $by1 $by2]
+      }
+    }
+  }
+  return [expr {[spans_cover $above $x1 $x2] && [spans_cover $below $x1 $x2] &&
+    [spans_cover $left $y1 $y2] && [spans_cover $right $y1 $y2]}]
+}
+
+# Find pin accesses that leave a gate contact with M1 past all its edges
+# The router does not see the contacts, since the cell's LEF draws none, so each contact under a
+# pin is taken from the cells' layouts and checked against the pin and the router's M1. The
+# obstruction for a found access is the open end of the finger that holds the contact.
 proc finger_crossings {nets layer} {
   set found {}
   foreach net $nets {
@@ -96,34 +183,33 @@ proc finger_crossings {nets layer} {
       continue
     }
     foreach iterm [$net getITerms] {
-      foreach end [finger_ends $iterm $layer] {
-        lassign $end fx1 fy1 fx2 fy2
-        set below {}
-        set above {}
-        foreach box $wires {
-          lassign $box x1 y1 x2 y2
-          if {$x2 <= $fx1 || $x1 >= $fx2 || $y2 < $fy1 || $y1 > $fy2} {
-            continue
-          }
-          set span [list [expr {max($x1, $fx1)}] [expr {min($x2, $fx2)}]]
-          if {$y1 < $fy1} {
-            lappend below $span
-          }
-          if {$y2 > $fy2} {
-            lappend above $span
+      set pins {}
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry pin_layer rect
+        if {$pin_layer eq $layer} {
+          lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+      foreach contact [contact_boxes [$iterm getInst]] {
+        lassign $contact cx1 cy1 cx2 cy2
+        set on_pin 0
+        foreach pin $pins {
+          lassign $pin px1 py1 px2 py2
+          if {$px1 <= $cx1 && $py1 <= $cy1 && $px2 >= $cx2 && $py2 >= $cy2} {
+            set on_pin 1
           }
         }
-        set crossed 0
-        foreach low $below {
-          foreach high $above {
-            if {max([lindex $low 0], [lindex $high 0]) < min([lindex $low 1], [lindex $high 1])} {
-              set crossed 1
-            }
+        if {!$on_pin || ![enclosed_on_all_sides $contact [concat $pins $wires]]} {
+          continue
+        }
+        set blocked $contact
+        foreach end [finger_ends $iterm $layer] {
+          lassign $end ex1 ey1 ex2 ey2
+          if {$ex1 <= $cx1 && $ex2 >= $cx2 && $ey1 <= $cy1 && $ey2 >= $cy2} {
+            set blocked $end
           }
         }
-        if {$crossed} {
-          lappend found [list $iterm $end]
-        }
+        lappend found [list $iterm $blocked]
       }
     }
   }
@@ -138,9 +224,9 @@ proc signal_nets {block} {
   }]
 }
 
-# Print the crossings found, one access a line
+# Print the accesses found, one a line
 proc report_crossings {found stage} {
-  puts "layout: $stage [llength $found] pin accesses cross a finger end"
+  puts "layout: $stage [llength $found] pin accesses enclose a gate contact"
   foreach item $found {
     lassign $item iterm end
     set inst [$iterm getInst]
@@ -149,31 +235,125 @@ proc report_crossings {found stage} {
   }
 }
 
-# Route the changed nets, then reroute every net whose access crosses a finger end
-# Each pass keeps the router off the crossed ends with M1 obstructions and takes them out again
-# after the route. A net that the obstructions left open is then routed free, and every net is
-# checked again, since a new route can take such an access elsewhere.
-proc route_clear_of_finger_ends {block top_layer drc_report {passes 4}} {
+# Find the signal nets whose wires come within a distance of any of the boxes given
+proc nets_near {block boxes distance} {
+  set found [dict create]
+  foreach net [signal_nets $block] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set bbox [$wire getBBox]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {[$bbox xMin] <= $x2 + $distance && [$bbox xMax] >= $x1 - $distance &&
+          [$bbox yMin] <= $y2 + $distance && [$bbox yMax] >= $y1 - $distance} {
+        dict set found [$net getName] $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Give a cell the next drive strength of its function, whose pins are drawn otherwise
+proc resize_for_access {inst} {
+  global dont_use_cells
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.+x)(\d+)(f?_ASAP7_75t_\w+)$} $name -> stem drive tail]} {
+    return 0
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set other [$master getName]
+      if {[regexp "^[string map {. \\.} $stem](\\d+)[string map {. \\.} $tail]\$" $other -> size] && $size != $drive} {
+        set banned 0
+        foreach pattern $dont_use_cells {
+          if {[string match $pattern $other]} {
+            set banned 1
+          }
+        }
+        if {!$banned} {
+          lappend sizes [list $size $master]
+        }
+      }
+    }
+  }
+  if {![llength $sizes]} {
+    return 0
+  }
+  set sizes [lsort -integer -index 0 $sizes]
+  set choice [lindex $sizes 0 1]
+  foreach size $sizes {
+    if {[lindex $size 0] > $drive} {
+      set choice [lindex $size 1]
+      break
+    }
+  }
+  puts "layout: eco resizes [$inst getName] from $name to [$choice getName] for its pin access"
+  $inst swapMaster $choice
+  return 1
+}
+
+# Legalize the resized cells alone and take the wires off their nets
+proc replace_resized {block resized} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+}
+
+# Route the changed nets, then reroute every net whose access encloses a gate contact
+# Each pass keeps the router off the fingers' open ends with M1 obstructions and takes them out
+# again after the route. Where the obstructions leave a net open, the pin has no other way in
+# there, so its cell takes another drive strength and the net is routed free. Every net is
+# checked again after each pass, since a new route can take such an access elsewhere.
+proc route_clear_of_finger_ends {block top_layer drc_report contacts {passes 4}} {
+  read_cell_contacts $contacts
   set m1 [[ord::get_db_tech] findLayer M1]
   detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $drc_report
   set crossings [finger_crossings [signal_nets $block] $m1]
   report_crossings $crossings "after routing,"
   set crossed_ends [dict create]
+  set faults_before [check_wiring]
   for {set pass 1} {$pass <= $passes && [llength $crossings]} {incr pass} {
     set rerouted [dict create]
+    set cells {}
     foreach item $crossings {
       lassign $item iterm end
       set net [$iterm getNet]
       dict set rerouted [$net getName] $net
       dict lappend crossed_ends [$net getName] $end
+      lappend cells [$iterm getInst]
     }
 
     # Keep each rerouted net off every end that it crossed in an earlier pass too
     # A pin with two fingers otherwise sends the route from one end to the other.
     set obstructions {}
+    set blocked {}
     dict for {name net} $rerouted {
       foreach end [lsort -unique [dict get $crossed_ends $name]] {
         lappend obstructions [odb::dbObstruction_create $block $m1 {*}$end]
+        lappend blocked $end
       }
     }
     dict for {name net} $rerouted {
@@ -182,20 +362,53 @@ proc route_clear_of_finger_ends {block top_layer drc_report {passes 4}} {
         odb::dbWire_destroy $wire
       }
     }
-    puts "layout: eco pass $pass reroutes [dict size $rerouted] nets at finger ends"
+    puts "layout: eco pass $pass reroutes [dict size $rerouted] nets at gate contacts"
     detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $drc_report
+
+    # Route the neighbours again too where the obstructions left a net open
+    # A crowded pin has no way in while its neighbours keep their wires.
+    if {[check_wiring] > $faults_before} {
+      set neighbours [nets_near $block $blocked 1000]
+      dict for {name net} [dict merge $neighbours $rerouted] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      puts "layout: eco pass $pass reroutes [dict size $neighbours] nets beside the open pins"
+      detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $drc_report
+    }
     foreach obstruction $obstructions {
       odb::dbObstruction_destroy $obstruction
     }
+
+    # Resize the cells whose pins the obstructions closed
     set faults [check_wiring]
-    if {$faults > 0} {
-      puts "layout: eco pass $pass left $faults wiring faults, routed again without obstructions"
+    if {$faults > $faults_before} {
+      puts "layout: eco pass $pass left [expr {$faults - $faults_before}] new wiring faults"
+      set resized {}
+      foreach inst [lsort -unique $cells] {
+        if {[resize_for_access $inst]} {
+          lappend resized $inst
+        }
+      }
+      replace_resized $block $resized
+      dict for {name net} $rerouted {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
       detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $drc_report
     }
     set crossings [finger_crossings [signal_nets $block] $m1]
     report_crossings $crossings "after pass $pass,"
   }
   if {[llength $crossings]} {
-    error "layout: [llength $crossings] pin accesses still cross a finger end after $passes passes"
+    error "layout: [llength $crossings] pin accesses still enclose a gate contact after $passes passes"
+  }
+  set faults [check_wiring]
+  if {$faults > $faults_before} {
+    error "layout: [expr {$faults - $faults_before}] new wiring faults after the reroute at gate contacts"
   }
 }

@@ -82,8 +82,9 @@ dict for {name net} $touched {
 puts "layout: eco rewires [dict size $touched] nets after repair"
 global_route -end_incremental -congestion_report_file [file join $reports_dir eco_congestion.rpt]
 
-# Route the changed nets clear of the cells' finger ends
-route_clear_of_finger_ends $block [lindex [split $signal_layers -] 1] [file join $reports_dir eco_drc.rpt]
+# Route the changed nets clear of the cells' gate contacts
+route_clear_of_finger_ends $block [lindex [split $signal_layers -] 1] [file join $reports_dir eco_drc.rpt] \
+  [file join $kit_dir cell_contacts.txt]
 
 # Check antennas on the new wires
 set antennas [check_antennas -report_file [file join $reports_dir eco_antenna.rpt]]

@@ -78,8 +78,9 @@ dict for {name net} $touched {
 puts "layout: eco rewires [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file [file join $reports_dir eco_congestion.rpt]
 
-# Route the changed nets clear of the cells' finger ends, and check antennas
-route_clear_of_finger_ends $block [lindex [split $signal_layers -] 1] [file join $reports_dir eco_drc.rpt]
+# Route the changed nets clear of the cells' gate contacts, and check antennas
+route_clear_of_finger_ends $block [lindex [split $signal_layers -] 1] [file join $reports_dir eco_drc.rpt] \
+  [file join $kit_dir cell_contacts.txt]
 set antennas [check_antennas -report_file [file join $reports_dir eco_antenna.rpt]]
 puts "layout: $antennas antenna violations after the eco"
 if {$antennas > 0} {
