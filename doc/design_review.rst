@@ -160,3 +160,67 @@ Second review
        with a page in progress. ``STRIPE_IDLE`` resets to 256 and 0 turns
        the idle close off.
      - ``review``, ``ctrl``
+
+Closure findings
+----------------
+
+Sign-off of the first full layouts found these cases in the flow and the
+testbench. The RTL was not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The partition grid's V4 vias fill the memories' 96 nm M4 supply
+       bars. The memories' layouts are empty, so at the top each pad
+       stands alone as an M4 shape of four minimum widths (4,459 M4.W.3
+       markers in the top's sampled windows).
+     - DRC
+     - One cut a crossing with its pad trimmed to 72 nm, and no fixed via
+       array where a strap crosses only part of a bar's end.
+     - top's DRC in the whole sign-off run (``runs/top_drc.rst``)
+   * - C2
+     - The router enters an input pin at the open end of its M1 finger
+       and runs M1 past the gate contact on all four sides
+       (V0.M1.AUX.3), which its own check cannot see.
+     - DRC
+     - Both levels' ECO stages find such accesses from the cells' contacts
+       and reroute them with the finger's end blocked, freeing the
+       neighbours or resizing the cell where the pin is crowded.
+     - DRC of both levels' whole sign-off runs
+   * - C3
+     - The router buffered every wire into or beside a partition against
+       crosstalk, about 16,000 buffers that no limit asks for, and the top
+       met setup by 7.8 ps in the flow.
+     - timing, area
+     - The router's noise cures are off at every stage.
+     - ``make repaired-wires`` (``runs/repair_buffers.rst``)
+   * - C4
+     - Scan chains stitched by location before the clock tree cross a
+       clock leaf at almost every other hop, and 8,325 hold buffers sat on
+       those hops at the top.
+     - area
+     - The chains are stitched again leaf by leaf after the tree.
+     - ``make hold-kinds``, ``make scan-shift`` (``runs/hold_buffers.rst``)
+   * - C5
+     - The flow read the top's setup 8 ps above sign-off's, since it chose
+       the port budgets' reference register before extraction and took
+       the platform's wire table.
+     - timing
+     - The final and ECO stages read the constraints again after the SPEF,
+       and one table of the extraction rules' values serves every stage.
+     - ``runs/flow_parasitics.rst``, the runs table
+   * - C6
+     - Four mutants of the top's allocator and read unit survived the
+       bench: a context's age after a cut packet, a release behind an
+       urgent flush write, a row freed while a page is live, and an
+       accumulator slot freed mid-flush.
+     - test
+     - New bench runs and a second slot-reuse case.
+     - ``lru``, ``hold``, ``rows``, ``ecc``; sign-off's mutants check
