@@ -36,7 +36,7 @@ set supply_pin_layer M9
 set strap_m5_pitch 4.32
 set strap_m6_pitch 4.32
 set strap_m7_pitch 8.64
-set mesh_pitch 20.0
+set mesh_pitch 10.0
 set bump_pitch 40.0
 set bump_pad 16.0
 set bump_x0 20.0
