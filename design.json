@@ -68,10 +68,7 @@
       "+test=reset_both",
       "+test=review",
       "+test=stress +seed=1",
-      "+test=stress +seed=2",
-      "+test=lru",
-      "+test=hold",
-      "+test=rows"
+      "+test=stress +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

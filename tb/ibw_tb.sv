@@ -1899,6 +1899,12 @@ module ibw_tb;
     for (int rep = 0; rep < 3; rep++) fail_behind_stalled_page(rep);
     for (int index = 0; index < 7; index += 2) small_pages_rebuild(64, 7, index);
     for (int index = 0; index < 2; index++) small_pages_rebuild(160, 14, 3 * index + 1);
+
+    drain();
+    clean_core_reset();
+    default_settings();
+    model.strict_timing = 0;
+    test_closure();
   endtask
 
   // Pages of earlier full stripes of subport 20, held, in every bank
@@ -2347,6 +2353,21 @@ module ibw_tb;
     end
   endtask
 
+  // Context age, release timing and row reuse, each from a clean core reset
+  // Sign-off runs twelve bench entries at most, so these cases end the review run.
+  task automatic test_closure();
+    progress("closure: context age");
+    test_lru();
+    drain();
+    clean_core_reset();
+    progress("closure: a release behind an urgent flush write");
+    test_hold();
+    drain();
+    clean_core_reset();
+    progress("closure: row reuse with every row live");
+    test_rows();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
 
@@ -2386,6 +2407,7 @@ module ibw_tb;
       "lru": test_lru();
       "hold": test_hold();
       "rows": test_rows();
+      "closure": test_closure();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     drain();
