@@ -176,3 +176,91 @@ record, where it decided something, is named in the last column.
      - 0
      -
      - partition IR
+   * - C1
+     - f00d3ae
+     - ``ibw_bank``
+     - clean rebuild, whole sign-off (OPEN: one DRC marker)
+     - +34.5
+     - 0
+     - +17.4
+     -
+     - 1
+     - 1,747
+     - DRC markers
+   * - C1
+     - f00d3ae
+     - ``ibw_top``
+     - clean rebuild, whole sign-off (FAIL: DRC, IR 1.80% / 1.87%, power record)
+     - +8.8
+     - 0
+     - +9.8
+     -
+     - 19
+     - 11,062
+     - DRC markers
+   * - T1
+     - 9b657f3
+     - ``ibw_top``
+     - trial to ECO: the flow's parasitics
+     - +7.8 (flow)
+     - 0
+     - +12.2 (flow)
+     - 128 over reserve
+     - 0
+     -
+     - flow parasitics, repair buffers
+   * - T2
+     - 575b7dd
+     - ``ibw_top``
+     - trial to ECO: the router's noise cures off
+     - +41.3 (flow)
+     - 0
+     - +7.0 (flow)
+     - 114 over reserve
+     - 0
+     -
+     - repair buffers
+   * - T3
+     - dd474db
+     - ``ibw_top``
+     - trial to ECO: ECO stages, chains by location
+     - +28.9 (flow)
+     - 0
+     - +8.5 (flow)
+     - 65 over reserve
+     - 0
+     -
+     - hold buffers
+   * - T4
+     - dd474db
+     - ``ibw_top``
+     - trial to ECO: chains by clock leaf
+     - +18.4 (flow)
+     - 0
+     - +12.9 (flow)
+     - 58 over reserve
+     - 0
+     -
+     - hold buffers
+   * - T5
+     - c6bfdad
+     - ``ibw_top``
+     - trial to ECO, then power and IR only: M8 at 10 um
+     - +25.6 (flow)
+     - 0
+     - +12.8 (flow)
+     - 73 over reserve
+     - 0
+     -
+     - IR drop 1.30% / 1.37%
+   * - C3
+     - 6c431a8
+     - ``ibw_bank``
+     - clean rebuild, whole sign-off (PASS)
+     - +33.7
+     - 0
+     - +19.4
+     - 70 over reserve
+     - 0
+     - 1,777
+     -

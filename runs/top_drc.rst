@@ -1,7 +1,7 @@
 DRC markers at both levels
 ==========================
 
-The partition's whole sign-off run (S0) failed one marker and the top's
+The partition's whole sign-off run (S1) failed one marker and the top's
 (S2) failed 4,459 M4.W.3 markers and five V0.M1.AUX.3 markers. Sign-off
 runs the deck on a sample of windows (306 of the top's 1,530 and 36 of
 the partition's 140), so each count covers part of the die.
@@ -74,7 +74,7 @@ Figures
      - Partition V0.M1.AUX.3
      - Top M4.W.3
      - Top V0.M1.AUX.3
-   * - S0, S2
+   * - S1, S2
      - 7e731a9
      - 1
      - 4,459

@@ -2356,16 +2356,16 @@ module ibw_tb;
   // Context age, release timing and row reuse, each from a clean core reset
   // Sign-off runs twelve bench entries at most, so these cases end the review run.
   task automatic test_closure();
+    progress("closure: row reuse with every row live");
+    test_rows();
+    drain();
+    clean_core_reset();
     progress("closure: context age");
     test_lru();
     drain();
     clean_core_reset();
     progress("closure: a release behind an urgent flush write");
     test_hold();
-    drain();
-    clean_core_reset();
-    progress("closure: row reuse with every row live");
-    test_rows();
   endtask
 
   // ---------------------------------------------------------------------------
