@@ -31,7 +31,7 @@ define handoff_stage
 	LEVEL=ibw_top RESULTS_DIR=$(TOP_WORK) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK_DIR) \
 	DATABASE=$(TOP_DIR)/eco.odb SPEF_FILE=$(TOP_DIR)/eco.spef $(3) \
-	$(PNR) $(PNR_FLAGS) -log $(TOP_WORK)/logs/$(2).log flow/ibw_top/$(1).tcl
+	$(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS) -log $(TOP_WORK)/logs/$(2).log flow/ibw_top/$(1).tcl
 endef
 
 $(TOP_WORK)/hash/abstract.sha256: flow/ibw_top/abstract.tcl $(TOP_SETUP) $(TOP_DIR)/eco.odb FORCE
@@ -106,7 +106,7 @@ check_views = LEVEL=$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_
 	$(PYTHON_EXE) scripts/check_views.py --level $(1) --views $(HANDOFF_DIR)/$(1) \
 	  --def $(LAYOUT_DIR)/$(1)/$(2).def --database $(LAYOUT_DIR)/$(1)/$(2).odb --spef $(LAYOUT_DIR)/$(1)/$(2).spef \
 	  --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --timer "$(PNR) $(PNR_FLAGS)" --setup flow/$(1)/setup.tcl --tolerance $(VIEWS_TOLERANCE_PS) \
+	  --timer "$(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS)" --setup flow/$(1)/setup.tcl --tolerance $(VIEWS_TOLERANCE_PS) \
 	  --work $(VIEWS_CHECK_DIR)/$(1) $(3)
 
 check-handoff: handoff

@@ -5,9 +5,13 @@ KIT_DIR ?= build/kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_THREADS ?= 4
 
+# Threads of each level's stages, pinned because the placer and router give other results at another count
+LAYOUT_THREADS_ibw_bank ?= 6
+LAYOUT_THREADS_ibw_top ?= 8
+
 # The placer takes OpenROAD's command line; tools/ names the one in use.
 PNR ?= openroad
-PNR_FLAGS ?= -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
+PNR_FLAGS ?= -exit -no_init -no_splash
 VIEWER ?= openroad
 PYTHON_EXE ?= python3
 
@@ -43,8 +47,8 @@ endef
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/$(1)/logs
 	LEVEL=$(1) RESULTS_DIR=$(LAYOUT_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(3) SDC_FILE=$(4) BANK_DIR=$(BANK_DIR) PNR_SETTINGS=$(PNR_SETTINGS) $(5) \
-	$(PNR) $(PNR_FLAGS) -log $(LAYOUT_DIR)/$(1)/logs/$(2)$(if $(5),_$(lastword $(subst =, ,$(5)))).log flow/$(1)/$(2).tcl
+	LAYOUT_THREADS=$(LAYOUT_THREADS_$(1)) NETLIST=$(3) SDC_FILE=$(4) BANK_DIR=$(BANK_DIR) PNR_SETTINGS=$(PNR_SETTINGS) $(5) \
+	$(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS_$(1)) -log $(LAYOUT_DIR)/$(1)/logs/$(2)$(if $(5),_$(lastword $(subst =, ,$(5)))).log flow/$(1)/$(2).tcl
 endef
 
 # Partition
