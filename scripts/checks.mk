@@ -27,7 +27,7 @@ define expect_failure
 endef
 
 .PHONY: checks checks-bad vt-share vt-share-bad flat-timing flat-timing-slow flat-timing-fast flat-timing-bad \
-	xcheck xcheck-netlist xcheck-bad scan-shift scan-shift-bank scan-shift-top scan-shift-bad hold-kinds repaired-wires
+	xcheck xcheck-netlist xcheck-bad scan-shift scan-shift-bank scan-shift-top scan-shift-bad hold-kinds repaired-wires macro-count
 
 checks: vt-share flat-timing xcheck scan-shift check-handoff
 checks-bad: vt-share-bad flat-timing-bad xcheck-bad scan-shift-bad check-handoff-bad
@@ -182,3 +182,10 @@ repaired-wires:
 	$(PNR) $(CHECK_PNR_FLAGS) scripts/repaired_wires.tcl > $(CHECKS_DIR)/repaired_wires.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/repaired_wires.log; exit 1; }
 	@sed -n '/the 20 longest/,$$p' $(CHECKS_DIR)/repaired_wires.log
+
+# Macro instances of each level's final netlist, the withdrawn one included
+macro-count:
+	@for level in $(CHECK_LEVELS); do for macro in $(MACROS) fakeram_256x128 ibw_bank; do \
+	  count=$$(grep -c "^ *$$macro " $(LAYOUT_DIR)/$$level/eco.v); \
+	  echo "macro count: $$level $$macro $$count"; \
+	done; done
