@@ -71,19 +71,21 @@ fill and tap cells and the macros.
      - Placed
    * - ``ibw_bank``, one partition
      - 9,174
-     - 12,878
+     - 13,207
    * - ``ibw_top``, its own cells
      - 42,435
-     - 79,386
+     - 52,335
    * - total, the top and eight partitions
      - 115,827
-     - 182,410
+     - 157,991
 
-The synthesized counts come from ``make synth`` at commit 20db8f6. The
-placed counts come from the final routed databases of runs R4 (partition)
-and R5 (top, after its ECO), and are refreshed from each final layout run.
-The placed total is 1.4% below the estimate. Placed counts at 8 and 32 were
-not made.
+The synthesized counts come from ``make synth`` (the RTL of commit 20db8f6,
+unchanged since). The placed counts come from the ECO databases of the
+final layout run C4 at commit 6ee9708. The placed total is 14.6% below the
+estimate. The first routed layouts (R4 and R5) held 12,878 and 79,386
+placed cells, 182,410 in all. The top lost about 27,000 of them once the
+router's crosstalk buffers were turned off and the scan chains were
+stitched by clock leaf. Placed counts at 8 and 32 were not made.
 
 Units
 -----
@@ -666,10 +668,12 @@ M6, with the supply pins on M6.
      - Area (um2)
    * - macros (eleven)
      - 4,418
-   * - standard cells after placement (about 9,900)
+   * - standard cells after the first placement (about 9,900)
      - 1,518
    * - core at 52% utilization, before the aspect is fixed
      - 11,410
+   * - standard cells of the final layout (13,207, run C4)
+     - 1,777
 
 The synthesized partition has about 9,100 cells, well under the plan's
 estimate of 21,000, because the accumulator sits in register files and the
