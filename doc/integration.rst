@@ -253,7 +253,7 @@ The top's own cells and its eight partitions share one supply pair, VDD and
 VSS, which enters from above through bumps onto the top's M9 straps. The
 top's grid has M1 and M2 rails and M5 and M6 straps for its own cells, M7
 straps (0.544 um wide at an 8.64 um pitch) that also land on the
-partitions' M6 supply pins, M8 straps 1.6 um wide at a 20 um pitch, and M9
+partitions' M6 supply pins, M8 straps 1.6 um wide at a 10 um pitch, and M9
 straps 1.6 um wide, three under each bump column of their rail.
 
 .. list-table::
@@ -386,9 +386,9 @@ M2 to M7 over its whole core, and its M8 and M9 straps cover the core from
 edge to edge (R5: M8 from x = 5.0 to 445.1 um, M9 from y = 4.3 to
 334.3 um). The abstract must therefore block M1 to M9 over the whole
 outline, and the only connection from above is the bumps onto M9. The
-partition's abstract (R4) blocks M1 to M6 over its outline. The top's
-abstract was not yet written when these notes were updated, so check its
-blocked layers in the LEF you receive.
+partition's abstract blocks M1 to M6 over its outline, and the top's
+abstract (``make handoff``, run C4) blocks M1 to M9 over its whole
+outline.
 
 Place every copy in R0. The block's pins lie on the kit's routing tracks,
 counted from its own origin, on M4 and M6 at the west and east edges and on

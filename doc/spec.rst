@@ -795,6 +795,11 @@ um2 under the limit of 152,200 um2. Every bump stays in place. About 590
 cells that now sit more than 12 um from the edge would move into the spine's
 east end, which is about 8% full. This change has not been run.
 
+In the final layout (run C4) the west column holds 6,388 standard cells
+(1,482 um2) and the east column 1,189 (162 um2). Most of the difference
+from R5 is hold buffers on scan paths and crosstalk buffers, which that
+layout no longer has. The reasons for both widths stand.
+
 Clock trees and power
 ---------------------
 
