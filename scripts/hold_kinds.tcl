@@ -22,7 +22,7 @@ proc is_hold_buffer {inst} {
 }
 
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc is_scan_flop {inst} {
