@@ -263,13 +263,16 @@ straps 1.6 um wide, three under each bump column of their rail.
      - Power
      - Source
    * - ``ibw_bank``, each
-     - 38.97 mW, of which 34.58 mW in the SRAMs at the requirements'
+     - 39.05 mW, of which 34.58 mW in the SRAMs at the requirements'
        figures
-     - whole sign-off run S1, typical corner, activity of the testbench's
-       workload run
+     - whole sign-off run of C4, typical corner, activity of the
+       testbench's workload run
    * - ``ibw_top``, its own cells
-     - not measured
-     - see Open items
+     - 30.9 mW
+     - the same, 343.3 mW in all less the eight partitions
+   * - ``ibw_top``, in all
+     - 343.3 mW
+     - whole sign-off run of C4, typical corner
 
 The 2% static drop that the requirements allow on each rail is shared
 between the levels, because the partition's grid hangs from the top's and
@@ -286,15 +289,15 @@ drop in the package and in the chip's bumps lies outside the 2%.
    * - ``ibw_bank``
      - 0.5%
      - 3.5 mV
-     - 0.22% (1.56 mV), run S1
+     - VDD 0.29% (2.06 mV), VSS 0.22% (1.53 mV), run C4
    * - ``ibw_top``
      - 1.5%
      - 10.5 mV
-     - not measured
+     - VDD 1.30% (9.07 mV), VSS 1.37% (9.62 mV), run C4
    * - both
      - 2%
      - 14 mV
-     -
+     - VDD 1.59%, VSS 1.59%
 
 The top expects one bump array for each rail at a 40 um pitch, with the
 rails' columns 20 um apart. Each pad is 16 um across and sits over three
@@ -505,16 +508,14 @@ test links with the static timing analyzer only.
 Open items
 ----------
 
-These items were open when the notes were last updated. The sign-off
-configuration's pending list holds each one with its figure.
+Both levels pass their whole sign-off run on the layouts of run C4.
 
-* Neither level is signed off. The partition's whole run fails one DRC
-  marker, and the top's fails 4,459 M4.W.3 markers and five V0.M1.AUX.3
-  markers in its routing.
-* The top's power and IR drop are not measured.
+* Release 1.0 is not named; the README gives the items that stop it.
+* The slow-max and fast-min SPEF are one extraction, since the kit's
+  extraction rules hold one model.
 * The east end column can be narrowed from 20 um to 12 um, which would
   make the block 441.072 um wide (specification, section End columns).
   This has not been run.
-* The top's abstract and Liberty views were not yet written when these
-  notes were updated. The figures from R4 and R5 will be replaced from the
-  final runs.
+* Pin and flop figures marked R4 and R5 come from the first routed
+  layouts. The floorplan, pins and RTL are unchanged since, so they hold
+  for C4.
