@@ -264,3 +264,25 @@ record, where it decided something, is named in the last column.
      - 0
      - 1,777
      -
+   * - C4
+     - 8ba36bc
+     - ``ibw_bank``
+     - clean rebuild, whole sign-off (PASS)
+     - +33.7
+     - 0
+     - +19.4
+     - 70 over reserve
+     - 0
+     - 1,777
+     - closure sign-off
+   * - C4
+     - c6bfdad
+     - ``ibw_top``
+     - clean rebuild, whole sign-off (PASS)
+     - +25.7
+     - 0
+     - +12.1
+     - 77 over reserve
+     - 0
+     - 8,682
+     - closure sign-off
