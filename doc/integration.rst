@@ -299,6 +299,12 @@ drop in the package and in the chip's bumps lies outside the 2%.
      - 14 mV
      - VDD 1.59%, VSS 1.59%
 
+These are the typical corner's figures, which sign-off judges. At the slow
+corner (0.63 V) the top reads 1.60% on VDD and 1.70% on VSS and the
+partition 0.29% and 0.21%, 1.89% and 1.91% together; at the fast corner
+the sums are 1.38% and 1.37% (``make corner-reports``, run C4). Those runs
+count each partition with its own run's typical power.
+
 The top expects one bump array for each rail at a 40 um pitch, with the
 rails' columns 20 um apart. Each pad is 16 um across and sits over three
 M9 straps of its rail, at its centre and 6 um to either side. In R0 the pad
