@@ -1,0 +1,425 @@
+Bench results
+=============
+
+Each run of the top-level testbench checks the design against the reference model and ends with a
+``SUMMARY`` line of figures. This page was generated from those lines by::
+
+    python3 scripts/bench_results.py --rtl build/signoff/ibw_top/bench/run.{run}.log --gate-top build/signoff/ibw_top/gatesim/final/run.{run}.seed1.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
+
+It read the bench logs of commit 38a8cad. The RTL columns come from Verilator. The netlist columns
+come from the gate simulation logs given with ``--gate-top`` and ``--gate-bank``, and read "not run"
+where none were given.
+
+Idle read latency is counted from the accepting edge to the edge that launches the first beat, over
+the reads that found the read path idle in the runs with exact timing checks, and the model's figure
+is ``RD_LATENCY``. Beat rates are taken over the measuring window of the workload run and over the
+whole run elsewhere. Errors injected are the injections that landed on a stored word. Errors counted
+are the words that the design counted as corrected or uncorrectable, as read from its counters,
+which the bench compares with the model. A stored error is counted at each read of it.
+
+``ibw_top`` runs
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result, RTL
+     - Result, netlist
+     - Idle read latency, normal / rebuilt (cycles), RTL
+     - Idle read latency, normal / rebuilt (cycles), netlist
+     - Equal to the model's, RTL
+     - Equal to the model's, netlist
+     - Beats a kcycle, write / read, RTL
+     - Beats a kcycle, write / read, netlist
+     - Packets / pages / stripes, RTL
+     - Packets / pages / stripes, netlist
+     - Rebuilt pages, RTL
+     - Rebuilt pages, netlist
+     - Errors injected / counted, RTL
+     - Errors injected / counted, netlist
+   * - ``test=workload``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 1000 / 1000
+     - 1000 / 1000
+     - 3340 / 3340 / 1261
+     - 3340 / 3340 / 1261
+     - 0
+     - 0
+     - 0 / 0
+     - 0 / 0
+   * - ``test=latency``
+     - PASS
+     - PASS
+     - 9 / 9
+     - 9 / 9
+     - yes (9)
+     - yes (9)
+     - 57 / 76
+     - 57 / 76
+     - 6 / 20 / 3
+     - 6 / 20 / 3
+     - 4
+     - 4
+     - 0 / 0
+     - 0 / 0
+   * - ``test=mixed``
+     - PASS
+     - PASS
+     - 9 / 9
+     - 9 / 9
+     - yes (9)
+     - yes (9)
+     - 615 / 683
+     - 615 / 683
+     - 130 / 2467 / 429
+     - 130 / 2467 / 429
+     - 27
+     - 27
+     - 3 / 3
+     - 3 / 3
+   * - ``test=ecc``
+     - PASS
+     - PASS
+     - 9 / 9
+     - 9 / 9
+     - yes (9)
+     - yes (9)
+     - 459 / 467
+     - 459 / 467
+     - 1090 / 6346 / 477
+     - 1090 / 6346 / 477
+     - 41
+     - 41
+     - 879 / 986
+     - 879 / 986
+   * - ``test=full``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 585 / 616
+     - 585 / 616
+     - 905 / 3160 / 480
+     - 905 / 3160 / 480
+     - 0
+     - 0
+     - 0 / 0
+     - 0 / 0
+   * - ``test=ctrl``
+     - PASS
+     - PASS
+     - 9 / none
+     - 9 / none
+     - yes (9)
+     - yes (9)
+     - 334 / 381
+     - 334 / 381
+     - 308 / 982 / 207
+     - 308 / 982 / 207
+     - 0
+     - 0
+     - 0 / 0
+     - 0 / 0
+   * - ``test=reset_rx``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 576 / 646
+     - 576 / 646
+     - 745 / 3713 / 789
+     - 745 / 3713 / 789
+     - 12
+     - 12
+     - 0 / 0
+     - 0 / 0
+   * - ``test=reset_core``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 608 / 512
+     - 608 / 512
+     - 714 / 3549 / 663
+     - 714 / 3549 / 663
+     - 0
+     - 0
+     - 0 / 0
+     - 0 / 0
+   * - ``test=reset_both``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 619 / 517
+     - 619 / 517
+     - 1116 / 5420 / 1002
+     - 1116 / 5420 / 1002
+     - 0
+     - 0
+     - 0 / 0
+     - 0 / 0
+   * - ``test=review``
+     - PASS
+     - PASS
+     - 9 / 9
+     - 9 / 9
+     - yes (9)
+     - yes (9)
+     - 231 / 411
+     - 231 / 411
+     - 1023 / 2915 / 736
+     - 1023 / 2915 / 736
+     - 124
+     - 124
+     - 0 / 0
+     - 0 / 0
+   * - ``test=stress,seed=1``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 405 / 454
+     - 405 / 454
+     - 851 / 3398 / 682
+     - 851 / 3398 / 682
+     - 20
+     - 20
+     - 0 / 0
+     - 0 / 0
+   * - ``test=stress,seed=2``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 497 / 554
+     - 497 / 554
+     - 517 / 4230 / 728
+     - 517 / 4230 / 728
+     - 20
+     - 20
+     - 0 / 0
+     - 0 / 0
+
+``ibw_bank`` runs
+-----------------
+
+These are the runs of the top-level testbench with the partition in place. At RTL they are the top's
+runs, since the partition is simulated from the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result, RTL
+     - Result, netlist
+     - Idle read latency, normal / rebuilt (cycles), RTL
+     - Idle read latency, normal / rebuilt (cycles), netlist
+     - Equal to the model's, RTL
+     - Equal to the model's, netlist
+     - Beats a kcycle, write / read, RTL
+     - Beats a kcycle, write / read, netlist
+     - Packets / pages / stripes, RTL
+     - Packets / pages / stripes, netlist
+     - Rebuilt pages, RTL
+     - Rebuilt pages, netlist
+     - Errors injected / counted, RTL
+     - Errors injected / counted, netlist
+   * - ``test=workload``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 1000 / 1000
+     - 1000 / 1000
+     - 3340 / 3340 / 1261
+     - 3340 / 3340 / 1261
+     - 0
+     - 0
+     - 0 / 0
+     - 0 / 0
+   * - ``test=latency``
+     - PASS
+     - PASS
+     - 9 / 9
+     - 9 / 9
+     - yes (9)
+     - yes (9)
+     - 57 / 76
+     - 57 / 76
+     - 6 / 20 / 3
+     - 6 / 20 / 3
+     - 4
+     - 4
+     - 0 / 0
+     - 0 / 0
+   * - ``test=mixed``
+     - PASS
+     - PASS
+     - 9 / 9
+     - 9 / 9
+     - yes (9)
+     - yes (9)
+     - 615 / 683
+     - 615 / 683
+     - 130 / 2467 / 429
+     - 130 / 2467 / 429
+     - 27
+     - 27
+     - 3 / 3
+     - 3 / 3
+   * - ``test=ecc``
+     - PASS
+     - PASS
+     - 9 / 9
+     - 9 / 9
+     - yes (9)
+     - yes (9)
+     - 459 / 467
+     - 459 / 467
+     - 1090 / 6346 / 477
+     - 1090 / 6346 / 477
+     - 41
+     - 41
+     - 879 / 986
+     - 879 / 986
+   * - ``test=full``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 585 / 616
+     - 585 / 616
+     - 905 / 3160 / 480
+     - 905 / 3160 / 480
+     - 0
+     - 0
+     - 0 / 0
+     - 0 / 0
+   * - ``test=ctrl``
+     - PASS
+     - PASS
+     - 9 / none
+     - 9 / none
+     - yes (9)
+     - yes (9)
+     - 334 / 381
+     - 334 / 381
+     - 308 / 982 / 207
+     - 308 / 982 / 207
+     - 0
+     - 0
+     - 0 / 0
+     - 0 / 0
+   * - ``test=reset_rx``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 576 / 646
+     - 576 / 646
+     - 745 / 3713 / 789
+     - 745 / 3713 / 789
+     - 12
+     - 12
+     - 0 / 0
+     - 0 / 0
+   * - ``test=reset_core``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 608 / 512
+     - 608 / 512
+     - 714 / 3549 / 663
+     - 714 / 3549 / 663
+     - 0
+     - 0
+     - 0 / 0
+     - 0 / 0
+   * - ``test=reset_both``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 619 / 517
+     - 619 / 517
+     - 1116 / 5420 / 1002
+     - 1116 / 5420 / 1002
+     - 0
+     - 0
+     - 0 / 0
+     - 0 / 0
+   * - ``test=review``
+     - PASS
+     - PASS
+     - 9 / 9
+     - 9 / 9
+     - yes (9)
+     - yes (9)
+     - 231 / 411
+     - 231 / 411
+     - 1023 / 2915 / 736
+     - 1023 / 2915 / 736
+     - 124
+     - 124
+     - 0 / 0
+     - 0 / 0
+   * - ``test=stress,seed=1``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 405 / 454
+     - 405 / 454
+     - 851 / 3398 / 682
+     - 851 / 3398 / 682
+     - 20
+     - 20
+     - 0 / 0
+     - 0 / 0
+   * - ``test=stress,seed=2``
+     - PASS
+     - PASS
+     - none / none
+     - none / none
+     - no idle reads
+     - no idle reads
+     - 497 / 554
+     - 497 / 554
+     - 517 / 4230 / 728
+     - 517 / 4230 / 728
+     - 20
+     - 20
+     - 0 / 0
+     - 0 / 0
