@@ -18,7 +18,8 @@ Verdicts
      - Verdict
    * - ``ibw_bank``
      - ``signoff run signoff/ibw_bank.toml -j 8 --record``, checkout at
-       8ba36bc
+       38a8cad (a first run at 8ba36bc, with the testbench before the
+       closure cases moved into the review run, also passed)
      - SIGNOFF PASS, 28 passed
    * - ``ibw_top``
      - ``signoff run signoff/ibw_top.toml -j 8 --record``, checkout at
