@@ -84,3 +84,8 @@ Figures
      - 1
      - 14
      - 5
+   * - C4, whole sign-off of both levels
+     - c6bfdad
+     - 0
+     - 0
+     - 0
