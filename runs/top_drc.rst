@@ -25,8 +25,11 @@ The pad is the partition grid's V4 via onto a memory's M4 supply bar.
 The memory release draws those bars 96 nm tall (``RECT 0.048 0.384
 16.672 0.480`` in the LEF), four times the 24 nm minimum width, which
 the rule forbids, and the memories' layouts are empty, so the via's pad
-stands alone in the stream. No top-level wire, supply shape or pin copy
-touches any marker, and the partition's abstract blocks M1 to M6 over its
+stands alone in the stream. For every one of the 4,459 markers, the only
+M4 shapes that touch it are the partition's via pads: 4,445 of generated
+V4 vias and 14 of fixed via arrays. No top-level wire, supply shape or pin
+copy touches any marker, so the top's stream without the partition's
+layout has none, and the partition's abstract blocks M1 to M6 over its
 whole outline. The partition's own run leaves the memories' footprints
 out of its windows, so it never saw these pads.
 
