@@ -19,8 +19,13 @@ partition-level bench, an extra bench, brings the count to 28 of 30 in the
 sign-off run. Mutants 8, 9 and 19 change a partition's read correction,
 which the read unit's second decode hides from the top's ports
 (specification, Read path); 7 and 13 touch the parity map entry, whose
-member field the partition never reads back. The top's release run was
-not made, since release 1.0 is stopped by the partition's.
+member field the partition never reads back.
+
+``signoff run signoff/ibw_top.toml --release -j 8`` on the same layouts
+(checkout at 38a8cad, output kept apart) ended SIGNOFF PASS with 30 checks
+passed, the mutation bar at 28 of 30 and 20 of 20 by the top's own bench.
+Its levels check read the partition's sign-off run, which passed; the
+partition's release run did not.
 
 To release, the partition needs a bench of its own that counts at a
 release: the partition-level bench as the partition's design bench, with
