@@ -203,23 +203,30 @@ def supply_volts(log):
     return float(match.group(1))
 
 
+# Rows of a table with a fixed header and six fields, numbered by line
+def table_rows(path, header, delimiter):
+    with open(need_file(path), newline="") as handle:
+        rows = csv.reader(handle, delimiter=delimiter)
+        found = next(rows, None)
+        if found != header:
+            raise Failure(f"{path}: unexpected header {found}")
+        joiner = " " if delimiter == "\t" else delimiter
+        for number, row in enumerate(rows, 2):
+            if len(row) != 6:
+                raise Failure(f"{path}:{number}: unparsed line: {joiner.join(row)}")
+            yield number, row
+
+
 @functools.lru_cache(maxsize=None)
 def read_voltages(path):
     names = []
     points = []
-    with open(need_file(path), newline="") as handle:
-        rows = csv.reader(handle)
-        header = next(rows, None)
-        if header != VOLTAGE_HEADER:
-            raise Failure(f"{path}: unexpected header {header}")
-        for number, row in enumerate(rows, 2):
-            if len(row) != 6:
-                raise Failure(f"{path}:{number}: unparsed line: {','.join(row)}")
-            try:
-                points.append((float(row[3]), float(row[4]), float(row[5])))
-            except ValueError:
-                raise Failure(f"{path}:{number}: unparsed line: {','.join(row)}")
-            names.append(row[0])
+    for number, row in table_rows(path, VOLTAGE_HEADER, ","):
+        try:
+            points.append((float(row[3]), float(row[4]), float(row[5])))
+        except ValueError:
+            raise Failure(f"{path}:{number}: unparsed line: {','.join(row)}")
+        names.append(row[0])
     if not points:
         raise Failure(f"{path}: no voltages")
     return names, np.array(points)
@@ -378,31 +385,24 @@ def read_power(run, corner):
 
     groups = {name: [0.0, 0] for name in ("macros", "clock", "registers", "logic", "fill")}
     path = os.path.join(run, "power", "instances.tsv")
-    with open(need_file(path), newline="") as handle:
-        rows = csv.reader(handle, delimiter="\t")
-        header = next(rows, None)
-        if header != POWER_HEADER:
-            raise Failure(f"{path}: unexpected header {header}")
-        for number, row in enumerate(rows, 2):
-            if len(row) != 6:
-                raise Failure(f"{path}:{number}: unparsed line: {' '.join(row)}")
-            instance, cell = row[0], row[1]
-            try:
-                watts = float(row[5])
-            except ValueError:
-                raise Failure(f"{path}:{number}: unparsed line: {' '.join(row)}")
-            if not STD_CELL.search(cell):
-                group = "macros"
-            elif instance in clock:
-                group = "clock"
-            elif instance in sequential:
-                group = "registers"
-            elif FILL_CELL.match(cell):
-                group = "fill"
-            else:
-                group = "logic"
-            groups[group][0] += watts * 1e3
-            groups[group][1] += 1
+    for number, row in table_rows(path, POWER_HEADER, "\t"):
+        instance, cell = row[0], row[1]
+        try:
+            watts = float(row[5])
+        except ValueError:
+            raise Failure(f"{path}:{number}: unparsed line: {' '.join(row)}")
+        if not STD_CELL.search(cell):
+            group = "macros"
+        elif instance in clock:
+            group = "clock"
+        elif instance in sequential:
+            group = "registers"
+        elif FILL_CELL.match(cell):
+            group = "fill"
+        else:
+            group = "logic"
+        groups[group][0] += watts * 1e3
+        groups[group][1] += 1
 
     # Take the macros from sign-off, which adds the fixed SRAM figures or each partition's own run
     liberty_macros = groups["macros"][0]
