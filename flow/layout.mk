@@ -209,7 +209,7 @@ define merge_gds
 	$(PYTHON_EXE) flow/common/merge_gds.py --def $(LAYOUT_DIR)/$(1)/$(or $(6),final).def --out $@ \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(2) \
-	  --gds $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(5) \
+	  --gds $(CELL_GDS) $(5) \
 	  $(if $(3),--allow-empty '$(3)') $(if $(4),--pins-to-drawing) > $(LAYOUT_DIR)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/$(1)/logs/gds.log; exit 1; }
 	@tail -3 $(LAYOUT_DIR)/$(1)/logs/gds.log
