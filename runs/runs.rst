@@ -286,3 +286,36 @@ record, where it decided something, is named in the last column.
      - 0
      - 8,682
      - closure sign-off
+   * - L1
+     - 38a8cad
+     - ``ibw_bank``
+     - release run on C4 (FAIL: mutants 24 of 30 by its own bench)
+     - +33.7
+     - 0
+     - +19.4
+     -
+     - 0
+     - 1,777
+     - release runs
+   * - L2
+     - 38a8cad
+     - ``ibw_top``
+     - release run on C4 (PASS)
+     - +25.7
+     - 0
+     - +12.1
+     -
+     - 0
+     - 8,682
+     - release runs
+   * - K1
+     - 38a8cad
+     - both
+     - power and IR only at SS and FF on C4 (top SS drop 1.60% / 1.70%, over its share)
+     -
+     -
+     -
+     -
+     -
+     -
+     - sign-off report excerpts
