@@ -25,13 +25,13 @@ $(1): $(call handoff_hash,$(1))
 endef
 
 # Top views from the ECO's database, written beside the layout's in a folder of their own
-# $(1) script, $(2) log name, $(3) further variables
+# $(1) script, $(2) log name, $(3) further variables, $(4) script shared by the levels
 define handoff_stage
 	@mkdir -p $(TOP_WORK)/logs
 	LEVEL=ibw_top RESULTS_DIR=$(TOP_WORK) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK_DIR) \
 	DATABASE=$(TOP_DIR)/eco.odb SPEF_FILE=$(TOP_DIR)/eco.spef $(3) \
-	$(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS) -log $(TOP_WORK)/logs/$(2).log flow/ibw_top/$(1).tcl
+	$(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS) -log $(TOP_WORK)/logs/$(2).log $(or $(4),flow/ibw_top/$(1).tcl)
 endef
 
 $(TOP_WORK)/hash/abstract.sha256: flow/ibw_top/abstract.tcl $(TOP_SETUP) $(TOP_DIR)/eco.odb FORCE
@@ -40,13 +40,13 @@ $(TOP_WORK)/hash/abstract.sha256: flow/ibw_top/abstract.tcl $(TOP_SETUP) $(TOP_D
 $(TOP_WORK)/abstract.lef: $(TOP_WORK)/hash/abstract.sha256
 	$(call handoff_stage,abstract,abstract)
 
-$(TOP_WORK)/hash/views_%.sha256: flow/ibw_top/views.tcl $(TOP_COMMON) $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef FORCE
+$(TOP_WORK)/hash/views_%.sha256: flow/common/views.tcl $(TOP_COMMON) $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_top views $*)
 
 .PRECIOUS: $(TOP_WORK)/hash/views_%.sha256
 
 $(TOP_WORK)/ibw_top_%.lib: $(TOP_WORK)/hash/views_%.sha256
-	$(call handoff_stage,views,views_$*,CORNER=$*)
+	$(call handoff_stage,views,views_$*,CORNER=$*,flow/common/views.tcl)
 
 # What each level hands off, and where it comes from
 # The kit's extraction rules hold a single model, which the flow and sign-off read at every corner, so the

@@ -43,12 +43,13 @@ define stage_hash
 endef
 
 # Run one stage script of one level
-# $(1) level, $(2) stage, $(3) netlist, $(4) SDC, $(5) further variables
+# $(1) level, $(2) stage, $(3) netlist, $(4) SDC, $(5) further variables, $(6) script shared by the levels
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/$(1)/logs
 	LEVEL=$(1) RESULTS_DIR=$(LAYOUT_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LAYOUT_THREADS=$(LAYOUT_THREADS_$(1)) NETLIST=$(3) SDC_FILE=$(4) BANK_DIR=$(BANK_DIR) PNR_SETTINGS=$(PNR_SETTINGS) $(5) \
-	$(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS_$(1)) -log $(LAYOUT_DIR)/$(1)/logs/$(2)$(if $(5),_$(lastword $(subst =, ,$(5)))).log flow/$(1)/$(2).tcl
+	$(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS_$(1)) -log $(LAYOUT_DIR)/$(1)/logs/$(2)$(if $(5),_$(lastword $(subst =, ,$(5)))).log \
+	$(or $(6),flow/$(1)/$(2).tcl)
 endef
 
 # Partition
@@ -106,7 +107,7 @@ $(KIT_DIR)/cell_contacts.txt: $(KIT_DIR)/cell_contacts.sha256
 	$(PYTHON_EXE) flow/common/cell_contacts.py --gds $(CELL_GDS) --out $@
 
 # ECO on the final database; the GDS, views and sign-off take its result
-$(BANK_HASH)/eco.sha256: flow/ibw_bank/eco.tcl flow/common/pin_access.tcl $(KIT_DIR)/cell_contacts.txt $(BANK_COMMON) \
+$(BANK_HASH)/eco.sha256: flow/ibw_bank/eco.tcl flow/common/eco.tcl flow/common/pin_access.tcl $(KIT_DIR)/cell_contacts.txt $(BANK_COMMON) \
   $(PLATFORM_DIR)/rcx_patterns.rules $(BANK_DIR)/final.odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_bank eco)
 
@@ -127,13 +128,13 @@ $(BANK_HASH)/abstract.sha256: flow/ibw_bank/abstract.tcl $(BANK_COMMON) $(BANK_D
 $(BANK_DIR)/abstract.lef: $(BANK_HASH)/abstract.sha256
 	$(call layout_stage,ibw_bank,abstract,$(BANK_NETLIST),$(BANK_SDC))
 
-$(BANK_HASH)/views_%.sha256: flow/ibw_bank/views.tcl $(BANK_COMMON) $(BANK_DIR)/eco.odb FORCE
+$(BANK_HASH)/views_%.sha256: flow/common/views.tcl $(BANK_COMMON) $(BANK_DIR)/eco.odb $(BANK_DIR)/eco.spef FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_bank views $*)
 
 .PRECIOUS: $(BANK_HASH)/views_%.sha256
 
 $(BANK_DIR)/ibw_bank_%.lib: $(BANK_HASH)/views_%.sha256
-	$(call layout_stage,ibw_bank,views,$(BANK_NETLIST),$(BANK_SDC),CORNER=$*)
+	$(call layout_stage,ibw_bank,views,$(BANK_NETLIST),$(BANK_SDC),DATABASE=$(BANK_DIR)/eco.odb SPEF_FILE=$(BANK_DIR)/eco.spef CORNER=$*,flow/common/views.tcl)
 
 # Side products of the stages
 $(BANK_DIR)/place.def $(BANK_DIR)/place.v: $(BANK_DIR)/place.odb ;
@@ -186,7 +187,7 @@ $(TOP_DIR)/final.odb: $(TOP_HASH)/finish.sha256
 	$(call layout_stage,ibw_top,finish,$(TOP_NETLIST),$(TOP_SDC))
 
 # Timing ECO on the final database; the GDS and sign-off take its result
-$(TOP_HASH)/eco.sha256: flow/ibw_top/eco.tcl flow/common/pin_access.tcl $(KIT_DIR)/cell_contacts.txt $(TOP_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules $(TOP_DIR)/final.odb FORCE
+$(TOP_HASH)/eco.sha256: flow/ibw_top/eco.tcl flow/common/eco.tcl flow/common/pin_access.tcl $(KIT_DIR)/cell_contacts.txt $(TOP_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules $(TOP_DIR)/final.odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_top eco)
 
 $(TOP_DIR)/eco.odb: $(TOP_HASH)/eco.sha256

@@ -14,8 +14,9 @@ proc scan_net_of {inst pin} {
   return $net
 }
 
+# Count clock inverters as buffers, so a walk up the tree passes through them
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Remove what drove a scan output or scan input before stitching, once it drives nothing

@@ -296,6 +296,16 @@ proc resize_for_access {inst} {
   return 1
 }
 
+# Take the routed wires off nets
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # Legalize the resized cells alone and take the wires off their nets
 proc replace_resized {block resized} {
   set held {}
@@ -309,17 +319,16 @@ proc replace_resized {block resized} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  set nets {}
   foreach inst $resized {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
+        lappend nets $net
       }
     }
   }
+  destroy_wires $nets
 }
 
 # Route the changed nets, then reroute every net whose access encloses a gate contact
@@ -356,12 +365,7 @@ proc route_clear_of_finger_ends {block top_layer drc_report contacts {passes 4}}
         lappend blocked $end
       }
     }
-    dict for {name net} $rerouted {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
+    destroy_wires [dict values $rerouted]
     puts "layout: eco pass $pass reroutes [dict size $rerouted] nets at gate contacts"
     detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $drc_report
 
@@ -369,12 +373,7 @@ proc route_clear_of_finger_ends {block top_layer drc_report contacts {passes 4}}
     # A crowded pin has no way in while its neighbours keep their wires.
     if {[check_wiring] > $faults_before} {
       set neighbours [nets_near $block $blocked 1000]
-      dict for {name net} [dict merge $neighbours $rerouted] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
+      destroy_wires [dict values [dict merge $neighbours $rerouted]]
       puts "layout: eco pass $pass reroutes [dict size $neighbours] nets beside the open pins"
       detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $drc_report
     }
@@ -393,12 +392,7 @@ proc route_clear_of_finger_ends {block top_layer drc_report contacts {passes 4}}
         }
       }
       replace_resized $block $resized
-      dict for {name net} $rerouted {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
+      destroy_wires [dict values $rerouted]
       detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $drc_report
     }
     set crossings [finger_crossings [signal_nets $block] $m1]

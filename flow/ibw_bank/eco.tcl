@@ -1,124 +1,14 @@
 # Partition ECO on the routed database
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join $flow_dir common pin_access.tcl]
 
-set timing_corners {slow fast}
-set ::clock_tree_built 1
-open_stage final
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-
-# Time each corner on the extracted wires of the final database
-foreach corner $timing_corners {
-  read_spef -corner $corner [file join $results_dir final.spef]
-}
-
-# Read the constraints again on the extracted wires
-# The port budgets count from the register nearest the mean clock arrival, which is chosen when the
-# constraints are read and moves once the wires are extracted.
-read_constraints
-set_propagated_clock [all_clocks]
-report_stage eco_before
-
-# Record each cell's master and place, to find what the repair adds, resizes or moves
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Take the fill out and lock the placed cells
-# Only new and resized cells then move in legalization.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# Repair slew, hold, then setup, on the routed wires
-# The functional SDC holds scan_en at 0 and its tree is kept from timing repair, while sign-off holds
-# the tree to the slew limit in both modes. It is freed for the slew repair alone.
-# Hold is repaired here to 10 ps beyond the SDC's, which covers what flat timing and sign-off's
-# reference register take off. At the flow's 20 ps it put in 520 buffers to gain 1.2 ps.
+# Repair hold 10 ps beyond the SDC's
+# That covers what flat timing and sign-off's reference register take off. At the flow's 20 ps the
+# repair put in 520 buffers to gain 1.2 ps.
 set eco_hold_margin 10
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-release_buffer_tree scan_en
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-keep_buffer_tree scan_en
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Take the wires off every net whose pins were added, resized or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "layout: eco rewires [dict size $touched] nets after repair"
-global_route -end_incremental -congestion_report_file [file join $reports_dir eco_congestion.rpt]
+# Set the layers again and write the SDC
+set eco_routing_layers 1
+set eco_write_sdc 1
 
-# Route the changed nets clear of the cells' gate contacts
-route_clear_of_finger_ends $block [lindex [split $signal_layers -] 1] [file join $reports_dir eco_drc.rpt] \
-  [file join $kit_dir cell_contacts.txt]
-
-# Check antennas on the new wires
-set antennas [check_antennas -report_file [file join $reports_dir eco_antenna.rpt]]
-puts "layout: $antennas antenna violations after the eco"
-if {$antennas > 0} {
-  error "layout: $antennas antenna violations after the eco"
-}
-
-# Fill the rows again and connect the supplies
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -check_only -output_drc [file join $reports_dir eco_check.rpt]
-puts "layout: router check finds [count_markers [file join $reports_dir eco_check.rpt]] markers after the eco"
-puts "layout: [check_wiring] wiring faults"
-
-# Write the database, DEF and netlist ahead of extraction, which drops the router's patches
-write_db [file join $results_dir eco.odb]
-write_def [file join $results_dir eco.def]
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] [file join $results_dir eco.v]
-
-# Extract and time each corner again
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $results_dir eco.spef]
-foreach corner $timing_corners {
-  read_spef -corner $corner [file join $results_dir eco.spef]
-}
-
-# Read the constraints again on the extracted wires
-# The port budgets count from the register nearest the mean clock arrival, which is chosen when the
-# constraints are read and moves once the wires are extracted.
-read_constraints
-set_propagated_clock [all_clocks]
-report_clock_skew -digits 1
-report_stage eco
-write_sdc [file join $results_dir eco.sdc]
-puts "layout: saved eco"
+source [file join $flow_dir common eco.tcl]
