@@ -194,24 +194,45 @@ contents.
 
    * - Bits
      - Field
+     - Read by the design
    * - 0
      - valid
+     - no
    * - 1
      - parity page
+     - yes, in a rebuilt read, with bit 27
    * - 3:2
      - beats less one (3 for a parity page)
+     - yes, in a rebuilt read, to return zero for a word beyond the page
    * - 8:4
      - last valid byte of the last beat
+     - no
    * - 9, 10
      - first and last page of its packet
+     - no
    * - 15:11
      - subport
+     - no
    * - 18:16
      - parity bank of the stripe
+     - no
    * - 26:19
      - members of the row (parity page only: data banks and parity bank)
+     - no
    * - 27
      - poisoned (parity page only)
+     - yes, in a rebuilt read, to raise ``ret_uncorrectable``
+
+The map is read only at E0 + 1 of a read, in the partition that holds the
+row. A normal read does not use the entry. A rebuilt read uses bits 3:2 to
+zero the words that lie beyond the page's beat count, and bits 1 and 27 to
+flag a poisoned parity page. The other fields are written with every map
+write and are a record only. No port of the partition or of the top can read
+that record, and the top does not use it for rebuilds, because its read unit
+and page cutter keep their own row table of each row's member banks. The
+requirements describe the stripe map as the record of each page's stripe and
+parity bank, which it holds, but that record cannot be read back in this
+design.
 
 Partition interface
 -------------------
