@@ -26,38 +26,20 @@
     "sync": true
   },
   "bench": {
-    "top": "ibw_tb",
+    "top": "ibw_bank_tb",
     "files": [
-      "rtl/ibw_sync.sv",
-      "rtl/ibw_reset_sync.sv",
-      "rtl/ibw_rx_fifo.sv",
-      "rtl/ibw_align.sv",
-      "rtl/ibw_rx.sv",
-      "rtl/ibw_ctrl.sv",
-      "rtl/ibw_alloc.sv",
-      "rtl/ibw_sched.sv",
-      "rtl/ibw_read.sv",
-      "rtl/ibw_top.sv",
-      "tb/ibw_model_pkg.sv",
-      "tb/ibw_tb.sv"
+      "tb/ibw_bank_model_pkg.sv",
+      "tb/ibw_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=mixed",
-      "+test=ecc",
-      "+test=full",
-      "+test=ctrl",
-      "+test=reset_rx",
-      "+test=reset_core",
-      "+test=reset_both",
-      "+test=review",
-      "+test=stress +seed=1",
-      "+test=stress +seed=2"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=errors",
+      "+test=reset +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

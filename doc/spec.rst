@@ -447,33 +447,93 @@ Because the second decode corrects any single-bit error that a partition
 returns, the ports cannot show whether a partition corrected its own word.
 A fault in a partition's lane correction can show in the error flag and
 the counters, but never in ``rd_data``. The partition's correction is
-therefore covered by the partition-level testbench (``tb/ibw_bank_tb.sv``).
-It drives the partition's ports against a cycle model and compares
+therefore covered by the partition-level testbench (``tb/ibw_bank_tb.sv``),
+which is the partition's own design bench. It drives the partition's ports
+against a cycle model (``tb/ibw_bank_model_pkg.sv``) and compares
 ``ret_data`` (all 288 bits), ``ret_corrected``, ``ret_uncorrectable``,
-``ret_acc_corrected`` and ``ret_acc_uncorrectable`` in every cycle. The
-partition's sign-off runs it three times, and every run injects errors.
+``ret_acc_corrected`` and ``ret_acc_uncorrectable`` in every cycle once
+the first reset has acted.
+
+Every run starts from a random state: it drives 40 cycles of random
+commands with no check, then holds ``rst_core_n`` low for its minimum
+length with commands driven into it, accesses the memory and the
+accumulator in the first cycle after the reset and reads both back, and
+then writes every word, map entry and accumulator entry. The minimum
+length at the partition is 22 ``clk_core`` cycles. The core reset pin is
+held for 16 ``clk_rx`` cycles (20.5 ns, see Clocks and resets), which is
+at least 20 ``clk_core`` edges, and the top's reset synchronizer releases
+two edges later into the register that drives the partitions. A reset cuts
+the updates of the two edges before it, which never reach the register
+file, and the flush read of the edge before it. The model undoes those
+updates, and ``ret_data``, which has no reset, is not compared at the first
+reset edge.
 
 .. list-table:: Partition testbench runs
    :header-rows: 1
 
    * - Run
-     - Errors injected
+     - What it checks
+   * - ``+test=workload``
+     - The traffic of one partition at the full rate of the port, with no
+       injected error. It prints ``FIGURE write_beats_per_kcycle`` (this
+       partition's data writes) and ``FIGURE cycles``, and gives the
+       activity for the power check.
    * - ``+test=random +seed=1`` and ``+test=random +seed=2``
-     - One or two bits flipped in about one memory write in six (349 and
-       361 of about 2,050 writes in the runs of S1), among random commands
-       with a core reset midway. The accumulator gets none.
+     - Random legal commands, with one or two bits flipped in about one
+       memory write in six, and a core reset in mid-traffic. The
+       accumulator gets no injected error.
    * - ``+test=errors``
      - A single-bit error at each of the 288 codeword positions in memory,
-       read back normally or rebuilt, and 96 double errors. A single-bit
-       error at each of the 288 positions in the accumulator, corrected by
-       a flush read or an update and read back after the flush write, and
-       32 double errors. Poison capture and clearing through the parity
-       map entry, also across a core reset.
+       read back normally or rebuilt, and 96 random double errors. A
+       single-bit error at each of the 288 positions in the accumulator,
+       corrected by a flush read or an update and read back after the flush
+       write, and 32 random double errors. In memory and in the accumulator,
+       a double error of every data bit with each check bit and of every
+       pair of check bits, in every lane (2,160 each), whose syndromes lie
+       one bit away from a column. Poison capture and clearing through the
+       parity map entry, and every slot poisoned ahead of a core reset and
+       found clean after it.
+   * - ``+test=reset +seed=3``
+     - Nine core resets of the minimum length in mid-traffic, each with a
+       write, a rebuilt read, a flush or an update driven into its last
+       cycle. After each one, the rows and entries those commands aimed at
+       are read back, or every resource is accessed in the first cycle.
 
-These runs belong to the partition's coverage and mutant checks. Its bench
-check runs the top-level testbench with the partition in place. In the
-partition's whole sign-off run (S1), three mutants of the partition's read
-decoders survived every top-level run and were caught only by these runs.
+The workload run takes its rates from the port. At 200GbE, 65-byte
+packets arrive at 294 million a second, three 32-byte beats each, so the
+writer takes 882 beats a kcycle at 1 GHz. Each beat is one data write and
+one update of its stripe's parity bank, and both rotate over the eight
+banks.
+
+.. list-table:: Workload rates of one partition
+   :header-rows: 1
+
+   * - Operation
+     - A kcycle
+     - Derivation
+   * - data writes
+     - 110
+     - 882 / 8, 37 of them with a data map entry (three beats a page)
+   * - updates
+     - 110
+     - 882 / 8, the first beat of a stripe to reach each word is a first
+       update
+   * - flush reads and flush writes
+     - 55 each
+     - four words of each stripe, 14 stripes (294 pages / 2.65 pages a
+       stripe / 8); word 3 is flushed as zero, and its write carries the
+       parity map entry
+   * - reads
+     - 110
+     - the egress reads as fast as the port writes, one word in eight on
+       this partition; one in eight of them is rebuilt
+
+The mean of 2.65 pages a stripe is that of the top-level workload with 20
+subports. Its own stripes carry one to four pages.
+
+The top-level testbench no longer runs as the partition's bench. It still
+runs at the top, where the partition's RTL is part of the design and of the
+top's mutant draw.
 
 A release is applied to the row table when the last word of its read is
 granted, or at the grant stage for a release alone, so a write to a reused

@@ -72,13 +72,14 @@ lef = "build/kit/lef/fakeram7_64x28.lef"
 lib = { typical = "build/kit/lib/fakeram7_64x28.lib" }
 model = ["kit/models/fakeram7_64x28.v"]
 
+# Power over the workload alone, after the reset and the fill
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[extra_bench]]
-top = "ibw_bank_tb"
-files = ["tb/ibw_bank_model_pkg.sv", "tb/ibw_bank_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=errors"]

@@ -80,6 +80,12 @@ package ibw_bank_model_pkg;
     bit captured;
     logic [287:0] flush_word;
     bank_return_t expected[int];
+    bit data_unknown[int];
+    bit in_reset;
+
+    // updates of the last cycles, to undo those that a reset cuts
+    int undo_entry[int];
+    logic [287:0] undo_value[int];
 
     // event counts
     int compared;
@@ -103,9 +109,37 @@ package ibw_bank_model_pkg;
     int acc_corrected;
     int acc_uncorrectable;
     int dropped;
+    int resets;
 
     function new(int id);
       bank_id = id;
+      errors = 0;
+      compared = 0;
+      reads = 0;
+      rebuilt_reads = 0;
+      zeroed_reads = 0;
+      corrected_reads = 0;
+      uncorrectable_reads = 0;
+      poisoned_reads = 0;
+      writes = 0;
+      injected_writes = 0;
+      map_writes = 0;
+      updates = 0;
+      first_updates = 0;
+      injected_updates = 0;
+      flush_reads = 0;
+      zero_flushes = 0;
+      flush_writes = 0;
+      parity_maps = 0;
+      poisoned_maps = 0;
+      acc_corrected = 0;
+      acc_uncorrectable = 0;
+      dropped = 0;
+      resets = 0;
+      in_reset = 0;
+      captured = 0;
+      flush_word = '0;
+      foreach (poisoned[slot]) poisoned[slot] = 0;
       for (int index = 0; index < 64; index++) columns[index] = data_column(index);
     endfunction
 
@@ -198,6 +232,11 @@ package ibw_bank_model_pkg;
       bit update_hit;
 
       result = zero_return();
+      in_reset = 0;
+      if (undo_entry.exists(cycle - 3)) begin
+        undo_entry.delete(cycle - 3);
+        undo_value.delete(cycle - 3);
+      end
       read_hit = command.rd_valid && command.rd_mask[bank_id];
       write_hit = command.wr_valid && command.wr_bank == 3'(bank_id);
       update_hit = command.upd_valid && command.upd_bank == 3'(bank_id);
@@ -249,6 +288,8 @@ package ibw_bank_model_pkg;
       // Update, bypass included, since commands apply in order
       if (update_hit) begin
         slot = int'(command.upd_entry) / 4;
+        undo_entry[cycle] = int'(command.upd_entry);
+        undo_value[cycle] = accumulator[command.upd_entry];
         updates++;
         if (command.upd_first) begin
           value = command.wr_data;
@@ -295,8 +336,21 @@ package ibw_bank_model_pkg;
     endfunction
 
     // Reset sampled at one edge drops its command and clears every register
+    // At the first reset edge the updates of the two edges before it have not
+    // reached the register file and are lost, and ret_data, which has no reset,
+    // may still load the word of a read two edges before; its flags are cleared.
     function void reset_edge(int cycle, bank_command_t command);
       if (command.rd_valid | command.wr_valid | command.upd_valid | command.fl_valid | command.fw_valid) dropped++;
+      if (!in_reset) begin
+        resets++;
+        for (int back = 1; back <= 2; back++) begin
+          if (undo_entry.exists(cycle - back)) accumulator[undo_entry[cycle - back]] = undo_value[cycle - back];
+        end
+        data_unknown[cycle] = 1;
+      end
+      in_reset = 1;
+      undo_entry.delete();
+      undo_value.delete();
       if (expected.exists(cycle)) expected.delete(cycle);
       if (expected.exists(cycle + 1)) expected.delete(cycle + 1);
       foreach (poisoned[slot]) poisoned[slot] = 0;
@@ -310,7 +364,8 @@ package ibw_bank_model_pkg;
       want = expected.exists(cycle) ? expected[cycle] : zero_return();
       if (expected.exists(cycle)) expected.delete(cycle);
       compared++;
-      if (data !== want.data)
+      if (data_unknown.exists(cycle)) data_unknown.delete(cycle);
+      else if (data !== want.data)
         error($sformatf("cycle %0d: ret_data %h, expected %h (differs in %h)", cycle, data, want.data, data ^ want.data));
       if (corrected !== want.corrected)
         error($sformatf("cycle %0d: ret_corrected %b, expected %b", cycle, corrected, want.corrected));
@@ -331,8 +386,8 @@ package ibw_bank_model_pkg;
                               writes, injected_writes, map_writes, updates, first_updates, injected_updates)};
       text = {text, $sformatf("%0d flush reads (%0d zero), %0d flush writes (%0d parity maps, %0d poisoned), ",
                               flush_reads, zero_flushes, flush_writes, parity_maps, poisoned_maps)};
-      text = {text, $sformatf("accumulator %0d corrected and %0d uncorrectable, %0d commands dropped in reset",
-                              acc_corrected, acc_uncorrectable, dropped)};
+      text = {text, $sformatf("accumulator %0d corrected and %0d uncorrectable, %0d commands dropped in %0d resets",
+                              acc_corrected, acc_uncorrectable, dropped, resets)};
       return text;
     endfunction
   endclass

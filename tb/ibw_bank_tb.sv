@@ -12,6 +12,7 @@ module ibw_bank_tb;
   int seed = 1;
   int bank_id;
   int random_cycles = 6000;
+  int workload_cycles = 10000;
   real time_limit_ns = 200000.0;
 
   // Ports
@@ -103,11 +104,20 @@ module ibw_bank_tb;
 
   ibw_bank_model model;
 
+  // Minimum reset length at the partition
+  // The core reset pin is held for at least 16 clk_rx cycles (20.5 ns), so at
+  // least 20 clk_core edges. The top's synchronizer releases two edges after
+  // the pin and its register feeds the partition, so the partition sees at
+  // least 22 edges of reset.
+  localparam int RESET_CYCLES = 22;
+
   // Cycle state
-  int cycle;
-  int check_from = 1;
-  bit flush_pending;
-  int flush_read_cycle;
+  int cycle = 0;
+  int check_from = 1 << 30;
+  bit flush_pending = 0;
+  int flush_read_cycle = 0;
+  bit map_armed = 0;
+  bit last_update_own = 0;
 
   // Directed commands by cycle
   bank_command_t plan[int];
@@ -218,7 +228,7 @@ module ibw_bank_tb;
       command.fw_valid = 1;
       command.fw_row = 6'($urandom);
       command.fw_word = 2'($urandom);
-      command.fw_map_valid = $urandom_range(3) == 0;
+      command.fw_map_valid = map_armed && $urandom_range(3) == 0;
       flush_pending = 0;
     end else if (choice < 55) begin
       command.rd_valid = 1;
@@ -251,6 +261,7 @@ module ibw_bank_tb;
       command.fl_zero = $urandom_range(3) == 0;
       flush_pending = 1;
       flush_read_cycle = edge_cycle;
+      if (command.fl_entry[1:0] == 2'd3) map_armed = 1;
     end else if (choice < 70) begin
       command.upd_valid = 1;
       command.upd_bank = 3'(bank_id);
@@ -363,6 +374,20 @@ module ibw_bank_tb;
     command.fl_valid = 1;
     command.fl_entry = ACC_ENTRY_BITS'(entry);
     command.fl_zero = zero;
+    plan[edge_cycle] = command;
+    if (entry % 4 == 3) map_armed = 1;
+  endfunction
+
+  // Put one beat on the bus: a data write and an update of this bank with the same word
+  function automatic void plan_beat(int edge_cycle, int word, int entry, bit first, logic [287:0] data);
+    bank_command_t command;
+    plan_write(edge_cycle, word, data);
+    command = plan[edge_cycle];
+    claim(edge_cycle, 1);
+    command.upd_valid = 1;
+    command.upd_bank = 3'(bank_id);
+    command.upd_entry = ACC_ENTRY_BITS'(entry);
+    command.upd_first = first;
     plan[edge_cycle] = command;
   endfunction
 
@@ -546,15 +571,28 @@ module ibw_bank_tb;
     run_plan();
   endtask
 
-  // Reset mid-run with commands driven into it, then read back what they aimed at
-  task automatic reset_mid_run(int last_kind);
+  // Drive random commands with no model, to leave the partition in a random state
+  task automatic scramble(int count);
+    progress($sformatf("random start state, %0d unchecked cycles", count));
+    repeat (count) begin
+      drive(random_command(cycle));
+      rst_core_n = 1;
+      @(posedge clk_core);
+      #(period_ns * 0.25);
+      cycle++;
+    end
+  endtask
+
+  // Hold the core reset for its minimum length with commands driven into it
+  // The last cycle drives a write and an update (kind 0), a rebuilt read and a
+  // flush read (kind 1) or a flush write and an update (kind 2), all to the
+  // rows and entries that the check after the reset reads back.
+  task automatic core_reset(int last_kind);
     bank_command_t command;
-    int at;
-    drain();
-    progress($sformatf("core reset with commands, last cycle kind %0d", last_kind));
-    for (int index = 0; index < 5; index++) begin
-      int kind = index == 4 ? last_kind : index % 3;
-      command = idle_command();
+    progress($sformatf("core reset for %0d cycles, last cycle kind %0d", RESET_CYCLES, last_kind));
+    for (int index = 0; index < RESET_CYCLES; index++) begin
+      int kind = index == RESET_CYCLES - 1 ? last_kind : index % 3;
+      command = index < RESET_CYCLES - 5 ? random_command(cycle) : idle_command();
       command.wr_data = random_data();
       random_injection(command);
       command.inj_valid = 1;
@@ -591,6 +629,27 @@ module ibw_bank_tb;
       run_cycle(command, 1);
     end
     flush_pending = 0;
+    map_armed = 0;
+  endtask
+
+  // Access every resource in the first cycle after the reset, then read it back
+  task automatic first_access();
+    int at = cycle;
+    int word = 4 * (8 + $urandom_range(3)) + $urandom_range(3);
+    int entry = 4 * $urandom_range(SLOTS - 1) + $urandom_range(2);
+    progress("access in the first cycle after the reset");
+    plan_beat(at, word, entry, 1, random_data());
+    plan_read(at + 1, word);
+    plan_flush_read(at + 1, entry);
+    plan_flush_write(at + 3, 4 * 12 + 2);
+    plan_read(at + 4, 4 * 12 + 2);
+    run_plan();
+  endtask
+
+  // Reset in mid-traffic, then read back what the commands in reset aimed at
+  task automatic reset_mid_run(int last_kind);
+    int at;
+    core_reset(last_kind);
 
     at = cycle;
     plan_read(at, 4 * 5 + 1);
@@ -610,14 +669,292 @@ module ibw_bank_tb;
     run_plan();
   endtask
 
+  // Reset in mid-traffic again and again, each followed by an access in its first cycle
+  task automatic reset_runs();
+    for (int round = 0; round < 9; round++) begin
+      run_random(150 + $urandom_range(100));
+      if (round % 3 == 2) begin
+        core_reset(round % 3);
+        first_access();
+      end else begin
+        reset_mid_run(round % 3);
+      end
+    end
+    run_random(200);
+  endtask
+
   // Poison set before the reset is gone after it
+  // Poison every slot, so that the reset must clear each flag
+  task automatic poison_every_slot();
+    int at = cycle;
+    progress("poison every slot ahead of the reset");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      plan_update(at + 2 * slot, 4 * slot, 1, random_data(), slot % 4, slot % 64, 64 + slot % 8);
+      plan_update(at + 2 * slot + 5, 4 * slot, 0, random_data());
+    end
+    run_plan();
+  endtask
+
   task automatic poison_after_reset();
     int at = cycle;
-    progress("poison cleared by the reset");
-    plan_flush_read(at, 31, 1);
-    plan_flush_write(at + 2, 4 * 45 + 3, 1, 8'h42);
-    plan_read(at + 3, 4 * 45 + 3, 1);
+    progress("poison cleared by the reset, every slot");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      plan_flush_read(at + 4 * slot, 4 * slot + 3, 1);
+      plan_flush_write(at + 4 * slot + 2, 4 * (45 + slot % 3) + 3, 1, 8'(slot));
+      plan_read(at + 4 * slot + 3, 4 * (45 + slot % 3) + 3, 1);
+    end
     run_plan();
+  endtask
+
+  // Double errors of every data bit with each check bit, and of every pair of
+  // check bits, in every lane: each syndrome one bit away from a column
+  function automatic void double_pattern(int index, output int lane, output int bit_a, output int bit_b);
+    int pair;
+    lane = index % 4;
+    pair = index / 4;
+    if (pair < 512) begin
+      bit_a = pair / 8;
+      bit_b = 64 + pair % 8;
+    end else begin
+      pair -= 512;
+      bit_a = 64 + pair / 8;
+      bit_b = 64 + pair % 8;
+    end
+  endfunction
+
+  localparam int DOUBLE_PATTERNS = 4 * (512 + 64);
+
+  task automatic memory_double_sweep();
+    int start = cycle;
+    int lane;
+    int bit_a;
+    int bit_b;
+    int count = 0;
+    progress("memory double errors, each data bit with each check bit");
+    for (int index = 0; index < DOUBLE_PATTERNS; index++) begin
+      double_pattern(index, lane, bit_a, bit_b);
+      if (bit_a >= bit_b) continue;
+      plan_write(start + 2 * count, count % WORDS, random_data(), lane, bit_a, bit_b);
+      plan_read(start + 2 * count + 1, count % WORDS);
+      count++;
+    end
+    run_plan();
+  endtask
+
+  task automatic accumulator_double_sweep();
+    int start = cycle;
+    int lane;
+    int bit_a;
+    int bit_b;
+    int count = 0;
+    int at;
+    progress("accumulator double errors, each data bit with each check bit");
+    for (int index = 0; index < DOUBLE_PATTERNS; index++) begin
+      double_pattern(index, lane, bit_a, bit_b);
+      if (bit_a >= bit_b) continue;
+      at = start + 4 * count;
+      plan_update(at, count % ENTRIES, 1, random_data(), lane, bit_a, bit_b);
+      plan_flush_read(at + 3, count % ENTRIES);
+      plan_flush_write(at + 5, 128 + count % 64);
+      plan_read(at + 6, 128 + count % 64);
+      count++;
+    end
+    run_plan();
+  endtask
+
+  // Workload at the rates of one partition
+  // The port takes 200GbE in 65-byte packets: 200e9 / (85 * 8) packets a
+  // second of three 32-byte beats each, 882 beats a kcycle at 1 GHz. Every
+  // beat is one data write on the shared bus and one update of its stripe's
+  // parity bank. Data and parity rotate over eight banks, so one partition
+  // takes 110 data writes and 110 updates a kcycle. A page holds three beats,
+  // so it starts words 0 to 2 and word 3 is flushed as zero. A stripe carries
+  // 2.65 pages on average (1 to 4 here), as in the top's 20-subport workload,
+  // so a partition flushes 294 / 2.65 / 8 = 14 stripes a kcycle: 55 flush
+  // reads (14 zero), 55 flush writes and 14 parity map writes, against 37
+  // data map writes. The egress reads as fast as the port writes, one word in
+  // eight on this partition (110 a kcycle), and one read in eight of them is
+  // rebuilt, as it would be for the pages of one failed bank.
+  localparam int BUS_BEATS_PER_KCYCLE = 882;
+
+  typedef struct {
+    int slot;
+    int row;
+    int pages;
+    int beat;
+    int flush_word;
+  } stripe_t;
+
+  int workload_writes = 0;
+  int workload_updates = 0;
+  int workload_reads = 0;
+
+  function automatic int stripe_pages();
+    int pick = $urandom_range(99);
+    if (pick < 20) return 1;
+    if (pick < 45) return 2;
+    if (pick < 70) return 3;
+    return 4;
+  endfunction
+
+  task automatic run_workload(int count);
+    bank_command_t command;
+    stripe_t parity;
+    stripe_t flushing[$];
+    int next_slot = 0;
+    int next_row = 0;
+    int page_row = 0;
+    int page_beat = 0;
+    int beat_credit = 0;
+    int read_credit = 0;
+    int bus_reads = 0;
+    int own_reads = 0;
+    int beat_choice = 0;
+    int start;
+    bit memory_busy;
+    bit rebuild_cycle;
+    bit flush_loaded = 0;
+    int flush_row = 0;
+    int flush_word = 0;
+    bit flush_last = 0;
+
+    progress($sformatf("workload, %0d beats a kcycle on the bus, %0d cycles", BUS_BEATS_PER_KCYCLE, count));
+    parity = '{slot: 0, row: 0, pages: stripe_pages(), beat: 0, flush_word: 0};
+    next_slot = 1;
+    next_row = 1;
+    page_row = next_row++;
+    start = cycle;
+    $display("FIGURE workload_start_ns %0d", int'($realtime));
+
+    repeat (count) begin
+      command = idle_command();
+      command.wr_data = random_data();
+      command.wr_map = 17'($urandom);
+      command.fw_members = 8'($urandom);
+      memory_busy = 0;
+      rebuild_cycle = 0;
+
+      // read word on the egress bus, one in eight to this partition
+      read_credit += BUS_BEATS_PER_KCYCLE;
+      if (read_credit >= 1000) begin
+        read_credit -= 1000;
+        command.rd_valid = 1;
+        command.rd_row = 6'($urandom);
+        command.rd_word = 2'($urandom);
+        if (bus_reads % 8 == bank_id) begin
+          own_reads++;
+          if (own_reads % 8 == 0) begin
+            command.rd_rebuild = 1;
+            command.rd_mask = 8'hFF & ~8'(1 << ((bank_id + 1 + $urandom_range(6)) % 8));
+            rebuild_cycle = 1;
+          end else begin
+            command.rd_mask = 8'(1 << bank_id);
+          end
+          memory_busy = 1;
+          workload_reads++;
+        end else begin
+          command.rd_mask = 8'(1 << (bus_reads % 8));
+        end
+        bus_reads++;
+      end
+
+      // flush write of the loaded word
+      if (!rebuild_cycle && !memory_busy && flush_loaded && cycle >= flush_read_cycle + 2) begin
+        command.fw_valid = 1;
+        command.fw_row = 6'(flush_row);
+        command.fw_word = 2'(flush_word);
+        command.fw_map_valid = flush_last;
+        flush_loaded = 0;
+        flush_pending = 0;
+        memory_busy = 1;
+      end
+
+      // beat on the write bus: its data bank and its parity bank
+      beat_credit += BUS_BEATS_PER_KCYCLE;
+      if (!rebuild_cycle && beat_credit >= 1000) begin
+        int kind = beat_choice % 8;
+        if (kind == 0) begin
+          // a beat of this partition's open stripe
+          command.wr_valid = 1;
+          command.wr_bank = 3'(other_bank());
+          command.wr_row = 6'($urandom);
+          command.wr_word = 2'(parity.beat % 3);
+          command.upd_valid = 1;
+          command.upd_bank = 3'(bank_id);
+          command.upd_entry = ACC_ENTRY_BITS'(4 * parity.slot + parity.beat % 3);
+          command.upd_first = parity.beat < 3;
+          parity.beat++;
+          workload_updates++;
+          if (parity.beat == 3 * parity.pages) begin
+            flushing.push_back(parity);
+            parity = '{slot: next_slot, row: next_row, pages: stripe_pages(), beat: 0, flush_word: 0};
+            next_slot = (next_slot + 1) % SLOTS;
+            next_row = (next_row + 1) % ROWS;
+          end
+        end else if (kind == 1) begin
+          // a beat of a data page in this partition, when its memory is free
+          if (!memory_busy) begin
+            command.wr_valid = 1;
+            command.wr_bank = 3'(bank_id);
+            command.wr_row = 6'(page_row);
+            command.wr_word = 2'(page_beat);
+            command.wr_map_valid = page_beat == 2;
+            command.wr_map[1:0] = 2'd2;
+            command.upd_valid = 1;
+            command.upd_bank = 3'(other_bank());
+            command.upd_first = 1'($urandom);
+            command.upd_entry = random_entry();
+            memory_busy = 1;
+            workload_writes++;
+            page_beat++;
+            if (page_beat == 3) begin
+              page_beat = 0;
+              page_row = next_row;
+              next_row = (next_row + 1) % ROWS;
+            end
+          end
+        end else begin
+          command.wr_valid = 1;
+          command.wr_bank = 3'(other_bank());
+          command.wr_row = 6'($urandom);
+          command.wr_word = 2'($urandom);
+          command.wr_map_valid = $urandom_range(2) == 0;
+          command.upd_valid = 1;
+          command.upd_bank = 3'(other_bank());
+          command.upd_first = 1'($urandom);
+          command.upd_entry = random_entry();
+        end
+        if (command.wr_valid) begin
+          beat_credit -= 1000;
+          beat_choice++;
+        end
+      end
+
+      // flush read of the oldest closed stripe, when the accumulator port is free
+      if (!rebuild_cycle && !command.upd_valid | command.upd_bank != 3'(bank_id)) begin
+        if (flushing.size() > 0 && !flush_loaded && !(command.fw_valid)) begin
+          command.fl_valid = 1;
+          command.fl_entry = ACC_ENTRY_BITS'(4 * flushing[0].slot + flushing[0].flush_word);
+          command.fl_zero = flushing[0].flush_word == 3;
+          flush_row = flushing[0].row;
+          flush_word = flushing[0].flush_word;
+          flush_last = flushing[0].flush_word == 3;
+          flush_loaded = 1;
+          flush_pending = 1;
+          flush_read_cycle = cycle;
+          flushing[0].flush_word++;
+          if (flushing[0].flush_word == 4) void'(flushing.pop_front());
+        end
+      end
+
+      run_cycle(command, 0);
+    end
+
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    $display("FIGURE cycles %0d", cycle - start);
+    $display("FIGURE write_beats_per_kcycle %0d", workload_writes * 1000 / (cycle - start));
+    progress($sformatf("workload: %0d data writes, %0d updates, %0d reads of this partition in %0d cycles",
+                       workload_writes, workload_updates, workload_reads, cycle - start));
   endtask
 
   // Clock and watchdog
@@ -638,6 +975,7 @@ module ibw_bank_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", random_cycles));
+    void'($value$plusargs("workload_cycles=%d", workload_cycles));
     void'($urandom(seed));
     bank_id = test_name == "errors" ? 6 : (3 * seed + 2) % 8;
     void'($value$plusargs("bank=%d", bank_id));
@@ -645,13 +983,22 @@ module ibw_bank_tb;
     model = new(bank_id);
     progress($sformatf("test %s, seed %0d, bank %0d, clk_core %.3f ns", test_name, seed, bank_id, period_ns));
 
-    // Reset at the start
-    rst_core_n = 0;
+    // Reset from a random state, judging outputs only once the reset has acted
     drive(idle_command());
-    repeat (8) run_cycle(idle_command(), 1);
+    rst_core_n = 1;
+    scramble(40);
+    check_from = cycle + 2;
+    core_reset(0);
+    first_access();
     fill();
 
     case (test_name)
+      "workload": begin
+        run_workload(workload_cycles);
+      end
+      "reset": begin
+        reset_runs();
+      end
       "random": begin
         run_random(random_cycles / 2);
         reset_mid_run(seed % 3);
@@ -659,8 +1006,12 @@ module ibw_bank_tb;
       end
       "errors": begin
         memory_errors();
+        memory_double_sweep();
         accumulator_errors();
+        accumulator_double_sweep();
+        refill();
         poison_cases();
+        poison_every_slot();
         reset_mid_run(0);
         poison_after_reset();
         refill();
