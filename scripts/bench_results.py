@@ -74,6 +74,85 @@ def parse_log(path):
     return figures
 
 
+PARTITION_COUNTS = re.compile(
+    r"(?P<reads>\d+) reads \((?P<rebuilt>\d+) rebuilt, (?P<zeroed>\d+) zeroed, (?P<corrected>\d+) corrected, "
+    r"(?P<uncorrectable>\d+) uncorrectable, (?P<poisoned>\d+) poisoned\), (?P<writes>\d+) writes "
+    r"\((?P<write_errors>\d+) injected, (?P<maps>\d+) map entries\), (?P<updates>\d+) updates "
+    r"\((?P<first>\d+) first, (?P<update_errors>\d+) injected\), (?P<flush_reads>\d+) flush reads "
+    r"\((?P<zero>\d+) zero\), (?P<flush_writes>\d+) flush writes \((?P<parity_maps>\d+) parity maps, "
+    r"(?P<parity_poisoned>\d+) poisoned\), accumulator (?P<acc_corrected>\d+) corrected and "
+    r"(?P<acc_uncorrectable>\d+) uncorrectable, (?P<dropped>\d+) commands dropped in (?P<resets>\d+) resets$")
+PARTITION_COMPARED = re.compile(r"(?P<compared>\d+) cycles compared, (?P<errors>\d+) errors$")
+
+
+def parse_partition_log(path):
+    """Counts of one partition-level bench run, from its closing lines"""
+    if not os.path.isfile(path):
+        raise LogError(f"{path}: no such log")
+    figures = {}
+    verdict = None
+    with open(path, errors="replace") as log:
+        for line in log:
+            line = line.strip()
+            for pattern in (PARTITION_COUNTS, PARTITION_COMPARED):
+                match = pattern.search(line)
+                if match:
+                    if any(key in figures for key in match.groupdict()):
+                        raise LogError(f"{path}: more than one line of counts")
+                    figures.update({key: int(value) for key, value in match.groupdict().items()})
+            if line.startswith("BENCH PASS") or line.startswith("BENCH FAIL"):
+                verdict = line.split()[1]
+    if "reads" not in figures or "compared" not in figures:
+        raise LogError(f"{path}: no line of counts")
+    if verdict is None:
+        raise LogError(f"{path}: no BENCH verdict")
+    if verdict == "PASS" and figures["errors"] != 0:
+        raise LogError(f"{path}: BENCH PASS with {figures['errors']} errors")
+    figures["verdict"] = verdict
+    return figures
+
+
+def partition_cells(figures):
+    if figures is None:
+        return ["not run"] * 6
+    return [
+        figures["verdict"],
+        str(figures["compared"]),
+        f"{figures['reads']} ({figures['rebuilt']})",
+        f"{figures['writes']} / {figures['updates']} / {figures['flush_writes']}",
+        f"{figures['write_errors']} / {figures['update_errors']}",
+        f"{figures['corrected']} / {figures['uncorrectable']} / {figures['acc_corrected']} / "
+        f"{figures['acc_uncorrectable']}",
+    ]
+
+
+PARTITION_HEADERS = [
+    "Result",
+    "Cycles compared",
+    "Reads (rebuilt)",
+    "Writes / updates / flush writes",
+    "Errors injected, memory / accumulator",
+    "Flagged corrected / uncorrectable, read / accumulator",
+]
+
+
+def partition_table(runs, rtl, gate):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    header = ["Run"]
+    for name in PARTITION_HEADERS:
+        header += [f"{name}, RTL", f"{name}, netlist"]
+    rows = [header]
+    for run in runs:
+        row = [f"``{run}``"]
+        for rtl_cell, gate_cell in zip(partition_cells(rtl[run]), partition_cells(gate.get(run))):
+            row += [rtl_cell, gate_cell]
+        rows.append(row)
+    for row in rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines
+
+
 def latency_text(figures, kind):
     low = figures[f"{kind}_latency_min"]
     high = figures[f"{kind}_latency_max"]
@@ -163,22 +242,21 @@ def main():
     parser.add_argument("--rtl", default="build/bench/{run}.log",
                         help="RTL bench log of each run, {run} standing for its name (default %(default)s)")
     parser.add_argument("--gate-top", help="gate simulation log of each run of the top")
-    parser.add_argument("--gate-bank", help="gate simulation log of each run with the partition's netlist in place")
+    parser.add_argument("--rtl-bank", default="build/signoff/ibw_bank/bench/run.{run}.log",
+                        help="RTL log of each run of the partition-level bench (default %(default)s)")
+    parser.add_argument("--gate-bank", help="gate simulation log of each run of the partition-level bench")
     parser.add_argument("--out", default="runs/bench_results.rst")
     args = parser.parse_args()
 
-    levels = [
-        ("ibw_top", "design.json", args.gate_top),
-        ("ibw_bank", "designs/ibw_bank.json", args.gate_bank),
-    ]
-    text = []
     try:
-        for level, design_file, gate_pattern in levels:
-            runs = bench_runs(design_file)
-            print(f"bench_results: {level}: {len(runs)} runs")
-            rtl = read_logs(runs, args.rtl)
-            gate = read_logs(runs, gate_pattern) if gate_pattern else {}
-            text.append((level, design_file, runs, rtl, gate, gate_pattern))
+        top_runs = bench_runs("design.json")
+        print(f"bench_results: ibw_top: {len(top_runs)} runs")
+        top_rtl = read_logs(top_runs, args.rtl)
+        top_gate = read_logs(top_runs, args.gate_top) if args.gate_top else {}
+        bank_runs = bench_runs("designs/ibw_bank.json")
+        print(f"bench_results: ibw_bank: {len(bank_runs)} runs")
+        bank_rtl = {run: parse_partition_log(args.rtl_bank.format(run=run)) for run in bank_runs}
+        bank_gate = {run: parse_partition_log(args.gate_bank.format(run=run)) for run in bank_runs} if args.gate_bank else {}
     except (LogError, OSError, KeyError, ValueError) as error:
         print(f"bench_results: FAIL: {error}", file=sys.stderr)
         return 1
@@ -187,7 +265,8 @@ def main():
     out = ["Bench results", "=============", ""]
     out += paragraph(
         "Each run of the top-level testbench checks the design against the reference model and ends with a "
-        "``SUMMARY`` line of figures. This page was generated from those lines by::")
+        "``SUMMARY`` line of figures, and each run of the partition-level testbench ends with a line of counts. "
+        "This page was generated from those lines by::")
     out += ["", f"    {command}", ""]
     out += paragraph(
         f"It read the bench logs of {commit_text()}. The RTL columns come from Verilator. The netlist columns "
@@ -202,17 +281,22 @@ def main():
         "are the words that the design counted as corrected or uncorrectable, as read from its counters, "
         "which the bench compares with the model. A stored error is counted at each read of it.")
     out.append("")
-    for level, design_file, runs, rtl, gate, gate_pattern in text:
-        title = f"``{level}`` runs"
-        out += [title, "-" * len(title), ""]
-        if level == "ibw_bank":
-            out += paragraph("These are the runs of the top-level testbench with the partition in place. At RTL they "
-                             "are the top's runs, since the partition is simulated from the same RTL.")
-            out.append("")
-        if not gate_pattern:
-            out += ["**Netlist columns: not run.** No gate simulation log was given for this level.", ""]
-        out += table(runs, rtl, gate, "netlist")
-        out.append("")
+    out += ["``ibw_top`` runs", "----------------", ""]
+    if not args.gate_top:
+        out += ["**Netlist columns: not run.** No gate simulation log was given for this level.", ""]
+    out += table(top_runs, top_rtl, top_gate, "netlist")
+    out.append("")
+    out += ["``ibw_bank`` runs", "-----------------", ""]
+    out += paragraph(
+        "These are the runs of the partition-level testbench, the partition's design bench, which compares "
+        "every output with its cycle model in every cycle once the first reset has acted. Each run ends with a "
+        "line of counts, from which the columns come. Reads in parentheses are rebuilt reads. Flagged counts "
+        "are the returns that the partition flagged, each one checked against the model.")
+    out.append("")
+    if not args.gate_bank:
+        out += ["**Netlist columns: not run.** No gate simulation log was given for this level.", ""]
+    out += partition_table(bank_runs, bank_rtl, bank_gate)
+    out.append("")
     with open(args.out, "w") as result:
         result.write("\n".join(out))
     print(f"bench_results: wrote {args.out}")
