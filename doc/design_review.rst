@@ -164,8 +164,9 @@ Second review
 Closure findings
 ----------------
 
-Sign-off of the first full layouts found these cases in the flow and the
-testbench. The RTL was not changed.
+Sign-off of the first full layouts and the release runs found these cases
+in the flow, the testbenches and the specification. The RTL was not
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +225,34 @@ testbench. The RTL was not changed.
      - test
      - New bench runs and a second slot-reuse case.
      - ``lru``, ``hold``, ``rows``, ``ecc``; sign-off's mutants check
+   * - C7
+     - At a release only the design's own bench counts, and the
+       partition's was the top-level testbench with the partition in
+       place. It caught 24 of 30 drawn mutants, because the read unit's
+       second decode hides the partition's correction from the top's
+       ports.
+     - release
+     - The partition-level testbench is the partition's design bench, with
+       a workload run for power, minimum-length resets in mid-traffic and
+       double errors one bit from every column.
+     - the partition's ``--release`` run (``runs/release.rst``,
+       ``runs/bench_partition.rst``)
+   * - C8
+     - The stripe map's subport, parity bank, member, page and byte fields
+       are written and never read, so a mutant of the member field
+       survives, and no port can read the record that the requirements
+       describe.
+     - specification
+     - The map entry table states which fields the design reads. The RTL
+       stays as it is, and the README lists the record as open.
+     - survivor 13 of the partition's mutants check
+       (``runs/bench_partition.rst``)
+   * - C9
+     - The scan stitch walked up the clock tree through buffers and
+       inverters but stopped at a clock inverter (``CKINV``), where the
+       floorplan check follows through it. No clock tree of this design
+       holds one, so no chain was affected.
+     - scan
+     - The stitch treats ``CKINV`` cells as it treats buffers.
+     - rebuild equal to C4 byte for byte (``runs/flow_scripts.rst``),
+       ``make check-floorplan``, ``make scan-shift``

@@ -87,6 +87,15 @@ placed cells, 182,410 in all. The top lost about 27,000 of them once the
 router's crosstalk buffers were turned off and the scan chains were
 stitched by clock leaf. Placed counts at 8 and 32 were not made.
 
+The planned size of the design is therefore about 13,200 placed cells a
+partition and 52,300 at the top, 158,000 in all, with 88 macros, at
+``OPEN_STRIPES`` = 16. It replaces the requirements' estimate of about
+21,000 cells a partition, 17,000 at the top and 185,000 placed in all. The
+split between the levels differs from the estimate, since the top holds
+three times the cells estimated for it and a partition two thirds. A value
+of 32 would bring the total nearer the estimate, but it adds five macros a
+partition, 128 in all against the 88 planned.
+
 Units
 -----
 
