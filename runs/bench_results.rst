@@ -2,11 +2,12 @@ Bench results
 =============
 
 Each run of the top-level testbench checks the design against the reference model and ends with a
-``SUMMARY`` line of figures. This page was generated from those lines by::
+``SUMMARY`` line of figures, and each run of the partition-level testbench ends with a line of
+counts. This page was generated from those lines by::
 
-    python3 scripts/bench_results.py --rtl build/signoff/ibw_top/bench/run.{run}.log --gate-top build/signoff/ibw_top/gatesim/final/run.{run}.seed1.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
+    python3 scripts/bench_results.py --rtl build/signoff/ibw_top/bench/run.{run}.log --gate-top build/signoff/ibw_top/gatesim/final/run.{run}.seed1.log --rtl-bank build/signoff/ibw_bank/bench/run.{run}.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
 
-It read the bench logs of commit 38a8cad. The RTL columns come from Verilator. The netlist columns
+It read the bench logs of commit 7d68e92. The RTL columns come from Verilator. The netlist columns
 come from the gate simulation logs given with ``--gate-top`` and ``--gate-bank``, and read "not run"
 where none were given.
 
@@ -222,8 +223,10 @@ which the bench compares with the model. A stored error is counted at each read 
 ``ibw_bank`` runs
 -----------------
 
-These are the runs of the top-level testbench with the partition in place. At RTL they are the top's
-runs, since the partition is simulated from the same RTL.
+These are the runs of the partition-level testbench, the partition's design bench, which compares
+every output with its cycle model in every cycle once the first reset has acted. Each run ends with
+a line of counts, from which the columns come. Reads in parentheses are rebuilt reads. Flagged
+counts are the returns that the partition flagged, each one checked against the model.
 
 .. list-table::
    :header-rows: 1
@@ -231,195 +234,78 @@ runs, since the partition is simulated from the same RTL.
    * - Run
      - Result, RTL
      - Result, netlist
-     - Idle read latency, normal / rebuilt (cycles), RTL
-     - Idle read latency, normal / rebuilt (cycles), netlist
-     - Equal to the model's, RTL
-     - Equal to the model's, netlist
-     - Beats a kcycle, write / read, RTL
-     - Beats a kcycle, write / read, netlist
-     - Packets / pages / stripes, RTL
-     - Packets / pages / stripes, netlist
-     - Rebuilt pages, RTL
-     - Rebuilt pages, netlist
-     - Errors injected / counted, RTL
-     - Errors injected / counted, netlist
+     - Cycles compared, RTL
+     - Cycles compared, netlist
+     - Reads (rebuilt), RTL
+     - Reads (rebuilt), netlist
+     - Writes / updates / flush writes, RTL
+     - Writes / updates / flush writes, netlist
+     - Errors injected, memory / accumulator, RTL
+     - Errors injected, memory / accumulator, netlist
+     - Flagged corrected / uncorrectable, read / accumulator, RTL
+     - Flagged corrected / uncorrectable, read / accumulator, netlist
    * - ``test=workload``
      - PASS
      - PASS
-     - none / none
-     - none / none
-     - no idle reads
-     - no idle reads
-     - 1000 / 1000
-     - 1000 / 1000
-     - 3340 / 3340 / 1261
-     - 3340 / 3340 / 1261
-     - 0
-     - 0
+     - 10355
+     - 10355
+     - 1104 (137)
+     - 1104 (137)
+     - 1360 / 1168 / 585
+     - 1360 / 1168 / 585
      - 0 / 0
      - 0 / 0
-   * - ``test=latency``
+     - 0 / 0 / 0 / 0
+     - 0 / 0 / 0 / 0
+   * - ``test=random,seed=1``
      - PASS
      - PASS
-     - 9 / 9
-     - 9 / 9
-     - yes (9)
-     - yes (9)
-     - 57 / 76
-     - 57 / 76
-     - 6 / 20 / 3
-     - 6 / 20 / 3
-     - 4
-     - 4
-     - 0 / 0
-     - 0 / 0
-   * - ``test=mixed``
+     - 6402
+     - 6402
+     - 2617 (1324)
+     - 2617 (1324)
+     - 2036 / 3610 / 678
+     - 2036 / 3610 / 678
+     - 341 / 0
+     - 341 / 0
+     - 200 / 55 / 0 / 0
+     - 200 / 55 / 0 / 0
+   * - ``test=random,seed=2``
      - PASS
      - PASS
-     - 9 / 9
-     - 9 / 9
-     - yes (9)
-     - yes (9)
-     - 615 / 683
-     - 615 / 683
-     - 130 / 2467 / 429
-     - 130 / 2467 / 429
-     - 27
-     - 27
-     - 3 / 3
-     - 3 / 3
-   * - ``test=ecc``
+     - 6403
+     - 6403
+     - 2662 (1280)
+     - 2662 (1280)
+     - 2066 / 3619 / 665
+     - 2066 / 3619 / 665
+     - 357 / 0
+     - 357 / 0
+     - 190 / 54 / 0 / 0
+     - 190 / 54 / 0 / 0
+   * - ``test=errors``
      - PASS
      - PASS
-     - 9 / 9
-     - 9 / 9
-     - yes (9)
-     - yes (9)
-     - 459 / 467
-     - 459 / 467
-     - 1090 / 6346 / 477
-     - 1090 / 6346 / 477
-     - 41
-     - 41
-     - 879 / 986
-     - 879 / 986
-   * - ``test=full``
+     - 17648
+     - 17648
+     - 5282 (204)
+     - 5282 (204)
+     - 2973 / 3200 / 2581
+     - 2973 / 3200 / 2581
+     - 2580 / 2500
+     - 2580 / 2500
+     - 297 / 4475 / 288 / 2245
+     - 297 / 4475 / 288 / 2245
+   * - ``test=reset,seed=3``
      - PASS
      - PASS
-     - none / none
-     - none / none
-     - no idle reads
-     - no idle reads
-     - 585 / 616
-     - 585 / 616
-     - 905 / 3160 / 480
-     - 905 / 3160 / 480
-     - 0
-     - 0
-     - 0 / 0
-     - 0 / 0
-   * - ``test=ctrl``
-     - PASS
-     - PASS
-     - 9 / none
-     - 9 / none
-     - yes (9)
-     - yes (9)
-     - 334 / 381
-     - 334 / 381
-     - 308 / 982 / 207
-     - 308 / 982 / 207
-     - 0
-     - 0
-     - 0 / 0
-     - 0 / 0
-   * - ``test=reset_rx``
-     - PASS
-     - PASS
-     - none / none
-     - none / none
-     - no idle reads
-     - no idle reads
-     - 576 / 646
-     - 576 / 646
-     - 745 / 3713 / 789
-     - 745 / 3713 / 789
-     - 12
-     - 12
-     - 0 / 0
-     - 0 / 0
-   * - ``test=reset_core``
-     - PASS
-     - PASS
-     - none / none
-     - none / none
-     - no idle reads
-     - no idle reads
-     - 608 / 512
-     - 608 / 512
-     - 714 / 3549 / 663
-     - 714 / 3549 / 663
-     - 0
-     - 0
-     - 0 / 0
-     - 0 / 0
-   * - ``test=reset_both``
-     - PASS
-     - PASS
-     - none / none
-     - none / none
-     - no idle reads
-     - no idle reads
-     - 619 / 517
-     - 619 / 517
-     - 1116 / 5420 / 1002
-     - 1116 / 5420 / 1002
-     - 0
-     - 0
-     - 0 / 0
-     - 0 / 0
-   * - ``test=review``
-     - PASS
-     - PASS
-     - 9 / 9
-     - 9 / 9
-     - yes (9)
-     - yes (9)
-     - 231 / 411
-     - 231 / 411
-     - 1023 / 2915 / 736
-     - 1023 / 2915 / 736
-     - 124
-     - 124
-     - 0 / 0
-     - 0 / 0
-   * - ``test=stress,seed=1``
-     - PASS
-     - PASS
-     - none / none
-     - none / none
-     - no idle reads
-     - no idle reads
-     - 405 / 454
-     - 405 / 454
-     - 851 / 3398 / 682
-     - 851 / 3398 / 682
-     - 20
-     - 20
-     - 0 / 0
-     - 0 / 0
-   * - ``test=stress,seed=2``
-     - PASS
-     - PASS
-     - none / none
-     - none / none
-     - no idle reads
-     - no idle reads
-     - 497 / 554
-     - 497 / 554
-     - 517 / 4230 / 728
-     - 517 / 4230 / 728
-     - 20
-     - 20
-     - 0 / 0
-     - 0 / 0
+     - 2839
+     - 2839
+     - 1017 (502)
+     - 1017 (502)
+     - 874 / 1284 / 250
+     - 874 / 1284 / 250
+     - 113 / 0
+     - 113 / 0
+     - 35 / 11 / 0 / 0
+     - 35 / 11 / 0 / 0
