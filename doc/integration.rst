@@ -263,16 +263,17 @@ straps 1.6 um wide, three under each bump column of their rail.
      - Power
      - Source
    * - ``ibw_bank``, each
-     - 39.05 mW, of which 34.58 mW in the SRAMs at the requirements'
+     - 39.33 mW, of which 34.58 mW in the SRAMs at the requirements'
        figures
-     - whole sign-off run of C4, typical corner, activity of the
-       testbench's workload run
+     - whole sign-off run S3, typical corner, activity of the partition
+       bench's workload run
    * - ``ibw_top``, its own cells
      - 30.9 mW
-     - the same, 343.3 mW in all less the eight partitions
+     - the same, 345.5 mW in all less the eight partitions
    * - ``ibw_top``, in all
-     - 343.3 mW
-     - whole sign-off run of C4, typical corner
+     - 345.5 mW
+     - whole sign-off run S3, typical corner, the top's workload run for
+       its own cells and the partition's run for each partition
 
 The 2% static drop that the requirements allow on each rail is shared
 between the levels, because the partition's grid hangs from the top's and
@@ -289,21 +290,22 @@ drop in the package and in the chip's bumps lies outside the 2%.
    * - ``ibw_bank``
      - 0.5%
      - 3.5 mV
-     - VDD 0.29% (2.06 mV), VSS 0.22% (1.53 mV), run C4
+     - VDD 0.29% (2.06 mV), VSS 0.23% (1.57 mV), run S3
    * - ``ibw_top``
      - 1.5%
      - 10.5 mV
-     - VDD 1.30% (9.07 mV), VSS 1.37% (9.62 mV), run C4
+     - VDD 1.31% (9.13 mV), VSS 1.38% (9.69 mV), run S3
    * - both
      - 2%
      - 14 mV
-     - VDD 1.59%, VSS 1.59%
+     - VDD 1.60%, VSS 1.61%, run S3
 
 These are the typical corner's figures, which sign-off judges. At the slow
-corner (0.63 V) the top reads 1.60% on VDD and 1.70% on VSS and the
-partition 0.29% and 0.21%, 1.89% and 1.91% together; at the fast corner
-the sums are 1.38% and 1.37% (``make corner-reports``, run C4). Those runs
-count each partition with its own run's typical power.
+corner (0.63 V) the top reads 1.61% on VDD and 1.71% on VSS and the
+partition 0.30% and 0.22%, 1.91% and 1.93% together. At the fast corner
+the sums are 1.38% and 1.39% (power and IR runs at SS and FF on the build
+of run S3). Those runs count each partition with its own run's typical
+power.
 
 The top expects one bump array for each rail at a 40 um pitch, with the
 rails' columns 20 um apart. Each pad is 16 um across and sits over three
@@ -514,9 +516,10 @@ test links with the static timing analyzer only.
 Open items
 ----------
 
-Both levels pass their whole sign-off run on the layouts of run C4.
+Both levels pass their whole sign-off run S3 on the layouts of run C4,
+which a build from an empty folder reproduces byte for byte.
 
-* Release 1.0 is not named; the README gives the items that stop it.
+* The README's Release section gives the state of release 1.0.
 * The slow-max and fast-min SPEF are one extraction, since the kit's
   extraction rules hold one model.
 * The east end column can be narrowed from 20 um to 12 um, which would

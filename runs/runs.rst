@@ -319,3 +319,69 @@ record, where it decided something, is named in the last column.
      -
      -
      - sign-off report excerpts
+   * - F1
+     - 1559e6f
+     - both
+     - flow-script rebuild from an empty folder, ECO DEF, netlist and SPEF equal to C4's
+     - +30.7 / +25.6 (flow)
+     - 0
+     - +20.7 / +12.8 (flow)
+     -
+     -
+     -
+     - flow scripts
+   * - B3
+     - a0b4d1b
+     - ``ibw_bank``
+     - partition bench as design bench, release run on C4 (FAIL on the record of the old bench's figures alone; mutants 28 of 30, 20 of 20)
+     - +33.7
+     - 0
+     - +19.4
+     -
+     - 0
+     - 1,777
+     - partition bench
+   * - S3
+     - a0b4d1b
+     - ``ibw_bank``
+     - one clean make signoff, whole sign-off (PASS, 28 checks), layouts equal to C4's
+     - +33.7
+     - 0
+     - +19.4
+     - 70 over reserve
+     - 0
+     - 1,777
+     - release runs
+   * - S3
+     - a0b4d1b
+     - ``ibw_top``
+     - the same make signoff, whole sign-off (PASS, 29 checks), then the own checks (PASS)
+     - +25.7
+     - 0
+     - +12.1
+     - 77 over reserve
+     - 0
+     - 8,682
+     - release runs
+   * - K2
+     - a0b4d1b
+     - both
+     - power and IR only at SS and FF on the S3 build (top SS drop 1.61% / 1.71%, over its share)
+     -
+     -
+     -
+     -
+     -
+     -
+     - sign-off report excerpts
+   * - L3
+     - 7d68e92
+     - ``ibw_bank``
+     - release run on the S3 build (PASS, 29 checks)
+     - +33.7
+     - 0
+     - +19.4
+     -
+     - 0
+     - 1,777
+     - release runs
