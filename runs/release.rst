@@ -1,6 +1,51 @@
 Release runs
 ============
 
+Runs on the S3 build
+--------------------
+
+Run S3 is one ``make signoff`` from a clean checkout at a0b4d1b with an
+empty build folder. It rebuilt both levels to ECO DEF, netlist and SPEF
+equal to C4's, and both whole sign-off runs ended SIGNOFF PASS (28 and 29
+checks), followed by the own checks, which passed. The release runs used a
+checkout at 7d68e92, which adds only the figures that S3 recorded in
+``runs/signoff.csv``, on the same build folder, each with an output folder
+of its own.
+
+``signoff run signoff/ibw_bank.toml --release -j 6`` (run L3) ended SIGNOFF
+PASS with 29 checks passed. The partition-level testbench is now the
+partition's design bench (``runs/bench_partition.rst``), and it alone
+meets the mutation bar::
+
+    PASS  mutants      2 of 2 items passed, 259 s
+            note: survivor 3 (all): rtl/ibw_rf_64x64.sv:12: g_acc_set[0].g_acc_lane[0].u_acc.clk inverted at pin wclk of g_acc_set[0].u_acc_check.u_macro
+            note: survivor 13 (all): rtl/ibw_bank.sv:113: fw_members_e0[3] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 8)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ibw_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That is 28 of 30 and 20 of 20 caught. Neither survivor can be seen at the
+partition's ports (``runs/bench_partition.rst``). Coverage is 100% of
+lines and of branches, gate simulation passed on the synthesized and the
+final netlist, and power over the workload window is 39.33 mW.
+
+``signoff run signoff/ibw_top.toml --release -j 8`` (run L4) on the same
+build ended SIGNOFF PASS with 30 checks passed::
+
+    PASS  mutants      2 of 2 items passed, 2083 s
+            note: survivor 30 (all): rtl/ibw_alloc.sv:900: u_alloc.fw_grant[1] inverted in 'end else if (seq_start[b]) begin', in the logic of u_alloc.seq_write_wait
+            note: survivor 32 (all): rtl/ibw_alloc.sv:879: bit 0 of a constant inverted in 'seq_members[b]', in the logic of u_alloc.fw_members (Yosys's $memrd_v2, pin ADDR, bit 0 of 3)
+    PASS  drc          3 of 3 items passed, 2326 s
+    SIGNOFF PASS ibw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its mutants check caught 28 of 30 and 20 of 20 with the top-level bench,
+and its levels check read the partition's whole run of S3, which passed.
+Setup +25.7 ps, hold +12.1 ps and 345.5 mW are S3's figures, as the layouts
+are the same. With both release runs passing, release 1.0 is named at
+7d68e92 in the README.
+
+Runs on C4
+----------
+
 ``signoff run signoff/ibw_bank.toml --release -j 6`` on the layouts of run
 C4 (checkout at 38a8cad, output kept apart from the sign-off folder) ended
 SIGNOFF FAIL with 28 checks passed and one failed::

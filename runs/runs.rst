@@ -385,3 +385,14 @@ record, where it decided something, is named in the last column.
      - 0
      - 1,777
      - release runs
+   * - L4
+     - 7d68e92
+     - ``ibw_top``
+     - release run on the S3 build (PASS, 30 checks)
+     - +25.7
+     - 0
+     - +12.1
+     -
+     - 0
+     - 8,682
+     - release runs
