@@ -136,23 +136,6 @@ PARTITION_HEADERS = [
 ]
 
 
-def partition_table(runs, rtl, gate):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
-    header = ["Run"]
-    for name in PARTITION_HEADERS:
-        header += [f"{name}, RTL", f"{name}, netlist"]
-    rows = [header]
-    for run in runs:
-        row = [f"``{run}``"]
-        for rtl_cell, gate_cell in zip(partition_cells(rtl[run]), partition_cells(gate.get(run))):
-            row += [rtl_cell, gate_cell]
-        rows.append(row)
-    for row in rows:
-        lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
-    return lines
-
-
 def latency_text(figures, kind):
     low = figures[f"{kind}_latency_min"]
     high = figures[f"{kind}_latency_max"]
@@ -195,17 +178,16 @@ HEADERS = [
 ]
 
 
-def table(runs, rtl, gate, gate_label):
+def table(runs, rtl, gate, headers, run_cells):
+    """One list-table of runs, with an RTL and a netlist column for each header"""
     lines = [".. list-table::", "   :header-rows: 1", ""]
     header = ["Run"]
-    for name in HEADERS:
-        header += [f"{name}, RTL", f"{name}, {gate_label}"]
+    for name in headers:
+        header += [f"{name}, RTL", f"{name}, netlist"]
     rows = [header]
     for run in runs:
-        rtl_cells = cells(rtl[run])
-        gate_cells = cells(gate.get(run))
         row = [f"``{run}``"]
-        for rtl_cell, gate_cell in zip(rtl_cells, gate_cells):
+        for rtl_cell, gate_cell in zip(run_cells(rtl[run]), run_cells(gate.get(run))):
             row += [rtl_cell, gate_cell]
         rows.append(row)
     for row in rows:
@@ -223,8 +205,8 @@ def bench_runs(design_file):
         return [run_name(args) for args in json.load(design)["bench"]["plusargs"]]
 
 
-def read_logs(runs, pattern):
-    return {run: parse_log(pattern.format(run=run)) for run in runs}
+def read_logs(runs, pattern, parse=parse_log):
+    return {run: parse(pattern.format(run=run)) for run in runs}
 
 
 def commit_text():
@@ -255,8 +237,8 @@ def main():
         top_gate = read_logs(top_runs, args.gate_top) if args.gate_top else {}
         bank_runs = bench_runs("designs/ibw_bank.json")
         print(f"bench_results: ibw_bank: {len(bank_runs)} runs")
-        bank_rtl = {run: parse_partition_log(args.rtl_bank.format(run=run)) for run in bank_runs}
-        bank_gate = {run: parse_partition_log(args.gate_bank.format(run=run)) for run in bank_runs} if args.gate_bank else {}
+        bank_rtl = read_logs(bank_runs, args.rtl_bank, parse_partition_log)
+        bank_gate = read_logs(bank_runs, args.gate_bank, parse_partition_log) if args.gate_bank else {}
     except (LogError, OSError, KeyError, ValueError) as error:
         print(f"bench_results: FAIL: {error}", file=sys.stderr)
         return 1
@@ -284,7 +266,7 @@ def main():
     out += ["``ibw_top`` runs", "----------------", ""]
     if not args.gate_top:
         out += ["**Netlist columns: not run.** No gate simulation log was given for this level.", ""]
-    out += table(top_runs, top_rtl, top_gate, "netlist")
+    out += table(top_runs, top_rtl, top_gate, HEADERS, cells)
     out.append("")
     out += ["``ibw_bank`` runs", "-----------------", ""]
     out += paragraph(
@@ -295,7 +277,7 @@ def main():
     out.append("")
     if not args.gate_bank:
         out += ["**Netlist columns: not run.** No gate simulation log was given for this level.", ""]
-    out += partition_table(bank_runs, bank_rtl, bank_gate)
+    out += table(bank_runs, bank_rtl, bank_gate, PARTITION_HEADERS, partition_cells)
     out.append("")
     with open(args.out, "w") as result:
         result.write("\n".join(out))
