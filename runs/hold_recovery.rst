@@ -160,6 +160,13 @@ corner after the ECO, and the total is eight partitions and the top.
      - 2,288
      - 7,512
      - +26.5 / +17.8
+   * - H8
+     - e21926f and a delay stage on the request registers' clock leaves
+     - request registers clocked late
+     - 653
+     - 1,651
+     - 6,875
+     - +26.5 / +15.4
 
 The top's setup swung between +4.6 and +35.0 ps over rebuilds that changed
 nothing at the top, always on the same paths, from the ``rd_req_`` pins to
@@ -180,13 +187,29 @@ to 6. But the top's count rose to 2,288, mostly between the XOR and wire
 stages, and its setup fell to +17.8 ps, so the change was not kept. In H6
 the same pair holds 3 buffers and the XOR to wire stage about 280.
 
+H8 tried to give the ``rd_req_`` paths the rest of the top's setup aim by
+the clock. The 32 registers that capture the ``rd_`` inputs arrive about
+10 ps before the registers' mean at the slow corner, and the paths that
+they launch keep 108 ps or more, so the tree script put one delay stage
+ahead of the two leaves that held 28 of them (aim: 10 ps after the mean).
+Their required times moved 13 ps later, but the hold repair at the fast
+corner, whose minimum input delay of 0 also counts from the mean, then put
+a buffer on those paths, which costs about twice as much at the slow
+corner as the clock stage gave at the fast one. The ECO's setup fell from
++23.5 to +15.4 ps (``u_read.in_rebuild``), so the change was not kept. The
+input paths sit between the port budgets' setup and hold windows, and a
+clock shift only trades one for the other. H8's figures are the flow's, on
+a build of its own; it had no sign-off run.
+
 Results
 -------
 
 Run S4 is one ``make signoff`` from a clean checkout at b080700 with an
 empty build folder (see the runs table).
-Its layouts equal those of H6 byte for byte. ``make hold-kinds`` on its
-ECO databases, against release 1.0's tables:
+Its layouts equal those of H6 byte for byte. Run S5, one ``make
+signoff`` from a clean checkout at e21926f, gave the same counts (653 and
+1,712 in ``make hold-kinds``) and the same sign-off figures. ``make
+hold-kinds`` on S4's ECO databases, against release 1.0's tables:
 
 .. list-table:: Partition, by source and by sink
    :header-rows: 1
