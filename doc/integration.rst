@@ -8,9 +8,10 @@ ports is specified in the interface document. These notes give what you
 need to place, connect, power and test the block, and how to rebuild the
 views that you receive.
 
-Figures marked R4 and R5 come from the routed databases of the partition
-and the top in those runs (see the table of runs). They are replaced when
-the final layouts are run.
+Figures marked R4 and R5 come from the first routed databases of the
+partition and the top, and those marked S4 from the layouts of release 1.1
+(see the table of runs). Run S5, the release's own build from an empty
+folder, recorded the same sign-off figures as S4.
 
 Hand-off views
 --------------
@@ -89,7 +90,7 @@ Clocks and resets
 
    * - Pin
      - Function
-     - Place (R5)
+     - Place (S4)
    * - ``clk_core``
      - 1.0 GHz in ``func``, 100 MHz in ``shift``. Clocks everything but
        the write side of the input FIFO. Its tree runs up the centre
@@ -99,13 +100,13 @@ Clocks and resets
      - 781.25 MHz in ``func``, asynchronous to ``clk_core``, 100 MHz in
        ``shift``. Clocks the write side of the input FIFO and its
        synchronizers.
-     - west edge, y = 157.840 um, M6
+     - west edge, y = 158.700 um, M4
    * - ``rst_core_n``
      - core reset, asserted low, asynchronous assertion
-     - west edge, y = 177.516 um, M4
+     - west edge, y = 177.424 um, M6
    * - ``rst_rx_n``
      - MAC-side reset, asserted low, asynchronous assertion
-     - west edge, y = 158.864 um, M6
+     - west edge, y = 159.504 um, M6
 
 The constraints allow 30 ps of setup and 8 ps of hold uncertainty on each
 clock, which must cover the jitter that the chip's clocks bring. The port
@@ -147,13 +148,13 @@ pin next to it.
 
    * - Interface
      - Pins
-     - Edge and place (R5)
+     - Edge and place (S4)
      - Layers
      - Clock
      - Delay outside the block
    * - ``rx_``
      - 274
-     - west edge, y = 139.40 to 195.60 um
+     - west edge, y = 139.40 to 197.52 um
      - M4, M6
      - ``clk_rx``
      - 575 ps of 1,280, inputs and ``rx_ready``
@@ -165,7 +166,7 @@ pin next to it.
      -
    * - ``rd_``
      - 275
-     - east edge, y = 145.68 to 189.33 um
+     - east edge, y = 145.94 to 189.33 um
      - M4, M6
      - ``clk_core``
      - 650 ps of 1,000, inputs and outputs
@@ -177,7 +178,7 @@ pin next to it.
      - 400 ps of 1,000, outputs and ``st_ready``
    * - ``scan_``
      - 90
-     - south edge, x = 2.03 to 423.82 um
+     - south edge, x = 2.03 to 439.02 um
      - M5, M7
      - the chain's clock
      - a fifth of the period (200 ps for ``clk_core`` chains and 256 ps
@@ -314,16 +315,16 @@ straps 1.8 um wide, four under each bump column of their rail.
      - Power
      - Source
    * - ``ibw_bank``, each
-     - 39.33 mW, of which 34.58 mW in the SRAMs at the requirements'
-       figures
-     - whole sign-off run S3, typical corner, activity of the partition
+     - 39.07 mW, of which 4.57 mW in its standard cells and the rest in
+       the SRAMs at the requirements' figures
+     - whole sign-off run S4, typical corner, activity of the partition
        bench's workload run
    * - ``ibw_top``, its own cells
-     - 30.9 mW
-     - the same, 345.5 mW in all less the eight partitions
+     - 30.8 mW
+     - the same, 343.3 mW in all less the eight partitions
    * - ``ibw_top``, in all
-     - 345.5 mW
-     - whole sign-off run S3, typical corner, the top's workload run for
+     - 343.3 mW
+     - whole sign-off run S4, typical corner, the top's workload run for
        its own cells and the partition's run for each partition
 
 The 2% static drop that the requirements allow on each rail is shared
@@ -341,22 +342,22 @@ drop in the package and in the chip's bumps lies outside the 2%.
    * - ``ibw_bank``
      - 0.5%
      - 3.5 mV
-     - VDD 0.29% (2.06 mV), VSS 0.23% (1.57 mV), run S3
+     - VDD 0.25% (1.77 mV), VSS 0.24% (1.65 mV), run S4
    * - ``ibw_top``
      - 1.5%
      - 10.5 mV
-     - VDD 1.31% (9.13 mV), VSS 1.38% (9.69 mV), run S3
+     - VDD 0.80% (5.62 mV), VSS 0.47% (3.30 mV), run S4
    * - both
      - 2%
      - 14 mV
-     - VDD 1.60%, VSS 1.61%, run S3
+     - VDD 1.06%, VSS 0.71%, run S4
 
 These are the typical corner's figures, which sign-off judges. At the slow
-corner (0.63 V) the top reads 1.61% on VDD and 1.71% on VSS and the
-partition 0.30% and 0.22%, 1.91% and 1.93% together. At the fast corner
-the sums are 1.38% and 1.39% (power and IR runs at SS and FF on the build
-of run S3). Those runs count each partition with its own run's typical
-power.
+corner (0.63 V) the top reads 0.80% on VDD and 0.58% on VSS and the
+partition 0.25% and 0.24%, 1.05% and 0.82% together. At the fast corner
+the top reads 0.88% and 0.41%, and the sums are 1.15% and 0.67% (power and
+IR runs at SS and FF on the build of run S5, run K4). Those runs count
+each partition with its own run's typical power.
 
 The top expects one bump array for each rail at a 40 um pitch, with the
 rails' columns 20 um apart, so that every partition's centre line lies
@@ -446,11 +447,11 @@ M6.
 
 The chip can route no signal over the block. The top routes its signals on
 M2 to M7 over its whole core, and its M8 and M9 straps cover the core from
-edge to edge (R5: M8 from x = 5.0 to 445.1 um, M9 from y = 4.3 to
+nearly edge to edge (S4: M8 from x = 11.8 to 436.4 um, M9 from y = 4.3 to
 334.3 um). The abstract must therefore block M1 to M9 over the whole
 outline, and the only connection from above is the bumps onto M9. The
 partition's abstract blocks M1 to M6 over its outline, and the top's
-abstract (``make handoff``, run C4) blocks M1 to M9 over its whole
+abstract (``make handoff``, run S4) blocks M1 to M9 over its whole
 outline.
 
 Place every copy in R0. The block's pins lie on the kit's routing tracks,
@@ -568,12 +569,13 @@ test links with the static timing analyzer only.
 Open items
 ----------
 
-Both levels pass their whole sign-off run S3 on the layouts of run C4,
-which a build from an empty folder reproduces byte for byte.
+Both levels pass their whole sign-off runs S4 and S5, each one build from
+an empty folder, and both levels' release runs on the S5 build pass.
 
-* The README's Release section gives the state of release 1.0.
+* The README's Release section gives the state of release 1.1 against
+  release 1.0.
 * The slow-max and fast-min SPEF are one extraction, since the kit's
   extraction rules hold one model.
-* Pin and flop figures marked R4 and R5 come from the first routed
-  layouts. The floorplan, pins and RTL are unchanged since, so they hold
-  for C4.
+* Figures marked R4 and R5 come from the first routed layouts. The RTL is
+  unchanged since, but release 1.1's east column moved the pins, so the
+  pin places above are S4's.

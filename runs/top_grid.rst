@@ -204,3 +204,18 @@ What failed or was not run
   rerun with the partition's S3 run in place, which counts 39.33 mW a
   partition.
 * The fast corner was not run.
+
+In the layout of release 1.1
+----------------------------
+
+The layouts of run S4 (equal to H6, ``runs/hold_recovery.rst``) carry the
+12 um column and this grid, with the partition of release 1.1 and the
+request input registers kept at the east edge. Their ECO ended with no
+router marker, and the floorplan check passes. The sign-off run of S4
+reads 0.80% on VDD and 0.47% on VSS at the typical corner, the worst VDD
+point at a cell on the core's east edge (``_45488_``, 436.563, 199.53 um),
+east of the last M7 pair. Power and IR runs at the other corners on the
+build of run S5, whose sign-off figures equal S4's (run K4), read 0.80% and
+0.58% at the slow corner (5.03 and 3.66 mV at 0.63 V; 1.05% and 0.82% with
+the partition) and 0.88% and 0.41% at the fast corner (1.15% and 0.67% with
+the partition).
