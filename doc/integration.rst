@@ -315,7 +315,7 @@ straps 1.8 um wide, four under each bump column of their rail.
      - Power
      - Source
    * - ``ibw_bank``, each
-     - 39.07 mW, of which 4.57 mW in its standard cells and the rest in
+     - 39.07 mW, of which 4.49 mW in its standard cells and the rest in
        the SRAMs at the requirements' figures
      - whole sign-off run S4, typical corner, activity of the partition
        bench's workload run

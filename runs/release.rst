@@ -1,8 +1,83 @@
 Release runs
 ============
 
-Runs on the S3 build
+Runs on the S5 build (release 1.1)
+----------------------------------
+
+Run S5 is one ``make signoff`` from a clean checkout at e21926f with an
+empty build folder. Both whole sign-off runs ended SIGNOFF PASS (28 and 29
+checks), followed by the own checks, which passed. Every figure that it
+recorded in ``runs/signoff.csv`` equals S4's, so the file did not change.
+The release runs used the same checkout and build folder, each with an
+output folder of its own (``build/release/ibw_bank`` and
+``build/release/ibw_top``).
+
+``signoff run signoff/ibw_bank.toml --release -j 8 --out
+build/release/ibw_bank`` (run L7) ended SIGNOFF PASS with 29 checks
+passed::
+
+    PASS  mutants      2 of 2 items passed, 254 s
+            note: all: set aside by rule, without proof, and redrawn: 5. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 3 (all): rtl/ibw_rf_64x64.sv:12: g_acc_set[0].g_acc_lane[0].u_acc.clk inverted at pin wclk of g_acc_set[0].u_acc_check.u_macro
+            note: survivor 13 (all): rtl/ibw_bank.sv:113: fw_members_e0[3] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 8)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ibw_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That is 28 of 30 and 20 of 20 caught, with the two survivors of release
+1.0. Setup is +31.9 ps, hold +18.9 ps, power over the workload window
+39.07 mW.
+
+``signoff run signoff/ibw_top.toml --release -j 8 --out
+build/release/ibw_top`` (run L8) then ended SIGNOFF PASS with 30 checks
+passed::
+
+    PASS  mutants      2 of 2 items passed, 2405 s
+            note: all: set aside by rule, without proof, and redrawn: 16, 29. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 30 (all): rtl/ibw_alloc.sv:900: u_alloc.fw_grant[1] inverted in 'end else if (seq_start[b]) begin', in the logic of u_alloc.seq_write_wait
+            note: survivor 32 (all): rtl/ibw_alloc.sv:879: bit 0 of a constant inverted in 'seq_members[b]', in the logic of u_alloc.fw_members (Yosys's $memrd_v2, pin ADDR, bit 0 of 3)
+    PASS  drc          3 of 3 items passed, 2609 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ibw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its mutants check caught 28 of 30 and 20 of 20 with the top-level bench,
+with the two survivors of release 1.0. Setup is +19.8 ps (the miss of the
+release's +20 ps aim in ``signoff/pending``), hold +11.9 ps, power
+343.3 mW, and its record check compared the figures with
+``runs/signoff.csv``. With both release runs passing, release 1.1 is named
+at e21926f in the README.
+
+Runs on the S4 build
 --------------------
+
+Run S4 is one ``make signoff`` from a clean checkout at b080700 with an
+empty build folder. Both whole sign-off runs ended SIGNOFF PASS (28 and 29
+checks), followed by the own checks, which passed. The release runs used a
+checkout at e21926f, which adds the figures that S4 recorded in
+``runs/signoff.csv``, the pending row of the top's setup aim and documents,
+on the same build folder, each with an output folder of its own
+(``build/release/ibw_bank`` and ``build/release/ibw_top``).
+
+``signoff run signoff/ibw_bank.toml --release -j 8`` (run L5) ended
+SIGNOFF PASS with 29 checks passed::
+
+    PASS  mutants      2 of 2 items passed, 280 s
+            note: survivor 3 (all): rtl/ibw_rf_64x64.sv:12: g_acc_set[0].g_acc_lane[0].u_acc.clk inverted at pin wclk of g_acc_set[0].u_acc_check.u_macro
+            note: survivor 13 (all): rtl/ibw_bank.sv:113: fw_members_e0[3] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 8)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ibw_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That is 28 of 30 and 20 of 20 caught, with the same two survivors as in
+release 1.0. Setup is +31.9 ps, hold +18.9 ps, IR drop 0.25% and 0.24%,
+and power over the workload window 39.07 mW.
+
+The top's release run on the S4 build (run L6) was stopped with the
+machine's other runs before it ended, and the S4 build folder was not
+kept, so release 1.1 was built again as S5 and its release runs were made
+there.
+
+Runs on the S3 build (release 1.0)
+----------------------------------
 
 Run S3 is one ``make signoff`` from a clean checkout at a0b4d1b with an
 empty build folder. It rebuilt both levels to ECO DEF, netlist and SPEF

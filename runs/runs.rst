@@ -528,3 +528,102 @@ record, where it decided something, is named in the last column.
      - 0
      -
      - hold recovery
+   * - S4
+     - b080700
+     - ``ibw_bank``
+     - one clean make signoff, whole sign-off (PASS, 28 checks), layouts equal to H6's
+     - +31.9
+     - 0
+     - +18.9
+     - 82 over reserve
+     - 0
+     - 1,646
+     - hold recovery, release runs
+   * - S4
+     - b080700
+     - ``ibw_top``
+     - the same make signoff, whole sign-off (PASS, 29 checks), then the own checks (PASS)
+     - +19.8
+     - 0
+     - +11.9
+     - 63 over reserve
+     - 0
+     - 8,694
+     - hold recovery, release runs
+   * - L5
+     - e21926f
+     - ``ibw_bank``
+     - release run on the S4 build (PASS, 29 checks)
+     - +31.9
+     - 0
+     - +18.9
+     -
+     - 0
+     - 1,646
+     - release runs
+   * - H8
+     - e21926f and a delay stage on the request registers' clock
+     - ``ibw_top``
+     - request input registers clocked late; 1,651 hold buffers; dropped
+     - +15.4
+     -
+     - +12.0
+     -
+     - 0
+     -
+     - hold recovery
+   * - S5
+     - e21926f
+     - ``ibw_bank``
+     - one clean make signoff, whole sign-off (PASS, 28 checks), figures equal to S4's
+     - +31.9
+     - 0
+     - +18.9
+     -
+     - 0
+     - 1,646
+     - release runs
+   * - S5
+     - e21926f
+     - ``ibw_top``
+     - the same make signoff, whole sign-off (PASS, 29 checks), then the own checks (PASS)
+     - +19.8
+     - 0
+     - +11.9
+     -
+     - 0
+     - 8,694
+     - release runs
+   * - K4
+     - e21926f
+     - both
+     - power and IR only at SS and FF on the S5 build (top SS drop 0.80% / 0.58%, FF 0.88% / 0.41%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - sign-off report excerpts, top grid
+   * - L7
+     - e21926f
+     - ``ibw_bank``
+     - release run on the S5 build (PASS, 29 checks)
+     - +31.9
+     - 0
+     - +18.9
+     -
+     - 0
+     - 1,646
+     - release runs
+   * - L8
+     - e21926f
+     - ``ibw_top``
+     - release run on the S5 build (PASS, 30 checks)
+     - +19.8
+     - 0
+     - +11.9
+     -
+     - 0
+     - 8,694
+     - release runs
