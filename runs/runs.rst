@@ -627,3 +627,14 @@ record, where it decided something, is named in the last column.
      - 0
      - 8,694
      - release runs
+   * - Q1
+     - 7d68e92
+     - both
+     - release 1.0 rebuilt with make synth layout from its own checkout and an empty folder (exit 0, 6 minutes); 2,088 and 1,912 hold buffers, S3's counts
+     - +30.6 / +26.4 (flow)
+     -
+     - +20.7 / +4.6 (flow)
+     -
+     -
+     -
+     - release runs
