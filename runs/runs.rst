@@ -638,3 +638,36 @@ record, where it decided something, is named in the last column.
      -
      -
      - release runs
+   * - L6
+     - e21926f
+     - ``ibw_top``
+     - release run on the S4 build; stopped with the machine's other runs before its verdict, build folder not kept (replaced by L8)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release runs
+   * - K3
+     - b080700
+     - both
+     - power and IR only at SS and FF on the S4 build; the top's FF run was stopped and the outputs were not kept, so no figure is taken from it (replaced by K4)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CI1
+     - 7b50403
+     - both
+     - .ci/run in a fresh clone with an empty HOME: 13 passed, 0 failed, 20.5 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
