@@ -211,6 +211,7 @@ ci:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 include scripts/checks.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 # Small layout pictures for the README, made from the final layout's picture

@@ -212,3 +212,25 @@ macro-count:
 	  count=$$(grep -c "^ *$$macro " $(LAYOUT_DIR)/$$level/eco.v); \
 	  echo "macro count: $$level $$macro $$count"; \
 	done; done
+
+# Equality of this build's base with another build of release 1.1, made from its own checkout
+# The other build's layout folder is given as BASE_LAYOUT_DIR.
+COMPARE_DIR := $(CHECKS_DIR)/compare_base
+
+.PHONY: compare-base compare-base-bad
+
+compare-base:
+	@test -n "$(BASE_LAYOUT_DIR)" || { echo "compare-base: FAIL, BASE_LAYOUT_DIR is not set"; exit 1; }
+	@mkdir -p $(COMPARE_DIR)
+	$(PYTHON_EXE) scripts/compare_builds.py --base $(LAYOUT_DIR) --other $(BASE_LAYOUT_DIR) --out $(COMPARE_DIR)/checksums.txt
+
+# A partition with one DEF line and one GDS box added must fail on both
+compare-base-bad: $(BANK_DIR)/final.gds $(BANK_VIEWS)
+	@rm -rf $(COMPARE_DIR)/bad && mkdir -p $(COMPARE_DIR)/bad/ibw_bank
+	cp $(addprefix $(BANK_DIR)/,eco.def eco.v eco.spef abstract.lef $(notdir $(filter %.lib,$(BANK_VIEWS)))) $(COMPARE_DIR)/bad/ibw_bank/
+	sed -i '0,/^COMPONENTS/s//# changed\nCOMPONENTS/' $(COMPARE_DIR)/bad/ibw_bank/eco.def
+	$(PYTHON_EXE) -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' \
+	  $(BANK_DIR)/final.gds $(COMPARE_DIR)/bad/ibw_bank/final.gds
+	$(call expect_failure,$(PYTHON_EXE) scripts/compare_builds.py --base $(LAYOUT_DIR) --other $(COMPARE_DIR)/bad --levels ibw_bank,$(COMPARE_DIR)/bad/run.log,compare-base-bad,FAIL ibw_bank/final.gds: XOR)
+	@grep -q "FAIL ibw_bank/eco.def: DIFFERENT" $(COMPARE_DIR)/bad/run.log || { echo "compare-base-bad: FAIL, the DEF change was not caught"; exit 1; }

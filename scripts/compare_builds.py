@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+"""Compare two builds of the layout, file by file."""
+
+import argparse
+import hashlib
+import pathlib
+import sys
+import time
+
+import klayout.db as db
+
+LEVEL_FILES = {
+    "ibw_bank": ["eco.def", "eco.v", "eco.spef", "abstract.lef",
+                 "ibw_bank_slow.lib", "ibw_bank_typical.lib", "ibw_bank_fast.lib"],
+    "ibw_top": ["eco.def", "eco.v", "eco.spef"],
+}
+GDS_FILE = "final.gds"
+
+
+def checksum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def xor_count(first, second):
+    """Count the polygons of the XOR on every layer of two GDS files, hierarchically."""
+    layouts = []
+    for path in (first, second):
+        layout = db.Layout()
+        layout.read(str(path))
+        layouts.append(layout)
+    tops = [layout.top_cell() for layout in layouts]
+    if tops[0].name != tops[1].name:
+        return {"top cell": 1}
+    store = db.DeepShapeStore()
+    layers = {}
+    for index, layout in enumerate(layouts):
+        for layer_index in layout.layer_indexes():
+            info = layout.get_info(layer_index)
+            layers.setdefault((info.layer, info.datatype), [None, None])[index] = layer_index
+    differences = {}
+    for key in sorted(layers):
+        regions = []
+        for index, layer_index in enumerate(layers[key]):
+            if layer_index is None:
+                regions.append(db.Region())
+            else:
+                regions.append(db.Region(tops[index].begin_shapes_rec(layer_index), store))
+        count = (regions[0] ^ regions[1]).count()
+        if count:
+            differences[f"{key[0]}/{key[1]}"] = count
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", required=True, help="layout folder of the first build")
+    parser.add_argument("--other", required=True, help="layout folder of the second build")
+    parser.add_argument("--levels", nargs="+", default=list(LEVEL_FILES))
+    parser.add_argument("--out", help="file for the checksums")
+    args = parser.parse_args()
+
+    base = pathlib.Path(args.base)
+    other = pathlib.Path(args.other)
+    lines = []
+    failures = 0
+
+    # Compare the text files byte for byte
+    for level in args.levels:
+        for name in LEVEL_FILES[level]:
+            paths = [base / level / name, other / level / name]
+            missing = [str(path) for path in paths if not path.is_file()]
+            if missing:
+                print(f"FAIL {level}/{name}: missing {' '.join(missing)}", flush=True)
+                failures += 1
+                continue
+            sums = [checksum(path) for path in paths]
+            verdict = "equal" if sums[0] == sums[1] else "DIFFERENT"
+            if sums[0] != sums[1]:
+                failures += 1
+            lines.append(f"{sums[0]}  {sums[1]}  {level}/{name}  {verdict}")
+            print(f"{'PASS' if verdict == 'equal' else 'FAIL'} {level}/{name}: {verdict} ({sums[0][:16]})", flush=True)
+
+    # Compare the GDS files by a layout XOR, since each carries its write time
+    for level in args.levels:
+        paths = [base / level / GDS_FILE, other / level / GDS_FILE]
+        missing = [str(path) for path in paths if not path.is_file()]
+        if missing:
+            print(f"FAIL {level}/{GDS_FILE}: missing {' '.join(missing)}", flush=True)
+            failures += 1
+            continue
+        start = time.time()
+        differences = xor_count(*paths)
+        sums = [checksum(path) for path in paths]
+        verdict = "XOR empty" if not differences else "XOR " + ", ".join(f"{layer}: {count}" for layer, count in differences.items())
+        if differences:
+            failures += 1
+        lines.append(f"{sums[0]}  {sums[1]}  {level}/{GDS_FILE}  {verdict}")
+        print(f"{'PASS' if not differences else 'FAIL'} {level}/{GDS_FILE}: {verdict} ({time.time() - start:.0f} s)", flush=True)
+
+    if args.out:
+        pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"compare builds: {'PASS' if failures == 0 else 'FAIL'} ({failures} differences)")
+    return 0 if failures == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
