@@ -247,6 +247,22 @@ Requests meeting on one resource
    * - A reset during a transfer
      - See Clocks and resets. A transfer is either taken whole before the
        reset reaches the port, or not at all.
+   * - A counter clear and that counter's events from the ``rd_`` port
+     - Each event counts exactly once. Its count edge decides whether it is
+       in the acknowledged value or in the restarted counter (see Counters).
+   * - A counter clear and accumulator reads of stripes that are open or
+       being flushed when the frame ends
+     - The order is free. Each read counts exactly once, in the acknowledged
+       value or in the restarted counter.
+   * - A counter clear and a drop report
+     - They cannot meet. Drops of earlier packets are in the acknowledged
+       value, and drops of later packets are counted after the clear.
+   * - A clear of ``CNT_CTRL`` and its own frame
+     - The frame is counted in its own acknowledgement, and the counter
+       restarts at 0.
+   * - A clear of a counter at its largest value
+     - The acknowledgement returns 0xFFFF_FFFF, and the counter restarts from
+       the clearing cycle's events.
 
 The status stream (``st_``)
 ---------------------------
@@ -316,8 +332,9 @@ once.
      - register address
    * -
      - 31:0
-     - value: the register as read after the frame acted (0 when the status
-       is not ``OK``)
+     - value: the register as read after the frame acted, except that a
+       counter write returns the count from before its clear (0 when the
+       status is not ``OK``)
 
 Unlisted bits are zero.
 
@@ -360,8 +377,8 @@ acknowledgement.
    * - 0x00
      - ``ID``
      - read
-     - 0x1B57_0100
-     - design version
+     - 0x1B57_0102
+     - device and revision
    * - 0x01
      - ``FAILED_BANK``
      - read, write
@@ -380,37 +397,123 @@ acknowledgement.
      - see below
    * - 0x10
      - ``CNT_CORRECTED``
-     - read
+     - read, clear
      - 0
      - corrected words: read returns and accumulator reads
    * - 0x11
      - ``CNT_UNCORRECTABLE``
-     - read
+     - read, clear
      - 0
      - uncorrectable words: read returns and accumulator reads
    * - 0x12
      - ``CNT_REBUILT``
-     - read
+     - read, clear
      - 0
      - rebuilt pages
    * - 0x13
      - ``CNT_DROPPED``
-     - read
+     - read, clear
      - 0
      - drop reports
    * - 0x14
      - ``CNT_CTRL``
-     - read
+     - read, clear
      - 0
      - control frames acknowledged, this one included
+
+A write to ``ID``, or a read or write of an unlisted address, is refused
+with ``BAD_ADDR``. An opcode other than 1 or 2 gets ``BAD_OP``. Bits that a
+register does not define read as zero.
+
+``ID``
+~~~~~~
+
+Bits 31:16 hold the device, 0x1B57. Bits 15:8 hold the major revision and
+bits 7:0 the minor revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+   * - 1.0
+     - 0x1B57_0100
+   * - 1.1
+     - 0x1B57_0100 (a layout release, with the RTL of 1.0)
+   * - 1.2
+     - 0x1B57_0102
+
+Counters
+~~~~~~~~
 
 Counters are 32 bits and stop at their largest value. A returned beat
 counts once, however many partitions corrected it, and every beat of a
 rebuild that meets a poisoned parity page counts as uncorrectable. An
 accumulator word with a double error counts at each later read of it.
-A write to a read-only register, or a read or write of an unlisted address,
-is refused with ``BAD_ADDR``. An opcode other than 1 or 2 gets ``BAD_OP``.
-Bits that a register does not define read as zero.
+
+A write (opcode 1) to a counter reads and clears it when the frame acts,
+whatever the frame's value field holds. It is acknowledged ``OK`` with the
+count from just before the clear, and the counter restarts from the events
+counted in the clearing cycle. The values acknowledged by successive clears
+and a later read therefore add up to every event exactly once. A read
+leaves the counter as it is. A clear of a counter that has stopped at its
+largest value returns 0xFFFF_FFFF, and the counter restarts from the
+clearing cycle's events.
+
+The frame acts at one rising edge of ``clk_core``, the clearing edge. An
+event that is counted at an earlier edge is in the acknowledged value, and
+one that is counted at the clearing edge or later stays in the restarted
+counter. Each kind of event is counted a fixed number of ``clk_core`` edges
+after it shows at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event at the ports
+     - Counted at
+   * - ``CNT_CORRECTED``, ``CNT_UNCORRECTABLE``
+     - An ``rd_`` beat that carried a corrected or an uncorrectable word
+     - The fourth edge after the edge that presented the beat
+   * - ``CNT_REBUILT``
+     - The last beat of a rebuilt page (``rd_data_last`` and
+       ``rd_data_rebuilt`` high)
+     - The third edge after the edge that presented the beat
+
+With ``st_ready`` high and nothing else in the status queue, the
+acknowledgement of a clear is presented on ``st_`` at the second edge after
+the clearing edge. For such an acknowledgement presented at edge K, a
+corrected or uncorrectable beat presented at edge K-7 or earlier is in the
+acknowledged value, and one presented at K-6 or later is not. For the last
+beat of a rebuilt page the bounds are K-6 and K-5.
+
+The partitions' accumulator reads happen at stripe writes and flushes, which
+the ports do not show. A stripe's flush runs whether or not a frame is in
+progress, and the frame acts without waiting for it. For accumulator reads
+of stripes that are open or being flushed when the frame ends, the order is
+free: each read counts exactly once, either in the acknowledged value or in
+the restarted counter. Reads of stripes that were flushed before the frame
+ended are in the acknowledged value, and reads of stripes opened after the
+acknowledgement are not.
+
+A drop report never meets a clear. The frame acts only once the allocator is
+idle, after every report of earlier packets has left it, and each drop is
+counted at the edge after its report leaves the allocator, which is at least
+one edge ahead of the clearing edge. Packets after the frame are held until
+the acknowledgement has been queued. Every drop of an earlier packet is
+therefore in the acknowledged value, and every drop of a later packet is
+counted after the clear.
+
+``CNT_CTRL`` counts a frame when its acknowledgement is queued, after the
+frame has acted. A read returns the count with its own frame included, and
+so does a clear: the clearing frame is counted in its own acknowledgement
+and not again. The counter restarts at 0, so a read that follows the clear
+at once returns 1.
+
+A clear frame that ends with ``rx_error`` or is cut by an rx reset changes
+nothing and is acknowledged with ``ERROR`` or ``CUT`` and a value of 0. A
+frame cut by a core reset gets no acknowledgement, and the core reset clears
+every counter.
 
 ``FAILED_BANK``
 ~~~~~~~~~~~~~~~
@@ -459,3 +562,12 @@ With 65-byte packets on more subports than ``OPEN_STRIPES`` and continuous
 three-beat reads of other banks, at least 883 beats are written and at
 least 883 read every 1,000 ``clk_core`` cycles. The write path takes at most
 one aligned beat a cycle.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 changes two registers and nothing at the pins:
+
+* A write to one of the five counters reads and clears it, where release 1.1
+  refused it with ``BAD_ADDR``.
+* ``ID`` reads 0x1B57_0102, where releases 1.0 and 1.1 read 0x1B57_0100.
