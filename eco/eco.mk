@@ -41,3 +41,5 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256 | $(BANK_NETLIST)
 	$(call synthesize,ibw_top,$(@D),constraints/ibw_top.func.sdc,$(ECO_RTL_FILES),$(TOP_SYNTH_SETTINGS))
 
 eco-synth: $(ECO_NETLIST)
+
+include eco/unit.mk

@@ -22,7 +22,7 @@ define expect_failure
 	@echo "$(3): expecting a failure"
 	@if $(1) > $(2) 2>&1; then echo "$(3): FAIL, the bad case passed (see $(2))"; exit 1; fi
 	@grep -q -- "$(4)" $(2) || { echo "$(3): FAIL, the bad case failed for another reason (see $(2))"; exit 1; }
-	@grep -- "$(4)" $(2) | head -n 1
+	@grep -m 1 -- "$(4)" $(2)
 	@echo "$(3): PASS, the bad case failed as expected"
 endef
 
