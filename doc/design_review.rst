@@ -351,3 +351,110 @@ The causes found during the work follow as D1 to D5.
        removed that pair's buffers but raised the top's count elsewhere and
        cost setup (run H7).
      - hold kinds tables, runs H6 and H7
+
+Release 1.2
+-----------
+
+The plan of release 1.2's counter clear and of its ECO was reviewed before
+the work began. Its five cases are E1 to E5. The cases in which a clear
+meets a count, as the interface states them, follow as M1 to M6. Run
+``ecc`` and the others named are the runs of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clear acknowledged with the count after it wipes the events
+       counted between the last read and the clear, so interval counts
+       still lose events. A window in which the order is free hides a lost
+       event, so the fault that loses it cannot fail the bench.
+     - serious
+     - Read and clear: the acknowledgement returns the count from before
+       the clear, and the counter restarts from the clearing cycle's
+       events. Every run checks that the acknowledged values and a later
+       read add up to the model's total.
+     - ``ecc`` (clears at every offset), ``mixed``, ``stress``; faults
+       ``clear_loses_events`` and ``clear_counts_twice``
+   * - E2
+     - The counters' latencies differ by counter (4 cycles from the ``rd_``
+       beat for the ECC counters, 3 for rebuilt pages), accumulator reads
+       at stripe flushes run independently of the frame, and a drop report
+       cannot meet a clear. A single rule for all of them misstates two.
+     - moderate
+     - The interface gives each counter's latency, the free order for
+       accumulator reads of open or flushing stripes, and the reason why a
+       drop cannot meet a clear.
+     - ``ecc`` (offsets on both sides of each latency, accumulator clears),
+       ``full``
+   * - E3
+     - A counter's largest value cannot be reached by traffic, the design
+       bench may not reach inside the design, and a deposit finds no
+       register at gate level.
+     - moderate
+     - A unit testbench of ``ibw_ctrl`` at RTL deposits the counters. It
+       has no gate-level run, and equivalence carries the logic.
+     - ``make eco-unit``, ``make eco-unit-bad``
+   * - E4
+     - The GDS carries its write time, so no two builds share a checksum,
+       and the start of the ECO cannot be shown equal to release 1.1 by
+       checksums alone.
+     - moderate
+     - Release 1.1 is rebuilt from its own checkout in a folder of its own,
+       and the DEF, netlist and SPEF of both levels are compared byte for
+       byte and the GDS by a layout XOR.
+     - run Q2, ``make compare-base-bad``
+   * - E5
+     - A third function run at the top may not fit CI's time.
+     - minor
+     - CI runs the ECO's coverage and mutants in place of the base top's,
+       whose RTL and bench are frozen.
+     - a timed CI run (``runs/release12.rst``)
+   * - M1
+     - A clear acts while corrected, uncorrectable or rebuilt beats are on
+       their way to the counter.
+     - serious
+     - Each event counts exactly once, on the side that its count edge
+       gives.
+     - ``ecc`` (every offset from 2 to 10 cycles before the
+       acknowledgement); fault ``clear_ignored``
+   * - M2
+     - A clear acts while accumulator reads of open or flushing stripes
+       count.
+     - moderate
+     - The order is free, and each read counts exactly once.
+     - ``ecc`` (clears during and after flushes, and before a stripe
+       opens)
+   * - M3
+     - A drop report and a clear.
+     - minor
+     - They cannot meet, because the frame acts only once the allocator is
+       idle and later packets are held.
+     - ``full`` (six exact clears among drops)
+   * - M4
+     - ``CNT_CTRL`` counts a frame when its acknowledgement is queued, and
+       a read already includes its own frame, so a clear can count its
+       frame twice.
+     - moderate
+     - The clearing frame is counted in its own acknowledgement only, and
+       a read that follows at once returns 1.
+     - ``ctrl``, ``full``; fault ``ctrl_clear_twice``; ``make eco-unit``
+   * - M5
+     - A clear of a counter at its largest value.
+     - minor
+     - The acknowledgement returns 0xFFFF_FFFF, and the counter restarts
+       from the clearing cycle's events.
+     - ``make eco-unit``
+   * - M6
+     - A clear frame that ends with ``rx_error``, is cut by an rx reset or
+       a core reset, or comes in the first cycle after a reset ends.
+     - moderate
+     - The first two change nothing and are acknowledged ``ERROR`` or
+       ``CUT``, the third gets no acknowledgement, and the last acts as
+       any other.
+     - ``ctrl``, ``reset_rx``, ``reset_core``, ``reset_both``

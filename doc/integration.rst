@@ -13,6 +13,21 @@ partition and the top, and those marked S4 from the layouts of release 1.1
 (see the table of runs). Run S5, the release's own build from an empty
 folder, recorded the same sign-off figures as S4.
 
+Release 1.2
+-----------
+
+Release 1.2 changes two registers (interface, Changes from release 1.1) by
+an engineering change on the routed top of release 1.1. Nothing changes at
+the pins or the outline. The ports, the pin shapes and their order, the
+die, the clock tree and the place of every cell of release 1.1 are kept,
+which the ECO's sign-off run checks. The partition's views are release
+1.1's, byte for byte. The SDC files are unchanged.
+
+The top's GDS, LEF, netlist, SPEF and its three Liberty views are issued
+again from the ECO's database, so replace all of them and check the commit
+in ``MANIFEST``. A netlist or SPEF of release 1.1 does not match the new
+GDS.
+
 Hand-off views
 --------------
 
@@ -24,7 +39,7 @@ checkout with::
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/<level>/``, from the partition's final database and from
-the top's database after its ECO. ``make check-handoff`` compares the views
+the top's database after its functional ECO. ``make check-handoff`` compares the views
 with each other and with the layout that they come from. It checks the
 LEF's outline and pins against the DEF, the GDS and the netlist's ports,
 the timing of each Liberty view against the flow's own timing of the same

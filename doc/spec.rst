@@ -1087,3 +1087,113 @@ until it has queued the frame's acknowledgement.
    * - ``ev_rebuilt``
      - read
      - a rebuilt page was returned
+
+Engineering change of release 1.2
+---------------------------------
+
+Release 1.2 changes the function of ``ibw_ctrl`` on the routed top of
+release 1.1. The partition, the pins and the outline do not change.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the five event counters stop at their largest value and
+clear only with the core reset, which also clears the ``FAILED_BANK`` mark
+and drops the traffic in flight. Monitoring software could not take
+interval counts once a counter had stopped, or clear one without losing the
+rebuild state. A write to a counter now reads and clears it, and ``ID``
+gives the release. The interface document (Counters, ``ID``, and Changes
+from release 1.1) states the behaviour.
+
+Inside ``ibw_ctrl`` each counter takes its clear from the frame's act cycle
+(``S_ACT`` with a write to its address and status ``OK``). At that edge the
+acknowledgement register takes the counter's value, and the counter takes
+the step of the same cycle in place of its sum, so that no event is lost or
+counted twice. ``CNT_CTRL`` counts a frame when its acknowledgement is
+queued. A clear of it returns the count with its own frame included, as a
+read does, and the queueing of that acknowledgement does not count again.
+The events reach the counters through these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Registers after the edge that presents it at the ports
+     - Counted at edge
+   * - corrected or uncorrectable ``rd_`` beat
+     - ``ev_rd_*`` (read unit), ``rd_*_q``, ``corrected_step`` or
+       ``uncorrectable_step``
+     - +4
+   * - last beat of a rebuilt page
+     - ``ev_rebuilt``, ``rebuilt_q``
+     - +3
+   * - drop report leaving the allocator
+     - ``dropped_q``
+     - +1
+
+The clearing edge comes at least two edges after the allocator's last report
+has left it, since the frame waits for ``alloc_idle`` and then spends one
+cycle in ``S_ACT``, so a drop never meets a clear.
+
+How the patch is made
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is ``eco/rtl.patch``. The build applies it to a copy of
+``rtl/`` under ``build/eco/`` and synthesizes that copy with the base's
+settings, so every register keeps its name. Release 1.1's sources stay as
+they are and still build release 1.1.
+
+The ECO stage takes the top's routed and timing-ECO'd database as the base
+scripts build it. A script compares the two synthesized netlists register
+by register and finds the registers whose next state differs. It copies the
+fan-in cones of those registers from the new netlist into the database,
+connected to the base's registers, ports and macros by name, and places
+each new cell near its loads while every cell of the base is locked. Gates
+that then drive nothing are removed. Every cell and net of the base outside
+the patch is held from repair, so that timing repair works only on the new
+and touched paths with the flow's margins. Only the nets whose pins changed
+or moved are routed again. Fill, antenna repair, the GDS, extraction and the
+top's timing views follow as in the base flow.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration includes the top's locked limits
+unchanged and compares the layout with the base's routed database. It keeps
+the ports, the pin shapes and their order, the outline, the clock tree and
+the placement of every cell of the base. Only the removed gates are
+excepted. Its equivalence check proves the ECO'd netlist against the new
+synthesis, and its RTL check against the patched RTL.
+
+Changed checks
+~~~~~~~~~~~~~~
+
+The testbench and its model change as ``eco/tb.patch``, which the build
+applies to a copy after the RTL patch, so the release 1.1 testbench stays
+as it is. The patch adds tests to the existing twelve runs and changes
+these checks of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+     - Release 1.2
+   * - ``ID`` after reset (run ``ctrl``)
+     - 0x1B57_0100
+     - 0x1B57_0102
+   * - write to a counter (runs ``ctrl``, ``full``, the reset runs)
+     - refused with ``BAD_ADDR``
+     - acknowledged ``OK`` with the count from before the clear
+   * - counter reads against the model
+     - the model's total
+     - the model's total less the values of the clears acknowledged so far
+
+Every run ends by checking that the acknowledged values of the clears and
+a later read add up to the model's total. The clear of a counter at its
+largest value cannot be reached by traffic (about 4.8e8 cycles), so a unit
+testbench of ``ibw_ctrl`` (``eco/ibw_ctrl_tb.sv``, ``make eco-unit``)
+deposits the counters at RTL. It has no gate-level run, and equivalence
+carries that logic to the netlist. Five faults of the clear, each a patch of
+the patched unit under ``tests/faults/``, must fail the bench in the ECO's
+sign-off run (check ``faults``).
