@@ -37,3 +37,75 @@ against the build folder of run S5, which the machine had kept, also found
 every file equal and both XORs empty. ``make compare-base-bad`` adds one
 comment line to a copy of the partition's DEF and one box to a copy of its
 GDS, and the comparison then fails on both.
+
+Functional ECO stage (run E1)
+-----------------------------
+
+Run E1 ran ``make eco-layout`` on the Q2 base of this checkout (commit
+ecad71d's scripts). The patch step compared the base's synthesis (42,435
+cells) with the patched one (42,311) register by register. Random
+simulation found no difference, since a clear needs a frame's state, opcode
+and address together, and the solver then settled each of the 6,369
+endpoints whose structure differs::
+
+    eco_patch: solver: 193 sat
+    eco_patch: solver: 6176 unsat
+    eco_patch: solver: 0 unknown
+    eco_patch: patch: 869 cells in the new netlist's cones, from 302 start nets
+    eco_patch: old cones: 870 cells in the base netlist's cones, from 299 start nets
+
+The 193 registers are the five counters (32 bits each), ``ack_value`` and
+one bit of ``ack_status``. The stage then reported::
+
+    layout: eco_function sweeps 815 cells that drive nothing
+    layout: eco_function keeps 63687 cells and 54235 nets from repair
+    layout: eco_function cells added 1271, removed 815, resized 0, moved 0, nets rerouted 1636
+    layout: eco_function slow wns 23.4 hold 34.3
+    layout: eco_function fast wns 141.8 hold 12.0
+    layout: eco_function through added cells setup 57.4 (eco_cell_756) hold 31.7 (rebuffer13606)
+
+Of the 1,271 cells added, 869 are the patch and 402 are repair buffers and
+inverters, under the target of 1.5 times the patch (1,303) by 32. With the
+stock repair effort the new counter paths ended at -54 ps after extraction,
+so the stage raises the router's effort for its setup repair (see
+``tools/README.rst``). The stage was run again from the same inputs after
+that setting moved to ``tools/``, and its DEF and netlist were byte for
+byte the same.
+
+.. list-table:: Flow timing, extracted
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - setup, slow corner
+     - +23.5 ps
+     - +23.4 ps
+   * - hold, slow corner
+     - +34.3 ps
+     - +34.3 ps
+   * - setup, fast corner
+     - +141.8 ps
+     - +141.8 ps
+   * - hold, fast corner
+     - +12.0 ps
+     - +12.0 ps
+
+Short sign-off runs of ``signoff/ibw_top_eco.toml`` on E1, each with an
+output folder of its own, passed frozen (7 of 7, with the 815 swept cells
+excepted), equiv, rtl, structure, placement, routing, slack and
+electrical::
+
+    PASS frozen: cells_added 1271, cells_removed 815, cells_resized 0, cells_moved 0, nets_rerouted 5173
+    equiv: 13067 of 13067 registers' next states proved equal to the synthesised netlist
+    setup/func/SS: 0.019687 ns (at least 0), rd_req_valid to u_read.ready_q$_DFF_P_/D
+    hold: 0.011858 ns (at FF)
+
+Without the except list, placement failed on exactly the 815 swept cells.
+Sign-off counts 5,173 rerouted nets against the stage's 1,636, because the
+router also moves the wires of neighbouring nets. The worst setup path is
+release 1.1's, at the east edge, outside the patch, and reads +19.69 ps
+against S5's +19.76 ps (reported as +19.8). The flow's parasitics of that
+path are the same before and after the ECO, so the 0.07 ps most likely
+comes from the neighbours' rerouted wires in sign-off's extraction; a base
+run of the same check on this build was not completed.
