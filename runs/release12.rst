@@ -109,3 +109,19 @@ against S5's +19.76 ps (reported as +19.8). The flow's parasitics of that
 path are the same before and after the ECO, so the 0.07 ps most likely
 comes from the neighbours' rerouted wires in sign-off's extraction; a base
 run of the same check on this build was not completed.
+
+The project's own checks (``make checks``) on E1 passed: SLVT share 7.2%
+at worst, flat timing at the slow corner +26.5 ps setup and +24.1 ps hold
+and at the fast corner +144.8 ps setup and +9.8 ps hold, the reset X check
+on the patched RTL, the scan shift through the partition's 4 chains and the
+top's 44, and the hand-off check of both levels' views. The flat hold at
+the fast corner fell from release 1.1's +11.9 ps (S5) to +9.8 ps, on
+``rd_req_bank[0]`` to ``u_read.rd_banks[2]``, at the east edge and outside
+the patch.
+
+A comparison of the NETS sections of the base's and the ECO's DEF explains
+both small losses. Of the 55,974 nets of the base, 3,077 changed their
+wiring, 99 of them clock nets, although the stage took the wires off only
+the 1,636 nets whose pins changed or moved. The router moves neighbouring
+wires and clock trunks too, so the clock arrivals at the east edge's
+registers, and with them the port paths, moved by a few ps.
