@@ -125,3 +125,66 @@ wiring, 99 of them clock nets, although the stage took the wires off only
 the 1,636 nets whose pins changed or moved. The router moves neighbouring
 wires and clock trunks too, so the clock arrivals at the east edge's
 registers, and with them the port paths, moved by a few ps.
+
+Sign-off of release 1.2 (run S6)
+--------------------------------
+
+Run S6 is one ``make signoff`` from a clean checkout at ecad71d with an
+empty build folder. It built the base and the partition, ran the functional
+ECO, the whole sign-off of the partition and of the ECO'd top, and the own
+checks, and ended with exit 0::
+
+    SIGNOFF PASS ibw_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  frozen       7 of 7 items passed, 362 s
+    PASS  faults       5 of 5 items passed, 386 s
+    SIGNOFF PASS ibw_top-eco: 31 passed; not applicable: antenna, rebuilt, record
+
+The ECO'd top's figures equal E1's: cells added 1,271, removed 815, resized
+and moved 0, nets rerouted 5,173 (sign-off's count), setup +19.69 ps, hold
++11.86 ps, power 343.29 mW, static drop 0.80%, mutants 28 of 30 and 20 of
+20, 52,962 placed cells and the die of 149,338 um2. The own checks passed
+with E1's figures (flat timing +26.5 / +24.1 ps at the slow corner and
++144.8 / +9.8 ps at the fast corner, SLVT 7.2%, the X check on the patched
+RTL, which read ``ID`` as 0x1B570102, the scan shift through 44 chains,
+and the hand-off check). The record was written to ``runs/signoff.csv``.
+
+The release runs (``signoff run --release`` of the partition and of the
+ECO'd top on the S6 build) and a timed CI run of this commit were not run,
+so release 1.2 is not named yet.
+
+Trial T1: untouched wires held
+------------------------------
+
+T1 changed the stage in a copy (not committed) so that every signal net
+outside the touched set became special, with its shapes as special wires,
+while the changed nets were routed, and got its own wires back after. The
+router left two M2 shorts where held wires hemmed the changed nets in;
+freeing the 137 held nets with a shape within 1 um of a marker (12 of them
+clock nets) and routing again closed them. It ran at 6 threads, not the
+pinned 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E1
+     - T1
+   * - common nets whose wiring changed, against the base
+     - 3,077 (99 clock)
+     - 480 (11 clock)
+   * - nets rerouted, sign-off's frozen check
+     - 5,173
+     - 2,578
+   * - flow setup / hold, slow corner
+     - +23.4 / +34.3 ps
+     - +23.3 / +34.4 ps
+   * - flat timing, fast corner, hold
+     - +9.8 ps
+     - +11.3 ps
+   * - sign-off setup
+     - +19.69 ps
+     - not measured
+
+T1's frozen check passed. Its sign-off timing, the other sign-off checks
+and a run at 8 threads were not run, and the stage's DEF comparison of the
+held nets is not yet a check of the flow.

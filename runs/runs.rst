@@ -671,3 +671,47 @@ record, where it decided something, is named in the last column.
      -
      -
      -
+   * - Q2
+     - a44fc82, e21926f
+     - both
+     - base of this checkout and release 1.1 rebuilt apart: DEF, netlist, SPEF and views equal, GDS XOR empty
+     - +23.5 (flow)
+     -
+     -
+     -
+     - 0
+     -
+     - release 1.2 runs
+   * - E1
+     - ecad71d
+     - ``ibw_top``
+     - functional ECO on Q2's base, short sign-off runs
+     - +19.69
+     - 0.0
+     - +11.9
+     -
+     - 0
+     -
+     - release 1.2 runs
+   * - S6
+     - ecad71d
+     - both
+     - make signoff from a clean checkout: PASS 28 and 31 (ECO'd top), own checks PASS
+     - +31.9 / +19.69
+     - 0.0
+     - +18.9 / +11.9
+     -
+     - 0
+     -
+     - release 1.2 runs
+   * - T1
+     - ecad71d + trial
+     - ``ibw_top``
+     - ECO with untouched wires held, 6 threads; frozen PASS, sign-off timing not run
+     - +23.3 (flow)
+     -
+     - +12.0 (flow)
+     -
+     - 0
+     -
+     - release 1.2 runs
