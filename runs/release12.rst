@@ -188,3 +188,16 @@ pinned 8.
 T1's frozen check passed. Its sign-off timing, the other sign-off checks
 and a run at 8 threads were not run, and the stage's DEF comparison of the
 held nets is not yet a check of the flow.
+
+Partition release run (run L9)
+------------------------------
+
+``signoff run signoff/ibw_bank.toml --release -j 8 --out
+build/release/ibw_bank`` on the S6 build, from the same checkout, ended::
+
+    PASS  mutants      2 of 2 items passed, 257 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ibw_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +31.9 ps, hold +18.9 ps and 39.07 mW, as in release 1.1. The ECO'd
+top's release run has not been made.

@@ -715,3 +715,14 @@ record, where it decided something, is named in the last column.
      - 0
      -
      - release 1.2 runs
+   * - L9
+     - ecad71d
+     - ``ibw_bank``
+     - signoff run --release on the S6 build: PASS 29
+     - +31.9
+     - 0.0
+     - +18.9
+     -
+     - 0
+     -
+     - release 1.2 runs
