@@ -148,9 +148,9 @@ with E1's figures (flat timing +26.5 / +24.1 ps at the slow corner and
 RTL, which read ``ID`` as 0x1B570102, the scan shift through 44 chains,
 and the hand-off check). The record was written to ``runs/signoff.csv``.
 
-The release runs (``signoff run --release`` of the partition and of the
-ECO'd top on the S6 build) and a timed CI run of this commit were not run,
-so release 1.2 is not named yet.
+The ECO'd top's release run on the S6 build and a timed CI run were not
+made, so release 1.2 is not named yet. The partition's release run is L9
+below.
 
 Trial T1: untouched wires held
 ------------------------------
@@ -201,3 +201,17 @@ build/release/ibw_bank`` on the S6 build, from the same checkout, ended::
 
 Setup +31.9 ps, hold +18.9 ps and 39.07 mW, as in release 1.1. The ECO'd
 top's release run has not been made.
+
+Testbench runs (run F1)
+-----------------------
+
+Before S6, the patched testbench ran in a working copy of ecad71d's sources
+with ``signoff run signoff/ibw_top_eco.toml --only
+design,bench,coverage,mutants`` and ``--only faults``: design and bench
+passed, coverage was 99.75% of lines and 97.80% of branches, mutants 28 of
+30 and 20 of 20 (release 1.0's two survivors in ``ibw_alloc``), and each of
+the five faults failed the bench (482 s). The twelve runs took 13.0 s
+together, against 11.3 s for release 1.1's bench. ``make eco-unit`` ended
+UNIT PASS, and ``make eco-unit-bad`` ended UNIT FAIL on release 1.1's unit,
+as it must. S6 then ran coverage, mutants and faults again on the committed
+bench with the same figures.

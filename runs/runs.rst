@@ -726,3 +726,14 @@ record, where it decided something, is named in the last column.
      - 0
      -
      - release 1.2 runs
+   * - F1
+     - ecad71d
+     - ``ibw_top``
+     - patched bench in a working copy: design, bench, coverage 99.75% / 97.80%, mutants 28 of 30 and 20 of 20, faults 5 of 5; unit bench UNIT PASS, and UNIT FAIL on release 1.1's unit
+     -
+     -
+     -
+     -
+     -
+     -
+     - release 1.2 runs
