@@ -42,7 +42,7 @@ endef
 
 FORCE:
 .PHONY: FORCE all kit test-kit synth synth-bank synth-top cell-count lint bench sim test \
-	place-bank equiv-bank signoff-ci-bank signoff-ci-top signoff-ci-eco early-bank early-top signoff corner-reports ci
+	place-bank equiv-bank signoff-ci-bank signoff-ci-top signoff-ci-eco early-bank early-top signoff corner-reports corner-reports-base ci
 
 all: synth
 
@@ -201,11 +201,18 @@ signoff: synth layout eco-layout
 signoff-base: synth layout
 	signoff run signoff/ibw_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_base/ibw_top
 
-# Power and IR drop at the slow and fast corners, for the hand-off reports
-CORNER_CONFIGS := ibw_bank_ss ibw_bank_ff ibw_top_ss ibw_top_ff
+# Power and IR drop at the slow and fast corners, for the hand-off reports: the partition and
+# the ECO'd top that release 1.2 ships; corner-reports-base gives the base top's (release 1.1)
+CORNER_CONFIGS := ibw_bank_ss ibw_bank_ff ibw_top_eco_ss ibw_top_eco_ff
+CORNER_CONFIGS_BASE := ibw_bank_ss ibw_bank_ff ibw_top_ss ibw_top_ff
 
 corner-reports:
 	@for config in $(CORNER_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_corners/$$config || exit 1; \
+	done
+
+corner-reports-base:
+	@for config in $(CORNER_CONFIGS_BASE); do \
 	  signoff run signoff/$$config.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_corners/$$config || exit 1; \
 	done
 

@@ -632,7 +632,9 @@ def main():
 
         # Draw the VDD drop map at the typical corner
         os.makedirs(args.picture_dir, exist_ok=True)
-        picture_path = os.path.join(args.picture_dir, f"ir_{args.level}.png")
+        # Named by the configuration, so that the base top's and the ECO'd top's maps stand apart
+        run_name = report.get("name") or args.level
+        picture_path = os.path.join(args.picture_dir, f"ir_{run_name}.png")
         area = die_area(os.path.join(args.run, "layout", "final.def"))
         width, height, top_mv = drop_map(picture_path, area, ir[typical_name]["rails"]["VDD"])
         progress(f"drop map {picture_path}: {width} x {height} pixels, 0 to {top_mv:.2f} mV")
@@ -645,7 +647,7 @@ def main():
         )
 
         command = " ".join(shlex.quote(word) for word in ["python3", "scripts/signoff_reports.py"] + sys.argv[1:])
-        title = f"Sign-off reports of {args.level}"
+        title = f"Sign-off reports of {run_name}"
         lines = [title, "=" * len(title), ""]
         lines += [
             f"These excerpts come from {args.label}: the whole sign-off run in",
@@ -659,7 +661,7 @@ def main():
         lines += [note for note in notes] + ([""] if notes else [])
         lines += timing_section(timing, modes, timing_corners)
         partition = partitions[0] if partitions else None
-        lines += ir_section(args.level, ir, corners, partition, partition_ir, picture, picture_note)
+        lines += ir_section(run_name, ir, corners, partition, partition_ir, picture, picture_note)
         lines += power_section(power, corners)
         with open(args.out, "w") as handle:
             handle.write("\n".join(lines).rstrip() + "\n")
