@@ -105,10 +105,8 @@ Without the except list, placement failed on exactly the 815 swept cells.
 Sign-off counts 5,173 rerouted nets against the stage's 1,636, because the
 router also moves the wires of neighbouring nets. The worst setup path is
 release 1.1's, at the east edge, outside the patch, and reads +19.69 ps
-against S5's +19.76 ps (reported as +19.8). The flow's parasitics of that
-path are the same before and after the ECO, so the 0.07 ps most likely
-comes from the neighbours' rerouted wires in sign-off's extraction; a base
-run of the same check on this build was not completed.
+against S5's +19.76 ps (reported as +19.8). The cause is in the section on
+trial T2 below: the port budget's reference register.
 
 The project's own checks (``make checks``) on E1 passed: SLVT share 7.2%
 at worst, flat timing at the slow corner +26.5 ps setup and +24.1 ps hold
@@ -119,12 +117,13 @@ the fast corner fell from release 1.1's +11.9 ps (S5) to +9.8 ps, on
 ``rd_req_bank[0]`` to ``u_read.rd_banks[2]``, at the east edge and outside
 the patch.
 
-A comparison of the NETS sections of the base's and the ECO's DEF explains
-both small losses. Of the 55,974 nets of the base, 3,077 changed their
-wiring, 99 of them clock nets, although the stage took the wires off only
-the 1,636 nets whose pins changed or moved. The router moves neighbouring
-wires and clock trunks too, so the clock arrivals at the east edge's
-registers, and with them the port paths, moved by a few ps.
+A comparison of the NETS sections of the base's and the ECO's DEF found
+that of the 55,974 nets of the base, 3,077 changed their wiring, 99 of
+them clock nets, although the stage took the wires off only the 1,636 nets
+whose pins changed or moved: the router moves neighbouring wires and clock
+trunks too. This was first taken as the cause of both small losses through
+moved clock arrivals at the east edge; the trials below showed that the
+losses come from the port budget's reference register instead.
 
 Sign-off of release 1.2 (run S6)
 --------------------------------
@@ -148,9 +147,7 @@ with E1's figures (flat timing +26.5 / +24.1 ps at the slow corner and
 RTL, which read ``ID`` as 0x1B570102, the scan shift through 44 chains,
 and the hand-off check). The record was written to ``runs/signoff.csv``.
 
-The ECO'd top's release run on the S6 build and a timed CI run were not
-made, so release 1.2 is not named yet. The partition's release run is L9
-below.
+The release runs of both levels on the S6 build are L9 and L10 below.
 
 Trial T1: untouched wires held
 ------------------------------
@@ -183,11 +180,76 @@ pinned 8.
      - +11.3 ps
    * - sign-off setup
      - +19.69 ps
-     - not measured
+     - +17.08 ps
+   * - sign-off hold
+     - +11.86 ps
+     - +11.86 ps
 
-T1's frozen check passed. Its sign-off timing, the other sign-off checks
-and a run at 8 threads were not run, and the stage's DEF comparison of the
-held nets is not yet a check of the flow.
+T1's frozen check passed. Its sign-off timing was measured afterwards with
+``signoff run signoff/ibw_top_eco.toml --only timing -j 4`` in its own
+output folder (slack, corners, parasitics, electrical, constrained, clocks,
+exceptions and sdc passed). Setup fell by 2.67 ps against S6, on the same
+path, so T1 was not kept. The other sign-off checks were not run on T1.
+
+Trial T2: clock wires held, and the cause
+-----------------------------------------
+
+T2 changed T1's copy so that only the untouched clock nets were held: all
+1,099 of them, with 91,990 shapes. It ran at the pinned 8 threads from the
+same base and patch. The changed nets routed with no marker, so no held net
+had to be freed, and the stage's own figures equal E1's (cells added 1,271,
+removed 815, resized and moved 0, flow setup +23.3 ps at the slow corner,
+hold +12.0 ps at the fast corner, paths through added cells +57.4 ps). A
+comparison of the NETS sections against the base found 2,620 untouched
+nets with changed wiring, none of them a clock net. ``signoff run
+signoff/ibw_top_eco.toml --only timing -j 4`` then read setup +16.22 ps
+and hold +11.86 ps.
+
+Reading the worst path in the sign-off reports of S5, S6, T1 and T2 shows
+the cause. The path from ``rd_req_valid`` to ``u_read.ready_q`` has the
+same cells, the same delays to 0.1 ps and the same capture clock arrival
+(1,470.8 ps) in all four. Its launch counts from the port budget's
+reference pin, which the SDC takes from sign-off's helper: the register
+whose clock arrival lies nearest the mean at every corner. Each run picked
+another register:
+
+.. list-table:: Reference of the rd_ input budgets, slow corner
+   :header-rows: 1
+
+   * - Run
+     - Reference register
+     - Clock arrival
+     - Setup of the worst path
+   * - S5 (release 1.1)
+     - ``u_alloc.rp_entry[1][53]``
+     - 547.4 ps
+     - +19.76 ps
+   * - S6 (release 1.2)
+     - ``u_alloc.rp_entry[0][44]``
+     - 547.4 ps
+     - +19.69 ps
+   * - T1
+     - ``u_sched.wr_data[153]``
+     - 550.0 ps
+     - +17.08 ps
+   * - T2
+     - ``u_rx.u_fifo.out_word[157]``
+     - 550.9 ps
+     - +16.22 ps
+
+Every ``rd_`` input path moves by the same amount in each run (the second
+worst, ``rd_req_bank[2]`` to ``u_read.in_rebuild``, by 0.07, 2.67 and
+3.54 ps). Holding the clock wires does not hold the pick: the mean moves
+with every change of the clock nets' loads and neighbours, and many
+registers lie within a ps of it at one corner while their distance at the
+others decides. The flat check's fast-corner hold on
+``rd_req_bank[0]`` to ``u_read.rd_banks[2]`` (+11.9 ps in S5, +9.8 ps in
+S6) has the same cause: its reference moved from ``u_read.wire_data[101]``
+at 284.8 ps to ``u_bank3/acc_hold_e3[272]`` at 282.7 ps, with the capture
+clock at 323.7 ps in both. The constraints are release 1.1's and stay as
+they are, so the target stays open after these three attempts (row
+``eco_setup_not_below_release11`` in ``signoff/pending``), with S6's
++19.69 ps as the best figure. T2's stage script was not committed.
 
 Partition release run (run L9)
 ------------------------------
@@ -200,7 +262,7 @@ build/release/ibw_bank`` on the S6 build, from the same checkout, ended::
     SIGNOFF PASS ibw_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Setup +31.9 ps, hold +18.9 ps and 39.07 mW, as in release 1.1. The ECO'd
-top's release run has not been made.
+top's release run is L10 below.
 
 Testbench runs (run F1)
 -----------------------
