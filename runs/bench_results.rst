@@ -5,9 +5,9 @@ Each run of the top-level testbench checks the design against the reference mode
 ``SUMMARY`` line of figures, and each run of the partition-level testbench ends with a line of
 counts. This page was generated from those lines by::
 
-    python3 scripts/bench_results.py --rtl build/signoff/ibw_top/bench/run.{run}.log --gate-top build/signoff/ibw_top/gatesim/final/run.{run}.seed1.log --rtl-bank build/signoff/ibw_bank/bench/run.{run}.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
+    python3 scripts/bench_results.py --rtl build/signoff/ibw_top-eco/bench/run.{run}.log --gate-top build/signoff/ibw_top-eco/gatesim/final/run.{run}.seed1.log --rtl-bank build/signoff/ibw_bank/bench/run.{run}.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
 
-It read the bench logs of commit e21926f. The RTL columns come from Verilator. The netlist columns
+It read the bench logs of commit e0706b4. The RTL columns come from Verilator. The netlist columns
 come from the gate simulation logs given with ``--gate-top`` and ``--gate-bank``, and read "not run"
 where none were given.
 
@@ -72,14 +72,14 @@ which the bench compares with the model. A stored error is counted at each read 
    * - ``test=mixed``
      - PASS
      - PASS
-     - 9 / 9
-     - 9 / 9
+     - 9 / none
+     - 9 / none
      - yes (9)
      - yes (9)
-     - 615 / 683
-     - 615 / 683
-     - 130 / 2467 / 429
-     - 130 / 2467 / 429
+     - 601 / 666
+     - 601 / 666
+     - 129 / 2211 / 388
+     - 129 / 2211 / 388
      - 27
      - 27
      - 3 / 3
@@ -91,14 +91,14 @@ which the bench compares with the model. A stored error is counted at each read 
      - 9 / 9
      - yes (9)
      - yes (9)
-     - 459 / 467
-     - 459 / 467
-     - 1090 / 6346 / 477
-     - 1090 / 6346 / 477
-     - 41
-     - 41
-     - 879 / 986
-     - 879 / 986
+     - 436 / 467
+     - 436 / 467
+     - 1169 / 6425 / 489
+     - 1169 / 6425 / 489
+     - 226
+     - 226
+     - 890 / 1547
+     - 890 / 1547
    * - ``test=full``
      - PASS
      - PASS
@@ -106,10 +106,10 @@ which the bench compares with the model. A stored error is counted at each read 
      - none / none
      - no idle reads
      - no idle reads
-     - 585 / 616
-     - 585 / 616
-     - 905 / 3160 / 480
-     - 905 / 3160 / 480
+     - 587 / 620
+     - 587 / 620
+     - 896 / 3158 / 472
+     - 896 / 3158 / 472
      - 0
      - 0
      - 0 / 0
@@ -121,14 +121,14 @@ which the bench compares with the model. A stored error is counted at each read 
      - 9 / none
      - yes (9)
      - yes (9)
-     - 334 / 381
-     - 334 / 381
-     - 308 / 982 / 207
-     - 308 / 982 / 207
+     - 302 / 335
+     - 302 / 335
+     - 305 / 991 / 211
+     - 305 / 991 / 211
      - 0
      - 0
-     - 0 / 0
-     - 0 / 0
+     - 2 / 2
+     - 2 / 2
    * - ``test=reset_rx``
      - PASS
      - PASS
@@ -136,12 +136,12 @@ which the bench compares with the model. A stored error is counted at each read 
      - none / none
      - no idle reads
      - no idle reads
-     - 576 / 646
-     - 576 / 646
-     - 745 / 3713 / 789
-     - 745 / 3713 / 789
-     - 12
-     - 12
+     - 571 / 636
+     - 571 / 636
+     - 853 / 4130 / 876
+     - 853 / 4130 / 876
+     - 11
+     - 11
      - 0 / 0
      - 0 / 0
    * - ``test=reset_core``
@@ -151,10 +151,10 @@ which the bench compares with the model. A stored error is counted at each read 
      - none / none
      - no idle reads
      - no idle reads
-     - 608 / 512
-     - 608 / 512
-     - 714 / 3549 / 663
-     - 714 / 3549 / 663
+     - 581 / 480
+     - 581 / 480
+     - 762 / 3817 / 686
+     - 762 / 3817 / 686
      - 0
      - 0
      - 0 / 0
@@ -166,10 +166,10 @@ which the bench compares with the model. A stored error is counted at each read 
      - none / none
      - no idle reads
      - no idle reads
-     - 619 / 517
-     - 619 / 517
-     - 1116 / 5420 / 1002
-     - 1116 / 5420 / 1002
+     - 607 / 531
+     - 607 / 531
+     - 1138 / 5426 / 1029
+     - 1138 / 5426 / 1029
      - 0
      - 0
      - 0 / 0
@@ -196,12 +196,12 @@ which the bench compares with the model. A stored error is counted at each read 
      - none / none
      - no idle reads
      - no idle reads
-     - 405 / 454
-     - 405 / 454
-     - 851 / 3398 / 682
-     - 851 / 3398 / 682
-     - 20
-     - 20
+     - 364 / 412
+     - 364 / 412
+     - 905 / 3431 / 806
+     - 905 / 3431 / 806
+     - 0
+     - 0
      - 0 / 0
      - 0 / 0
    * - ``test=stress,seed=2``
@@ -211,12 +211,12 @@ which the bench compares with the model. A stored error is counted at each read 
      - none / none
      - no idle reads
      - no idle reads
-     - 497 / 554
-     - 497 / 554
-     - 517 / 4230 / 728
-     - 517 / 4230 / 728
-     - 20
-     - 20
+     - 474 / 513
+     - 474 / 513
+     - 557 / 3847 / 707
+     - 557 / 3847 / 707
+     - 0
+     - 0
      - 0 / 0
      - 0 / 0
 

@@ -1,6 +1,50 @@
 Release runs
 ============
 
+Runs on the S7 build (release 1.2)
+----------------------------------
+
+Run S7 is one ``make signoff`` from a clean checkout at e0706b4 with an
+empty build folder. It built the base and the partition, ran the top's
+functional ECO, the whole sign-off of the partition (SIGNOFF PASS, 28
+checks) and of the ECO'd top (SIGNOFF PASS, 31 checks, with ``[frozen]``
+and five ``[[fault]]`` entries), and the own checks, which passed. Its
+files equal run S6's (ecad71d) byte for byte, and every figure that it
+recorded equals S6's, so ``runs/signoff.csv`` did not change
+(``runs/release12.rst``). The release runs used the same checkout and
+build folder, each with an output folder of its own.
+
+``signoff run signoff/ibw_bank.toml --release -j 4 --out
+build/release/ibw_bank`` (run L12) ended SIGNOFF PASS with 29 checks
+passed, mutants 28 of 30 and 20 of 20 with release 1.0's two survivors,
+setup +31.9 ps, hold +18.9 ps and 39.07 mW, as in L7.
+
+``signoff run signoff/ibw_top_eco.toml --release -j 8 --out
+build/release/ibw_top_eco`` (run L11) ran 66 minutes and ended::
+
+    PASS  frozen       7 of 7 items passed, 362 s
+    PASS  mutants      2 of 2 items passed, 2473 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 412 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ibw_top-eco: 32 passed; not applicable: antenna, rebuilt
+
+Setup +19.69 ps, hold +11.86 ps, 343.29 mW, mutants 28 of 30 (survivors
+30 and 32 of release 1.0, two set aside by rule) and 20 of 20. Its verdict
+lines are in ``runs/signoff_ibw_top_eco.txt``. ``levels`` read L12 in the
+same build folder.
+
+``make corner-reports SIGNOFF_CORES=4`` (run K6) then gave power and drop
+at SS and FF on the same build, equal to K5's on the S6 build and to
+release 1.1's K4 within 0.04 mW (``runs/signoff_ibw_top_eco.rst``): the
+ECO'd top 0.80% and 0.58% (VDD, VSS) at SS and 0.88% and 0.41% at FF, 1.05%
+and 0.82% and 1.15% and 0.67% with the partition, and 337.41 and 351.98 mW
+in all.
+
+The same release runs on the S6 build (ecad71d), L9 (partition, 29
+checks) and L10 (ECO'd top, 32 checks), had passed with the same figures.
+
 Runs on the S5 build (release 1.1)
 ----------------------------------
 

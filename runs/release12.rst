@@ -149,6 +149,31 @@ and the hand-off check). The record was written to ``runs/signoff.csv``.
 
 The release runs of both levels on the S6 build are L9 and L10 below.
 
+Release build (run S7)
+----------------------
+
+Run S7 is one ``make signoff`` from a clean checkout at e0706b4, the
+release commit, with an empty build folder. Between ecad71d and e0706b4
+only records, documents, the report excerpt script and the corner-report
+configurations changed. It ended with exit 0 in 80 minutes::
+
+    SIGNOFF PASS ibw_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  frozen       7 of 7 items passed, 338 s
+    PASS  faults       5 of 5 items passed, 407 s
+    SIGNOFF PASS ibw_top-eco: 31 passed; not applicable: antenna, rebuilt, record
+    flat timing slow: PASS (setup 26.5 ps, tns 0.0 ps, hold 24.1 ps)
+    flat timing fast: PASS (setup 144.8 ps, tns 0.0 ps, hold 9.8 ps)
+    scan shift ibw_top: PASS (44 chains, 2816 bits at the expected edge)
+    check-handoff: PASS
+
+Its files equal S6's byte for byte (sha256): both levels' ``eco.def``,
+``eco.v`` and ``eco.spef``, the partition's LEF and three Liberty views,
+the top's ``eco_function.def``, ``.v`` and ``.spef``, the patch list, the
+swept list, the generated ``[frozen]`` list and the patched synthesis. Every
+figure that S7 recorded equals S6's, so ``runs/signoff.csv`` did not
+change. The release runs L11 and L12 and the corner runs K6 used this
+build (``runs/release.rst``).
+
 Trial T1: untouched wires held
 ------------------------------
 
@@ -213,7 +238,7 @@ reference pin, which the SDC takes from sign-off's helper: the register
 whose clock arrival lies nearest the mean at every corner. Each run picked
 another register:
 
-.. list-table:: Reference of the rd_ input budgets, slow corner
+.. list-table:: Reference of the ``rd_`` input budgets, slow corner
    :header-rows: 1
 
    * - Run
@@ -264,6 +289,26 @@ build/release/ibw_bank`` on the S6 build, from the same checkout, ended::
 Setup +31.9 ps, hold +18.9 ps and 39.07 mW, as in release 1.1. The ECO'd
 top's release run is L10 below.
 
+Top release run on S6 (run L10)
+-------------------------------
+
+``signoff run signoff/ibw_top_eco.toml --release -j 8 --out
+build/release/ibw_top_eco`` on the S6 build, from the same checkout
+(ecad71d), ran 63 minutes and ended::
+
+    PASS  frozen       7 of 7 items passed, 332 s
+    PASS  mutants      2 of 2 items passed, 2437 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 387 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ibw_top-eco: 32 passed; not applicable: antenna, rebuilt
+
+Its figures equal S6's: setup +19.69 ps, hold +11.86 ps, 343.29 mW,
+mutants 28 of 30 (one proved equivalent, two set aside by rule) and 20 of
+20, lines 99.75% and branches 97.80%. ``levels`` read the partition's
+release run L9 in the same build folder.
+
 Testbench runs (run F1)
 -----------------------
 
@@ -277,3 +322,11 @@ together, against 11.3 s for release 1.1's bench. ``make eco-unit`` ended
 UNIT PASS, and ``make eco-unit-bad`` ended UNIT FAIL on release 1.1's unit,
 as it must. S6 then ran coverage, mutants and faults again on the committed
 bench with the same figures.
+
+The bench results page (``runs/bench_results.rst``, from S7's logs) shows
+one loss against release 1.1: the two ``stress`` runs read no rebuilt
+page (20 each before). The patch draws each phase's clear rate
+(``tr_clear_pct``) from the same random stream, so the later draws move,
+and neither seed's 14 phases now draws the failed-bank event. The other
+runs' rebuilt pages are as before or more (``ecc`` 41 to 226). This was
+found after the release build and is listed as open.

@@ -707,10 +707,21 @@ record, where it decided something, is named in the last column.
    * - T1
      - ecad71d + trial
      - ``ibw_top``
-     - ECO with untouched wires held, 6 threads; frozen PASS, sign-off timing not run
-     - +23.3 (flow)
+     - ECO with untouched wires held, 6 threads; frozen PASS, sign-off timing +17.08
+     - +17.08
      -
-     - +12.0 (flow)
+     - +11.9
+     -
+     - 0
+     -
+     - release 1.2 runs
+   * - T2
+     - ecad71d + trial
+     - ``ibw_top``
+     - ECO with the clock nets held, 8 threads; sign-off timing only
+     - +16.22
+     - 0.0
+     - +11.9
      -
      - 0
      -
@@ -726,6 +737,83 @@ record, where it decided something, is named in the last column.
      - 0
      -
      - release 1.2 runs
+   * - L10
+     - ecad71d
+     - ``ibw_top``
+     - signoff run --release of the ECO'd top on the S6 build: PASS 32
+     - +19.69
+     - 0.0
+     - +11.9
+     -
+     - 0
+     -
+     - release 1.2 runs
+   * - CI2
+     - e0706b4
+     - both
+     - .ci/run in a fresh clone with an empty HOME: 18 passed, 0 failed, 25.0 minutes beside runs S7 and K5
+     -
+     -
+     -
+     -
+     -
+     -
+     - release runs
+   * - K5
+     - ecad71d
+     - both
+     - power and IR at SS and FF on the S6 build (corner configurations of 1284460 and e0706b4)
+     - 
+     - 
+     - 
+     -
+     - 0
+     -
+     - release runs
+   * - S7
+     - e0706b4
+     - both
+     - make signoff from a clean checkout: PASS 28 and 31 (ECO'd top), own checks PASS; files equal S6's
+     - +31.9 / +19.69
+     - 0.0
+     - +18.9 / +11.9
+     -
+     - 0
+     -
+     - release runs
+   * - L12
+     - e0706b4
+     - ``ibw_bank``
+     - signoff run --release on the S7 build: PASS 29
+     - +31.9
+     - 0.0
+     - +18.9
+     -
+     - 0
+     -
+     - release runs
+   * - L11
+     - e0706b4
+     - ``ibw_top``
+     - signoff run --release of the ECO'd top on the S7 build: PASS 32
+     - +19.69
+     - 0.0
+     - +11.9
+     -
+     - 0
+     -
+     - release runs
+   * - K6
+     - e0706b4
+     - both
+     - make corner-reports on the S7 build: power and IR at SS and FF
+     - 
+     - 
+     - 
+     -
+     - 0
+     -
+     - release runs
    * - F1
      - ecad71d
      - ``ibw_top``
