@@ -206,13 +206,9 @@ signoff-base: synth layout
 CORNER_CONFIGS := ibw_bank_ss ibw_bank_ff ibw_top_eco_ss ibw_top_eco_ff
 CORNER_CONFIGS_BASE := ibw_bank_ss ibw_bank_ff ibw_top_ss ibw_top_ff
 
-corner-reports:
+corner-reports-base: CORNER_CONFIGS := $(CORNER_CONFIGS_BASE)
+corner-reports corner-reports-base:
 	@for config in $(CORNER_CONFIGS); do \
-	  signoff run signoff/$$config.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_corners/$$config || exit 1; \
-	done
-
-corner-reports-base:
-	@for config in $(CORNER_CONFIGS_BASE); do \
 	  signoff run signoff/$$config.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_corners/$$config || exit 1; \
 	done
 
