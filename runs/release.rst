@@ -8,8 +8,9 @@ Run S7 is one ``make signoff`` from a clean checkout at e0706b4 with an
 empty build folder. It built the base and the partition, ran the top's
 functional ECO, the whole sign-off of the partition (SIGNOFF PASS, 28
 checks) and of the ECO'd top (SIGNOFF PASS, 31 checks, with ``[frozen]``
-and five ``[[fault]]`` entries), and the own checks, which passed. Its
-files equal run S6's (ecad71d) byte for byte, and every figure that it
+and five ``[[fault]]`` entries), and the own checks, which passed. The
+files that were compared with run S6's (ecad71d), listed in
+``runs/release12.rst``, are equal byte for byte, and every figure that it
 recorded equals S6's, so ``runs/signoff.csv`` did not change
 (``runs/release12.rst``). The release runs used the same checkout and
 build folder, each with an output folder of its own.
@@ -36,8 +37,9 @@ lines are in ``runs/signoff_ibw_top_eco.txt``. ``levels`` read L12 in the
 same build folder.
 
 ``make corner-reports SIGNOFF_CORES=4`` (run K6) then gave power and drop
-at SS and FF on the same build, equal to K5's on the S6 build and to
-release 1.1's K4 within 0.04 mW (``runs/signoff_ibw_top_eco.rst``): the
+at SS and FF on the same build, equal to K5's on the S6 build; against
+release 1.1's K4 the drops are equal and the power lies within 0.04 mW
+(``runs/signoff_ibw_top_eco.rst``): the
 ECO'd top 0.80% and 0.58% (VDD, VSS) at SS and 0.88% and 0.41% at FF, 1.05%
 and 0.82% and 1.15% and 0.67% with the partition, and 337.41 and 351.98 mW
 in all.

@@ -222,9 +222,10 @@ Trial T2: clock wires held, and the cause
 T2 changed T1's copy so that only the untouched clock nets were held: all
 1,099 of them, with 91,990 shapes. It ran at the pinned 8 threads from the
 same base and patch. The changed nets routed with no marker, so no held net
-had to be freed, and the stage's own figures equal E1's (cells added 1,271,
-removed 815, resized and moved 0, flow setup +23.3 ps at the slow corner,
-hold +12.0 ps at the fast corner, paths through added cells +57.4 ps). A
+had to be freed. The stage's cell counts equal E1's (added 1,271, removed
+815, resized and moved 0), as do its fast-corner hold (+12.0 ps) and the
+setup of paths through added cells (+57.4 ps); its slow-corner setup reads
++23.3 ps against E1's +23.4 ps. A
 comparison of the NETS sections against the base found 2,620 untouched
 nets with changed wiring, none of them a clock net. ``signoff run
 signoff/ibw_top_eco.toml --only timing -j 4`` then read setup +16.22 ps

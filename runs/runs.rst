@@ -773,7 +773,7 @@ record, where it decided something, is named in the last column.
    * - S7
      - e0706b4
      - both
-     - make signoff from a clean checkout: PASS 28 and 31 (ECO'd top), own checks PASS; files equal S6's
+     - make signoff from a clean checkout: PASS 28 and 31 (ECO'd top), own checks PASS; the files compared equal S6's
      - +31.9 / +19.69
      - 0.0
      - +18.9 / +11.9
