@@ -8,7 +8,7 @@ package ibw_model_pkg;
   localparam int RD_LATENCY = 9;
   localparam int DATA_PAGES = 7;
   localparam int LATE_LIMIT = 200;
-  localparam logic [31:0] ID_VALUE = 32'h1B57_0100;
+  localparam logic [31:0] ID_VALUE = 32'h1B57_0102;
   localparam logic [31:0] INJECT_MASK = 32'h803F_FFFF;
 
   localparam logic [7:0] REG_ID = 8'h00;
@@ -20,6 +20,11 @@ package ibw_model_pkg;
   localparam logic [7:0] REG_CNT_REBUILT = 8'h12;
   localparam logic [7:0] REG_CNT_DROPPED = 8'h13;
   localparam logic [7:0] REG_CNT_CTRL = 8'h14;
+
+  // Latency from the sampled beat to the counting edge, and the acknowledgement's edge to the clearing edge
+  localparam int ECC_COUNT_DELAY = 3;
+  localparam int REBUILT_COUNT_DELAY = 2;
+  localparam int ACK_DELAY = 3;
 
   localparam int ST_OK = 0;
   localparam int ST_ERROR = 1;
@@ -48,6 +53,10 @@ package ibw_model_pkg;
     bit [7:0] tag;
     bit [31:0] value;
     bit check_value;
+    bit timed;
+    bit bounded;
+    int end_cycle = -1;
+    int offered_rx_cycle = -1;
 
     int force_lane = -1;
     int acc_bank = -1;
@@ -192,6 +201,22 @@ package ibw_model_pkg;
     bit [3:0] rebuilt_skip[4];
   endclass
 
+  // Counting edges of one counter
+  // Each counter keeps its own object, because Verilator 5.046 lost pushes to a queue in an array of queues.
+  class event_log;
+    int edges[$];
+
+    function void add(int edge_cycle);
+      edges.push_back(edge_cycle);
+    endfunction
+
+    function longint count_before(int edge_cycle);
+      longint n = edges.size();
+      for (int i = edges.size() - 1; i >= 0 && edges[i] >= edge_cycle; i--) n--;
+      return n;
+    endfunction
+  endclass
+
   class ibw_model;
     real period_ns = 1.0;
     int errors;
@@ -237,6 +262,16 @@ package ibw_model_pkg;
     longint cnt_rebuilt;
     longint cnt_dropped;
     longint cnt_ctrl;
+
+    // Counter clears
+    longint cleared[5];
+    event_log events[3];
+    int acc_mode;
+    bit status_exact;
+    int offset_seen[3][16];
+    int clears_exact;
+    int clears_bounded;
+    int clears[5];
 
     // reads
     ibw_read_exp rq[$];
@@ -309,6 +344,9 @@ package ibw_model_pkg;
       cnt_rebuilt = 0;
       cnt_dropped = 0;
       cnt_ctrl = 0;
+      foreach (cleared[i]) cleared[i] = 0;
+      foreach (events[i]) events[i] = new();
+      acc_mode = 0;
       last_launch = -1000;
       last_release_cycle = -1000;
       releases_since_read = 0;
@@ -371,11 +409,8 @@ package ibw_model_pkg;
         REG_FAILED_BANK: return fail_valid ? {28'd0, 1'b1, fail_bank} : 32'd0;
         REG_STRIPE_IDLE: return {16'd0, stripe_idle};
         REG_ERR_INJECT: return err_inject;
-        REG_CNT_CORRECTED: return sat32(cnt_corrected);
-        REG_CNT_UNCORRECTABLE: return sat32(cnt_uncorrectable);
-        REG_CNT_REBUILT: return sat32(cnt_rebuilt);
-        REG_CNT_DROPPED: return sat32(cnt_dropped);
-        REG_CNT_CTRL: return sat32(cnt_ctrl);
+        REG_CNT_CORRECTED, REG_CNT_UNCORRECTABLE, REG_CNT_REBUILT, REG_CNT_DROPPED, REG_CNT_CTRL:
+          return sat32(counter_total(address) - cleared[address - REG_CNT_CORRECTED]);
         default: return 32'd0;
       endcase
     endfunction
@@ -392,7 +427,73 @@ package ibw_model_pkg;
     endfunction
 
     function bit writable(bit [7:0] address);
-      return address inside {REG_FAILED_BANK, REG_STRIPE_IDLE, REG_ERR_INJECT};
+      return address inside {REG_FAILED_BANK, REG_STRIPE_IDLE, REG_ERR_INJECT} || is_counter(address);
+    endfunction
+
+    function bit is_counter(bit [7:0] address);
+      return address inside {REG_CNT_CORRECTED, REG_CNT_UNCORRECTABLE, REG_CNT_REBUILT, REG_CNT_DROPPED, REG_CNT_CTRL};
+    endfunction
+
+    // Events counted since the core reset
+    function longint counter_total(bit [7:0] address);
+      case (address)
+        REG_CNT_CORRECTED: return cnt_corrected;
+        REG_CNT_UNCORRECTABLE: return cnt_uncorrectable;
+        REG_CNT_REBUILT: return cnt_rebuilt;
+        REG_CNT_DROPPED: return cnt_dropped;
+        default: return cnt_ctrl;
+      endcase
+    endfunction
+
+    function void count_event(int kind, int cycle);
+      events[kind].add(cycle + (kind == 2 ? REBUILT_COUNT_DELAY : ECC_COUNT_DELAY));
+    endfunction
+
+    // A counter's value in an acknowledgement, against the events around the frame. The sums of earlier
+    // clears are cumulative, so each clear takes every rd_ event counted before its clearing edge.
+    // Accumulator errors have no edge that the ports show: they may fall on either side unless the test
+    // has let their stripes flush (acc_mode 2), and while they are in flight (acc_mode 1) the model may
+    // predict them after the design has counted them.
+    function void counter_value(ibw_packet p, bit [31:0] value, int cycle, bit clear, string where);
+      int index = p.addr - REG_CNT_CORRECTED;
+      longint total = counter_total(p.addr);
+      longint sum = cleared[index] + value;
+      longint low;
+      longint high;
+      longint unknown;
+      bit exact = clear && status_exact;
+      if (p.timed && !status_exact)
+        error($sformatf("%s: the test needs the acknowledgement at the second edge after the clear, and it was not", where));
+      if (index >= 3) begin
+        if (value != sat32(total - cleared[index]))
+          error($sformatf("%s: value %0d, expected %0d", where, value, total - cleared[index]));
+        if (clear) cleared[index] = total;
+        return;
+      end
+
+      // Bound the clearing edge
+      unknown = total - events[index].edges.size();
+      high = events[index].count_before(clear ? cycle - ACK_DELAY : cycle);
+      low = exact ? high : events[index].count_before(p.end_cycle);
+      if (acc_mode == 2) low += unknown;
+      if (acc_mode != 1) high += unknown;
+      if (sum < low || acc_mode != 1 && sum > high) begin
+        string seen = "";
+        for (int i = events[index].edges.size() - 1; i >= 0 && events[index].edges[i] > cycle - 24; i--)
+          seen = {seen, $sformatf(" %0d", cycle - events[index].edges[i] + (index == 2 ? REBUILT_COUNT_DELAY : ECC_COUNT_DELAY))};
+        error($sformatf("%s: value %0d makes %0d counted since the core reset, expected %0d to %0d (%s, %0d events of unknown edge; events seen this many cycles before:%s)",
+                        where, value, sum, low, high, exact ? "exact timing" : "bounds", unknown, seen));
+      end
+      if (exact) begin
+        clears_exact++;
+        for (int i = events[index].edges.size() - 1; i >= 0 && events[index].edges[i] > cycle - 24; i--) begin
+          int offset = cycle - events[index].edges[i] + (index == 2 ? REBUILT_COUNT_DELAY : ECC_COUNT_DELAY);
+          if (offset >= 0 && offset < 16) offset_seen[index][offset]++;
+        end
+      end else if (clear) begin
+        clears_bounded++;
+      end
+      if (clear) cleared[index] = sum;
     endfunction
 
     // Whether a read value can be predicted whatever the traffic around it
@@ -431,7 +532,7 @@ package ibw_model_pkg;
       case (word[63:62])
         2'd0: page_report(p, word);
         2'd1: drop_report(p, word);
-        default: ack_word(p, word);
+        default: ack_word(p, word, cycle);
       endcase
     endfunction
 
@@ -513,10 +614,11 @@ package ibw_model_pkg;
       void'(expect_q.pop_front());
     endfunction
 
-    function void ack_word(ibw_packet p, bit [63:0] word);
+    function void ack_word(ibw_packet p, bit [63:0] word, int cycle);
       int status = word[61:58];
       int expect_status;
       bit [31:0] expect_value = 0;
+      bit clear = 0;
       string where = $sformatf("acknowledgement of %s (opcode %0d, address %h)", p.name(), p.opcode, p.addr);
 
       if (word[63:62] != 2'd2) error($sformatf("%s has kind %0d", where, word[63:62]));
@@ -543,6 +645,9 @@ package ibw_model_pkg;
       end else if (p.opcode == 8'd1) begin
         if (!writable(p.addr)) begin
           expect_status = ST_BAD_ADDR;
+        end else if (is_counter(p.addr)) begin
+          expect_status = ST_OK;
+          clear = 1;
         end else if (p.addr == REG_FAILED_BANK) begin
           if (p.value[3] && fail_valid) begin
             expect_status = ST_REFUSED;
@@ -571,8 +676,19 @@ package ibw_model_pkg;
         error($sformatf("%s: status %0d, expected %0d", where, status, expect_status));
         return;
       end
-      if (expect_status == ST_OK && p.opcode == 8'd2 && p.addr == REG_CNT_CORRECTED) counted_corrected = word[31:0];
-      if (expect_status == ST_OK && p.opcode == 8'd2 && p.addr == REG_CNT_UNCORRECTABLE) counted_uncorrectable = word[31:0];
+      if (clear) begin
+        counter_value(p, word[31:0], cycle, 1, where);
+        if (p.addr == REG_CNT_CORRECTED) counted_corrected = cleared[0];
+        if (p.addr == REG_CNT_UNCORRECTABLE) counted_uncorrectable = cleared[1];
+        clears[p.addr - REG_CNT_CORRECTED]++;
+        return;
+      end
+      if (p.bounded && expect_status == ST_OK && p.opcode == 8'd2 && is_counter(p.addr)) begin
+        counter_value(p, word[31:0], cycle, 0, where);
+        return;
+      end
+      if (expect_status == ST_OK && p.opcode == 8'd2 && p.addr == REG_CNT_CORRECTED) counted_corrected = cleared[0] + word[31:0];
+      if (expect_status == ST_OK && p.opcode == 8'd2 && p.addr == REG_CNT_UNCORRECTABLE) counted_uncorrectable = cleared[1] + word[31:0];
       if (expect_status != ST_OK || p.opcode != 8'd2 || value_checked(p)) begin
         if (word[31:0] != expect_value)
           error($sformatf("%s: value %h, expected %h", where, word[31:0], expect_value));
@@ -884,14 +1000,20 @@ package ibw_model_pkg;
           break;
         end
       end
-      if (err) cnt_uncorrectable++;
-      else if (expect_corr) cnt_corrected++;
+      if (err) begin
+        cnt_uncorrectable++;
+        count_event(1, cycle);
+      end else if (expect_corr) begin
+        cnt_corrected++;
+        count_event(0, cycle);
+      end
 
       e.seen++;
       if (e.seen == e.beats) begin
         void'(rq.pop_front());
         if (e.got_rebuilt) begin
           cnt_rebuilt++;
+          count_event(2, cycle);
           rebuilt_reads++;
         end
       end
