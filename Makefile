@@ -42,7 +42,7 @@ endef
 
 FORCE:
 .PHONY: FORCE all kit test-kit synth synth-bank synth-top cell-count lint bench sim test \
-	place-bank equiv-bank signoff-ci-bank signoff-ci-top signoff-ci-eco early-bank early-top signoff corner-reports corner-reports-base ci
+	place-bank equiv-bank signoff-ci-bank signoff-ci-top early-bank early-top signoff corner-reports ci
 
 all: synth
 
@@ -165,19 +165,14 @@ equiv-bank: $(EQUIV_BANK_NETLIST) | kit
 place-bank: $(BANK_PLACED_DEF) $(BANK_PLACED_NETLIST)
 
 # Sign-off runs of CI
-# Release 1.1's top keeps its frozen RTL and bench, so its coverage and mutants give way to the ECO's.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-SIGNOFF_CI_BASE_CHECKS := lock,design,bench
 SIGNOFF_CI_CORES ?= 8
 
 signoff-ci-bank:
 	signoff run signoff/ibw_bank.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) --out $(BUILD)/signoff_ci/ibw_bank
 
 signoff-ci-top:
-	signoff run signoff/ibw_top.toml --only $(SIGNOFF_CI_BASE_CHECKS) -j $(SIGNOFF_CI_CORES) --out $(BUILD)/signoff_ci/ibw_top
-
-signoff-ci-eco: eco-sources
-	signoff run signoff/ibw_top_eco.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) --out $(BUILD)/signoff_ci/ibw_top_eco
+	signoff run signoff/ibw_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) --out $(BUILD)/signoff_ci/ibw_top
 
 early-bank: $(BANK_PLACED_DEF)
 	signoff run signoff/ibw_bank.toml --early $(BANK_PLACED_DEF)
@@ -185,35 +180,26 @@ early-bank: $(BANK_PLACED_DEF)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/ibw_top.toml --early $(TOP_NETLIST)
 
-# Whole sign-off of what release 1.2 ships, one level at a time, the partition first, then the own checks
-# The top is release 1.1's routed database with the functional ECO. The base top's own sign-off is release
-# 1.1's and is not repeated while the scripts that build it are unchanged: run signoff-base for it.
+# Whole sign-off, one level at a time, the partition first, then the own checks
 SIGNOFF_CORES ?= 8
 
-signoff: synth layout eco-layout
+signoff: synth layout
 	@status=0; \
 	signoff run signoff/ibw_bank.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/ibw_top_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/ibw_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-base
-signoff-base: synth layout
-	signoff run signoff/ibw_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_base/ibw_top
+# Power and IR drop at the slow and fast corners, for the hand-off reports
+CORNER_CONFIGS := ibw_bank_ss ibw_bank_ff ibw_top_ss ibw_top_ff
 
-# Power and IR drop at the slow and fast corners, for the hand-off reports: the partition and
-# the ECO'd top that release 1.2 ships; corner-reports-base gives the base top's (release 1.1)
-CORNER_CONFIGS := ibw_bank_ss ibw_bank_ff ibw_top_eco_ss ibw_top_eco_ff
-CORNER_CONFIGS_BASE := ibw_bank_ss ibw_bank_ff ibw_top_ss ibw_top_ff
-
-corner-reports-base: CORNER_CONFIGS := $(CORNER_CONFIGS_BASE)
-corner-reports corner-reports-base:
+corner-reports:
 	@for config in $(CORNER_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_corners/$$config || exit 1; \
 	done
 
-CI_STEPS := test eco-sources eco-lint eco-unit eco-unit-bad xcheck signoff-ci-bank signoff-ci-top signoff-ci-eco \
-  place-bank equiv-bank early-bank early-top check-floorplan check-floorplan-bad vt-share-bad xcheck-bad scan-shift-bad
+CI_STEPS := test xcheck signoff-ci-bank signoff-ci-top place-bank equiv-bank early-bank early-top check-floorplan \
+  check-floorplan-bad vt-share-bad xcheck-bad scan-shift-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -225,7 +211,6 @@ ci:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 include scripts/checks.mk
-include eco/eco.mk
 include flow/handoff.mk
 
 # Small layout pictures for the README, made from the final layout's picture

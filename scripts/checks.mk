@@ -6,11 +6,10 @@ PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
 CHECK_PNR_FLAGS := -exit -no_init -no_splash -threads $(TOOL_THREADS)
 
 # Layout stage that the checks read: latest takes the furthest stage present
-# The partition's final database is the one that its timing ECO writes, and the top's the one that the
-# functional ECO of release 1.2 writes.
+# The final database of each level is the one that its ECO writes.
 CHECK_STAGE ?= latest
-CHECK_STAGES = $(TOP_FINAL_STAGE) eco final route groute cts place
-final_stage = $(if $(filter ibw_top,$(1)),$(TOP_FINAL_STAGE),eco)
+CHECK_STAGES := eco final route groute cts place
+final_stage = eco
 check_file = $(if $(filter latest,$(CHECK_STAGE)),$(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/$(1)/,$(addsuffix .$(2),$(CHECK_STAGES)))) $(LAYOUT_DIR)/$(1)/$(call final_stage,$(1)).$(2)),$(LAYOUT_DIR)/$(1)/$(CHECK_STAGE).$(2))
 
 # $(1) log, $(2) name of the check: the log must hold the check's PASS line and no FAIL line
@@ -74,7 +73,7 @@ FLAT_TOP_DEF ?= $(call check_file,ibw_top,def)
 FLAT_BANK_NETLIST ?= $(call check_file,ibw_bank,v)
 corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 flat_spef = $(if $(filter signoff,$(FLAT_SPEF_FROM)),$(SIGNOFF_DIR)/$(1)/parasitics/$(call corner_tag,$(2)).spef,$(LAYOUT_DIR)/$(1)/$(call final_stage,$(1)).spef)
-FLAT_TOP_SPEF ?= $(if $(filter %/$(TOP_FINAL_STAGE).v %/eco.v %/final.v,$(FLAT_TOP_NETLIST)),$(if $(filter signoff,$(FLAT_SPEF_FROM)),$(call flat_spef,ibw_top,$(1)),$(FLAT_TOP_NETLIST:.v=.spef)))
+FLAT_TOP_SPEF ?= $(if $(filter %/eco.v %/final.v,$(FLAT_TOP_NETLIST)),$(if $(filter signoff,$(FLAT_SPEF_FROM)),$(call flat_spef,ibw_top,$(1)),$(FLAT_TOP_NETLIST:.v=.spef)))
 FLAT_BANK_SPEF ?= $(call flat_spef,ibw_bank,$(1))
 
 # $(1) corner, $(2) output folder, $(3) SDC
@@ -120,7 +119,7 @@ flat-timing-bad: | kit
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
 XCHECK_BENCH := tests/xcheck/ibw_xcheck_tb.sv
 XCHECK_TOP := ibw_xcheck_tb
-XCHECK_TOP_NETLIST ?= $(ECO_NETLIST)
+XCHECK_TOP_NETLIST ?= $(TOP_NETLIST)
 XCHECK_BANK_NETLIST ?= $(BANK_NETLIST)
 
 # $(1) folder, $(2) files, $(3) further options
@@ -132,11 +131,10 @@ define xcheck_run
 	$(call expect_pass,$(1)/sim.log,xcheck)
 endef
 
-# The run reads the RTL of release 1.2, which the ECO patches into a copy
-xcheck: eco-sources
-	$(call xcheck_run,$(XCHECK_DIR)/rtl,$(CELL_MODELS) $(MODEL_FILES) $(ECO_RTL_FILES) $(XCHECK_BENCH))
+xcheck:
+	$(call xcheck_run,$(XCHECK_DIR)/rtl,$(CELL_MODELS) $(MODEL_FILES) $(RTL_FILES) $(XCHECK_BENCH))
 
-xcheck-netlist: $(CHECK_CELL_MODELS) eco-synth
+xcheck-netlist: $(CHECK_CELL_MODELS)
 	$(call xcheck_run,$(XCHECK_DIR)/netlist,$(NETLIST_MODELS) $(XCHECK_BANK_NETLIST) $(XCHECK_TOP_NETLIST) $(XCHECK_BENCH),$(SIM_NETLIST_FLAGS))
 
 # A reset synchronizer that never asserts leaves the registers unknown
