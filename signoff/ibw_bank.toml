@@ -6,6 +6,11 @@ synth = "build/synth/ibw_bank/ibw_bank.v"
 def = "build/layout/ibw_bank/eco.def"
 gds = "build/layout/ibw_bank/final.gds"
 
+# Pins and outline of release 1.2, written from its own layout at its commit
+[frozen]
+start = "flow/start/ibw_bank.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # Partition budgets, derived in the integration notes
 [[timing.port]]
 name = "*"

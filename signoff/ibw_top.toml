@@ -6,6 +6,11 @@ synth = "build/synth/ibw_top/ibw_top.v"
 def = "build/layout/ibw_top/eco.def"
 gds = "build/layout/ibw_top/final.gds"
 
+# Pins and outline of release 1.2, written from its own layout at its commit
+[frozen]
+start = "flow/start/ibw_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # Port budgets that the locked limits leave to the implementation: scan ports in both modes,
 # and the functional ports in shift mode, where the SDC keeps their functional budgets
 [[timing.port]]
