@@ -8,6 +8,11 @@ START_SOURCE_ibw_top := ibw_top/eco_function.def
 START_MACROS_ibw_bank = $(MACROS)
 START_MACROS_ibw_top := ibw_bank
 
+# Redo each floorplan when its start changes
+# These rules extend flow/layout.mk's stage hashes, so that file is included first.
+$(BANK_HASH)/floorplan.sha256: $(START_DIR)/ibw_bank.def flow/common/start.tcl
+$(TOP_HASH)/floorplan.sha256: $(START_DIR)/ibw_top.def flow/common/start.tcl
+
 # Write the start DEFs
 # They are written once and committed. START_LAYOUT names the layout folder of a clean build of
 # release 1.2's commit, which stays outside the project. The sign-off check reads a start only if it

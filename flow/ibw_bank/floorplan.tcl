@@ -1,6 +1,7 @@
 # Partition floorplan
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir common start.tcl]
 
 # Read the netlist
 read_views
@@ -117,6 +118,7 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_keepout \
   -halo_width_y $macro_keepout
+check_outline $start_die $start_rows
 
 # Put the data pins above their memories
 # Lane l holds data bits 64l+63 to 64l, and the check memory bits 287 to 256.
@@ -146,6 +148,10 @@ foreach port [get_ports *] {
 set_io_pin_constraint -pin_names $other_pins -region top:*
 place_pins -ver_layers $pin_ver_layers -hor_layers $pin_hor_layers \
   -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+
+# Stop if the pins moved from release 1.2's
+# The partition's netlist gives place_pins release 1.2's order, so its pins are not placed by name.
+check_pins $start_pins
 
 # Swap in the scan flops
 source [file join $flow_dir scan_swap.tcl]

@@ -1,6 +1,7 @@
 # Top floorplan
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir common start.tcl]
 
 # Read the netlist with the partition as a block
 read_views
@@ -33,7 +34,6 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 
 # Place the partitions in two rows of four, west to east
 # The north row is mirrored so that every partition's pins face the spine.
-set spine_low [expr {$core_margin + $bank_height}]
 set spine_high [expr {$core_margin + $core_height - $bank_height}]
 foreach bank $banks {
   if {![regexp {(\d+)$} [$bank getName] -> index]} {
@@ -54,18 +54,16 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_keepout \
   -halo_width_y $macro_keepout
-
-# Put each interface on its edge
-set_io_pin_constraint -pin_names [get_ports rx_*] -region left:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [get_ports rd_*] -region right:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [get_ports st_*] -region top:0-[expr {$core_margin + $west_column_width}]
-set_io_pin_constraint -pin_names [get_ports {clk_rx rst_*}] -region left:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:*
+check_outline $start_die $start_rows
 
 # Put clk_core below the centre channel
 set centre [expr {$core_margin + $west_column_width + 2 * $bank_pitch - ($bank_pitch - $bank_width) / 2}]
 place_pin -pin_name clk_core -layer M5 -location [list $centre 0] -force_to_die_boundary
-place_pins -ver_layers $pin_ver_layers -hor_layers $pin_hor_layers -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+# Place every other pin by name where release 1.2 has it
+# The netlist is synthesized anew, and place_pins could order the pins of an edge otherwise.
+place_start_pins $start_pins {clk_core}
+check_pins $start_pins
 
 # Swap in the scan flops
 source [file join $flow_dir scan_swap.tcl]
