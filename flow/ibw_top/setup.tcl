@@ -26,8 +26,6 @@ set macro_keepout 1.0
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
-set pin_ver_layers {M5 M7}
-set pin_hor_layers {M4 M6}
 set signal_layer_limit 7
 set supply_layer_limit 9
 set supply_pin_layer M9
