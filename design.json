@@ -16,6 +16,7 @@
     "rtl/ibw_rx_fifo.sv",
     "rtl/ibw_align.sv",
     "rtl/ibw_rx.sv",
+    "rtl/ibw_revision.sv",
     "rtl/ibw_ctrl.sv",
     "rtl/ibw_alloc.sv",
     "rtl/ibw_sched.sv",

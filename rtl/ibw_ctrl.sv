@@ -58,7 +58,8 @@ module ibw_ctrl (
   output logic [63:0]  st_data
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h1B57_0102;
+  localparam logic [15:0] DEVICE = 16'h1B57;
+  localparam logic [7:0] MAJOR_REVISION = 8'h01;
   localparam int STATUS_DEPTH = 8;
 
   localparam logic [7:0] OP_WRITE = 8'd1;
@@ -142,6 +143,13 @@ module ibw_ctrl (
   assign inject_value = {inj_armed, 9'd0, inj_en_b, inj_bit_b, inj_en_a, inj_bit_a, inj_acc, inj_lane, inj_bank};
   assign ctrl_count_next = (cnt_ctrl == '1) ? cnt_ctrl : cnt_ctrl + 32'd1;
 
+  // Minor revision, from tie cells that a metal-only change can rewire
+  logic [7:0] minor_revision;
+
+  ibw_revision u_revision (
+    .revision (minor_revision)
+  );
+
   // Decode the frame
   logic        is_write;
   logic        is_read;
@@ -160,7 +168,7 @@ module ibw_ctrl (
     addr_writable = 1'b0;
     read_value = 32'd0;
     case (frame_addr)
-      ADDR_ID: read_value = DESIGN_ID;
+      ADDR_ID: read_value = {DEVICE, MAJOR_REVISION, minor_revision};
       ADDR_FAILED_BANK: begin
         read_value = failed_value;
         addr_writable = 1'b1;
