@@ -65,6 +65,13 @@ foreach define $defines {
 read_rtl -top $top {*}$files
 link_design $top
 
+# Keep the revision field's tie cells whole
+# A metal-only change rewires a bit to the other cell of its pair, whose output is open and would be swept.
+set revision_ties [get_cells -quiet -hierarchical *u_revision.tie_*]
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+}
+
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -80,6 +87,7 @@ set counts [dict create L 0 R 0 SL 0]
 set flops {}
 set async_flops {}
 set gates {}
+set ties 0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
@@ -91,6 +99,9 @@ foreach cell [get_cells *] {
         lappend flops $master
     } elseif {[string match ICG* $master]} {
         lappend gates [get_full_name $cell]
+    }
+    if {[string match *u_revision.tie_* [get_full_name $cell]]} {
+        incr ties
     }
 }
 set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
@@ -111,6 +122,9 @@ foreach name $gates {
         lappend problems "clock gate $name is outside ibw_clock_gate"
     }
 }
+if {$ties != [llength $revision_ties]} {
+    lappend problems "$ties of [llength $revision_ties] revision tie cells are left"
+}
 
 # Write the summary
 set channel [open $out/summary.txt w]
@@ -121,6 +135,7 @@ puts $channel "macros [llength [get_cells -filter is_macro==true *]]"
 puts $channel "flops [llength $flops]"
 puts $channel "reset_sync_flops [llength $async_flops]"
 puts $channel "clock_gates [llength $gates]"
+puts $channel "revision_ties $ties"
 puts $channel "lvt [dict get $counts L]"
 puts $channel "rvt [dict get $counts R]"
 puts $channel "slvt [dict get $counts SL]"
