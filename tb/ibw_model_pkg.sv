@@ -8,7 +8,7 @@ package ibw_model_pkg;
   localparam int RD_LATENCY = 9;
   localparam int DATA_PAGES = 7;
   localparam int LATE_LIMIT = 200;
-  localparam logic [31:0] ID_VALUE = 32'h1B57_0102;
+  localparam logic [31:0] ID_VALUE = 32'h1B57_0103;
   localparam logic [31:0] INJECT_MASK = 32'h803F_FFFF;
 
   localparam logic [7:0] REG_ID = 8'h00;

@@ -1474,7 +1474,7 @@ module ibw_tb;
     reg_read(8'h15, value);
     reg_read(8'hFF, value);
     reg_write(REG_ID, 32'h1234_5678);
-    reg_write(REG_ID, 32'h1B57_0102);
+    reg_write(REG_ID, 32'h1B57_0103);
     reg_write(8'h05, 32'h1);
     reg_write(8'h20, 32'h1);
     ctrl_op(8'd0, REG_STRIPE_IDLE, 32'h5, ack);
