@@ -34,7 +34,8 @@ checks: vt-share flat-timing xcheck scan-shift check-handoff
 checks-bad: vt-share-bad flat-timing-bad xcheck-bad scan-shift-bad check-handoff-bad hold-kinds-bad boundary-arrival-bad
 
 # Cell models for gate-level runs, one copy for each threshold voltage
-# Drop the kit's clock gate model, because the project's own model of that cell is read beside it.
+# Drop the kit's models of the clock gate and tie cells, because the project's own models of those cells are read
+# beside them.
 CHECK_CELL_DIR := /opt/orfs/flow/platforms/asap7/verilog/stdcell
 CHECK_CELL_MODELS := $(CHECKS_DIR)/models/asap7_cells.v
 
@@ -42,7 +43,7 @@ $(CHECK_CELL_MODELS): $(wildcard $(CHECK_CELL_DIR)/asap7sc7p5t_*.v)
 	@mkdir -p $(@D)
 	for vt in L R SL; do \
 	  for file in $^; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file; done; \
-	done | sed '/^module ICGx1_ASAP7_75t_R /,/^endmodule/d' > $@.new
+	done | sed '/^module \(ICGx1\|TIEHIx1\|TIELOx1\)_ASAP7_75t_R /,/^endmodule/d' > $@.new
 	@mv $@.new $@
 
 NETLIST_MODELS = $(CHECK_CELL_MODELS) $(CELL_MODELS) $(MODEL_FILES)
