@@ -377,7 +377,7 @@ acknowledgement.
    * - 0x00
      - ``ID``
      - read
-     - 0x1B57_0102
+     - 0x1B57_0103
      - device and revision
    * - 0x01
      - ``FAILED_BANK``
@@ -442,6 +442,32 @@ bits 7:0 the minor revision.
      - 0x1B57_0100 (a layout release, with the RTL of 1.0)
    * - 1.2
      - 0x1B57_0102
+   * - 1.3
+     - 0x1B57_0103
+
+A release made by a metal-only change can move the minor revision and
+nothing else. The device and the major revision change only with a new
+layout of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - A metal-only change
+   * - 31:16
+     - device
+     - keeps it
+   * - 15:8
+     - major revision
+     - keeps it
+   * - 7:0
+     - minor revision
+     - may set any bit either way
+
+The minor revision names the release of the chip's logic that you are
+talking to. A metal-only release sets it to its own release number, so you
+can tell a chip with a late fix from one without it by reading ``ID``.
 
 Counters
 ~~~~~~~~
@@ -571,3 +597,10 @@ Release 1.2 changes two registers and nothing at the pins:
 * A write to one of the five counters reads and clears it, where release 1.1
   refused it with ``BAD_ADDR``.
 * ``ID`` reads 0x1B57_0102, where releases 1.0 and 1.1 read 0x1B57_0100.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 changes one register and nothing at the pins:
+
+* ``ID`` reads 0x1B57_0103, where release 1.2 read 0x1B57_0102.
