@@ -1094,6 +1094,12 @@ Engineering change of release 1.2
 Release 1.2 changes the function of ``ibw_ctrl`` on the routed top of
 release 1.1. The partition, the pins and the outline do not change.
 
+From release 1.3 this change is in the source. ``rtl/`` and ``tb/`` hold
+release 1.2's function and testbench, and both levels are laid out from
+them. Apart from the revision field below, ``rtl/`` equals the copy that
+release 1.2's build patches. Releases 1.0 to 1.2 are built from their own
+commits. The rest of this section tells how release 1.2 was made.
+
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1135,13 +1141,13 @@ The clearing edge comes at least two edges after the allocator's last report
 has left it, since the frame waits for ``alloc_idle`` and then spends one
 cycle in ``S_ACT``, so a drop never meets a clear.
 
-How the patch is made
-~~~~~~~~~~~~~~~~~~~~~
+How the patch was made
+~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL change is ``eco/rtl.patch``. The build applies it to a copy of
-``rtl/`` under ``build/eco/`` and synthesizes that copy with the base's
-settings, so every register keeps its name. Release 1.1's sources stay as
-they are and still build release 1.1.
+The RTL change was ``eco/rtl.patch``. Release 1.2's build applies it to a
+copy of ``rtl/`` under ``build/eco/`` and synthesizes that copy with the
+base's settings, so every register keeps its name. Release 1.1's sources
+stayed as they were and still build release 1.1.
 
 The ECO stage takes the top's routed and timing-ECO'd database as the base
 scripts build it. A script compares the two synthesized netlists register
@@ -1155,8 +1161,8 @@ and touched paths with the flow's margins. Only the nets whose pins changed
 or moved are routed again. Fill, antenna repair, the GDS, extraction and the
 top's timing views follow as in the base flow.
 
-What stays frozen
-~~~~~~~~~~~~~~~~~
+What stayed frozen
+~~~~~~~~~~~~~~~~~~
 
 The ECO's sign-off configuration includes the top's locked limits
 unchanged and compares the layout with the base's routed database. It keeps
@@ -1168,10 +1174,10 @@ synthesis, and its RTL check against the patched RTL.
 Changed checks
 ~~~~~~~~~~~~~~
 
-The testbench and its model change as ``eco/tb.patch``, which the build
-applies to a copy after the RTL patch, so the release 1.1 testbench stays
-as it is. The patch adds tests to the existing twelve runs and changes
-these checks of release 1.1:
+In release 1.2 the testbench and its model changed as ``eco/tb.patch``,
+which the build applies to a copy after the RTL patch. From release 1.3
+``tb/`` holds the changed testbench. The change adds tests to the existing
+twelve runs and changes these checks of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -1189,11 +1195,56 @@ these checks of release 1.1:
      - the model's total
      - the model's total less the values of the clears acknowledged so far
 
+In release 1.3 ``ID`` reads 0x1B57_0103 in both benches.
+
 Every run ends by checking that the acknowledged values of the clears and
 a later read add up to the model's total. The clear of a counter at its
 largest value cannot be reached by traffic (about 4.8e8 cycles), so a unit
-testbench of ``ibw_ctrl`` (``eco/ibw_ctrl_tb.sv``, ``make eco-unit``)
-deposits the counters at RTL. It has no gate-level run, and equivalence
-carries that logic to the netlist. Five faults of the clear, each a patch of
-the patched unit under ``tests/faults/``, must fail the bench in the ECO's
-sign-off run (check ``faults``).
+testbench of ``ibw_ctrl`` (``tb/ibw_ctrl_tb.sv``, ``make unit``) deposits
+the counters at RTL. It has no gate-level run, and equivalence carries that
+logic to the netlist. ``make unit-bad`` applies the fault
+``counter_write_refused`` to a copy of ``ibw_ctrl`` and must see the unit
+testbench fail. Five faults of the clear, each a patch of
+``rtl/ibw_ctrl.sv`` under ``tests/faults/``, must fail the bench in the
+top's sign-off run (check ``faults``).
+
+Revision field
+--------------
+
+``ID`` (see the interface document, section ``ID``) holds the device in
+bits 31:16, the major revision in bits 15:8 and the minor revision in
+bits 7:0. The device and the major revision are constants of ``ibw_ctrl``,
+which synthesis folds into the register read multiplexer. The minor
+revision comes from tie cells, so that a metal-only change can set it.
+
+The module ``ibw_revision`` (instance ``u_ctrl.u_revision``) holds one
+``TIEHIx1`` and one ``TIELOx1`` cell for each bit N, named ``tie_high_N``
+and ``tie_low_N``. Each bit is wired to the cell of its value, and the
+other cell's output stays open. Release 1.3 reads 0x03:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Value
+     - Wired to
+   * - 1:0
+     - 1
+     - ``tie_high_0``, ``tie_high_1``
+   * - 7:2
+     - 0
+     - ``tie_low_2`` to ``tie_low_7``
+
+Synthesis keeps all sixteen cells whole and fails if any is lost. The
+layout keeps them too, placed together beside the register read
+multiplexer. None is folded into the multiplexer, so each bit is one net
+from a tie cell to the multiplexer's gates. To move bit N, cut its net from
+the cell that drives it and join it to the open output of the other cell of
+its pair. The change redoes metal and vias only.
+
+A metal-only release sets the minor revision to its own release number and
+changes no other bit of ``ID``. A change of the device or the major
+revision needs a new layout of the cells.
+
+The cells have simulation models beside the clock gate's, which lint, the
+benches, the simulator and the four-state run read.
