@@ -115,3 +115,24 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Faults of the counter clear that the bench must catch
+[[fault]]
+patch = "tests/faults/clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_loses_events.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_counts_twice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ctrl_clear_twice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/counter_write_refused.patch"
+fails = "bench"
