@@ -30,8 +30,8 @@ BENCH_FILES := $(call json,design.json," ".join(d["bench"]["files"]))
 PERIOD_NS := $(call json,design.json,d["clocks"][0]["period_ns"])
 MODEL_FILES := $(call json,design.json," ".join(m for m in d["macros"] if m.endswith(".v")))
 
-# Model of the clock gate cell that ibw_clock_gate instantiates
-CELL_MODELS := kit/models/ICGx1_ASAP7_75t_R.v
+# Models of the cells that the RTL instantiates: the clock gate and the revision's tie cells
+CELL_MODELS := kit/models/ICGx1_ASAP7_75t_R.v kit/models/TIEHIx1_ASAP7_75t_R.v kit/models/TIELOx1_ASAP7_75t_R.v
 
 # Rewrite a hash file only when the content of its inputs changes
 # $(1) input files, $(2) settings that also select the result
@@ -199,7 +199,7 @@ corner-reports:
 	  signoff run signoff/$$config.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_corners/$$config || exit 1; \
 	done
 
-CI_STEPS := test xcheck signoff-ci-bank signoff-ci-top place-bank equiv-bank early-bank early-top check-floorplan \
+CI_STEPS := test unit unit-bad xcheck signoff-ci-bank signoff-ci-top place-bank equiv-bank early-bank early-top check-floorplan \
   check-floorplan-bad vt-share-bad xcheck-bad scan-shift-bad
 
 ci:
@@ -212,6 +212,7 @@ ci:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 include scripts/checks.mk
+include tb/unit.mk
 include flow/handoff.mk
 
 # Small layout pictures for the README, made from the final layout's picture
