@@ -1021,6 +1021,8 @@ module ibw_tb;
     ibw_page page;
     bit found;
     ibw_page injected[$];
+    ibw_page idle_pages[$];
+    ibw_page rest[$];
     ibw_packet frame;
     default_settings();
     tr_subports = 12;
@@ -1055,9 +1057,26 @@ module ibw_tb;
     frame = make_frame(8'd1, REG_FAILED_BANK, 32'h8 | bank);
     mac_q.push_back(frame);
     wait_done(frame);
+
+    // Keep four held pages of the bank for reads on an idle read path
+    foreach (held[i]) begin
+      if (held[i].live && held[i].bank == bank && idle_pages.size() < 4) idle_pages.push_back(held[i]);
+      else rest.push_back(held[i]);
+    end
+    held = rest;
     foreach (injected[i]) held.push_back(injected[i]);
     fail_and_rebuild_held(bank);
     clocks(2500);
+
+    // Read the kept pages one at a time once traffic has stopped
+    quiesce();
+    progress($sformatf("%0d rebuilt reads of bank %0d on an idle read path", idle_pages.size(), bank));
+    foreach (idle_pages[i]) begin
+      issue(idle_pages[i], OP_READ_RELEASE);
+      wait_reads();
+      clocks(12);
+    end
+    if (model.lat_rebuilt.size() == 0) model.error("no rebuilt read found the read path idle");
     clear_every = 0;
     check_counters();
     clear_figures();
@@ -2478,6 +2497,11 @@ module ibw_tb;
     model.drops_allowed = 1;
     for (int phase = 0; phase < phases; phase++) begin
       int event_kind = urange(0, 9);
+
+      // Fail a bank in set phases, the second after a core reset has cleared the first
+      if (phase == 3 || phase == 10) event_kind = 3;
+      else if (phase == 9) event_kind = 2;
+      else if (event_kind == 3) event_kind = 4;
       default_settings();
       tr_subports = urange(1, 24);
       tr_min_len = 64;
@@ -2499,7 +2523,11 @@ module ibw_tb;
         hold_cap = 20;
       end
       tr_on = 1;
-      clocks(urange(800, 2500));
+      clocks(400);
+
+      // Clear one counter in mid-traffic, each in turn
+      mac_q.push_back(make_frame(8'd1, 8'(REG_CNT_CORRECTED + phase % 5), $urandom));
+      clocks(urange(400, 2100));
       case (event_kind)
         0: reg_write(REG_STRIPE_IDLE, chance(30) ? 0 : urange(4, 400), 0);
         1: begin
@@ -2528,6 +2556,7 @@ module ibw_tb;
     end
     check_counters();
     clear_figures();
+    if (model.rebuilt_reads == 0) model.error("no page was read rebuilt");
   endtask
 
   // The two stripes written least recently close when a new stripe finds two free contexts. Subport 0
@@ -2822,6 +2851,7 @@ module ibw_tb;
                             latency_bound(model.lat_normal, 1))};
     line = {line, $sformatf(" rebuilt_timed=%0d rebuilt_latency_min=%s rebuilt_latency_max=%s",
                             model.lat_rebuilt.size(), latency_bound(model.lat_rebuilt, 0), latency_bound(model.lat_rebuilt, 1))};
+    line = {line, $sformatf(" clears=%0d", model.clears.sum())};
     line = {line, $sformatf(" errors_injected=%0d errors_counted=%0d errors=%0d",
                             model.mem_injections + model.acc_injections,
                             model.counted_total + model.counted_corrected + model.counted_uncorrectable, model.errors)};
