@@ -13,7 +13,7 @@ FIELDS = [
     "test", "seed", "cycles", "packets", "frames", "pages", "stripes", "rebuilt_pages",
     "write_beats_per_kcycle", "read_beats_per_kcycle", "model_latency",
     "normal_timed", "normal_latency_min", "normal_latency_max",
-    "rebuilt_timed", "rebuilt_latency_min", "rebuilt_latency_max",
+    "rebuilt_timed", "rebuilt_latency_min", "rebuilt_latency_max", "clears",
     "errors_injected", "errors_counted", "errors",
 ]
 LATENCY_FIELDS = {"normal_latency_min", "normal_latency_max", "rebuilt_latency_min", "rebuilt_latency_max"}
@@ -147,7 +147,7 @@ def latency_text(figures, kind):
 def cells(figures):
     """Cells of one run in one simulation, or marked cells when it was not run"""
     if figures is None:
-        return ["not run"] * 7
+        return ["not run"] * 8
     timed = [kind for kind in ("normal", "rebuilt") if figures[f"{kind}_timed"] > 0]
     model = figures["model_latency"]
     if not timed:
@@ -162,7 +162,8 @@ def cells(figures):
         equal,
         f"{figures['write_beats_per_kcycle']} / {figures['read_beats_per_kcycle']}",
         f"{figures['packets']} / {figures['pages']} / {figures['stripes']}",
-        str(figures["rebuilt_pages"]),
+        f"{figures['rebuilt_pages']} / {figures['rebuilt_timed']}",
+        str(figures["clears"]),
         f"{figures['errors_injected']} / {figures['errors_counted']}",
     ]
 
@@ -173,7 +174,8 @@ HEADERS = [
     "Equal to the model's",
     "Beats a kcycle, write / read",
     "Packets / pages / stripes",
-    "Rebuilt pages",
+    "Rebuilt reads, all / idle",
+    "Counter clears",
     "Errors injected / counted",
 ]
 
@@ -258,10 +260,13 @@ def main():
     out += paragraph(
         "Idle read latency is counted from the accepting edge to the edge that launches the first beat, over "
         "the reads that found the read path idle in the runs with exact timing checks, and the model's figure "
-        "is ``RD_LATENCY``. Beat rates are taken over the measuring window of the workload run and over the "
-        "whole run elsewhere. Errors injected are the injections that landed on a stored word. Errors counted "
-        "are the words that the design counted as corrected or uncorrectable, as read from its counters, "
-        "which the bench compares with the model. A stored error is counted at each read of it.")
+        "is ``RD_LATENCY``. Rebuilt reads are the pages read back rebuilt, and the idle ones are those of them "
+        "whose latency was timed on an idle read path. Counter clears are the acknowledged writes to a "
+        "counter, each of which reads and clears it. Beat rates are taken over the measuring window of the "
+        "workload run and over the whole run elsewhere. Errors injected are the injections that landed on a "
+        "stored word. Errors counted are the words that the design counted as corrected or uncorrectable, as "
+        "read from its counters, which the bench compares with the model. A stored error is counted at each "
+        "read of it.")
     out.append("")
     out += ["``ibw_top`` runs", "----------------", ""]
     if not args.gate_top:
