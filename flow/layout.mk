@@ -67,7 +67,7 @@ $(BANK_HASH)/pdn.sha256: flow/ibw_bank/pdn.tcl $(BANK_COMMON) $(BANK_DIR)/floorp
 $(BANK_DIR)/pdn.odb: $(BANK_HASH)/pdn.sha256
 	$(call layout_stage,ibw_bank,pdn,$(BANK_NETLIST),$(BANK_SDC))
 
-$(BANK_HASH)/place.sha256: flow/ibw_bank/place.tcl flow/scan_stitch.tcl $(BANK_COMMON) $(BANK_DIR)/pdn.odb FORCE
+$(BANK_HASH)/place.sha256: flow/ibw_bank/place.tcl flow/common/spares.tcl flow/scan_stitch.tcl $(BANK_COMMON) $(BANK_DIR)/pdn.odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_bank place)
 
 $(BANK_DIR)/place.odb: $(BANK_HASH)/place.sha256
@@ -156,7 +156,7 @@ $(TOP_HASH)/pdn.sha256: flow/ibw_top/pdn.tcl $(TOP_COMMON) $(TOP_DIR)/floorplan.
 $(TOP_DIR)/pdn.odb: $(TOP_HASH)/pdn.sha256
 	$(call layout_stage,ibw_top,pdn,$(TOP_NETLIST),$(TOP_SDC))
 
-$(TOP_HASH)/place.sha256: flow/ibw_top/place.tcl flow/scan_stitch.tcl $(TOP_COMMON) $(TOP_DIR)/pdn.odb FORCE
+$(TOP_HASH)/place.sha256: flow/ibw_top/place.tcl flow/common/spares.tcl flow/scan_stitch.tcl $(TOP_COMMON) $(TOP_DIR)/pdn.odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_top place)
 
 $(TOP_DIR)/place.odb: $(TOP_HASH)/place.sha256

@@ -19,8 +19,12 @@ keep_in_box north_ports [lsort -unique $registers] [list \
   [expr {[$core xMin] / $dbu}] [expr {[$core yMax] / $dbu - $io_band}] \
   [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
 
-# Place for the stitch
+# Place for the spares and the stitch
 global_placement -timing_driven -density $place_density
+
+# Fix the spare groups in place
+# The constraint check waits for the stitch, since the scan inputs are open until then.
+source [file join $flow_dir common spares.tcl]
 
 # Stitch the chains, then place again with them
 source [file join $flow_dir scan_stitch.tcl]

@@ -44,6 +44,14 @@ set strap_m6_pitch 4.32
 set place_density 0.62
 set io_band 12.0
 
+# Spare cell groups
+# Groups stand 36 sites wide, so that one fits between the end caps of a pin channel (42 sites).
+set spare_threshold R
+set spare_clock clk_core
+set spare_pitch 28.0
+set spare_group_width 1.944
+set spare_region_exits {north_ports {north_ports south}}
+
 # Scan chains: clock, then the scan_in bits of its chains
 set scan_chains {clk_core {0 1 2 3}}
 set scan_max_length 1500
