@@ -430,18 +430,28 @@ dict for {clock ports} $scan_chains {
     lappend summary "$port:$length"
   }
 }
+
+# Count the spare flops apart, chained like any register
 set unchained 0
+set unchained_spares 0
+set spares 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set spare [string match spare_* [$inst getName]]
+  incr spares $spare
+  if {![dict exists $chained [$inst getName]]} {
     incr unchained
+    incr unchained_spares $spare
   }
 }
 if {$unchained} {
-  lappend chain_problems "$unchained scan flops in no chain"
+  lappend chain_problems "$unchained scan flops in no chain, $unchained_spares of them spares"
 }
 set expected_chains [llength [concat {*}[dict values $scan_chains]]]
 verdict chains [expr {[llength $chain_problems] == 0}] \
-  [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 5] "; "] : "$expected_chains chains, one clock each, [dict size $chained] flops"}]
+  [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 5] "; "] : "$expected_chains chains, one clock each, [dict size $chained] flops, [expr {$spares - $unchained_spares}] of them spares"}]
 verdict chain_length [expr {[llength $length_problems] == 0}] \
   [expr {[llength $length_problems] ? [join $length_problems "; "] : "lengths [join $summary { }], at most $scan_max_length"}]
 
