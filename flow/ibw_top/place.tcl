@@ -30,9 +30,20 @@ foreach bterm [$block getBTerms] {
     dict set outputs $bterm $found
   }
 }
+
+# Span the band over the rd_ pins alone
+# Spare groups stand in the spine beyond the pins at either end, out of the band.
+set pins_low $spine_high
+set pins_high $spine_low
+dict for {bterm found} $outputs {
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pins_low [expr {min($pins_low, [$pin yMin])}]
+  set pins_high [expr {max($pins_high, [$pin yMax])}]
+}
+set band_low [expr {max($spine_low / $dbu, $pins_low / $dbu - $output_band_margin)}]
+set band_high [expr {min($spine_high / $dbu, $pins_high / $dbu + $output_band_margin)}]
 keep_in_box east_outputs [lsort -unique [concat {*}[dict values $outputs]]] [list \
-  [expr {[$core xMax] / $dbu - $output_register_band}] [expr {$spine_low / $dbu}] \
-  [expr {[$core xMax] / $dbu}] [expr {$spine_high / $dbu}]]
+  [expr {[$core xMax] / $dbu - $output_register_band}] $band_low [expr {[$core xMax] / $dbu}] $band_high]
 
 # Keep the request input registers in a band beside the output registers
 # The request inputs have 350 ps after their port budget, and the placer took their registers up to
@@ -58,8 +69,62 @@ keep_in_box east_inputs [lsort -unique $inputs] [list \
 # Keep a site free on each side of the widest complex gates
 set_placement_padding -masters [get_lib_cells $padded_masters] -left 1 -right 1
 
-# Place for the stitch
+# Place for the spares and the stitch
 global_placement -timing_driven -density $place_density
+
+# Fix the spare groups in place
+# The constraint check waits for the stitch, since the scan inputs are open until then.
+source [file join $flow_dir common spares.tcl]
+
+# Fix the revision ties beside the register read multiplexer
+# The ties stand where the bits join the read value, so that a metal-only change rewires a bit with a
+# short wire. They are kept whole through repair.
+set revision_cells {}
+foreach inst [$block getInsts] {
+  if {[string match $revision_pattern [$inst getName]]} {
+    lappend revision_cells $inst
+  }
+}
+if {[llength $revision_cells] == 0} {
+  puts "layout: no revision ties match $revision_pattern"
+} else {
+  set loads {}
+  foreach inst $revision_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            set box [[$load getInst] getBBox]
+            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "layout: the revision ties drive nothing"
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / [llength $loads])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / [llength $loads])}]
+  set revision_cells [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $revision_cells]
+  set width [expr {round($revision_width * $dbu)}]
+  set row_count [spare_rows_needed [lmap inst $revision_cells {$inst getMaster}] $width]
+  set spot [spare_spot [expr {$x - $width / 2}] [expr {$y - $row_count * $row_height / 2}] $width $row_count $reach]
+  if {$spot eq ""} {
+    error "layout: no room for the revision ties near [format {%.1f %.1f} [expr {$x / $dbu}] [expr {$y / $dbu}]]"
+  }
+  spare_lay $revision_cells {*}$spot $width
+  set_dont_touch [get_cells [lmap inst $revision_cells {$inst getName}]]
+  foreach inst $revision_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+  puts [format "layout: %d revision ties fixed at %.1f %.1f, %d loads centred at %.1f %.1f" [llength $revision_cells] \
+    [expr {[lindex $spot 0] / $dbu}] [expr {[lindex $spot 1] / $dbu}] [llength $loads] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
 
 # Stitch the chains, then place again with them
 source [file join $flow_dir scan_stitch.tcl]

@@ -56,8 +56,20 @@ set place_density 0.60
 set padded_masters {AO33* OA33* AO222* OA222* AO331* OA331* AO332* OA332*}
 set output_register_reach 20.0
 set output_register_band 12.0
+set output_band_margin 1.0
 set input_register_band 16.0
 set channel_limit 12.0
+
+# Spare cell groups
+# Groups of the east port bands stand at the two ends of the output band, beyond the rd_ pins,
+# since the worst path (rd_req_valid to the read unit) runs inside the bands.
+set spare_threshold R
+set spare_clock clk_core
+set spare_pitch 30.0
+set spare_group_width 1.944
+set spare_region_exits {east_outputs {east_outputs {north south}} east_inputs {east_outputs {north south}}}
+set revision_pattern u_ctrl.u_revision.*
+set revision_width 1.728
 
 # Scan chains: clock, then the scan_in bits of its chains
 # The partitions' own chains pass through scan_in[12] and up, so they are not stitched here.
