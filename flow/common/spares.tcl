@@ -245,10 +245,12 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     set insts {}
     set prefix spare_$group_count
     set ties [dict create]
-    foreach {level_name net_name} {high tie_high low tie_low} {
+    # Name the tie nets apart from the ties, since a parasitics file can't tell a net from an instance
+    # of the same name.
+    foreach {level_name inst_name} {high tie_high low tie_low} {
       set master [spare_master [expr {$level_name eq "high" ? "TIEHIx1" : "TIELOx1"}]]
-      set tie [odb::dbInst_create $block $master ${prefix}_$net_name]
-      set net [odb::dbNet_create $block ${prefix}_$net_name]
+      set tie [odb::dbInst_create $block $master ${prefix}_$inst_name]
+      set net [odb::dbNet_create $block ${prefix}_$level_name]
       [$tie findITerm [expr {$level_name eq "high" ? "H" : "L"}]] connect $net
       dict set ties $level_name $net
       lappend insts $tie
