@@ -106,7 +106,7 @@ if {[llength $revision_cells] == 0} {
   }
   set x [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / [llength $loads])}]
   set y [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / [llength $loads])}]
-  set revision_cells [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $revision_cells]
+  set revision_cells [lmap name [lsort -dictionary [lmap inst $revision_cells {$inst getName}]] {$block findInst $name}]
   set width [expr {round($revision_width * $dbu)}]
   set row_count [spare_rows_needed [lmap inst $revision_cells {$inst getMaster}] $width]
   set spot [spare_spot [expr {$x - $width / 2}] [expr {$y - $row_count * $row_height / 2}] $width $row_count $reach]
