@@ -1088,6 +1088,187 @@ until it has queued the frame's acknowledgement.
      - read
      - a rebuilt page was returned
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry groups of spare cells, so that a late fix can be made by
+changing metal only. The groups are placed with the floorplan, in the place
+stage right after the first global placement, and fixed before scan
+stitching, the clock tree and repair. Legalization, the tree, repair and
+routing then work around them, and every later database holds them.
+
+Group contents
+~~~~~~~~~~~~~~
+
+Every group holds the cells below, all in RVT, the threshold that both
+levels use most. The name of every spare cell starts with ``spare_``
+followed by its group's number (``spare_7_nand_1``, say).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs held by
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - tie-low (D)
+     - a register, the scan twin of ``DFFHQNx1``
+   * - ``INVx1``
+     - 2
+     - tie-high
+     - inversion, the commonest gate of both levels
+   * - ``NAND2x1``
+     - 2
+     - tie-low
+     - any small function, with the inverters
+   * - ``NOR2x1``
+     - 2
+     - tie-high
+     - any small function, with the inverters
+   * - ``AOI22x1``
+     - 1
+     - tie-low
+     - an AND-OR select, as in ``AO32`` and ``AO33``
+   * - ``OAI22x1``
+     - 1
+     - tie-high
+     - an OR-AND select, as in ``OA332`` and ``OA211``
+   * - ``XOR2x2``
+     - 1
+     - tie-low
+     - a parity or ECC bit
+   * - ``BUFx4``
+     - 1
+     - tie-low
+     - a long wire or a fanout
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - none
+     - the group's own constants
+
+The mix follows the masters that the synthesized netlists use most. The
+table gives the ten commonest of each level, as read from the synthesis
+results (9,174 cells in the partition, 42,311 at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Partition
+     - Top
+   * - 1
+     - ``DFFHQNx1`` RVT, 1,879
+     - ``DFFHQNx1`` RVT, 12,681
+   * - 2
+     - ``INVx1`` RVT, 1,738
+     - ``INVx1`` RVT, 6,499
+   * - 3
+     - ``XOR2x2`` RVT, 1,048
+     - ``AO32x1`` RVT, 4,220
+   * - 4
+     - ``AND3x1`` RVT, 609
+     - ``OA332x1`` RVT, 3,283
+   * - 5
+     - ``AO33x2`` RVT, 530
+     - ``XOR2x2`` RVT, 1,312
+   * - 6
+     - ``AO32x1`` RVT, 467
+     - ``AND2x2`` RVT, 1,198
+   * - 7
+     - ``INVx1`` LVT, 418
+     - ``OA211x2`` RVT, 1,035
+   * - 8
+     - ``OA332x1`` RVT, 298
+     - ``INVx1`` SLVT, 883
+   * - 9
+     - ``AND2x2`` RVT, 296
+     - ``FAx1`` RVT, 777
+   * - 10
+     - ``XNOR2x2`` RVT, 279
+     - ``OR2x2`` RVT, 757
+
+Registers, inverters, AND-OR selects and XOR gates make up most of both
+lists, so every group has two flops, two inverters, one AOI22, one OAI22
+and one XOR2. NAND2 and NOR2 build the AND and OR gates of the lists with
+an inverter. The buffer drives a wire that a fix makes longer.
+
+The gates and ties are dont_touch, so repair neither sizes nor removes them
+and no buffer is put on a tie net. Each tie drives at most 13 inputs within
+its group, well inside the limits of sign-off. The flops are not
+dont_touch, because a dont_touch flop stops the clock tree builder. Each
+spare flop's clock pin is on ``clk_core`` like any register, so the tree
+gives it a leaf, and its scan pins are stitched into the level's chains.
+The floorplan check and the scan shift test therefore count the spare flops
+as chained registers, and the floorplan check reports them apart.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+The core is cut into equal tiles, and each tile gets one group at the free
+place nearest its centre, found from the rows, the fixed cells, the
+blockages and the port-register regions. A tile that is all macro gets no
+group. A group is never placed in a port-register region. A tile centre in
+the partition's north port band moves just south of the band. A tile centre
+in the top's east output or request input band moves to the nearest end of
+the output band, beyond the ``rd_`` pins, since the top's worst path
+(``rd_req_valid`` to ``u_read.ready_q``) runs inside the bands. Each group
+is 36 sites wide and five rows tall, so that it fits between the end caps of
+a partition pin channel (42 sites).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tiles
+     - Groups
+     - Spare cells, ties aside
+     - Share of placed cells
+     - Farthest cell from a group
+   * - partition
+     - 4 by 5, 22.2 by 26.8 um
+     - 20
+     - 240
+     - 2.25%
+     - 17.4 um
+   * - top
+     - 15 by 11, 28.8 by 30.0 um
+     - 85
+     - 1,020
+     - 2.09%
+     - 25.1 um
+
+The share counts the placed standard cells without fill, tap and tie cells
+on either side, and the distance runs from each cell's centre to the centre
+of the nearest group. Figures are from the placed layouts. The spare cell
+check (``make check-spares-placed`` and ``make check-spares``) holds every
+level to a share of 1 to 3% and a distance of at most 30 um, and fails a
+group that lacks a cell of the table or stands in a port-register region.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every base layer. The cells with their own
+shapes (their M1 pins and contacts included), the fill and tap cells, the
+wells and implants, and the supply grid stay as they are. The change may
+redo the signal wires and vias that the router draws, on M1 to M6 in the
+partition and M1 to M7 at the top.
+
+To use a spare gate, you cut the wires from the group's tie to the inputs
+that the fix needs, connect those inputs and the output to the logic, and
+leave every other input on its tie. To use a spare flop, you cut its D
+input from the tie and connect it and the QN output. The flop already has
+a clock from the tree and keeps its place in its scan chain, so the fix
+touches neither. If the fix needs the flop on a gated clock, you move its
+clock pin to a nearby leaf of that gate's tree. After the change, run the
+scan shift test again, since a chain now passes through the used flop.
+
+The revision ties of ``ibw_ctrl`` (``u_ctrl.u_revision``) are fixed and
+dont_touch at the top, together beside the cells that their bits feed in
+the register read multiplexer, so that a change of the revision field is a
+short rewire of the bits that change.
+
 Engineering change of release 1.2
 ---------------------------------
 
