@@ -200,7 +200,7 @@ corner-reports:
 	done
 
 CI_STEPS := test unit unit-bad xcheck signoff-ci-bank signoff-ci-top place-bank equiv-bank early-bank early-top check-floorplan \
-  check-floorplan-bad vt-share-bad xcheck-bad scan-shift-bad
+  check-floorplan-bad check-spares-placed check-spares-bad vt-share-bad xcheck-bad scan-shift-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -212,6 +212,7 @@ ci:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 include scripts/checks.mk
+include scripts/spares.mk
 include tb/unit.mk
 include flow/handoff.mk
 

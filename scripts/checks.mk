@@ -29,8 +29,9 @@ endef
 .PHONY: checks checks-bad vt-share vt-share-bad flat-timing flat-timing-slow flat-timing-fast flat-timing-bad \
 	xcheck xcheck-netlist xcheck-bad boundary-arrival boundary-arrival-bad scan-shift scan-shift-bank scan-shift-top scan-shift-bad hold-kinds hold-kinds-bad repaired-wires macro-count
 
-checks: vt-share flat-timing xcheck scan-shift check-handoff
-checks-bad: vt-share-bad flat-timing-bad xcheck-bad scan-shift-bad check-handoff-bad hold-kinds-bad boundary-arrival-bad
+checks: vt-share flat-timing xcheck scan-shift check-handoff check-spares
+checks-bad: vt-share-bad flat-timing-bad xcheck-bad scan-shift-bad check-handoff-bad hold-kinds-bad boundary-arrival-bad \
+  check-spares-bad
 
 # Cell models for gate-level runs, one copy for each threshold voltage
 # Drop the kit's models of the clock gate and tie cells, because the project's own models of those cells are read
