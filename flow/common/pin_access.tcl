@@ -297,6 +297,23 @@ proc resize_for_access {inst} {
 }
 
 # Take the routed wires off nets
+# Wiring faults other than loops, and the nets left open with a box around the first open point of each
+# A loop joins a net to itself twice and breaks no rule, and the router leaves a few on every tie net.
+proc wiring_faults {block} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count [check_wiring]
+  set open [dict create]
+  with_output_to_variable report {check_wiring -verbose}
+  foreach line [split $report \n] {
+    if {[string match "Loop *" $line]} {
+      incr count -1
+    } elseif {[regexp {^Open (\S+) \S+ \(([-0-9.]+), ([-0-9.]+)\)} $line -> name x y] && ![dict exists $open $name]} {
+      dict set open $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    }
+  }
+  return [list $count $open]
+}
+
 proc destroy_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -344,6 +361,7 @@ proc route_clear_of_finger_ends {block top_layer drc_report contacts {passes 4}}
   report_crossings $crossings "after routing,"
   set crossed_ends [dict create]
   set faults_before [check_wiring]
+  set kept_faults [lindex [wiring_faults $block] 0]
   for {set pass 1} {$pass <= $passes && [llength $crossings]} {incr pass} {
     set rerouted [dict create]
     set cells {}
@@ -401,8 +419,24 @@ proc route_clear_of_finger_ends {block top_layer drc_report contacts {passes 4}}
   if {[llength $crossings]} {
     error "layout: [llength $crossings] pin accesses still enclose a gate contact after $passes passes"
   }
-  set faults [check_wiring]
-  if {$faults > $faults_before} {
-    error "layout: [expr {$faults - $faults_before}] new wiring faults after the reroute at gate contacts"
+
+  # Route the nets left open again, with their neighbours and no obstructions
+  # The last pass can leave a crowded pin open once its own obstructions are gone.
+  lassign [wiring_faults $block] faults open
+  for {set round 1} {$round <= $passes && $faults > $kept_faults && [dict size $open]} {incr round} {
+    set neighbours [nets_near $block [dict values $open] 1000]
+    foreach name [dict keys $open] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        dict set neighbours $name $net
+      }
+    }
+    destroy_wires [dict values $neighbours]
+    puts "layout: eco round $round reroutes [dict size $neighbours] nets around [dict size $open] open nets"
+    detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer -output_drc $drc_report
+    lassign [wiring_faults $block] faults open
+  }
+  if {$faults > $kept_faults} {
+    error "layout: [expr {$faults - $kept_faults}] new wiring faults after the reroute at gate contacts"
   }
 }
