@@ -14,6 +14,13 @@ dict for {layer adjustment} $global_route_adjustments {
 }
 global_route -congestion_report_file [file join $reports_dir congestion.rpt] -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routed wires
+# The port budgets count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read. Read with the tree's wires unestimated, it put hold buffers on port paths
+# that the routed wires don't need.
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage groute_before_repair
 
 # Repair on the routed wires, then route the changed nets again
