@@ -13,20 +13,35 @@ partition and the top, and those marked S4 from the layouts of release 1.1
 (see the table of runs). Run S5, the release's own build from an empty
 folder, recorded the same sign-off figures as S4.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes two registers (interface, Changes from release 1.1) by
-an engineering change on the routed top of release 1.1. Nothing changes at
-the pins or the outline. The ports, the pin shapes and their order, the
-die, the clock tree and the place of every cell of release 1.1 are kept,
-which the ECO's sign-off run checks. The partition's views are release
-1.1's, byte for byte. The SDC files are unchanged.
+Release 1.3 lays both levels out again from the source, which now holds
+release 1.2's function. For chip integration only the views change. The
+ports, the pin shapes, their layers and their order and both outlines are
+release 1.2's, which each level's sign-off run checks against release
+1.2's own layouts (``[frozen]`` with ports, pins, pin order and outline).
+The SDC files are unchanged.
 
-The top's GDS, LEF, netlist, SPEF and its three Liberty views are issued
-again from the ECO's database, so replace all of them and check the commit
-in ``MANIFEST``. A netlist or SPEF of release 1.1 does not match the new
-GDS.
+Replace every view of both levels, the partition's included, and check the
+commit in each ``MANIFEST``. A netlist, SPEF or Liberty view of an earlier
+release does not match the new GDS.
+
+Two things are new inside the block:
+
+* Spare cell groups at both levels, for a late fix by a change of metal
+  only. The specification (Spare cells and metal-only changes) gives their
+  mix, grid and use. Every spare instance's name starts with ``spare_``.
+  Their gates have open outputs and tied inputs, and their flops sit in the
+  scan chains, so the chains are longer than in release 1.2 by the spare
+  flops.
+* ``ID`` reads 0x1B57_0103. Its low byte, the minor revision, comes from tie
+  cells that a metal-only change can rewire (interface, ``ID``). Read
+  ``ID`` to tell a metal-only release from the one before it.
+
+Release 1.2 changed two registers (interface, Changes from release 1.1) by
+an engineering change on the routed top of release 1.1, with the pins and
+outline unchanged.
 
 Hand-off views
 --------------
@@ -38,8 +53,8 @@ checkout with::
     make check-handoff
 
 ``make handoff`` writes the views of each level into
-``build/handoff/<level>/``, from the partition's final database and from
-the top's database after its functional ECO. ``make check-handoff`` compares the views
+``build/handoff/<level>/``, from each level's final database. ``make
+check-handoff`` compares the views
 with each other and with the layout that they come from. It checks the
 LEF's outline and pins against the DEF, the GDS and the netlist's ports,
 the timing of each Liberty view against the flow's own timing of the same
