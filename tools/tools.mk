@@ -66,6 +66,3 @@ check-tools:
 
 # Simulator options for netlists: cell models run without their timing checks and path delays
 SIM_NETLIST_FLAGS := -nospecify
-
-# Settings of the router's own that the functional ECO's setup repair reads; empty with OpenROAD itself
-ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
