@@ -399,7 +399,8 @@ meets a count, as the interface states them, follow as M1 to M6. Run
      - moderate
      - A unit testbench of ``ibw_ctrl`` at RTL deposits the counters. It
        has no gate-level run, and equivalence carries the logic.
-     - ``make eco-unit``, ``make eco-unit-bad``
+     - ``make unit``, ``make unit-bad`` (``make eco-unit`` and
+       ``make eco-unit-bad`` in release 1.2)
    * - E4
      - The GDS carries its write time, so no two builds share a checksum,
        and the start of the ECO cannot be shown equal to release 1.1 by
@@ -443,13 +444,13 @@ meets a count, as the interface states them, follow as M1 to M6. Run
      - moderate
      - The clearing frame is counted in its own acknowledgement only, and
        a read that follows at once returns 1.
-     - ``ctrl``, ``full``; fault ``ctrl_clear_twice``; ``make eco-unit``
+     - ``ctrl``, ``full``; fault ``ctrl_clear_twice``; ``make unit``
    * - M5
      - A clear of a counter at its largest value.
      - minor
      - The acknowledgement returns 0xFFFF_FFFF, and the counter restarts
        from the clearing cycle's events.
-     - ``make eco-unit``
+     - ``make unit``
    * - M6
      - A clear frame that ends with ``rx_error``, is cut by an rx reset or
        a core reset, or comes in the first cycle after a reset ends.
@@ -458,3 +459,62 @@ meets a count, as the interface states them, follow as M1 to M6. Run
        ``CUT``, the third gets no acknowledgement, and the last acts as
        any other.
      - ``ctrl``, ``reset_rx``, ``reset_core``, ``reset_both``
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (spare cells, release 1.2's function in the source
+and a revision field that metal can change) was reviewed before the work
+began. Its four cases follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Spare flops with tied clocks stop the scan stitch, which groups
+       flops by their clock, trip the place stage's constraint check and
+       fail the floorplan check's chains item.
+     - serious
+     - Spare flops take the level's clock like any register, are stitched
+       into the chains and are not dont_touch. Every spare starts with
+       ``spare_``, and the groups go in after the place stage's first global
+       placement, ahead of the stitch.
+     - ``make check-floorplan`` (spare flops reported apart), ``make
+       scan-shift`` on both final netlists, sign-off's ``equiv`` and
+       ``constrained`` (run S8)
+   * - G2
+     - A spare cell check that reads only final DEFs can't run in CI, which
+       lays the top out only to placement, and making it run there pulls
+       the whole top into every landing.
+     - moderate
+     - The check takes a DEF as its argument. CI runs it on both levels'
+       placed DEFs and on a bad copy, and ``make checks`` on the final
+       DEFs.
+     - ``make check-spares-placed``, ``make check-spares-bad`` in CI,
+       ``make check-spares`` in run S8
+   * - G3
+     - A start of die area and pins alone has no core for the outline
+       check, one written from this build compares the layout with itself,
+       and ``place_pins`` on a resynthesized netlist can reorder the top's
+       pins.
+     - serious
+     - The start DEFs hold release 1.2's die, rows, macros and pins, from
+       its own layouts rebuilt at e0706b4, and the top places each pin by
+       name from them. Both floorplans stop on a changed die, row or pin.
+     - ``[frozen]`` with ports, pins, pin order and outline at both levels
+       (run S8)
+   * - G4
+     - A 30 um grid at the top's east edge lands in the output and request
+       register bands, where the worst path runs.
+     - serious
+     - No group stands in a port-register region. At the top's east edge
+       groups stand at the two ends of the output band, and in the
+       partition just inside its port band.
+     - the spare cell check's regions item; the worst ``rd_`` path against
+       release 1.2's (``runs/release13.rst``)

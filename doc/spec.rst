@@ -1230,18 +1230,18 @@ a partition pin channel (42 sites).
      - 4 by 5, 22.2 by 26.8 um
      - 20
      - 240
-     - 2.25%
-     - 17.4 um
+     - 2.25% placed, 2.11% final
+     - 17.4 um placed, 17.5 um final
    * - top
      - 15 by 11, 28.8 by 30.0 um
      - 85
      - 1,020
-     - 2.09%
-     - 25.1 um
+     - 2.08% placed, 1.95% final
+     - 20.5 um placed and final
 
-The share counts the placed standard cells without fill, tap and tie cells
-on either side, and the distance runs from each cell's centre to the centre
-of the nearest group. Figures are from the placed layouts. The spare cell
+The share counts the placed standard cells without fill, tap, tie and spare
+cells, and the distance runs from each cell's centre to the centre of the
+nearest group. Figures are from release 1.3's layouts (run S8). The spare cell
 check (``make check-spares-placed`` and ``make check-spares``) holds every
 level to a share of 1 to 3% and a distance of at most 30 um, and fails a
 group that lacks a cell of the table or stands in a port-register region.

@@ -5,18 +5,21 @@ Each run of the top-level testbench checks the design against the reference mode
 ``SUMMARY`` line of figures, and each run of the partition-level testbench ends with a line of
 counts. This page was generated from those lines by::
 
-    python3 scripts/bench_results.py --rtl build/signoff/ibw_top-eco/bench/run.{run}.log --gate-top build/signoff/ibw_top-eco/gatesim/final/run.{run}.seed1.log --rtl-bank build/signoff/ibw_bank/bench/run.{run}.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
+    python3 scripts/bench_results.py --rtl build/signoff/ibw_top/bench/run.{run}.log --gate-top build/signoff/ibw_top/gatesim/final/run.{run}.seed1.log --rtl-bank build/signoff/ibw_bank/bench/run.{run}.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
 
-It read the bench logs of commit e0706b4. The RTL columns come from Verilator. The netlist columns
+It read the bench logs of commit b3cda41. The RTL columns come from Verilator. The netlist columns
 come from the gate simulation logs given with ``--gate-top`` and ``--gate-bank``, and read "not run"
 where none were given.
 
 Idle read latency is counted from the accepting edge to the edge that launches the first beat, over
 the reads that found the read path idle in the runs with exact timing checks, and the model's figure
-is ``RD_LATENCY``. Beat rates are taken over the measuring window of the workload run and over the
-whole run elsewhere. Errors injected are the injections that landed on a stored word. Errors counted
-are the words that the design counted as corrected or uncorrectable, as read from its counters,
-which the bench compares with the model. A stored error is counted at each read of it.
+is ``RD_LATENCY``. Rebuilt reads are the pages read back rebuilt, and the idle ones are those of
+them whose latency was timed on an idle read path. Counter clears are the acknowledged writes to a
+counter, each of which reads and clears it. Beat rates are taken over the measuring window of the
+workload run and over the whole run elsewhere. Errors injected are the injections that landed on a
+stored word. Errors counted are the words that the design counted as corrected or uncorrectable, as
+read from its counters, which the bench compares with the model. A stored error is counted at each
+read of it.
 
 ``ibw_top`` runs
 ----------------
@@ -35,8 +38,10 @@ which the bench compares with the model. A stored error is counted at each read 
      - Beats a kcycle, write / read, netlist
      - Packets / pages / stripes, RTL
      - Packets / pages / stripes, netlist
-     - Rebuilt pages, RTL
-     - Rebuilt pages, netlist
+     - Rebuilt reads, all / idle, RTL
+     - Rebuilt reads, all / idle, netlist
+     - Counter clears, RTL
+     - Counter clears, netlist
      - Errors injected / counted, RTL
      - Errors injected / counted, netlist
    * - ``test=workload``
@@ -50,6 +55,8 @@ which the bench compares with the model. A stored error is counted at each read 
      - 1000 / 1000
      - 3340 / 3340 / 1261
      - 3340 / 3340 / 1261
+     - 0 / 0
+     - 0 / 0
      - 0
      - 0
      - 0 / 0
@@ -65,23 +72,27 @@ which the bench compares with the model. A stored error is counted at each read 
      - 57 / 76
      - 6 / 20 / 3
      - 6 / 20 / 3
-     - 4
-     - 4
+     - 4 / 4
+     - 4 / 4
+     - 0
+     - 0
      - 0 / 0
      - 0 / 0
    * - ``test=mixed``
      - PASS
      - PASS
-     - 9 / none
-     - 9 / none
+     - 9 / 9
+     - 9 / 9
      - yes (9)
      - yes (9)
-     - 601 / 666
-     - 601 / 666
-     - 129 / 2211 / 388
-     - 129 / 2211 / 388
-     - 27
-     - 27
+     - 596 / 672
+     - 596 / 672
+     - 121 / 2156 / 374
+     - 121 / 2156 / 374
+     - 27 / 4
+     - 27 / 4
+     - 50
+     - 50
      - 3 / 3
      - 3 / 3
    * - ``test=ecc``
@@ -95,8 +106,10 @@ which the bench compares with the model. A stored error is counted at each read 
      - 436 / 467
      - 1169 / 6425 / 489
      - 1169 / 6425 / 489
-     - 226
-     - 226
+     - 226 / 5
+     - 226 / 5
+     - 80
+     - 80
      - 890 / 1547
      - 890 / 1547
    * - ``test=full``
@@ -110,8 +123,10 @@ which the bench compares with the model. A stored error is counted at each read 
      - 587 / 620
      - 896 / 3158 / 472
      - 896 / 3158 / 472
-     - 0
-     - 0
+     - 0 / 0
+     - 0 / 0
+     - 6
+     - 6
      - 0 / 0
      - 0 / 0
    * - ``test=ctrl``
@@ -125,8 +140,10 @@ which the bench compares with the model. A stored error is counted at each read 
      - 302 / 335
      - 305 / 991 / 211
      - 305 / 991 / 211
-     - 0
-     - 0
+     - 0 / 0
+     - 0 / 0
+     - 15
+     - 15
      - 2 / 2
      - 2 / 2
    * - ``test=reset_rx``
@@ -140,8 +157,10 @@ which the bench compares with the model. A stored error is counted at each read 
      - 571 / 636
      - 853 / 4130 / 876
      - 853 / 4130 / 876
-     - 11
-     - 11
+     - 11 / 0
+     - 11 / 0
+     - 10
+     - 10
      - 0 / 0
      - 0 / 0
    * - ``test=reset_core``
@@ -155,8 +174,10 @@ which the bench compares with the model. A stored error is counted at each read 
      - 581 / 480
      - 762 / 3817 / 686
      - 762 / 3817 / 686
-     - 0
-     - 0
+     - 0 / 0
+     - 0 / 0
+     - 10
+     - 10
      - 0 / 0
      - 0 / 0
    * - ``test=reset_both``
@@ -170,8 +191,10 @@ which the bench compares with the model. A stored error is counted at each read 
      - 607 / 531
      - 1138 / 5426 / 1029
      - 1138 / 5426 / 1029
-     - 0
-     - 0
+     - 0 / 0
+     - 0 / 0
+     - 12
+     - 12
      - 0 / 0
      - 0 / 0
    * - ``test=review``
@@ -185,8 +208,10 @@ which the bench compares with the model. A stored error is counted at each read 
      - 231 / 411
      - 1023 / 2915 / 736
      - 1023 / 2915 / 736
-     - 124
-     - 124
+     - 124 / 26
+     - 124 / 26
+     - 0
+     - 0
      - 0 / 0
      - 0 / 0
    * - ``test=stress,seed=1``
@@ -196,12 +221,14 @@ which the bench compares with the model. A stored error is counted at each read 
      - none / none
      - no idle reads
      - no idle reads
-     - 364 / 412
-     - 364 / 412
-     - 905 / 3431 / 806
-     - 905 / 3431 / 806
-     - 0
-     - 0
+     - 346 / 395
+     - 346 / 395
+     - 451 / 2884 / 585
+     - 451 / 2884 / 585
+     - 40 / 0
+     - 40 / 0
+     - 18
+     - 18
      - 0 / 0
      - 0 / 0
    * - ``test=stress,seed=2``
@@ -211,12 +238,14 @@ which the bench compares with the model. A stored error is counted at each read 
      - none / none
      - no idle reads
      - no idle reads
-     - 474 / 513
-     - 474 / 513
-     - 557 / 3847 / 707
-     - 557 / 3847 / 707
-     - 0
-     - 0
+     - 393 / 428
+     - 393 / 428
+     - 409 / 3174 / 587
+     - 409 / 3174 / 587
+     - 31 / 0
+     - 31 / 0
+     - 17
+     - 17
      - 0 / 0
      - 0 / 0
 

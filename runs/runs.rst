@@ -825,3 +825,102 @@ record, where it decided something, is named in the last column.
      -
      -
      - release 1.2 runs
+   * - N1
+     - fc9a933
+     - ``ibw_top``
+     - layout to the timing ECO from release 1.2's source, no spares; signoff --only slack,clocks,electrical
+     - +14.8
+     - 0.0
+     - +11.8
+     - -
+     - 0
+     - -
+     - release 1.3
+   * - N2
+     - 9548e7f
+     - both
+     - layout with spare cells; the top's ECO stage stopped on 3 open nets
+     - +15.2 (flow, final)
+     - 0.0
+     - +4.7 (flow, final)
+     - -
+     - -
+     - -
+     - release 1.3
+   * - N3
+     - 9548e7f + cleanup rounds
+     - ``ibw_top``
+     - ECO stage with open nets routed again; stopped on one more loop
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release 1.3
+   * - N4
+     - 098f1cc
+     - both
+     - make layout; signoff --only slack,clocks,electrical,routing,frozen at the top: PASS; 2,063 / 579 hold buffers
+     - +20.1
+     - 0.0
+     - +11.7
+     - -
+     - 0
+     - -
+     - release 1.3
+   * - N5
+     - 098f1cc + trial
+     - ``ibw_top``
+     - every clock gate hung no earlier than its aim; 1,321 hold buffers
+     - -0.1 (flow)
+     - -0.1 (flow)
+     - +11.3 (flow)
+     - -
+     - -
+     - -
+     - release 1.3
+   * - N6
+     - 098f1cc + trial
+     - ``ibw_top``
+     - only output registers' gates no earlier than their aim; stopped at the tree, no gate moved
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release 1.3
+   * - N7
+     - 4f94112
+     - ``ibw_top``
+     - constraints read again on the global routes; signoff --only slack,clocks,electrical: PASS; 1,907 hold buffers; flat +11.6 / +12.0
+     - +23.4
+     - 0.0
+     - +11.7
+     - -
+     - 0
+     - -
+     - release 1.3
+   * - N8
+     - 098f1cc + trial
+     - ``ibw_bank``
+     - the same at the partition; 643 hold buffers (579 before)
+     - +67.9 (flow)
+     - 0.0
+     - +20.1 (flow)
+     - -
+     - -
+     - -
+     - release 1.3
+   * - N9
+     - 4f94112 + trial
+     - both
+     - the partitions' mean register arrival from their views stage in the top's balance; stopped before the top's tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release 1.3

@@ -3,36 +3,36 @@ ibw_bank,bench_cycles,10000
 ibw_bank,bench_workload_end_ns,10393
 ibw_bank,bench_workload_start_ns,393
 ibw_bank,bench_write_beats_per_kcycle,110
-ibw_bank,cell_area_um2,1646.49
+ibw_bank,cell_area_um2,1686.88
 ibw_bank,core_area_um2,11917.8
 ibw_bank,die_area_um2,12159.7
 ibw_bank,excepted_endpoints,0
 ibw_bank,exceptions,2
-ibw_bank,hold_slack_ns,0.018921
+ibw_bank,hold_slack_ns,0.01795
 ibw_bank,period_ns,1
-ibw_bank,power_mw,39.0649
-ibw_bank,setup_slack_ns,0.031936
+ibw_bank,power_mw,39.1208
+ibw_bank,setup_slack_ns,0.032139
 ibw_bank,synth_cells,9174
-ibw_bank,timed_endpoints,9584
-ibw_bank,wire_length_um,151940
+ibw_bank,timed_endpoints,9664
+ibw_bank,wire_length_um,151214
 ibw_top,bench_cycles,10239
 ibw_top,bench_read_beats_per_kcycle,1000
 ibw_top,bench_read_latency_cycles,9
 ibw_top,bench_rebuild_latency_cycles,9
 ibw_top,bench_write_beats_per_kcycle,1000
-ibw_top,cell_area_um2,8693.62
+ibw_top,cell_area_um2,8879.02
 ibw_top,core_area_um2,142677
 ibw_top,die_area_um2,149338
 ibw_top,excepted_endpoints,1176
 ibw_top,exceptions,14
-ibw_top,hold_slack_ns,0.011859
+ibw_top,hold_slack_ns,0.011675
 ibw_top,max_delays_ns,12.28
 ibw_top,period_ns,1
-ibw_top,power_mw,343.278
-ibw_top,setup_slack_ns,0.019755
-ibw_top,synth_cells,42435
-ibw_top,timed_endpoints,59434
-ibw_top,wire_length_um,785140
+ibw_top,power_mw,344.328
+ibw_top,setup_slack_ns,0.023396
+ibw_top,synth_cells,42398
+ibw_top,timed_endpoints,59774
+ibw_top,wire_length_um,784939
 ibw_top-eco,bench_cycles,10239
 ibw_top-eco,bench_read_beats_per_kcycle,1000
 ibw_top-eco,bench_read_latency_cycles,9
