@@ -1,6 +1,53 @@
 Release runs
 ============
 
+Runs on the S8 build (release 1.3)
+----------------------------------
+
+Run S8 is one ``make signoff`` from a clean checkout at b3cda41 with an
+empty build folder. It built both levels from the source, ran the whole
+sign-off of the partition (SIGNOFF PASS, 29 checks) and of the top
+(SIGNOFF PASS, 31 checks, with ``[frozen]`` at both levels and five
+``[[fault]]`` entries at the top), and the own checks, which passed, in 66
+minutes. Its layouts equal those of trial N7 byte for byte in the final
+DEF, netlist and SPEF of both levels and the partition's slow view. The
+release runs used the same checkout and build folder, each with an output
+folder of its own.
+
+``signoff run signoff/ibw_bank.toml --release -j 4 --out
+build/release/ibw_bank`` (run L13) ran 7 minutes and ended::
+
+    PASS  frozen       4 of 4 items passed, 35 s
+    PASS  mutants      2 of 2 items passed, 441 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ibw_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +32.1 ps, hold +17.95 ps, 39.12 mW, mutants 28 of 30 with release
+1.0's two survivors and 20 of 20.
+
+``signoff run signoff/ibw_top.toml --release -j 8 --out
+build/release/ibw_top`` (run L14) ran 67 minutes and ended::
+
+    PASS  frozen       4 of 4 items passed, 161 s
+    PASS  mutants      2 of 2 items passed, 2286 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 446 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ibw_top: 32 passed; not applicable: antenna, rebuilt
+
+Setup +23.4 ps, hold +11.7 ps, 344.33 mW, mutants 28 of 30 and 20 of 20.
+Its verdict lines are in ``runs/signoff_ibw_top.txt``, and L13's in
+``runs/signoff_ibw_bank.txt``. ``levels`` read L13 in the same build
+folder.
+
+``make corner-reports SIGNOFF_CORES=4`` (run K7, 38 minutes, beside L14)
+gave power and drop at SS and FF on the same build
+(``runs/signoff_ibw_top.rst``): the top 0.75% and 0.58% (VDD, VSS) at SS
+and 0.82% and 0.49% at FF, 1.01% and 0.82% and 1.11% and 0.76% with the
+partition, and 338.18 and 353.18 mW in all.
+
 Runs on the S7 build (release 1.2)
 ----------------------------------
 

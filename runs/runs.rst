@@ -924,3 +924,58 @@ record, where it decided something, is named in the last column.
      - -
      - -
      - release 1.3
+   * - S8
+     - b3cda41
+     - both
+     - make signoff from a clean checkout, empty build folder: PASS 29 and 31, own checks PASS, 66 min
+     - +32.1 / +23.4
+     - 0.0
+     - +18.0 / +11.7
+     - -
+     - 0
+     - 1,687 / 8,879
+     - release runs, release 1.3
+   * - L13
+     - b3cda41
+     - ``ibw_bank``
+     - signoff run --release on the S8 build: PASS 30
+     - +32.1
+     - 0.0
+     - +18.0
+     - -
+     - 0
+     - 1,687
+     - release runs
+   * - L14
+     - b3cda41
+     - ``ibw_top``
+     - signoff run --release on the S8 build: PASS 32
+     - +23.4
+     - 0.0
+     - +11.7
+     - -
+     - 0
+     - 8,879
+     - release runs
+   * - K7
+     - b3cda41
+     - both
+     - make corner-reports on the S8 build: power and IR at SS and FF
+     - 
+     - 
+     - 
+     - -
+     - 0
+     - -
+     - release runs
+   * - CI3
+     - b3cda41
+     - both
+     - .ci/run in a fresh clone with an empty HOME: 17 passed, 0 failed, 1,502 s
+     - 
+     - 
+     - 
+     - -
+     - -
+     - -
+     - release 1.3
