@@ -94,7 +94,7 @@ groups below 45 um and fails on the distance (57.3 um).
 Trials
 ------
 
-Runs N1 to N8 laid the top out from the merged source. Each ran ``make
+Runs N1 to N9 laid the top out from the merged source. Each ran ``make
 layout`` at the pinned thread counts, and those that reached the ECO stage
 were timed by ``signoff run --only slack,clocks,electrical``.
 
@@ -154,6 +154,14 @@ were timed by ``signoff run --only slack,clocks,electrical``.
      - partition +67.9 / +20.1
      - -
      - partition 643 (579 before)
+     - no
+   * - N9
+     - the partitions' mean register arrival, measured by their views
+       stage, as the top's balance target
+     - stopped before the tree: the measure (151.5 ps, without the port's
+       driver) lay below the view's 155.9 ps
+     - -
+     - -
      - no
 
 The top's ECO stage (N2) left three nets open in the crowded centre of the

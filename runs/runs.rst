@@ -979,3 +979,47 @@ record, where it decided something, is named in the last column.
      - -
      - -
      - release 1.3
+   * - N0
+     - 95f0c4c
+     - both
+     - a whole sign-off run of the previous build, started by make -n signoff (make runs recipes that hold $(MAKE)); stopped after 25 minutes, nothing kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - N10
+     - 4f94112
+     - both
+     - signoff --only equiv,rtl,frozen,crossings,structure,placement,routing,gatesim (partition) and equiv,rtl,structure,crossings,placement,routing,size (top) on the N7 build: PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release 1.3
+   * - N11
+     - 4f94112
+     - both
+     - make checks on the N7 build: PASS; flat +11.6 / +12.0 ps, SLVT 0.6% / 3.5%, scan shift 4 and 44 chains, spare check on both final DEFs
+     - +11.6 (flat)
+     - 0.0
+     - +12.0 (flat)
+     - -
+     - -
+     - -
+     - release 1.3
+   * - N12
+     - 7974ddb
+     - -
+     - make lint bench unit unit-bad on the merged source: 12 bench runs PASS, UNIT PASS, unit-bad failed as expected
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
