@@ -296,24 +296,25 @@ proc resize_for_access {inst} {
   return 1
 }
 
-# Take the routed wires off nets
 # Wiring faults other than loops, and the nets left open with a box around the first open point of each
 # A loop joins a net to itself twice and breaks no rule, and the router leaves a few on every tie net.
 proc wiring_faults {block} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set count [check_wiring]
   set open [dict create]
-  with_output_to_variable report {check_wiring -verbose}
+  set count [with_output_to_variable report {check_wiring -verbose}]
   foreach line [split $report \n] {
     if {[string match "Loop *" $line]} {
       incr count -1
     } elseif {[regexp {^Open (\S+) \S+ \(([-0-9.]+), ([-0-9.]+)\)} $line -> name x y] && ![dict exists $open $name]} {
-      dict set open $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+      set x [expr {round($x * $dbu)}]
+      set y [expr {round($y * $dbu)}]
+      dict set open $name [list $x $y $x $y]
     }
   }
   return [list $count $open]
 }
 
+# Take the routed wires off nets
 proc destroy_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
