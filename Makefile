@@ -10,6 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 -include flow/layout.mk
+include flow/metal.mk
 include flow/start.mk
 include model/model.mk
 

@@ -205,15 +205,15 @@ $(TOP_DIR)/eco.def $(TOP_DIR)/eco.v $(TOP_DIR)/eco.spef: $(TOP_DIR)/eco.odb ;
 
 # GDS: the final DEF streamed with the cells' own layouts
 # $(1) level, $(2) macro LEFs, $(3) macros that have no layout, $(4) pins copied to drawing, $(5) block layouts,
-# $(6) stage whose DEF is streamed (default final)
+# $(6) stage whose DEF is streamed (default final), $(7) log name (default gds)
 define merge_gds
 	$(PYTHON_EXE) flow/common/merge_gds.py --def $(LAYOUT_DIR)/$(1)/$(or $(6),final).def --out $@ \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(2) \
 	  --gds $(CELL_GDS) $(5) \
-	  $(if $(3),--allow-empty '$(3)') $(if $(4),--pins-to-drawing) > $(LAYOUT_DIR)/$(1)/logs/gds.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/$(1)/logs/gds.log; exit 1; }
-	@tail -3 $(LAYOUT_DIR)/$(1)/logs/gds.log
+	  $(if $(3),--allow-empty '$(3)') $(if $(4),--pins-to-drawing) > $(LAYOUT_DIR)/$(1)/logs/$(or $(7),gds).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$(1)/logs/$(or $(7),gds).log; exit 1; }
+	@tail -3 $(LAYOUT_DIR)/$(1)/logs/$(or $(7),gds).log
 endef
 
 # Pictures

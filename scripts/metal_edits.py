@@ -1,0 +1,278 @@
+# Metal-only edits
+
+import argparse
+import collections
+import math
+import re
+import sys
+
+# Spare kinds that an edit file may ask for, with the master prefix and the name part of each
+SPARE_KINDS = {
+    "INV": ("INVx", "inv"),
+    "NAND2": ("NAND2x", "nand"),
+    "NOR2": ("NOR2x", "nor"),
+    "AOI22": ("AOI22x", "aoi"),
+    "OAI22": ("OAI22x", "oai"),
+    "XOR2": ("XOR2x", "xor"),
+    "BUF": ("BUFx", "buf"),
+}
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z]+)_(\d+)$")
+
+# Pins that an edit never touches, since they belong to the clock tree or the scan chains
+CLOCK_AND_SCAN_PINS = {"CLK", "SE", "SI"}
+
+
+def fail(message):
+    print(f"metal edits: FAIL, {message}")
+    sys.exit(1)
+
+
+def read_edits(path):
+    edits = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 4:
+                fail(f"{path}:{number}: expected load instance, load pin, driver instance, driver pin")
+            edits.append((number, *words))
+    if not edits:
+        fail(f"{path} holds no edit")
+    return edits
+
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    pins[macro] = {}
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                    pins[macro][pin] = "INOUT"
+                elif words[0] == "DIRECTION" and macro and pin:
+                    pins[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return pins
+
+
+def plain(name):
+    # Names as the database keeps them, without Verilog's or DEF's escapes
+    return name.lstrip("\\").replace("\\", "")
+
+
+def read_netlist(path):
+    text = open(path).read()
+    instances = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    for match in pattern.finditer(text):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire", "inout"):
+            continue
+        connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        instances[plain(name)] = {"master": master, "pins": connections, "span": match.span(3)}
+    loads = collections.Counter()
+    for instance in instances.values():
+        for net in instance["pins"].values():
+            if net:
+                loads[net] += 1
+    return text, instances, loads
+
+
+def read_def_places(path):
+    places = {}
+    units = 1000.0
+    section = False
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if match:
+        units = float(match.group(1))
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("\nEND COMPONENTS", start)
+    if start < 0 or end < 0:
+        fail(f"{path} has no COMPONENTS section")
+    for entry in text[start:end].split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if match:
+            name, master, x, y = match.groups()
+            places[plain(name)] = (master, int(x) / units, int(y) / units)
+    section = bool(places)
+    if not section:
+        fail(f"{path} lists no placed component")
+    return places
+
+
+def is_free(name, instances, loads):
+    # A spare is free while its output drives nothing
+    instance = instances[name]
+    for pin, net in instance["pins"].items():
+        if pin in ("Y",) and net and loads[net] > 1:
+            return False
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--netlist", required=True, help="netlist that the edits apply to")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of that netlist")
+    parser.add_argument("--also", action="append", default=[], help="netlist in which every line must resolve too")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--out", required=True, help="resolved edits, one connection a line")
+    parser.add_argument("--apply-to", help="write the netlist with the edits made")
+    args = parser.parse_args()
+
+    edits = read_edits(args.edits)
+    lef_pins = read_lef_pins(args.lef)
+    text, instances, loads = read_netlist(args.netlist)
+    places = read_def_places(args.def_file)
+    others = [(path, read_netlist(path)[1]) for path in args.also]
+    print(f"metal edits: {len(edits)} lines from {args.edits}, netlist {args.netlist} ({len(instances)} instances)")
+
+    # Resolve every named instance and pin, in the netlist and in every other one
+    spare_lines = collections.defaultdict(list)
+    for number, load, load_pin, driver, driver_pin in edits:
+        for name, pin, direction in ((load, load_pin, "INPUT"), (driver, driver_pin, "OUTPUT")):
+            if name.startswith("spare:"):
+                parts = name.split(":")
+                if len(parts) != 3 or parts[1] not in SPARE_KINDS:
+                    fail(f"line {number}: {name} is not spare:KIND:LABEL with KIND one of {', '.join(SPARE_KINDS)}")
+                spare_lines[name].append(number)
+                continue
+            found = name in instances
+            for path, other in others:
+                if (name in other) != found:
+                    fail(f"line {number}: {name} resolves in {args.netlist if found else path} only")
+            if not found:
+                fail(f"line {number}: no instance {name}")
+            master = instances[name]["master"]
+            if pin not in lef_pins.get(master, {}):
+                fail(f"line {number}: {master} ({name}) has no pin {pin}")
+            if lef_pins[master][pin] != direction:
+                fail(f"line {number}: {name}/{pin} is not an {direction.lower()}")
+            if pin in CLOCK_AND_SCAN_PINS:
+                fail(f"line {number}: {name}/{pin} belongs to the clock tree or a scan chain")
+            if name not in places:
+                fail(f"line {number}: {name} has no place in {args.def_file}")
+
+    # Take each spare from the group nearest to the cells that it joins
+    groups = collections.defaultdict(list)
+    for name in instances:
+        match = SPARE_NAME.match(name)
+        if match and name in places:
+            groups[int(match.group(1))].append(name)
+    centres = {}
+    for group, names in groups.items():
+        centres[group] = (sum(places[name][1] for name in names) / len(names),
+                          sum(places[name][2] for name in names) / len(names))
+    chosen = {}
+    taken = set()
+    report = []
+    for label in sorted(spare_lines):
+        kind = label.split(":")[1]
+        prefix, part = SPARE_KINDS[kind]
+        joined = sorted({word for number, load, _, driver, _ in edits for word in (load, driver)
+                         if label in (load, driver) and not word.startswith("spare:")})
+        if not joined:
+            fail(f"{label} joins no named cell")
+        x = sum(places[name][1] for name in joined) / len(joined)
+        y = sum(places[name][2] for name in joined) / len(joined)
+        best = None
+        for group, (gx, gy) in centres.items():
+            free = sorted(name for name in groups[group]
+                          if SPARE_NAME.match(name).group(2) == part and instances[name]["master"].startswith(prefix)
+                          and name not in taken and is_free(name, instances, loads))
+            if not free:
+                continue
+            distance = math.hypot(gx - x, gy - y)
+            if best is None or distance < best[0]:
+                best = (distance, group, free[0])
+        if best is None:
+            fail(f"no free {kind} spare for {label}")
+        distance, group, name = best
+        for path, other in others:
+            if name not in other:
+                fail(f"{label}: spare {name} resolves in {args.netlist} only, not in {path}")
+        chosen[label] = name
+        taken.add(name)
+        reach = ", ".join(f"{cell} {math.hypot(places[name][1] - places[cell][1], places[name][2] - places[cell][2]):.1f} um"
+                          for cell in joined)
+        report.append(f"spare {name} ({instances[name]['master']}) for {label}, group {group}, "
+                      f"{distance:.1f} um from the centre of the cells it joins; to each: {reach}")
+
+    # Check the spare pins too
+    resolved = []
+    for number, load, load_pin, driver, driver_pin in edits:
+        load = chosen.get(load, load)
+        driver = chosen.get(driver, driver)
+        for name, pin in ((load, load_pin), (driver, driver_pin)):
+            master = instances[name]["master"]
+            if pin not in lef_pins.get(master, {}):
+                fail(f"line {number}: {master} ({name}) has no pin {pin}")
+        resolved.append((load, load_pin, driver, driver_pin))
+
+    with open(args.out, "w") as handle:
+        handle.write(f"# Resolved from {args.edits} on {args.netlist} by scripts/metal_edits.py\n")
+        for line in report:
+            handle.write(f"# {line}\n")
+        for edit in resolved:
+            handle.write(" ".join(edit) + "\n")
+    for line in report:
+        print(f"metal edits: {line}")
+    for load, load_pin, driver, driver_pin in resolved:
+        old = instances[load]["pins"].get(load_pin, "")
+        new = instances[driver]["pins"].get(driver_pin, "")
+        print(f"metal edits: {load}/{load_pin} from {old or 'no net'} to {driver}/{driver_pin} ({new or 'no net yet'})")
+
+    if args.apply_to:
+        apply_edits(text, instances, resolved, args.apply_to)
+    print("metal edits: PASS")
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
+def apply_edits(text, instances, resolved, path):
+    # Rewrite each instance's connection list, and declare the nets that the edits make
+    connections = {name: dict(instance["pins"]) for name, instance in instances.items()}
+    new_nets = []
+    for load, load_pin, driver, driver_pin in resolved:
+        net = connections[driver].get(driver_pin, "")
+        if not net:
+            net = f"metal_{driver}_{driver_pin}"
+            connections[driver][driver_pin] = net
+            new_nets.append(net)
+        connections[load][load_pin] = net
+    edited = {load for load, _, _, _ in resolved} | {driver for _, _, driver, _ in resolved}
+    pieces = []
+    cursor = 0
+    for name in sorted(edited, key=lambda item: instances[item]["span"][0]):
+        start, end = instances[name]["span"]
+        pieces.append(text[cursor:start])
+        pieces.append(",\n    ".join(f".{pin}({net})" for pin, net in connections[name].items()))
+        cursor = end
+    pieces.append(text[cursor:])
+    result = "".join(pieces)
+    declarations = "".join(f" wire {verilog_name(net)};\n" for net in new_nets)
+    position = result.find(" wire ")
+    if position < 0:
+        fail("the netlist declares no wire")
+    result = result[:position] + declarations + result[position:]
+    with open(path, "w") as handle:
+        handle.write(result)
+    print(f"metal edits: wrote {path} with {len(resolved)} edits and {len(new_nets)} new nets")
+
+
+if __name__ == "__main__":
+    main()
