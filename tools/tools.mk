@@ -40,17 +40,47 @@ define equivalence
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: [$(subst $(space),$(comma) ,$(5))]" \
-	  "constants: {$(subst =,: ,$(subst $(space),$(comma) ,$(foreach input,$(6),$(input)=0)))}" \
-	  $(if $(word 2,$(5)),"control_rule: off") \
-	  "threads: $(TOOL_THREADS)" \
-	  "budget_wall_s: $(EQUIV_WALL_S)" \
-	  "report_json: report.json" \
-	  "log_file: eqcheck.log" > $(2)/job.yaml
+	  $(call equivalence_settings,$(5),$(6)) > $(2)/job.yaml
+	$(call equivalence_run,$(1),$(2))
+endef
+
+# Equivalence of two netlists (eqcheck), with hardened partitions as black boxes given by their timing views
+# Mode settled is used because, on a netlist that differs, mode replace names thousands of points that the change
+# does not reach, and with the resets named it took 14 minutes to name the right registers. Settled names them in
+# about 3 minutes. Both modes proved the metal edits in under 20 s.
+# $(1) top, $(2) folder, $(3) reference netlist, $(4) netlist, $(5) clocks, $(6) inputs held, $(7) scan outputs,
+# $(8) timing views of the black boxes
+define equivalence_netlists
+	rm -rf $(2) && mkdir -p $(2)/in
+	tclsh tools/strip_ports.tcl $(3) $(2)/in/ref.v $(7)
+	tclsh tools/strip_ports.tcl $(4) $(2)/in/net.v $(7)
+	printf '%s\n' \
+	  "input_paths: ['in/ref.v', 'in/net.v']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(abspath $(KIT_SS_LIBS) $(KIT_MACRO_LIBS) $(8)))]" \
+	  "mode: settled" \
+	  "golden_x: free" \
+	  $(call equivalence_settings,$(5),$(6)) > $(2)/job.yaml
+	$(call equivalence_run,$(1),$(2))
+endef
+
+# Job lines that both kinds share: $(1) clocks, $(2) inputs held
+equivalence_settings = "clock: [$(subst $(space),$(comma) ,$(1))]" \
+	"constants: {$(subst =,: ,$(subst $(space),$(comma) ,$(foreach input,$(2),$(input)=0)))}" \
+	$(if $(word 2,$(1)),"control_rule: off") "threads: $(TOOL_THREADS)" "budget_wall_s: $(EQUIV_WALL_S)" \
+	"report_json: report.json" "log_file: eqcheck.log"
+
+# Run a job in the real folder behind $(2), and show its verdict and what it names as differing
+# $(1) top, $(2) folder
+define equivalence_run
 	cd $$(realpath $(2)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
-	  tail -5 run.log; [ $$status -eq 0 ] || { echo "equivalence: FAIL ($(1), exit $$status)"; exit 1; }
+	  grep "diagnosis: \|Verdict: " run.log; [ $$status -eq 0 ] || { echo "equivalence: FAIL ($(1), exit $$status)"; exit 1; }
 	@echo "equivalence: PASS ($(1))"
 endef
+
+# Start of the line that names the points that differ, for bad cases that must show where a proof fails
+EQUIV_DIFFERING_POINTS := points that differ, with registers paired by name or behaviour ([0-9]*):
 
 comma := ,
 space := $(empty) $(empty)
