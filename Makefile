@@ -215,6 +215,7 @@ ci:
 include scripts/checks.mk
 include scripts/spares.mk
 include tb/unit.mk
+include eco/proof.mk
 include flow/handoff.mk
 
 # Small layout pictures for the README, made from the final layout's picture
