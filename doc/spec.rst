@@ -1246,6 +1246,15 @@ check (``make check-spares-placed`` and ``make check-spares``) holds every
 level to a share of 1 to 3% and a distance of at most 30 um, and fails a
 group that lacks a cell of the table or stands in a port-register region.
 
+After a metal-only change the check judges the groups as laid, so a used
+spare still counts in its group's mix and in the share. A spare gate is
+used when its output has a load, and a spare flop when its D input is no
+longer on a tie. The check lists each used spare with its group and the
+pins that it drives. For every kind that the change used, it also holds
+the 30 um distance to the groups that still have a free cell of that
+kind. It fails a spare with an input on no net, a used gate whose inputs
+are all still tied, and a gate with an input off its tie but no load.
+
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 

@@ -6,7 +6,7 @@ SPARE_LEFS = $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.
 SPARE_LEFS_ibw_bank = $(SPARE_LEFS)
 SPARE_LEFS_ibw_top = $(SPARE_LEFS) $(BANK_DIR)/abstract.lef
 
-# Share of spares, group mix, regions and the farthest cell from a group
+# Share of spares, group mix, regions, used spares and the farthest cell from a group
 # $(1) level, $(2) stage
 define check_spares
 	@mkdir -p $(SPARES_DIR)
@@ -25,7 +25,8 @@ check-spares: | kit
 	$(call check_spares,ibw_bank,eco)
 	$(call check_spares,ibw_top,eco)
 
-# The partition without its groups in the south third must fail on the distance
+# The partition without its groups in the south third must fail on the distance, and so must the partition with
+# the XOR2 of those groups in use, whose groups then hold no free XOR2
 SPARES_BAD_BELOW := 45
 
 check-spares-bad: $(BANK_DIR)/place.odb | kit
@@ -33,3 +34,8 @@ check-spares-bad: $(BANK_DIR)/place.odb | kit
 	awk -v below=$(SPARES_BAD_BELOW) -f tests/cases/spares_south_removed.awk \
 	  $(BANK_DIR)/place.def $(BANK_DIR)/place.def > $(SPARES_DIR)/south_removed.def
 	$(call expect_failure,$(PYTHON_EXE) scripts/check_spares.py $(SPARES_DIR)/south_removed.def --lef $(SPARE_LEFS_ibw_bank),$(SPARES_DIR)/bad.log,check-spares-bad,FAIL distance)
+	$(PYTHON_EXE) tests/cases/spares_use.py $(BANK_DIR)/place.def $(SPARES_DIR)/south_xor_used.def \
+	  --spares '_xor_0$$' --below $(SPARES_BAD_BELOW) --load 'INVx1_ASAP7_75t_R:A' > $(SPARES_DIR)/south_xor_used.log
+	$(call expect_failure,$(PYTHON_EXE) scripts/check_spares.py $(SPARES_DIR)/south_xor_used.def --lef $(SPARE_LEFS_ibw_bank),$(SPARES_DIR)/bad_used.log,check-spares-bad used,FAIL distance xor2)
+	@grep -q "PASS mix" $(SPARES_DIR)/bad_used.log || { echo "check-spares-bad used: FAIL, the used spares were not counted in the mix"; exit 1; }
+	@echo "check-spares-bad used: $$(grep -c ': used spare_' $(SPARES_DIR)/bad_used.log) used spares reported apart"
