@@ -31,7 +31,7 @@ endef
 
 checks: vt-share flat-timing xcheck scan-shift check-handoff check-spares
 checks-bad: vt-share-bad flat-timing-bad xcheck-bad scan-shift-bad check-handoff-bad hold-kinds-bad boundary-arrival-bad \
-  check-spares-bad
+  check-spares-bad check-base-bad
 
 # Cell models for gate-level runs, one copy for each threshold voltage
 # Drop the kit's models of the clock gate and tie cells, because the project's own models of those cells are read
@@ -215,21 +215,56 @@ macro-count:
 	  echo "macro count: $$level $$macro $$count"; \
 	done; done
 
-# Equality of this build's base with another build of release 1.1, made from its own checkout
-# The other build's layout folder is given as BASE_LAYOUT_DIR.
+# Equality of this build's base with release 1.3 rebuilt from its own checkout
+# The other checkout is given as BASE_CHECKOUT, with its build folder inside it. Its checksums and this build's are
+# recorded in BASE_CHECKSUMS, which the metal-only stage holds its base to before it starts.
 COMPARE_DIR := $(CHECKS_DIR)/compare_base
+BASE_COMMIT := b3cda41
+BASE_RELEASE := 1.3
+BASE_CHECKSUMS := runs/base_checksums.txt
+BASE_LAYOUT_DIR ?= $(if $(BASE_CHECKOUT),$(BASE_CHECKOUT)/build/layout)
+BASE_TITLE = sha256 of the build of commit $(shell git rev-parse --short HEAD), then of release \
+  $(BASE_RELEASE) rebuilt from commit $(BASE_COMMIT) in its own checkout and build folder, written by make compare-base \
+  (scripts/compare_builds.py); the GDS files carry their write time and are compared by a layout XOR
 
-.PHONY: compare-base compare-base-bad
+# Refuse a base whose files differ from the recorded ones; $(1) layout folder, this build's by default
+check_base = $(PYTHON_EXE) scripts/compare_builds.py --check $(BASE_CHECKSUMS) --base $(or $(1),$(LAYOUT_DIR))
+
+.PHONY: compare-base compare-base-bad base-checksums check-base check-base-bad
 
 compare-base:
-	@test -n "$(BASE_LAYOUT_DIR)" || { echo "compare-base: FAIL, BASE_LAYOUT_DIR is not set"; exit 1; }
+	@test -n "$(BASE_LAYOUT_DIR)" || { echo "compare-base: FAIL, neither BASE_CHECKOUT nor BASE_LAYOUT_DIR is set"; exit 1; }
+	@if [ -n "$(BASE_CHECKOUT)" ]; then \
+	  commit=$$(git -C $(BASE_CHECKOUT) rev-parse HEAD) && case $$commit in $(BASE_COMMIT)*) ;; \
+	    *) echo "compare-base: FAIL, $(BASE_CHECKOUT) is at $$commit, not $(BASE_COMMIT)"; exit 1;; esac; \
+	  [ -z "$$(git -C $(BASE_CHECKOUT) status --porcelain)" ] || { echo "compare-base: FAIL, $(BASE_CHECKOUT) has changes"; exit 1; }; \
+	fi
 	@mkdir -p $(COMPARE_DIR)
-	$(PYTHON_EXE) scripts/compare_builds.py --base $(LAYOUT_DIR) --other $(BASE_LAYOUT_DIR) --out $(COMPARE_DIR)/checksums.txt
+	$(PYTHON_EXE) scripts/compare_builds.py --base $(LAYOUT_DIR) --other $(BASE_LAYOUT_DIR) --out $(COMPARE_DIR)/checksums.txt \
+	  --title "$(BASE_TITLE)"
+
+# Record the comparison, once it passes, as the base that the metal-only stage accepts
+base-checksums: compare-base
+	cp $(COMPARE_DIR)/checksums.txt $(BASE_CHECKSUMS)
+
+check-base:
+	$(call check_base)
+
+# The base with one byte of the top's DEF changed must be refused
+check-base-bad:
+	@rm -rf $(COMPARE_DIR)/changed && mkdir -p $(COMPARE_DIR)/changed/ibw_top
+	ln -s $(abspath $(BANK_DIR)) $(COMPARE_DIR)/changed/ibw_bank
+	for file in $(abspath $(TOP_DIR))/eco.*; do ln -s $$file $(COMPARE_DIR)/changed/ibw_top/; done
+	rm $(COMPARE_DIR)/changed/ibw_top/eco.def && cp $(TOP_DIR)/eco.def $(COMPARE_DIR)/changed/ibw_top/eco.def
+	printf '7' | dd of=$(COMPARE_DIR)/changed/ibw_top/eco.def bs=1 seek=$$(($$(stat -c %s $(TOP_DIR)/eco.def) / 2)) conv=notrunc status=none
+	@test "$$(cmp -l $(TOP_DIR)/eco.def $(COMPARE_DIR)/changed/ibw_top/eco.def | wc -l)" -eq 1 \
+	  || { echo "check-base-bad: FAIL, the copy does not differ in exactly one byte"; exit 1; }
+	$(call expect_failure,$(call check_base,$(COMPARE_DIR)/changed),$(COMPARE_DIR)/changed.log,check-base-bad,check base: FAIL ibw_top/eco.def: sha256)
 
 # A partition with one DEF line and one GDS box added must fail on both
 compare-base-bad: $(BANK_DIR)/final.gds $(BANK_VIEWS)
 	@rm -rf $(COMPARE_DIR)/bad && mkdir -p $(COMPARE_DIR)/bad/ibw_bank
-	cp $(addprefix $(BANK_DIR)/,eco.def eco.v eco.spef abstract.lef $(notdir $(filter %.lib,$(BANK_VIEWS)))) $(COMPARE_DIR)/bad/ibw_bank/
+	cp $(addprefix $(BANK_DIR)/,eco.odb eco.def eco.v eco.spef abstract.lef $(notdir $(filter %.lib,$(BANK_VIEWS)))) $(COMPARE_DIR)/bad/ibw_bank/
 	sed -i '0,/^COMPONENTS/s//# changed\nCOMPONENTS/' $(COMPARE_DIR)/bad/ibw_bank/eco.def
 	$(PYTHON_EXE) -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  layout.top_cell().shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' \

@@ -10,9 +10,9 @@ import time
 import klayout.db as db
 
 LEVEL_FILES = {
-    "ibw_bank": ["eco.def", "eco.v", "eco.spef", "abstract.lef",
+    "ibw_bank": ["eco.odb", "eco.def", "eco.v", "eco.spef", "abstract.lef",
                  "ibw_bank_slow.lib", "ibw_bank_typical.lib", "ibw_bank_fast.lib"],
-    "ibw_top": ["eco.def", "eco.v", "eco.spef"],
+    "ibw_top": ["eco.odb", "eco.def", "eco.v", "eco.spef"],
 }
 GDS_FILE = "final.gds"
 
@@ -55,13 +55,56 @@ def xor_count(first, second):
     return differences
 
 
+def check(base, record):
+    """Hold a build's files to the checksums recorded for both builds, and refuse any other base"""
+    failures = 0
+    checked = 0
+    with open(record) as stream:
+        entries = [line.split() for line in stream if line.strip() and not line.startswith("#")]
+    for entry in entries:
+        first, second, name = entry[:3]
+        if name.endswith(".gds"):
+            continue
+        path = base / name
+        if first != second:
+            print(f"check base: FAIL {name}: the record holds two different sums", flush=True)
+            failures += 1
+        elif not path.is_file():
+            print(f"check base: FAIL {name}: missing {path}", flush=True)
+            failures += 1
+        else:
+            found = checksum(path)
+            if found != first:
+                print(f"check base: FAIL {name}: sha256 {found[:16]} is not the recorded {first[:16]}", flush=True)
+                failures += 1
+            else:
+                print(f"check base: PASS {name}: {found[:16]}", flush=True)
+        checked += 1
+    if checked == 0:
+        print(f"check base: FAIL, {record} holds no checksums")
+        return 1
+    if failures:
+        print(f"check base: FAIL, {failures} of {checked} files of {base} differ from the base recorded in {record}, "
+              "so no metal-only change may start from it")
+        return 1
+    print(f"check base: PASS ({checked} files of {base} equal to the record)")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="layout folder of the first build")
-    parser.add_argument("--other", required=True, help="layout folder of the second build")
+    parser.add_argument("--other", help="layout folder of the second build")
     parser.add_argument("--levels", nargs="+", default=list(LEVEL_FILES))
     parser.add_argument("--out", help="file for the checksums")
+    parser.add_argument("--title", help="first line of the checksum file, naming the two builds")
+    parser.add_argument("--check", help="checksum file to hold the first build to, in place of a second build")
     args = parser.parse_args()
+
+    if args.check:
+        return check(pathlib.Path(args.base), args.check)
+    if not args.other:
+        parser.error("--other or --check is needed")
 
     base = pathlib.Path(args.base)
     other = pathlib.Path(args.other)
@@ -102,7 +145,8 @@ def main():
         print(f"{'PASS' if not differences else 'FAIL'} {level}/{GDS_FILE}: {verdict} ({time.time() - start:.0f} s)", flush=True)
 
     if args.out:
-        pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+        title = [f"# {args.title}"] if args.title else []
+        pathlib.Path(args.out).write_text("\n".join(title + lines) + "\n")
     print(f"compare builds: {'PASS' if failures == 0 else 'FAIL'} ({failures} differences)")
     return 0 if failures == 0 else 1
 
