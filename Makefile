@@ -192,7 +192,7 @@ signoff: synth layout
 	exit $$status
 
 # Power and IR drop at the slow and fast corners, for the hand-off reports
-CORNER_CONFIGS := ibw_bank_ss ibw_bank_ff ibw_top_ss ibw_top_ff
+CORNER_CONFIGS := ibw_bank_ss ibw_bank_ff ibw_top_eco_ss ibw_top_eco_ff
 
 corner-reports:
 	@for config in $(CORNER_CONFIGS); do \

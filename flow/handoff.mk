@@ -24,23 +24,24 @@ $(1): $(call handoff_hash,$(1))
 	@$$(call commit_stamp,$$<.commit)
 endef
 
-# Top views from the ECO's database, written beside the layout's in a folder of their own
+# Top views from the final database, the metal-only change's, written in a folder of their own
 # $(1) script, $(2) log name, $(3) further variables, $(4) script shared by the levels
 define handoff_stage
 	@mkdir -p $(TOP_WORK)/logs
 	LEVEL=ibw_top RESULTS_DIR=$(TOP_WORK) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK_DIR) \
-	DATABASE=$(TOP_DIR)/eco.odb SPEF_FILE=$(TOP_DIR)/eco.spef $(3) \
+	DATABASE=$(TOP_DIR)/$(TOP_FINAL_STAGE).odb SPEF_FILE=$(TOP_DIR)/$(TOP_FINAL_STAGE).spef $(3) \
 	$(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS) -log $(TOP_WORK)/logs/$(2).log $(or $(4),flow/ibw_top/$(1).tcl)
 endef
 
-$(TOP_WORK)/hash/abstract.sha256: flow/ibw_top/abstract.tcl $(TOP_SETUP) $(TOP_DIR)/eco.odb FORCE
+$(TOP_WORK)/hash/abstract.sha256: flow/ibw_top/abstract.tcl $(TOP_SETUP) $(TOP_DIR)/$(TOP_FINAL_STAGE).odb FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_top abstract)
 
 $(TOP_WORK)/abstract.lef: $(TOP_WORK)/hash/abstract.sha256
 	$(call handoff_stage,abstract,abstract)
 
-$(TOP_WORK)/hash/views_%.sha256: flow/common/views.tcl $(TOP_COMMON) $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef FORCE
+$(TOP_WORK)/hash/views_%.sha256: flow/common/views.tcl $(TOP_COMMON) $(TOP_DIR)/$(TOP_FINAL_STAGE).odb \
+  $(TOP_DIR)/$(TOP_FINAL_STAGE).spef FORCE
 	$(call stage_hash,$(filter-out FORCE,$^),ibw_top views $*)
 
 .PRECIOUS: $(TOP_WORK)/hash/views_%.sha256
@@ -61,12 +62,12 @@ HANDOFF_SOURCES_ibw_bank := \
   $(foreach file,ibw_bank.func.sdc ibw_bank.shift.sdc ibw_bank.sdc,sdc/$(file)=constraints/$(file))
 
 HANDOFF_SOURCES_ibw_top := \
-  ibw_top.gds=$(TOP_DIR)/final.gds \
+  ibw_top.gds=$(TOP_DIR)/$(TOP_FINAL_STAGE).gds \
   ibw_top.lef=$(TOP_WORK)/abstract.lef \
   $(foreach corner,$(CORNERS),ibw_top_$(corner).lib=$(TOP_WORK)/ibw_top_$(corner).lib) \
-  ibw_top.v=$(TOP_DIR)/eco.v \
-  ibw_top_slow_max.spef=$(TOP_DIR)/eco.spef \
-  ibw_top_fast_min.spef=$(TOP_DIR)/eco.spef \
+  ibw_top.v=$(TOP_DIR)/$(TOP_FINAL_STAGE).v \
+  ibw_top_slow_max.spef=$(TOP_DIR)/$(TOP_FINAL_STAGE).spef \
+  ibw_top_fast_min.spef=$(TOP_DIR)/$(TOP_FINAL_STAGE).spef \
   $(foreach file,ibw_top.func.sdc ibw_top.shift.sdc ibw_top.sdc,sdc/$(file)=constraints/$(file))
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach pair,$(HANDOFF_SOURCES_$(level)), \
@@ -112,7 +113,7 @@ check_views = LEVEL=$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_
 check-handoff: handoff
 	@status=0; \
 	$(call check_views,ibw_bank,eco,--manifest) || status=1; \
-	$(call check_views,ibw_top,eco,--manifest) || status=1; \
+	$(call check_views,ibw_top,$(TOP_FINAL_STAGE),--manifest) || status=1; \
 	if [ $$status -eq 0 ]; then echo "check-handoff: PASS"; else echo "check-handoff: FAIL"; exit 1; fi
 
 # Bad views, each made from the partition's real ones, must fail on the item that they break

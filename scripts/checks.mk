@@ -6,10 +6,13 @@ PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
 CHECK_PNR_FLAGS := -exit -no_init -no_splash -threads $(TOOL_THREADS)
 
 # Layout stage that the checks read: latest takes the furthest stage present
-# The final database of each level is the one that its ECO writes.
+# The partition's final database is its timing ECO's, the top's the metal-only change made on its own timing ECO.
+TOP_FINAL_STAGE := metal
+TOP_SIGNOFF_NAME := ibw_top-eco
 CHECK_STAGE ?= latest
-CHECK_STAGES := eco final route groute cts place
-final_stage = eco
+CHECK_STAGES := $(TOP_FINAL_STAGE) eco final route groute cts place
+final_stage = $(if $(filter ibw_top,$(1)),$(TOP_FINAL_STAGE),eco)
+signoff_name = $(if $(filter ibw_top,$(1)),$(TOP_SIGNOFF_NAME),$(1))
 check_file = $(if $(filter latest,$(CHECK_STAGE)),$(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/$(1)/,$(addsuffix .$(2),$(CHECK_STAGES)))) $(LAYOUT_DIR)/$(1)/$(call final_stage,$(1)).$(2)),$(LAYOUT_DIR)/$(1)/$(CHECK_STAGE).$(2))
 
 # $(1) log, $(2) name of the check: the log must hold the check's PASS line and no FAIL line
@@ -26,12 +29,19 @@ define expect_failure
 	@echo "$(3): PASS, the bad case failed as expected"
 endef
 
-.PHONY: checks checks-bad vt-share vt-share-bad flat-timing flat-timing-slow flat-timing-fast flat-timing-bad \
+.PHONY: checks checks-bad final-stages vt-share vt-share-bad flat-timing flat-timing-slow flat-timing-fast flat-timing-bad \
 	xcheck xcheck-netlist xcheck-bad boundary-arrival boundary-arrival-bad scan-shift scan-shift-bank scan-shift-top scan-shift-bad hold-kinds hold-kinds-bad repaired-wires macro-count
 
-checks: vt-share flat-timing xcheck scan-shift check-handoff check-spares
+checks: final-stages vt-share flat-timing xcheck scan-shift check-handoff check-spares
 checks-bad: vt-share-bad flat-timing-bad xcheck-bad scan-shift-bad check-handoff-bad hold-kinds-bad boundary-arrival-bad \
   check-spares-bad check-base-bad
+
+# Stop when a level's final stage is missing, since the checks would then read an earlier one
+final-stages:
+	@for file in $(foreach level,$(CHECK_LEVELS),$(addprefix $(LAYOUT_DIR)/$(level)/$(call final_stage,$(level)).,def v spef)); do \
+	  test -f $$file || { echo "final stages: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@echo "final stages: PASS ($(foreach level,$(CHECK_LEVELS),$(level) $(call final_stage,$(level))))"
 
 # Cell models for gate-level runs, one copy for each threshold voltage
 # Drop the kit's models of the clock gate and tie cells, because the project's own models of those cells are read
@@ -64,7 +74,7 @@ vt-share-bad:
 
 # Flat timing across the hierarchy, one session a corner
 # The parasitics come from the layout flow's extraction, or from a sign-off run with FLAT_SPEF_FROM=signoff.
-# The top's SPEF is taken only beside its final or ECO netlist; before that the script estimates the top's wires.
+# The top's SPEF is taken only beside its final netlist or an ECO's; before that the script estimates the top's wires.
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_CORNERS := slow fast
 FLAT_SPEF_FROM ?= layout
@@ -74,8 +84,8 @@ FLAT_TOP_NETLIST ?= $(call check_file,ibw_top,v)
 FLAT_TOP_DEF ?= $(call check_file,ibw_top,def)
 FLAT_BANK_NETLIST ?= $(call check_file,ibw_bank,v)
 corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
-flat_spef = $(if $(filter signoff,$(FLAT_SPEF_FROM)),$(SIGNOFF_DIR)/$(1)/parasitics/$(call corner_tag,$(2)).spef,$(LAYOUT_DIR)/$(1)/$(call final_stage,$(1)).spef)
-FLAT_TOP_SPEF ?= $(if $(filter %/eco.v %/final.v,$(FLAT_TOP_NETLIST)),$(if $(filter signoff,$(FLAT_SPEF_FROM)),$(call flat_spef,ibw_top,$(1)),$(FLAT_TOP_NETLIST:.v=.spef)))
+flat_spef = $(if $(filter signoff,$(FLAT_SPEF_FROM)),$(SIGNOFF_DIR)/$(call signoff_name,$(1))/parasitics/$(call corner_tag,$(2)).spef,$(LAYOUT_DIR)/$(1)/$(call final_stage,$(1)).spef)
+FLAT_TOP_SPEF ?= $(if $(filter %/$(TOP_FINAL_STAGE).v %/eco.v %/final.v,$(FLAT_TOP_NETLIST)),$(if $(filter signoff,$(FLAT_SPEF_FROM)),$(call flat_spef,ibw_top,$(1)),$(FLAT_TOP_NETLIST:.v=.spef)))
 FLAT_BANK_SPEF ?= $(call flat_spef,ibw_bank,$(1))
 
 # $(1) corner, $(2) output folder, $(3) SDC
@@ -210,10 +220,10 @@ repaired-wires:
 
 # Macro instances of each level's final netlist, the withdrawn one included
 macro-count:
-	@for level in $(CHECK_LEVELS); do for macro in $(MACROS) fakeram_256x128 ibw_bank; do \
-	  count=$$(grep -c "^ *$$macro " $(LAYOUT_DIR)/$$level/eco.v); \
-	  echo "macro count: $$level $$macro $$count"; \
-	done; done
+	@$(foreach level,$(CHECK_LEVELS),for macro in $(MACROS) fakeram_256x128 ibw_bank; do \
+	  count=$$(grep -c "^ *$$macro " $(LAYOUT_DIR)/$(level)/$(call final_stage,$(level)).v); \
+	  echo "macro count: $(level) $$macro $$count"; \
+	done;)
 
 # Equality of this build's base with release 1.3 rebuilt from its own checkout
 # The other checkout is given as BASE_CHECKOUT, with its build folder inside it. Its checksums and this build's are

@@ -22,8 +22,8 @@ check-spares-placed: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb | kit
 	$(call check_spares,ibw_top,place)
 
 check-spares: | kit
-	$(call check_spares,ibw_bank,eco)
-	$(call check_spares,ibw_top,eco)
+	$(call check_spares,ibw_bank,$(call final_stage,ibw_bank))
+	$(call check_spares,ibw_top,$(call final_stage,ibw_top))
 
 # The partition without its groups in the south third must fail on the distance, and so must the partition with
 # the XOR2 of those groups in use, whose groups then hold no free XOR2
