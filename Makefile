@@ -214,6 +214,7 @@ ci:
 include scripts/checks.mk
 include scripts/spares.mk
 include tb/unit.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 # Small layout pictures for the README, made from the final layout's picture
