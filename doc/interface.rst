@@ -377,7 +377,7 @@ acknowledgement.
    * - 0x00
      - ``ID``
      - read
-     - 0x1B57_0103
+     - 0x1B57_0104
      - device and revision
    * - 0x01
      - ``FAILED_BANK``
@@ -444,6 +444,8 @@ bits 7:0 the minor revision.
      - 0x1B57_0102
    * - 1.3
      - 0x1B57_0103
+   * - 1.4
+     - 0x1B57_0104 (a metal-only change of release 1.3's layout)
 
 A release made by a metal-only change can move the minor revision and
 nothing else. The device and the major revision change only with a new
@@ -549,10 +551,16 @@ excluded from every stripe opened from then on, and every open stripe is
 closed. Once all stripes that were open or flushing at that moment have
 written their parity pages, the mark takes effect: reads of the failed bank are rebuilt,
 and the frame is acknowledged. Between acting and the acknowledgement, reads
-of the failed bank are normal reads. A second write with bit 3 set, while a
-bank is marked, is refused with ``REFUSED`` and changes nothing. A write with
-bit 3 clear is ignored (status ``OK``). The mark clears only with the core
-reset.
+of the failed bank are normal reads.
+
+With no bank marked, a write with bit 3 clear is ignored and acknowledged
+``OK`` with a value of 0.
+
+The mark clears only with the core reset. While a bank is marked, every
+write to ``FAILED_BANK`` is refused, whatever bit 3 holds. A second mark and
+a write with bit 3 clear are both acknowledged ``REFUSED`` with a value of 0,
+and neither changes the mark, the stripes or any read. A read still returns
+the marked bank with bit 3 set.
 
 ``ERR_INJECT``
 ~~~~~~~~~~~~~~
@@ -604,3 +612,15 @@ Changes from release 1.2
 Release 1.3 changes one register and nothing at the pins:
 
 * ``ID`` reads 0x1B57_0103, where release 1.2 read 0x1B57_0102.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 is a metal-only change of release 1.3's layout. It changes two
+registers and nothing at the pins:
+
+* While a bank is marked, a ``FAILED_BANK`` write with bit 3 clear is refused
+  with ``REFUSED`` and a value of 0, as a second mark is. Release 1.3
+  acknowledged it ``OK`` with the register's value although the mark stayed,
+  so the status did not show that the request had failed.
+* ``ID`` reads 0x1B57_0104, where release 1.3 read 0x1B57_0103.
