@@ -74,8 +74,8 @@
 +        model.error($sformatf("register %h reads %h after the refused FAILED_BANK writes, %h before", registers[i],
 +                              later[i], earlier[i]));
 +    end
-+    progress($sformatf("%0d FAILED_BANK writes refused while bank %0d is marked, registers unchanged", $size(written),
-+                       bank));
++    progress($sformatf("%0d FAILED_BANK writes while bank %0d is marked, then every register read again",
++                       $size(written), bank));
 +  endtask
 +
    task automatic test_ctrl();
@@ -252,7 +252,7 @@
 +    access(OP_READ, ADDR_FAILED_BANK);
 +    access(OP_READ, ADDR_ID);
 +    for (int k = 0; k < COUNTERS; k++) read_counter(k, value);
-+    progress($sformatf("mark kept on bank %0d, %0d mark acted, every read as before", fail_bank, fail_acts));
++    progress($sformatf("fail_bank %0d, %0d mark acted, every register read again", fail_bank, fail_acts));
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
