@@ -46,7 +46,8 @@ $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/sources.done FORCE | kit
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256 | $(BANK_NETLIST)
 	$(call synthesize,ibw_top,$(@D),constraints/ibw_top.func.sdc,$(ECO_RTL_FILES),$(TOP_SYNTH_SETTINGS))
 
-eco-synth: $(ECO_NETLIST)
+# The ECO'd top's sign-off reads the copy's faults beside this netlist, so they are written with it
+eco-synth: $(ECO_NETLIST) eco-faults
 
 # Faults of the ECO'd top
 # The five counter faults patch rtl/ibw_ctrl.sv. Each is applied to a copy of the patched unit and written
