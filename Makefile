@@ -182,13 +182,14 @@ early-bank: $(BANK_PLACED_DEF)
 early-top: $(TOP_NETLIST)
 	signoff run signoff/ibw_top.toml --early $(TOP_NETLIST)
 
-# Whole sign-off, one level at a time, the partition first, then the own checks
+# Whole sign-off, one level at a time, the partition first, then the ECO'd top and the own checks
+# The base top's own sign-off is release 1.3's, whose layout the base checksums hold this build to.
 SIGNOFF_CORES ?= 8
 
-signoff: synth layout
+signoff: synth layout eco-synth
 	@status=0; \
 	signoff run signoff/ibw_bank.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/ibw_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/ibw_top_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

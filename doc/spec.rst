@@ -1278,6 +1278,113 @@ dont_touch at the top, together beside the cells that their bits feed in
 the register read multiplexer, so that a change of the revision field is a
 short rewire of the bits that change.
 
+Metal-only change of release 1.4
+--------------------------------
+
+Release 1.4 changes two things in ``ibw_ctrl`` at the top by metal alone,
+on release 1.3's layout. A ``FAILED_BANK`` write with bit 3 clear is refused
+while a bank is marked, and ``ID`` reads 0x1B57_0104 (interface, Changes
+from release 1.3). The partition, its views and every base layer stay
+release 1.3's.
+
+The source change is ``eco/rtl.patch``, which the build applies to a copy of
+``rtl/`` under ``build/eco/``. ``rtl/`` and ``tb/`` stay release 1.3's,
+because the base layers are built from them. The patched copy is
+synthesized once, and that netlist is the reference that the ECO'd top is
+proved equal to.
+
+The edits
+~~~~~~~~~
+
+The edits stand in ``eco/edits.txt``, one connection a line, each a load
+pin joined to a driver pin. They are read from the difference between the
+base's netlist and the patched synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load pin
+     - New driver
+     - Purpose
+   * - spare NAND2, ``A``
+     - ``u_ctrl.frame_value[3]`` (``QN``)
+     - the NAND gives ``frame_value[3]`` OR ``failed_marked``
+   * - spare NAND2, ``B``
+     - ``u_ctrl.failed_marked`` (``QN``)
+     -
+   * - ``_49231_/A`` (the mark request's AND3)
+     - spare NAND2, ``Y``
+     - replaces ``frame_value[3]`` in the mark request
+   * - ``_62262_/B2``, ``_62262_/B3``
+     - ``u_ctrl.u_revision.tie_low_0``
+     - revision bit 0 to 0
+   * - ``_62277_/A``
+     - ``u_ctrl.u_revision.tie_low_1``
+     - revision bit 1 to 0
+   * - ``_62291_/B``
+     - ``u_ctrl.u_revision.tie_high_2``
+     - revision bit 2 to 1
+
+The mark request of the base netlist is ``frame_value[3]`` AND a write AND
+the address of ``FAILED_BANK``. With ``frame_value[3]`` OR ``failed_marked``
+in its place, a write with bit 3 clear while a bank is marked meets the
+same logic as a second mark, which is refused. With no bank marked the
+request is as before. The inverted outputs of both registers give the OR
+with one NAND2, a kind that every group holds two of.
+
+The stage
+~~~~~~~~~
+
+``make metal-layout`` runs the stage ``metal`` after the top's timing ECO.
+It refuses a base whose DEF, netlist, SPEF or database differs from the
+checksums of release 1.3 in ``runs/base_checksums.txt``, which were taken
+from b3cda41 rebuilt in a build folder of its own. The stage then works as
+follows:
+
+* It resolves every line in the routed and the placed netlist and stops on
+  a line that resolves in one only. A spare comes from the group nearest to
+  the cells that it joins, among the free spares of its kind
+  (``spare_39_nand_0``, 6.5 um from the centre of the three cells, 7.6 um
+  from the AND3).
+* It lists each touched net's base layers and stops before cutting a pin
+  off a net with wire above M4 (``make metal-stop-bad`` shows it).
+* It lifts dont_touch from exactly the edited cells and nets.
+* It cuts the removed loads' branches. A tie net left with its driver alone
+  loses its wire, and on the other nets the router trims the dead end while
+  every other net is held as special wire. Each such net must keep its base
+  shapes but for the cut branch.
+* It routes each new branch on M1 to M4 from the nearest pin of its net.
+  The branch is routed as a net of its own, which holds a copy of the net's
+  wire as special wire, with every other net held, and it is then spliced
+  into the net. Nets that had no wire (the spare's output, the revision
+  ties' open outputs) are routed whole.
+* It stops if a cell was added, removed, moved or resized, if a gaining
+  net lost a base shape, if anything was drawn above M4, if the router
+  check finds a marker, or if a wiring fault or antenna violation is new.
+
+On release 1.3's base the change touches 11 nets and no cell. Five nets
+lose a pin (the AND3's old input, the spare group's tie-low net and three
+revision ties), five gain one, and one is new. The new wires lie on M1 to
+M4 with vias V1 to V3, and every layer above is as in the base, which
+sign-off's ``[frozen]`` table checks with ``base_layers`` and the layers M5
+to M9 and V4 to V9.
+
+Making the next change
+~~~~~~~~~~~~~~~~~~~~~~
+
+Patch a copy of the RTL and the testbench as release 1.4 does, synthesize
+the copy and compare its logic with the base netlist. Write the edits as
+load pins joined to driver pins, naming only synthesized registers and
+gates, spares (``spare:KIND:LABEL``) and ties, because repair buffers and
+their nets are not in the placed netlist that CI proves. Prefer kinds that
+every group holds two of. ``make metal-proof`` proves the placed top with
+the edits equal to the patched synthesis. Then run ``make metal-layout``,
+read the stage's log (spares, base layers, cut and drawn shapes) and its
+path report (``reports/metal_paths.rpt``), and sign off with
+``signoff/ibw_top_eco.toml``. Every spare that is used counts as used in
+the spare check, so the next change takes its spares from other groups or
+other kinds.
+
 Engineering change of release 1.2
 ---------------------------------
 
