@@ -518,3 +518,71 @@ began. Its four cases follow.
        partition just inside its port band.
      - the spare cell check's regions item; the worst ``rd_`` path against
        release 1.2's (``runs/release13.rst``)
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (a metal-only change of ``ibw_ctrl`` on release
+1.3's top, made from its spare cells) was reviewed before the work began.
+Its five cases follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - CI already took 1,502 s, and a second top run of the bench,
+       coverage and mutants, a patched synthesis and a proof would take it
+       far past 25 minutes.
+     - moderate
+     - CI replaces runs rather than adding them: the top's bench,
+       coverage and mutants and the unit bench run on the patched copy
+       only, and CI is timed alone, step by step.
+     - ``make ci`` timed step by step (run CI4)
+   * - H2
+     - Rerouting a whole changed net takes away its wires on M5 and above,
+       which the frozen layers hold. ``failed_marked`` runs from the
+       control unit to the read unit on upper layers.
+     - serious
+     - The stage routes only new branches, from the nearest pin of their
+       net on M1 to M4, taps the signals beside the control unit's own
+       cells, and stops before cutting a pin off a net with wire above M4.
+     - ``make metal-stop-bad``; ``[frozen]`` with ``base_layers`` and M5
+       to M9, V4 to V9 (run S9)
+   * - H3
+     - An edit file written from the routed top names repair buffers and
+       nets that CI's placed netlist lacks, so the CI proof would fail or
+       prove another edit, and sign-off's equivalence has no black box for
+       the partition.
+     - serious
+     - The edit file names only registers, synthesized gates, spares and
+       ties, each line a load pin joined to a driver pin, and every line
+       must resolve in both netlists. CI proves the placed netlist with the
+       edits equal to the patched synthesis with the equivalence tool, the
+       partition a black box.
+     - ``make metal-proof`` and ``make metal-proof-bad`` in CI
+   * - H4
+     - A clean release run has no release 1.3 build to compare its base
+       with, and ``[frozen]`` compares the ECO'd top with the build's own
+       base, so a base that drifted from release 1.3's would pass.
+     - serious
+     - Release 1.3 was rebuilt from b3cda41 in a build folder of its own,
+       the checksums of both builds are committed in
+       ``runs/base_checksums.txt``, and the stage refuses another base.
+     - ``make compare-base`` (run B2), ``make check-base-bad``
+   * - H5
+     - The spare check fails a group that lacks a cell of its mix, so
+       counting a used spare apart fails ``make checks``, and using a
+       group's only cell of a kind opens a 30 um hole for that kind.
+     - moderate
+     - The check judges the mix on the groups as laid, reports used spares
+       apart and holds the 30 um distance to groups with a free cell of
+       each kind used. The change uses a NAND2, of which every group
+       holds two.
+     - ``make check-spares`` on the ECO'd top (run S9), ``make
+       check-spares-bad``

@@ -16,6 +16,29 @@ figures below are still S4's. Release 1.3's own (run S8, corners K7) are
 in the README's Release section: each drop lies within 0.09 points of
 these and the power within 0.34%, and the die and pins are the same.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change of release 1.3's top. ``FAILED_BANK``
+refuses a write with bit 3 clear while a bank is marked, and ``ID`` reads
+0x1B57_0104 (interface, Changes from release 1.3). Nothing changes at the
+ports, the pins, the outline or the SDC files.
+
+Only the top's signal wiring on M1 to M4 changes, so a chip whose base
+layers are built from release 1.3 takes the new masks for M1, V1, M2, V2,
+M3, V3 and M4 alone. Every cell, the fill and tap cells, the supply grid
+and every layer from V4 up are release 1.3's. The top's sign-off run holds
+the ECO'd top to release 1.3's base layers, pins, pin order and outline,
+and to its M5 to M9 and V4 to V9 (``[frozen]``).
+
+Replace the top's GDS, netlist, SPEF, LEF and timing views, and check the
+commit in its ``MANIFEST``. The partition's views are release 1.3's,
+byte for byte, and need not be replaced. The netlist of the top has one
+more net (the used spare's output) and no other cell, and the spare
+``spare_39_nand_0`` now drives logic. The spare cell groups keep every
+other cell free for the next change (specification, Metal-only change of
+release 1.4).
+
 Release 1.3
 -----------
 
