@@ -44,7 +44,7 @@ endef
 
 FORCE:
 .PHONY: FORCE all kit test-kit synth synth-bank synth-top cell-count lint bench sim test \
-	place-bank equiv-bank signoff-ci-bank signoff-ci-top early-bank early-top signoff corner-reports ci
+	place-bank equiv-bank signoff-ci-bank signoff-ci-top signoff-ci-eco early-bank early-top signoff corner-reports ci
 
 all: synth
 
@@ -176,6 +176,10 @@ signoff-ci-bank:
 signoff-ci-top:
 	signoff run signoff/ibw_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) --out $(BUILD)/signoff_ci/ibw_top
 
+# Release 1.4's top, whose configuration reads the patched copy
+signoff-ci-eco: eco-sources
+	signoff run signoff/ibw_top_eco.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) --out $(BUILD)/signoff_ci/ibw_top_eco
+
 early-bank: $(BANK_PLACED_DEF)
 	signoff run signoff/ibw_bank.toml --early $(BANK_PLACED_DEF)
 
@@ -201,18 +205,25 @@ corner-reports:
 	  signoff run signoff/$$config.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_corners/$$config || exit 1; \
 	done
 
-CI_STEPS := test unit unit-bad xcheck signoff-ci-bank signoff-ci-top place-bank equiv-bank early-bank early-top check-floorplan \
-  check-floorplan-bad check-spares-placed check-spares-bad vt-share-bad xcheck-bad scan-shift-bad
+# The top's function checks and the unit bench run on the patched copy of release 1.4 alone, since the copy is
+# built from rtl/ and tb/ and a change that breaks the base fails there too.
+CI_STEPS := test eco-unit eco-unit-bad xcheck signoff-ci-bank signoff-ci-eco place-bank equiv-bank metal-proof \
+  metal-proof-bad early-bank early-top check-floorplan check-floorplan-bad check-spares-placed check-spares-bad \
+  vt-share-bad xcheck-bad scan-shift-bad
 
+# Each step prints a line "ci time: STEP RESULT SECONDS s", and the run ends with the total
 ci:
-	@passed=0; failed=0; failures=""; \
+	@passed=0; failed=0; failures=""; times=""; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  line="ci time: $$step $$result $$(($$(date +%s) - start)) s"; echo "$$line"; times="$$times$$line\n"; \
 	done; \
+	echo "=== times"; printf "$$times"; echo "ci time: total $$(($$(date +%s) - begin)) s"; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 include scripts/checks.mk
 include scripts/spares.mk
 include tb/unit.mk

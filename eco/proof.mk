@@ -3,7 +3,6 @@
 # CI lays the top out only to placement. The placed netlist holds the synthesized gates, the spares and the
 # revision ties that the edit file names, so the edits are made on it and the result is proved equal to the
 # patched synthesis, with each partition a black box given by its slow timing view.
-ECO_NETLIST ?= $(BUILD)/eco/synth/ibw_top.v
 METAL_PROOF_DIR := $(CHECKS_DIR)/metal_proof
 METAL_PROOF_INPUTS = $(TOP_DIR)/place.v $(TOP_DIR)/place.def $(ECO_NETLIST) $(BANK_DIR)/ibw_bank_slow.lib
 METAL_PROOF_WALL_S := 600
