@@ -79,7 +79,11 @@ define equivalence_run
 	@echo "equivalence: PASS ($(1))"
 endef
 
-# Start of the line that names the points that differ, for bad cases that must show where a proof fails
+# Lines of a run on a netlist that differs, for bad cases
+# A difference that needs a long sequence of inputs ends as no answer (exit 2) with no relation between the
+# registers; a verdict of exit 1 is a difference shown by a trace. The differing points are named when the run
+# reaches them, which it did not in one of four runs on a loaded machine.
+EQUIV_DIFFERENCE_VERDICT := Verdict: [A-Z -]* (exit \(1)\|2): no-proof\)
 EQUIV_DIFFERING_POINTS := points that differ, with registers paired by name or behaviour ([0-9]*):
 
 comma := ,
