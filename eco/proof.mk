@@ -23,13 +23,13 @@ metal-proof: $(METAL_PROOF_INPUTS) | kit
 	$(call metal_proof,$(METAL_EDITS),$(METAL_PROOF_DIR))
 
 # The same proof with the line that joins the spare NAND2 to its load left out must fail
-# The copy drops exactly one line. The equivalence tool ends such a run without an answer and without a trace,
-# because the difference needs a marked bank and a control frame, so the check also asks that the points named as
-# differing begin with the acknowledgement registers of u_ctrl, which a run that cannot answer at all would not name.
+# The copy drops exactly one line. The run must end in a difference or in no relation between the registers, not in a
+# refusal or a spent budget, and where it names the points that differ they must be u_ctrl's acknowledgement
+# registers. The difference needs a marked bank and a control frame, so no trace is expected.
 METAL_PROOF_BAD_DIR := $(CHECKS_DIR)/metal_proof_bad
 METAL_PROOF_BAD_LOAD := _49231_
 METAL_PROOF_BAD_EDITS := $(METAL_PROOF_BAD_DIR)/edits_short.txt
-METAL_PROOF_BAD_POINT := $(EQUIV_DIFFERING_POINTS) u_ctrl\.ack_
+METAL_PROOF_BAD_LOG := $(METAL_PROOF_BAD_DIR)/run.log
 
 metal-proof-bad: $(METAL_PROOF_INPUTS) | kit
 	@rm -rf $(METAL_PROOF_BAD_DIR) && mkdir -p $(METAL_PROOF_BAD_DIR)
@@ -39,5 +39,8 @@ metal-proof-bad: $(METAL_PROOF_INPUTS) | kit
 	  || { echo "metal-proof-bad: FAIL, the copy does not leave out exactly one line"; exit 1; }
 	@echo "metal-proof-bad: left out: $$(grep -m 1 '^$(METAL_PROOF_BAD_LOAD) ' $(METAL_EDITS))"
 	$(call expect_failure,$(MAKE) --no-print-directory metal-proof METAL_EDITS=$(METAL_PROOF_BAD_EDITS) \
-	  METAL_PROOF_DIR=$(METAL_PROOF_BAD_DIR)/proof,$(METAL_PROOF_BAD_DIR)/run.log,metal-proof-bad,$(METAL_PROOF_BAD_POINT))
-	@grep -m 1 "^equivalence: FAIL" $(METAL_PROOF_BAD_DIR)/run.log
+	  METAL_PROOF_DIR=$(METAL_PROOF_BAD_DIR)/proof,$(METAL_PROOF_BAD_LOG),metal-proof-bad,$(EQUIV_DIFFERENCE_VERDICT))
+	@points=$$(grep -m 1 "$(EQUIV_DIFFERING_POINTS)" $(METAL_PROOF_BAD_LOG)); \
+	if [ -z "$$points" ]; then echo "metal-proof-bad: no differing point was named in this run"; \
+	elif echo "$$points" | grep -q "$(EQUIV_DIFFERING_POINTS) u_ctrl\.ack_"; then echo "$$points"; \
+	else echo "$$points"; echo "metal-proof-bad: FAIL, the points named are not u_ctrl's acknowledgement registers"; exit 1; fi
