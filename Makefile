@@ -44,7 +44,7 @@ endef
 
 FORCE:
 .PHONY: FORCE all kit test-kit synth synth-bank synth-top cell-count lint bench sim test \
-	place-bank equiv-bank signoff-ci-bank signoff-ci-top signoff-ci-eco early-bank early-top signoff corner-reports ci
+	place-bank place-top equiv-bank signoff-ci-bank signoff-ci-top signoff-ci-eco early-bank early-top signoff corner-reports ci
 
 all: synth
 
@@ -166,6 +166,9 @@ equiv-bank: $(EQUIV_BANK_NETLIST) | kit
 # Partition flow through global placement, with the DEF and netlist that the later steps read
 place-bank: $(BANK_PLACED_DEF) $(BANK_PLACED_NETLIST)
 
+# Top flow through placement, which needs the partition's views and so its whole layout
+place-top: $(TOP_DIR)/place.def $(TOP_DIR)/place.v
+
 # Sign-off runs of CI
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_CI_CORES ?= 8
@@ -209,8 +212,8 @@ corner-reports:
 # is built from rtl/ and tb/ and a change that breaks the base fails there too. The sign-off run builds and runs the
 # patched testbench, so make test's own build of the base testbench (590 s in CI3) is left out.
 CI_STEPS := lint test-kit eco-unit eco-unit-bad xcheck signoff-ci-bank signoff-ci-eco place-bank equiv-bank \
-  metal-proof metal-proof-bad early-bank early-top check-floorplan check-floorplan-bad check-spares-placed \
-  check-spares-bad vt-share-bad xcheck-bad scan-shift-bad
+  place-top eco-synth metal-proof metal-proof-bad early-bank early-top check-floorplan check-floorplan-bad \
+  check-spares-placed check-spares-bad vt-share-bad xcheck-bad scan-shift-bad
 
 # Each step prints a line "ci time: STEP RESULT SECONDS s", and the run ends with the total
 ci:
