@@ -82,7 +82,7 @@ endef
 # Lines of a run on a netlist that differs, for bad cases
 # A difference that needs a long sequence of inputs ends as no answer (exit 2) with no relation between the
 # registers; a verdict of exit 1 is a difference shown by a trace. The differing points are named when the run
-# reaches them, which it did not in one of six runs on a loaded machine.
+# reaches them, which it did not in one of five runs on a loaded machine.
 EQUIV_DIFFERENCE_VERDICT := Verdict: [A-Z -]* (exit \(1)\|2): no-proof\)
 EQUIV_DIFFERING_POINTS := points that differ, with registers paired by name or behaviour ([0-9]*):
 
