@@ -211,7 +211,7 @@ corner-reports:
 # The top's testbench, function checks and unit bench run on the patched copy of release 1.4 alone, since the copy
 # is built from rtl/ and tb/ and a change that breaks the base fails there too. The sign-off run builds and runs the
 # patched testbench, so make test's own build of the base testbench (590 s in CI3) is left out.
-CI_STEPS := lint test-kit eco-unit eco-unit-bad xcheck signoff-ci-bank signoff-ci-eco place-bank equiv-bank \
+CI_STEPS := lint test-kit eco-lint eco-unit eco-unit-bad xcheck signoff-ci-bank signoff-ci-eco place-bank equiv-bank \
   place-top eco-synth metal-proof metal-proof-bad early-bank early-top check-floorplan check-floorplan-bad \
   check-spares-placed check-spares-bad vt-share-bad xcheck-bad scan-shift-bad
 
