@@ -535,7 +535,7 @@ Its five cases follow.
      - Severity
      - Fix
      - Covered by
-   * - H1
+   * - J1
      - CI already took 1,502 s, and a second top run of the bench,
        coverage and mutants, a patched synthesis and a proof would take it
        far past 25 minutes.
@@ -544,7 +544,7 @@ Its five cases follow.
        coverage and mutants and the unit bench run on the patched copy
        only, and CI is timed alone, step by step.
      - ``make ci`` timed step by step (run CI4)
-   * - H2
+   * - J2
      - Rerouting a whole changed net takes away its wires on M5 and above,
        which the frozen layers hold. ``failed_marked`` runs from the
        control unit to the read unit on upper layers.
@@ -554,7 +554,7 @@ Its five cases follow.
        cells, and stops before cutting a pin off a net with wire above M4.
      - ``make metal-stop-bad``; ``[frozen]`` with ``base_layers`` and M5
        to M9, V4 to V9 (run S9)
-   * - H3
+   * - J3
      - An edit file written from the routed top names repair buffers and
        nets that CI's placed netlist lacks, so the CI proof would fail or
        prove another edit, and sign-off's equivalence has no black box for
@@ -566,7 +566,7 @@ Its five cases follow.
        edits equal to the patched synthesis with the equivalence tool, the
        partition a black box.
      - ``make metal-proof`` and ``make metal-proof-bad`` in CI
-   * - H4
+   * - J4
      - A clean release run has no release 1.3 build to compare its base
        with, and ``[frozen]`` compares the ECO'd top with the build's own
        base, so a base that drifted from release 1.3's would pass.
@@ -574,8 +574,8 @@ Its five cases follow.
      - Release 1.3 was rebuilt from b3cda41 in a build folder of its own,
        the checksums of both builds are committed in
        ``runs/base_checksums.txt``, and the stage refuses another base.
-     - ``make compare-base`` (run B2), ``make check-base-bad``
-   * - H5
+     - ``make compare-base`` (run D2), ``make check-base-bad``
+   * - J5
      - The spare check fails a group that lacks a cell of its mix, so
        counting a used spare apart fails ``make checks``, and using a
        group's only cell of a kind opens a 30 um hole for that kind.

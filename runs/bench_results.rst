@@ -5,9 +5,9 @@ Each run of the top-level testbench checks the design against the reference mode
 ``SUMMARY`` line of figures, and each run of the partition-level testbench ends with a line of
 counts. This page was generated from those lines by::
 
-    python3 scripts/bench_results.py --rtl build/signoff/ibw_top/bench/run.{run}.log --gate-top build/signoff/ibw_top/gatesim/final/run.{run}.seed1.log --rtl-bank build/signoff/ibw_bank/bench/run.{run}.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
+    python3 scripts/bench_results.py --rtl build/signoff/ibw_top-eco/bench/run.{run}.log --gate-top build/signoff/ibw_top-eco/gatesim/final/run.{run}.seed1.log --rtl-bank build/signoff/ibw_bank/bench/run.{run}.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
 
-It read the bench logs of commit b3cda41. The RTL columns come from Verilator. The netlist columns
+It read the bench logs of commit 3fdd323. The RTL columns come from Verilator. The netlist columns
 come from the gate simulation logs given with ``--gate-top`` and ``--gate-bank``, and read "not run"
 where none were given.
 
@@ -136,10 +136,10 @@ read of it.
      - 9 / none
      - yes (9)
      - yes (9)
-     - 302 / 335
-     - 302 / 335
-     - 305 / 991 / 211
-     - 305 / 991 / 211
+     - 299 / 337
+     - 299 / 337
+     - 319 / 1001 / 215
+     - 319 / 1001 / 215
      - 0 / 0
      - 0 / 0
      - 15

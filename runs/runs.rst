@@ -1023,3 +1023,190 @@ record, where it decided something, is named in the last column.
      - -
      - -
      - -
+   * - D1
+     - b3cda41
+     - both
+     - make layout in a checkout of b3cda41 with its own build folder (release 1.3 rebuilt): final DEF, netlist, SPEF of both levels and the partition's views equal to S8 and to this build's base, 6 min
+     - +32.1 / +23.4
+     - 0.0
+     - +18.0 / +11.7
+     - -
+     - 0
+     - 1,687 / 8,879
+     - release 1.4
+   * - D2
+     - 2f9b658
+     - both
+     - make compare-base against D1: 12 files equal, both GDS XORs empty, written to runs/base_checksums.txt; check-base-bad refuses a base with one byte changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release 1.4
+   * - M1
+     - 3a52158
+     - ``ibw_top``
+     - metal stage, first run: stopped, the cut of spare_39_low drew a joined M3 segment
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release 1.4
+   * - M2
+     - 3a52158
+     - ``ibw_top``
+     - metal stage: stopped, 10 markers between branch nets and the nets that they join
+     - -
+     - -
+     - -
+     - -
+     - 10
+     - -
+     - release 1.4
+   * - M3
+     - 3a52158
+     - ``ibw_top``
+     - metal stage: 11 nets changed, no cell, new wires on M1 to M4, router check 0 markers, 32 s
+     - +18.1 (flow)
+     - 0.0
+     - +12.0 (flow)
+     - -
+     - 0
+     - 8,879
+     - release 1.4
+   * - M4
+     - 3a52158
+     - ``ibw_top``
+     - make metal-layout: equal to M3 byte for byte; make metal-stop-bad stops before an edit on a net with M5
+     - +18.1 (flow)
+     - 0.0
+     - +12.0 (flow)
+     - -
+     - 0
+     - 8,879
+     - release 1.4
+   * - A1
+     - 3a52158
+     - ``ibw_top``
+     - signoff --only frozen,slack,routing,antenna on M3 with a scratch configuration: frozen 16 of 16, PASS
+     - +23.39
+     - 0.0
+     - +11.68
+     - -
+     - 0
+     - 8,879
+     - release 1.4
+   * - A2
+     - 3a52158
+     - ``ibw_top``
+     - signoff --only equiv of M3 against the patched synthesis: PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release 1.4
+   * - A3
+     - 3fdd323
+     - ``ibw_top``
+     - signoff/ibw_top_eco.toml --only lock,design,structure,rtl,gatesim,crossings,lvs,electrical,clocks on M4: PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release 1.4
+   * - U1
+     - aed169d
+     - ``ibw_top``
+     - make eco-sources eco-lint eco-synth eco-unit eco-unit-bad: patched copy, 42,431 cells, UNIT PASS, unit-bad failed as expected
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release14_source
+   * - U2
+     - 28a0cde
+     - ``ibw_top``
+     - patched unit bench and top bench (run ctrl) on release 1.3's RTL: both failed as expected (15 and 22 errors)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release14_source
+   * - U3
+     - 64002ac
+     - ``ibw_top``
+     - signoff/ibw_top_eco.toml --only lock,design,bench, then coverage, then faults: PASS, 99.75% and 97.80%, faults 6 of 6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release14_source
+   * - V1
+     - b58aa4f
+     - both
+     - make checks and checks-bad on M3's files: all PASS; flat +9.9 / +12.0 ps; spare check reports spare_39_nand_0 used
+     - +9.9 (flat)
+     - 0.0
+     - +12.0 (flat)
+     - -
+     - -
+     - -
+     - release14_checks
+   * - W1
+     - ff86014
+     - ``ibw_top``
+     - make metal-proof: the placed top with the edits equal to the patched synthesis, 8 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release14_ci
+   * - W2
+     - 289e2f6
+     - ``ibw_top``
+     - make metal-proof-bad: the proof with the NAND2's load line left out fails, naming u_ctrl.ack_value[3:0], ack_status[0], ack_status[2], 176 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release14_ci
+   * - W3
+     - a20550a
+     - ``ibw_top``
+     - signoff-ci-eco at -j 4 (lock, design, bench, coverage, mutants on the patched copy): PASS, 748 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release14_ci
+   * - S9
+     - 3fdd323
+     - both
+     - make signoff from a clean checkout, empty build folder: PASS 29 and 31 (ECO'd top: frozen 16 of 16, cells added/removed/resized/moved 0, nets rerouted 11, faults 6 of 6), own checks PASS, 73 min
+     - +32.1 / +23.39
+     - 0.0
+     - +17.95 / +11.68
+     - -
+     - 0
+     - 1,687 / 8,879
+     - release runs, release 1.4

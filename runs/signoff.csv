@@ -38,16 +38,16 @@ ibw_top-eco,bench_read_beats_per_kcycle,1000
 ibw_top-eco,bench_read_latency_cycles,9
 ibw_top-eco,bench_rebuild_latency_cycles,9
 ibw_top-eco,bench_write_beats_per_kcycle,1000
-ibw_top-eco,cell_area_um2,8731.35
+ibw_top-eco,cell_area_um2,8879.02
 ibw_top-eco,core_area_um2,142677
 ibw_top-eco,die_area_um2,149338
 ibw_top-eco,excepted_endpoints,1176
 ibw_top-eco,exceptions,14
-ibw_top-eco,hold_slack_ns,0.011858
+ibw_top-eco,hold_slack_ns,0.011675
 ibw_top-eco,max_delays_ns,12.28
 ibw_top-eco,period_ns,1
-ibw_top-eco,power_mw,343.291
-ibw_top-eco,setup_slack_ns,0.019687
-ibw_top-eco,synth_cells,42311
-ibw_top-eco,timed_endpoints,59434
-ibw_top-eco,wire_length_um,790966
+ibw_top-eco,power_mw,344.328
+ibw_top-eco,setup_slack_ns,0.02339
+ibw_top-eco,synth_cells,42431
+ibw_top-eco,timed_endpoints,59774
+ibw_top-eco,wire_length_um,784959
