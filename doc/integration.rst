@@ -12,9 +12,10 @@ Figures marked R4 and R5 come from the first routed databases of the
 partition and the top, and those marked S4 from the layouts of release 1.1
 (see the table of runs). Run S5, the release's own build from an empty
 folder, recorded the same sign-off figures as S4. The power and drop
-figures below are still S4's. Release 1.3's own (run S8, corners K7) are
-in the README's Release section: each drop lies within 0.09 points of
-these and the power within 0.34%, and the die and pins are the same.
+figures below are still S4's. Release 1.3's own (run S8, corners K7) and
+release 1.4's (run S9, corners K8), which equal them, are in the README's
+Release section: each drop lies within 0.09 points of these and the power
+within 0.34%, and the die and pins are the same.
 
 Release 1.4
 -----------

@@ -1,6 +1,52 @@
 Release runs
 ============
 
+Runs on the S9 build (release 1.4)
+----------------------------------
+
+Run S9 is one ``make signoff`` from a clean checkout at 3fdd323 with an
+empty build folder. It built both levels from the source, checked the
+top's base against release 1.3's checksums (``make check-base``: 12 files
+equal), made the metal-only change, synthesized the patched copy, ran the
+whole sign-off of the partition (SIGNOFF PASS, 29 checks) and of the ECO'd
+top (SIGNOFF PASS, 31 checks, ``[frozen]`` 16 of 16 with 0 cells added,
+removed, resized or moved and 11 nets rerouted, six ``[[fault]]``
+entries), and the own checks, which passed, in 73 minutes. Its metal
+stage's DEF, netlist and SPEF equal run M3's byte for byte, and its base
+equals release 1.3's (S8, D1). The release runs used the same checkout
+and build folder, each with an output folder of its own.
+
+``signoff run signoff/ibw_bank.toml --release -j 8 --out
+build/signoff_release/ibw_bank`` (run L15) ran 5 minutes and ended::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ibw_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +32.1 ps, hold +17.95 ps, 39.12 mW, as in L13.
+
+``signoff run signoff/ibw_top_eco.toml --release -j 8 --out
+build/signoff_release/ibw_top_eco`` (run L16) ran 56 minutes and ended::
+
+    PASS  frozen       16 of 16 items passed, 332 s
+    PASS  mutants      2 of 2 items passed, 2314 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 381 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ibw_top-eco: 32 passed; not applicable: antenna, rebuilt
+
+Setup +23.39 ps, hold +11.68 ps, 344.33 mW, mutants 28 of 30 and 20 of 20,
+faults 6 of 6. Its verdict lines are in ``runs/signoff_ibw_top_eco.txt``,
+and L15's in ``runs/signoff_ibw_bank.txt``. ``levels`` read L15 in the same
+build folder.
+
+``make corner-reports SIGNOFF_CORES=4`` (run K8, 36 minutes, beside L15
+and L16) gave power and drop at SS and FF on the same build
+(``runs/signoff_ibw_top_eco.rst``): the top 0.75% and 0.58% (VDD, VSS) at
+SS and 0.82% and 0.49% at FF, 1.01% and 0.82% and 1.11% and 0.76% with the
+partition, and 338.18 and 353.18 mW in all, equal to K7's.
+
 Runs on the S8 build (release 1.3)
 ----------------------------------
 

@@ -11,9 +11,6 @@ the patched synthesis. ``make metal-proof-bad`` runs the same proof with one
 edit left out, which must fail. The proof's settings are described in the
 tools notes (Team tools, Equivalence).
 
-This is a draft. The whole of ``make ci`` has not been timed yet; see Not
-run below.
-
 The proof
 ---------
 
@@ -176,12 +173,60 @@ alone, release 1.4's CI would take about 1,100 to 1,300 s: 590 s less for
 the base testbench, about 200 s more for the proof and its bad case, and
 the sign-off step as before. That is an estimate, not a run.
 
+Run CI4
+-------
+
+Run CI4 is ``.ci/run`` in a fresh clone at 20da0cf with an empty build
+folder and no ``HOME``, on a machine with nothing else running. It ended
+``23 passed, 0 failed`` in 1,102 s with the package installs, 1,097 s for
+``make ci``, against CI3's 1,502 s beside a whole sign-off run. Its placed
+DEFs of both levels equal run S9's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - ``lint``, ``test-kit``, ``eco-lint``
+     - 9, 10, 10
+   * - ``eco-unit``, ``eco-unit-bad``
+     - 24, 26
+   * - ``xcheck``
+     - 2
+   * - ``signoff-ci-bank`` (8 jobs)
+     - 48
+   * - ``signoff-ci-eco`` (8 jobs; mutants 557 s of it)
+     - 560
+   * - ``place-bank``, ``equiv-bank``
+     - 12, 6
+   * - ``place-top``, ``eco-synth``
+     - 89, 12
+   * - ``metal-proof``
+     - 9
+   * - ``metal-proof-bad``
+     - 173
+   * - ``early-bank``, ``early-top``
+     - 26, 51
+   * - ``check-floorplan``, ``check-floorplan-bad``
+     - 13, 4
+   * - ``check-spares-placed``, ``check-spares-bad``
+     - 5, 3
+   * - ``vt-share-bad``, ``xcheck-bad``, ``scan-shift-bad``
+     - 1, 2, 2
+   * - total
+     - 1,097
+
+``metal-proof-bad`` in CI4 ended without an answer and named the six
+acknowledgement registers as the points that differ, as the check asks.
+Its lines are kept with the tools notes.
+
+The mutants of the ECO'd top take half of CI. The bench, coverage and
+mutants of release 1.3's top no longer run in CI, which leaves it below
+25 minutes.
+
 Not run
 -------
 
-* The whole of ``make ci`` from a fresh clone with an empty build folder
-  and an empty ``HOME``, as ``.ci/run`` does. It waits for a machine with
-  nothing else running, and its time by step goes here when it has run.
-* ``place-top`` alone, since this build's placed top was taken over from
-  an earlier build with the same inputs.
-* ``signoff-ci-eco`` with 8 jobs.
+* ``place-top`` alone in this record's side build, since its placed top
+  was taken over from an earlier build with the same inputs (CI4 ran it:
+  89 s).

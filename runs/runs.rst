@@ -1210,3 +1210,58 @@ record, where it decided something, is named in the last column.
      - 0
      - 1,687 / 8,879
      - release runs, release 1.4
+   * - L15
+     - 3fdd323
+     - ``ibw_bank``
+     - signoff run --release on the S9 build: PASS 30
+     - +32.1
+     - 0.0
+     - +17.95
+     - -
+     - 0
+     - 1,687
+     - release runs
+   * - L16
+     - 3fdd323
+     - ``ibw_top``
+     - signoff run --release with signoff/ibw_top_eco.toml on the S9 build: PASS 32, 56 min
+     - +23.39
+     - 0.0
+     - +11.68
+     - -
+     - 0
+     - 8,879
+     - release runs
+   * - K8
+     - 3fdd323
+     - both
+     - make corner-reports SIGNOFF_CORES=4 on the S9 build, beside L15 and L16: power and IR at SS and FF, equal to K7's
+     - 
+     - 
+     - 
+     - -
+     - 0
+     - -
+     - release runs
+   * - CI4
+     - 20da0cf
+     - both
+     - .ci/run in a fresh clone with no HOME, machine otherwise idle: 23 passed, 0 failed, 1,097 s (1,102 s with the package installs)
+     - 
+     - 
+     - 
+     - -
+     - -
+     - -
+     - release14_ci
+   * - Y1
+     - 20da0cf
+     - both
+     - make layout eco-synth with 20da0cf checked out on S9's build folder: no stage redone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
