@@ -210,4 +210,10 @@ same path with the same cell and wire delays. The port budgets count from
 the register nearest the mean clock arrival, which moved from
 ``u_alloc.seq_slot[6][0]`` (521.5 ps) to ``u_bank3/wr_data_e0[115]``
 (523.2 ps), since the new wires change the extracted coupling of their
-neighbours, clock nets among them.
+neighbours. The stage's SPEF gives 488 nets another total capacitance
+than the base's, five clock nets among them (``clock_root_out``,
+``clock_h_west_out``, ``clknet_4_6__f_clock_tap_1_out`` and the leaves
+``clknet_leaf_32`` and ``clknet_leaf_34`` of ``clock_tap_1``), though no
+clock wire moved. The same coupling is the only cause found for the 0.006
+ps by which the top's sign-off setup differs from S8's on the same path;
+it was not traced further.
