@@ -214,6 +214,6 @@ neighbours. The stage's SPEF gives 488 nets another total capacitance
 than the base's, five clock nets among them (``clock_root_out``,
 ``clock_h_west_out``, ``clknet_4_6__f_clock_tap_1_out`` and the leaves
 ``clknet_leaf_32`` and ``clknet_leaf_34`` of ``clock_tap_1``), though no
-clock wire moved. The same coupling is the only cause found for the 0.006
-ps by which the top's sign-off setup differs from S8's on the same path;
-it was not traced further.
+clock wire moved. The 0.006 ps by which the top's sign-off setup differs
+from S8's on the same path is likely the same coupling; it was not
+traced.
