@@ -6,6 +6,8 @@ import math
 import re
 import sys
 
+from check_spares import read_def, read_lefs
+
 # Spare kinds that an edit file may ask for, with the master prefix and the name part of each
 SPARE_KINDS = {
     "INV": ("INVx", "inv"),
@@ -42,29 +44,6 @@ def read_edits(path):
     return edits
 
 
-def read_lef_pins(paths):
-    pins = {}
-    for path in paths:
-        macro = None
-        pin = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                    pins[macro] = {}
-                elif words[0] == "PIN" and macro:
-                    pin = words[1]
-                    pins[macro][pin] = "INOUT"
-                elif words[0] == "DIRECTION" and macro and pin:
-                    pins[macro][pin] = words[1]
-                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
-    return pins
-
-
 def plain(name):
     # Names as the database keeps them, without Verilog's or DEF's escapes
     return name.lstrip("\\").replace("\\", "")
@@ -89,27 +68,14 @@ def read_netlist(path):
 
 
 def read_def_places(path):
-    places = {}
-    units = 1000.0
-    section = False
-    with open(path) as handle:
-        text = handle.read()
-    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    if match:
-        units = float(match.group(1))
-    start = text.find("\nCOMPONENTS ")
-    end = text.find("\nEND COMPONENTS", start)
-    if start < 0 or end < 0:
-        fail(f"{path} has no COMPONENTS section")
-    for entry in text[start:end].split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
-        if match:
-            name, master, x, y = match.groups()
-            places[plain(name)] = (master, int(x) / units, int(y) / units)
-    section = bool(places)
-    if not section:
+    _, units, _, components, _ = read_def(path)
+    if not components:
         fail(f"{path} lists no placed component")
-    return places
+    return {plain(name): (master, x / units, y / units) for name, master, x, y, _ in components}
+
+
+def signal_pins(masters, master):
+    return masters.get(master, {}).get("inputs", []) + masters.get(master, {}).get("outputs", [])
 
 
 def is_free(name, instances, loads):
@@ -133,7 +99,7 @@ def main():
     args = parser.parse_args()
 
     edits = read_edits(args.edits)
-    lef_pins = read_lef_pins(args.lef)
+    masters = read_lefs(args.lef)
     text, instances, loads = read_netlist(args.netlist)
     places = read_def_places(args.def_file)
     others = [(path, read_netlist(path)[1]) for path in args.also]
@@ -142,7 +108,7 @@ def main():
     # Resolve every named instance and pin, in the netlist and in every other one
     spare_lines = collections.defaultdict(list)
     for number, load, load_pin, driver, driver_pin in edits:
-        for name, pin, direction in ((load, load_pin, "INPUT"), (driver, driver_pin, "OUTPUT")):
+        for name, pin, direction in ((load, load_pin, "inputs"), (driver, driver_pin, "outputs")):
             if name.startswith("spare:"):
                 parts = name.split(":")
                 if len(parts) != 3 or parts[1] not in SPARE_KINDS:
@@ -156,10 +122,10 @@ def main():
             if not found:
                 fail(f"line {number}: no instance {name}")
             master = instances[name]["master"]
-            if pin not in lef_pins.get(master, {}):
+            if pin not in signal_pins(masters, master):
                 fail(f"line {number}: {master} ({name}) has no pin {pin}")
-            if lef_pins[master][pin] != direction:
-                fail(f"line {number}: {name}/{pin} is not an {direction.lower()}")
+            if pin not in masters[master][direction]:
+                fail(f"line {number}: {name}/{pin} is not an {direction[:-1]}")
             if pin in CLOCK_AND_SCAN_PINS:
                 fail(f"line {number}: {name}/{pin} belongs to the clock tree or a scan chain")
             if name not in places:
@@ -217,7 +183,7 @@ def main():
         driver = chosen.get(driver, driver)
         for name, pin in ((load, load_pin), (driver, driver_pin)):
             master = instances[name]["master"]
-            if pin not in lef_pins.get(master, {}):
+            if pin not in signal_pins(masters, master):
                 fail(f"line {number}: {master} ({name}) has no pin {pin}")
         resolved.append((load, load_pin, driver, driver_pin))
 

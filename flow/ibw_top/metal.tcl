@@ -13,9 +13,9 @@ set dbu [$tech getDbUnitsPerMicron]
 set m1 [$tech findLayer M1]
 read_cell_contacts [file join $kit_dir cell_contacts.txt]
 
-# Layers that the change may draw on; every layer above stays as the base has it
+# Highest layer that the change may draw on, vias by their upper layer; every layer above stays as
+# the base has it
 set eco_top_layer M4
-set eco_layers {M1 M2 M3 M4 V1 V2 V3 VIA12 VIA23 VIA34}
 set top_level [[$tech findLayer $eco_top_layer] getRoutingLevel]
 
 # Shapes of a net's routed wire: layer or via, and box
@@ -42,20 +42,24 @@ proc wire_shapes {net} {
   return [lsort -unique $found]
 }
 
-# Highest routing level that a net's wire reaches, vias by their upper layer
+# Routing level of a shape's layer, or of a via's upper layer
+proc shape_level {name} {
+  global tech block
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    set via [$tech findVia $name]
+    if {$via eq "NULL"} {
+      set via [$block findVia $name]
+    }
+    set layer [$via getTopLayer]
+  }
+  return [$layer getRoutingLevel]
+}
+
 proc wire_top_level {net} {
-  global tech
   set level 0
   foreach shape [wire_shapes $net] {
-    set layer [$tech findLayer [lindex $shape 0]]
-    if {$layer eq "NULL"} {
-      set via [$tech findVia [lindex $shape 0]]
-      if {$via eq "NULL"} {
-        set via [[ord::get_db_block] findVia [lindex $shape 0]]
-      }
-      set layer [$via getTopLayer]
-    }
-    set level [expr {max($level, [$layer getRoutingLevel])}]
+    set level [expr {max($level, [shape_level [lindex $shape 0]])}]
   }
   return $level
 }
@@ -224,6 +228,9 @@ foreach edit $edits {
   if {$old_net ne "NULL"} {
     dict set losing [$old_net getName] $old_net
   }
+  if {$new_net ne "NULL"} {
+    dict set gaining [$new_net getName] $new_net
+  }
   dict set edited_insts $load_name $load
   dict set edited_insts $driver_name $driver
   lappend resolved [list $load_iterm $driver_iterm]
@@ -232,15 +239,9 @@ foreach edit $edits {
 # List each touched net's base layers
 # A net that loses a pin has its branch cut, so it must lie on the layers of the change. A net that
 # gains a pin keeps all its wire, and only the new branch is drawn.
+set touched [dict merge $losing $gaining]
 set stops {}
-foreach item $resolved {
-  lassign $item load_iterm driver_iterm
-  set net [$driver_iterm getNet]
-  if {$net ne "NULL"} {
-    dict set gaining [$net getName] $net
-  }
-}
-dict for {name net} [dict merge $losing $gaining] {
+dict for {name net} $touched {
   set role [expr {[dict exists $losing $name] ? "loses a pin" : "gains a pin"}]
   set layers [wire_layers $net]
   puts "layout: metal net $name $role, base layers [expr {[llength $layers] ? [join $layers] : {none}}]"
@@ -260,7 +261,7 @@ dict for {name inst} $edited_insts {
     lappend lifted $name
   }
 }
-dict for {name net} [dict merge $losing $gaining] {
+dict for {name net} $touched {
   if {[$net isDoNotTouch]} {
     $net setDoNotTouch 0
     lappend lifted $name
@@ -270,7 +271,7 @@ puts "layout: metal lifts dont_touch from [expr {[llength $lifted] ? [join $lift
 
 # Record the base wire of every touched net
 set base_shapes [dict create]
-dict for {name net} [dict merge $losing $gaining] {
+dict for {name net} $touched {
   dict set base_shapes $name [wire_shapes $net]
 }
 
@@ -420,11 +421,10 @@ dict for {name item} $branches {
   set branch_shapes [wire_shapes $branch]
   set layers [lsort -unique [lmap shape $branch_shapes {lindex $shape 0}]]
   puts "layout: metal branch of $name has [llength $branch_shapes] shapes on [join $layers]"
-  dict set branches $name [list $branch $branch_shapes]
 }
 release_wires $held
 dict for {name item} $branches {
-  lassign $item branch branch_shapes
+  set branch [lindex $item 0]
   set net [$block findNet $name]
   [$net getWire] append [$branch getWire]
   odb::dbNet_destroy $branch
@@ -451,7 +451,7 @@ dict for {name pins} $new_pins {
 set layers [lsort -unique $drawn]
 puts "layout: metal draws [llength $drawn] shapes on [join $layers]"
 foreach layer $layers {
-  if {$layer ni $eco_layers} {
+  if {[shape_level $layer] > $top_level} {
     error "layout: metal drew on $layer, above $eco_top_layer"
   }
 }
@@ -482,7 +482,7 @@ puts "layout: metal leaves $faults wiring faults (base $base_faults)"
 if {$faults > $base_faults} {
   error "layout: metal adds [expr {$faults - $base_faults}] wiring faults"
 }
-puts "layout: metal nets changed [join [lsort -dictionary [dict keys [dict merge $losing $gaining $new_nets]]]]"
+puts "layout: metal nets changed [join [lsort -dictionary [dict keys [dict merge $touched $new_nets]]]]"
 
 # Write the database, DEF and netlist ahead of extraction
 write_db [file join $results_dir metal.odb]
@@ -502,7 +502,7 @@ report_stage metal
 # Report the worst paths through every changed net at both corners
 set file [file join $reports_dir metal_paths.rpt]
 set channel [open $file w]
-dict for {name net} [dict merge $losing $gaining $new_nets] {
+dict for {name net} [dict merge $touched $new_nets] {
   set pins [get_pins -of_objects [get_nets $name]]
   foreach corner $timing_corners {
     foreach {delay kind} {max setup min hold} {
