@@ -1265,3 +1265,14 @@ record, where it decided something, is named in the last column.
      - -
      - -
      - -
+   * - Y2
+     - ff15c9f
+     - ``ibw_top``
+     - make metal-layout after the stage's layer check and the resolver's readers were reworked: resolved edits, DEF, netlist, SPEF and path report equal to S9's byte for byte; metal-stop-bad and metal-proof pass
+     - +18.1 (flow)
+     - 0.0
+     - +12.0 (flow)
+     - -
+     - 0
+     - 8,879
+     - -
