@@ -179,41 +179,33 @@ signoff-ci-bank:
 signoff-ci-top:
 	signoff run signoff/ibw_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) --out $(BUILD)/signoff_ci/ibw_top
 
-# Release 1.4's top, whose configuration reads the patched copy
-signoff-ci-eco: eco-sources
-	signoff run signoff/ibw_top_eco.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CI_CORES) --out $(BUILD)/signoff_ci/ibw_top_eco
-
 early-bank: $(BANK_PLACED_DEF)
 	signoff run signoff/ibw_bank.toml --early $(BANK_PLACED_DEF)
 
 early-top: $(TOP_NETLIST)
 	signoff run signoff/ibw_top.toml --early $(TOP_NETLIST)
 
-# Whole sign-off, one level at a time, the partition first, then the ECO'd top and the own checks
-# The base top's own sign-off is release 1.3's, whose layout the base checksums hold this build to.
+# Whole sign-off, one level at a time, the partition first, then the top and the own checks
 SIGNOFF_CORES ?= 8
 
-signoff: synth layout eco-synth
+signoff: synth layout
 	@status=0; \
 	signoff run signoff/ibw_bank.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/ibw_top_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/ibw_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # Power and IR drop at the slow and fast corners, for the hand-off reports
-CORNER_CONFIGS := ibw_bank_ss ibw_bank_ff ibw_top_eco_ss ibw_top_eco_ff
+CORNER_CONFIGS := ibw_bank_ss ibw_bank_ff ibw_top_ss ibw_top_ff
 
 corner-reports:
 	@for config in $(CORNER_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_corners/$$config || exit 1; \
 	done
 
-# The top's testbench, function checks and unit bench run on the patched copy of release 1.4 alone, since the copy
-# is built from rtl/ and tb/ and a change that breaks the base fails there too. The sign-off run builds and runs the
-# patched testbench, so make test's own build of the base testbench (590 s in CI3) is left out.
-CI_STEPS := lint test-kit eco-lint eco-unit eco-unit-bad xcheck signoff-ci-bank signoff-ci-eco place-bank equiv-bank \
-  place-top eco-synth metal-proof metal-proof-bad early-bank early-top check-floorplan check-floorplan-bad \
-  check-spares-placed check-spares-bad vt-share-bad xcheck-bad scan-shift-bad
+CI_STEPS := lint test-kit unit unit-bad xcheck signoff-ci-bank signoff-ci-top place-bank equiv-bank place-top \
+  early-bank early-top check-floorplan check-floorplan-bad check-spares-placed check-spares-bad vt-share-bad xcheck-bad \
+  scan-shift-bad
 
 # Each step prints a line "ci time: STEP RESULT SECONDS s", and the run ends with the total
 ci:
@@ -231,7 +223,6 @@ ci:
 include scripts/checks.mk
 include scripts/spares.mk
 include tb/unit.mk
-include eco/eco.mk
 include eco/proof.mk
 include flow/handoff.mk
 

@@ -60,9 +60,3 @@ metal-stop-bad: $(TOP_DIR)/eco.odb
 METAL_BAD_RUN = LEVEL=ibw_top RESULTS_DIR=$(METAL_BAD_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LAYOUT_THREADS=$(LAYOUT_THREADS_ibw_top) SDC_FILE=$(TOP_SDC) BANK_DIR=$(BANK_DIR) PNR_SETTINGS=$(PNR_SETTINGS) \
 	METAL_RESOLVED=$(METAL_BAD_DIR)/edits.txt $(PNR) $(PNR_FLAGS) -threads $(LAYOUT_THREADS_ibw_top) flow/ibw_top/metal.tcl
-
-# The layout ends with the metal-only change, and the README shows its picture of the top
-layout: metal-layout
-
-runs/ibw_top.png: $(TOP_DIR)/metal.png
-	convert $< -resize $(PICTURE_WIDTH_ibw_top)x -colors 64 $@

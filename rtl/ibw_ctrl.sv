@@ -212,7 +212,7 @@ module ibw_ctrl (
       act_status = ST_BAD_OP;
     else if (!addr_known || (is_write && !addr_writable))
       act_status = ST_BAD_ADDR;
-    else if (mark_request && failed_marked)
+    else if (is_write && frame_addr == ADDR_FAILED_BANK && failed_marked)
       act_status = ST_REFUSED;
     else
       act_status = ST_OK;

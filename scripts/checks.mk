@@ -6,11 +6,11 @@ PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
 CHECK_PNR_FLAGS := -exit -no_init -no_splash -threads $(TOOL_THREADS)
 
 # Layout stage that the checks read: latest takes the furthest stage present
-# The partition's final database is its timing ECO's, the top's the metal-only change made on its own timing ECO.
-TOP_FINAL_STAGE := metal
-TOP_SIGNOFF_NAME := ibw_top-eco
+# Both levels' final database is their timing ECO's.
+TOP_FINAL_STAGE := eco
+TOP_SIGNOFF_NAME := ibw_top
 CHECK_STAGE ?= latest
-CHECK_STAGES := $(TOP_FINAL_STAGE) eco final route groute cts place
+CHECK_STAGES := eco final route groute cts place
 final_stage = $(if $(filter ibw_top,$(1)),$(TOP_FINAL_STAGE),eco)
 signoff_name = $(if $(filter ibw_top,$(1)),$(TOP_SIGNOFF_NAME),$(1))
 check_file = $(if $(filter latest,$(CHECK_STAGE)),$(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/$(1)/,$(addsuffix .$(2),$(CHECK_STAGES)))) $(LAYOUT_DIR)/$(1)/$(call final_stage,$(1)).$(2)),$(LAYOUT_DIR)/$(1)/$(CHECK_STAGE).$(2))

@@ -121,7 +121,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Faults of the counter clear that the bench must catch
+# Faults of the counter clear and the FAILED_BANK refusal that the bench must catch
 [[fault]]
 patch = "tests/faults/clear_ignored.patch"
 fails = "bench"
@@ -140,4 +140,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/counter_write_refused.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refusal_left_out.patch"
 fails = "bench"

@@ -8,7 +8,10 @@ package ibw_model_pkg;
   localparam int RD_LATENCY = 9;
   localparam int DATA_PAGES = 7;
   localparam int LATE_LIMIT = 200;
-  localparam logic [31:0] ID_VALUE = 32'h1B57_0103;
+  localparam logic [15:0] ID_DEVICE = 16'h1B57;
+  localparam logic [7:0] ID_MAJOR = 8'h01;
+  localparam logic [7:0] ID_MINOR = 8'h05;
+  localparam logic [31:0] ID_VALUE = {ID_DEVICE, ID_MAJOR, ID_MINOR};
   localparam logic [31:0] INJECT_MASK = 32'h803F_FFFF;
 
   localparam logic [7:0] REG_ID = 8'h00;
@@ -649,7 +652,8 @@ package ibw_model_pkg;
           expect_status = ST_OK;
           clear = 1;
         end else if (p.addr == REG_FAILED_BANK) begin
-          if (p.value[3] && fail_valid) begin
+          // Refuse every write while a bank is marked, whatever bit 3 holds
+          if (fail_valid) begin
             expect_status = ST_REFUSED;
           end else begin
             expect_status = ST_OK;

@@ -1465,6 +1465,56 @@ module ibw_tb;
     check_counters();
   endtask
 
+  // ID fields, as the interface gives them for this release
+  function automatic void id_fields(bit [31:0] value);
+    if (value[31:16] != ID_DEVICE) model.error($sformatf("ID: device %h, expected %h", value[31:16], ID_DEVICE));
+    if (value[15:8] != ID_MAJOR) model.error($sformatf("ID: major revision %h, expected %h", value[15:8], ID_MAJOR));
+    if (value[7:0] != ID_MINOR) model.error($sformatf("ID: minor revision %h, expected %h", value[7:0], ID_MINOR));
+    progress($sformatf("ID reads %h", value));
+  endfunction
+
+  // A FAILED_BANK write without the valid bit while no bank is marked is ignored
+  task automatic failed_bank_unmarked(bit [31:0] written);
+    bit [63:0] ack;
+    bit [31:0] value;
+    ctrl_op(8'd1, REG_FAILED_BANK, written, ack, 1);
+    if (ack[61:58] != ST_OK || ack[31:0] != 0)
+      model.error($sformatf("FAILED_BANK write of %h with no bank marked: status %0d, value %h, expected status 0 (OK), value 0",
+                            written, ack[61:58], ack[31:0]));
+    reg_read(REG_FAILED_BANK, value);
+    if (value != 0) model.error($sformatf("FAILED_BANK reads %h after a write of %h with no bank marked", value, written));
+  endtask
+
+  // Every FAILED_BANK write while a bank is marked is refused and changes nothing
+  // The mark clears only with the core reset, so a write that asks to clear it must not be told OK.
+  task automatic failed_bank_refused(int bank);
+    bit [31:0] written [5] = '{32'h5, 32'h0, 32'(bank), 32'h7, 32'h8 | 32'((bank + 1) % 8)};
+    bit [7:0] registers [4] = '{REG_ID, REG_FAILED_BANK, REG_STRIPE_IDLE, REG_ERR_INJECT};
+    bit [31:0] earlier [4];
+    bit [31:0] later [4];
+    bit [63:0] ack;
+    foreach (registers[i]) reg_read(registers[i], earlier[i]);
+    if (earlier[1] != (32'h8 | 32'(bank)))
+      model.error($sformatf("FAILED_BANK reads %h before the refused writes, expected bank %0d marked", earlier[1], bank));
+    foreach (written[i]) begin
+      ctrl_op(8'd1, REG_FAILED_BANK, written[i], ack, 1);
+      if (ack[61:58] != ST_REFUSED)
+        model.error($sformatf("FAILED_BANK write of %h while bank %0d is marked: status %0d, expected %0d (REFUSED)",
+                              written[i], bank, ack[61:58], ST_REFUSED));
+      if (ack[31:0] != 0)
+        model.error($sformatf("FAILED_BANK write of %h while bank %0d is marked: value %h, expected 0",
+                              written[i], bank, ack[31:0]));
+    end
+    foreach (registers[i]) begin
+      reg_read(registers[i], later[i]);
+      if (later[i] != earlier[i])
+        model.error($sformatf("register %h reads %h after the refused FAILED_BANK writes, %h before", registers[i],
+                              later[i], earlier[i]));
+    end
+    progress($sformatf("%0d FAILED_BANK writes while bank %0d is marked, then every register read again",
+                       $size(written), bank));
+  endtask
+
   task automatic test_ctrl();
     bit [63:0] ack;
     bit [31:0] value;
@@ -1478,6 +1528,7 @@ module ibw_tb;
 
     progress("reset values and every register");
     reg_read(REG_ID, value);
+    id_fields(value);
     reg_read(REG_FAILED_BANK, value);
     reg_read(REG_STRIPE_IDLE, value);
     reg_read(REG_ERR_INJECT, value);
@@ -1566,11 +1617,16 @@ module ibw_tb;
     quiesce();
     tr_ctrl_pct = 0;
 
+    progress("FAILED_BANK without the valid bit while no bank is marked");
+    failed_bank_unmarked(32'h5);
+    failed_bank_unmarked(32'h0);
+
     progress("FAILED_BANK, a refused second one and one without the valid bit");
     reg_write(REG_FAILED_BANK, 32'hB);
     reg_write(REG_FAILED_BANK, 32'hD);
     reg_write(REG_FAILED_BANK, 32'h5);
     reg_read(REG_FAILED_BANK, value);
+    failed_bank_refused(3);
     tr_on = 1;
     clocks(2000);
     quiesce();
