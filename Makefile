@@ -44,7 +44,7 @@ endef
 
 FORCE:
 .PHONY: FORCE all kit test-kit synth synth-bank synth-top cell-count lint bench sim test \
-	place-bank place-top equiv-bank signoff-ci-bank signoff-ci-top signoff-ci-eco early-bank early-top signoff corner-reports ci
+	place-bank place-top equiv-bank signoff-ci-bank signoff-ci-top early-bank early-top signoff corner-reports ci
 
 all: synth
 
@@ -205,7 +205,7 @@ corner-reports:
 
 CI_STEPS := lint test-kit unit unit-bad xcheck signoff-ci-bank signoff-ci-top place-bank equiv-bank place-top \
   early-bank early-top check-floorplan check-floorplan-bad check-spares-placed check-spares-bad vt-share-bad xcheck-bad \
-  scan-shift-bad
+  xcheck-refusal-bad scan-shift-bad
 
 # Each step prints a line "ci time: STEP RESULT SECONDS s", and the run ends with the total
 ci:

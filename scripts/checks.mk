@@ -30,10 +30,10 @@ define expect_failure
 endef
 
 .PHONY: checks checks-bad final-stages vt-share vt-share-bad flat-timing flat-timing-slow flat-timing-fast flat-timing-bad \
-	xcheck xcheck-netlist xcheck-bad boundary-arrival boundary-arrival-bad scan-shift scan-shift-bank scan-shift-top scan-shift-bad hold-kinds hold-kinds-bad repaired-wires macro-count
+	xcheck xcheck-netlist xcheck-bad xcheck-refusal-bad boundary-arrival boundary-arrival-bad scan-shift scan-shift-bank scan-shift-top scan-shift-bad hold-kinds hold-kinds-bad repaired-wires macro-count
 
 checks: final-stages vt-share flat-timing xcheck scan-shift check-handoff check-spares
-checks-bad: vt-share-bad flat-timing-bad xcheck-bad scan-shift-bad check-handoff-bad hold-kinds-bad boundary-arrival-bad \
+checks-bad: vt-share-bad flat-timing-bad xcheck-bad xcheck-refusal-bad scan-shift-bad check-handoff-bad hold-kinds-bad boundary-arrival-bad \
   check-spares-bad check-base-bad
 
 # Stop when a level's final stage is missing, since the checks would then read an earlier one
@@ -155,6 +155,17 @@ xcheck-bad:
 	@printf '%s\n' $(CELL_MODELS) $(MODEL_FILES) $(subst rtl/ibw_reset_sync.sv,tests/cases/xcheck_reset_stuck.sv,$(RTL_FILES)) \
 	  $(XCHECK_BENCH) > $(XCHECK_DIR)/bad/files.f
 	$(call expect_failure,$(call simulator,$(XCHECK_TOP),$(XCHECK_DIR)/bad/files.f),$(XCHECK_DIR)/bad/sim.log,xcheck-bad,xcheck: FAIL)
+
+# The control unit without the FAILED_BANK refusal must fail on the missing refusal
+XCHECK_REFUSAL_DIR := $(XCHECK_DIR)/refusal_bad
+
+xcheck-refusal-bad:
+	@rm -rf $(XCHECK_REFUSAL_DIR) && mkdir -p $(XCHECK_REFUSAL_DIR)/rtl
+	cp rtl/ibw_ctrl.sv $(XCHECK_REFUSAL_DIR)/rtl/
+	patch -d $(XCHECK_REFUSAL_DIR) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < tests/faults/refusal_left_out.patch
+	@printf '%s\n' $(CELL_MODELS) $(MODEL_FILES) $(subst rtl/ibw_ctrl.sv,$(XCHECK_REFUSAL_DIR)/rtl/ibw_ctrl.sv,$(RTL_FILES)) \
+	  $(XCHECK_BENCH) > $(XCHECK_REFUSAL_DIR)/files.f
+	$(call expect_failure,$(call simulator,$(XCHECK_TOP),$(XCHECK_REFUSAL_DIR)/files.f),$(XCHECK_REFUSAL_DIR)/sim.log,xcheck-refusal-bad,xcheck: FAIL .0 refusals)
 
 # Scan shift through every chain of the latest netlists
 SCAN_DIR := $(CHECKS_DIR)/scan_shift

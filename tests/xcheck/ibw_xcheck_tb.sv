@@ -90,6 +90,7 @@ module ibw_xcheck_tb;
   int read_beats = 0;
   int read_pages = 0;
   bit counters_seen [logic [7:0]];
+  int refusals = 0;
 
   always @(posedge clk_core) begin
     if (st_valid === 1'b1 && st_ready) begin
@@ -103,6 +104,7 @@ module ibw_xcheck_tb;
           $display("xcheck: acknowledgement of register 0x%02h, status %0d, value 0x%08h",
                    st_data[41:34], st_data[61:58], st_data[31:0]);
           counters_seen[st_data[41:34]] = 1'b1;
+          if (st_data[41:34] == 8'h01 && st_data[61:58] == 4'd5) refusals++;
         end
         default: begin
           $display("xcheck: status word of kind %0d", st_data[63:62]);
@@ -212,11 +214,16 @@ module ibw_xcheck_tb;
     send_frame(8'd2, 8'h12, 8'd5, 32'd0);
     frames += 3;
 
+    // Mark bank 5 failed, then write FAILED_BANK with bit 3 clear, which is refused while the mark stands
+    send_frame(8'd1, 8'h01, 8'd6, 32'h0000_000d);
+    send_frame(8'd1, 8'h01, 8'd7, 32'h0000_0005);
+    frames += 2;
+
     while (core_cycles < RUN_CYCLES) @(posedge clk_core);
 
     // Judge the run
-    $display("xcheck: %0d core and %0d rx cycles checked, %0d page reports, %0d pages and %0d beats read, %0d of %0d frames acknowledged",
-             core_cycles, rx_cycles, page_reports, read_pages, read_beats, acks, frames);
+    $display("xcheck: %0d core and %0d rx cycles checked, %0d page reports, %0d pages and %0d beats read, %0d of %0d frames acknowledged, %0d refused",
+             core_cycles, rx_cycles, page_reports, read_pages, read_beats, acks, frames, refusals);
     if (unknown_count != 0) begin
       $display("xcheck: FAIL (%0d unknown output samples after reset)", unknown_count);
       $error("unknown outputs");
@@ -224,6 +231,9 @@ module ibw_xcheck_tb;
                  || !counters_seen.exists(8'h10) || !counters_seen.exists(8'h11)) begin
       $display("xcheck: FAIL (the traffic did not complete, so the outputs were not exercised)");
       $error("traffic incomplete");
+    end else if (refusals != 1) begin
+      $display("xcheck: FAIL (%0d refusals of FAILED_BANK writes while a bank is marked, expected 1)", refusals);
+      $error("refusal not seen");
     end else begin
       $display("xcheck: PASS (0 unknown output samples in %0d core cycles after reset)", core_cycles);
     end
