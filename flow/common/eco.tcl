@@ -11,6 +11,82 @@ if {$eco_routing_layers} {
 }
 set block [ord::get_db_block]
 
+# Hold buffers in the fan-out of the given input ports, up to the first registers
+proc port_hold_buffers {block patterns} {
+  set found [dict create]
+  set seen [dict create]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[string match hold* [$inst getName]]} {
+        dict set found [$inst getName] $inst
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Take out the hold buffers after the given input ports that hold at the fast corner no longer needs
+# Hold is repaired on estimated wires before routing, and the extracted wires leave some of these paths,
+# which are the top's slowest at the slow corner, with more hold in hand than the margin. The buffers go
+# in order of setup slack, each only where the paths through it keep the margin without its delay.
+# Returns the pins that the buffers' nets joined, and the buffers.
+proc trim_port_hold_buffers {block patterns margin} {
+  set ranked {}
+  foreach inst [port_hold_buffers $block $patterns] {
+    lappend ranked [list [get_property [get_pins [$inst getName]/Y] slack_max] $inst]
+  }
+  set pins {}
+  set removed {}
+  foreach pair [lsort -real -index 0 $ranked] {
+    set inst [lindex $pair 1]
+    set name [$inst getName]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
+    set hold_slack [get_property [get_pins $name/Y] slack_min]
+    if {$hold_slack - $delay < $margin} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst} {
+            lappend pins [list [$other getInst] $other]
+          }
+        }
+      }
+    }
+    remove_buffers [get_cells $name]
+    lappend removed $inst
+  }
+  puts "layout: eco takes out [llength $removed] of [llength $ranked] hold buffers after $patterns"
+  set kept [lmap pair $pins {expr {[lindex $pair 0] in $removed ? [continue] : [lindex $pair 1]}}]
+  return [list $kept $removed]
+}
+
 # Time each corner on the extracted wires of the final database
 foreach corner $timing_corners {
   read_spef -corner $corner [file join $results_dir final.spef]
@@ -50,6 +126,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 keep_buffer_tree scan_en
 repair_timing -hold -hold_margin $eco_hold_margin
+if {[info exists eco_trim_hold_ports]} {
+  lassign [trim_port_hold_buffers $block $eco_trim_hold_ports $eco_trim_hold_margin] rejoined removed
+  set locked [lmap inst $locked {expr {$inst in $removed ? [continue] : $inst}}]
+}
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 detailed_placement
 foreach inst $locked {
@@ -65,6 +145,14 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+if {[info exists rejoined]} {
+  foreach iterm $rejoined {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net

@@ -109,6 +109,10 @@ set eco_hold_margin 5
 # The ECO repairs setup to 25 ps, so that sign-off keeps the release's 20 ps on the east port paths,
 # whose hold buffers come and go between builds.
 set eco_setup_margin 25
+# Hold repair before routing leaves the rd_req_ input paths, the top's slowest at the slow corner, with
+# 15 to 40 ps of hold in hand on the extracted wires. The ECO takes out their hold buffers down to 8 ps.
+set eco_trim_hold_ports {rd_req_*}
+set eco_trim_hold_margin 8
 
 # Routing
 set global_route_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25 M7 0.25}
