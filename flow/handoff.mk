@@ -24,7 +24,7 @@ $(1): $(call handoff_hash,$(1))
 	@$$(call commit_stamp,$$<.commit)
 endef
 
-# Top views from the final database, the metal-only change's, written in a folder of their own
+# Top views from the final database, written in a folder of their own
 # $(1) script, $(2) log name, $(3) further variables, $(4) script shared by the levels
 define handoff_stage
 	@mkdir -p $(TOP_WORK)/logs
@@ -62,7 +62,7 @@ HANDOFF_SOURCES_ibw_bank := \
   $(foreach file,ibw_bank.func.sdc ibw_bank.shift.sdc ibw_bank.sdc,sdc/$(file)=constraints/$(file))
 
 HANDOFF_SOURCES_ibw_top := \
-  ibw_top.gds=$(TOP_DIR)/$(TOP_FINAL_STAGE).gds \
+  ibw_top.gds=$(TOP_FINAL_GDS) \
   ibw_top.lef=$(TOP_WORK)/abstract.lef \
   $(foreach corner,$(CORNERS),ibw_top_$(corner).lib=$(TOP_WORK)/ibw_top_$(corner).lib) \
   ibw_top.v=$(TOP_DIR)/$(TOP_FINAL_STAGE).v \

@@ -8,6 +8,7 @@ CHECK_PNR_FLAGS := -exit -no_init -no_splash -threads $(TOOL_THREADS)
 # Layout stage that the checks read: latest takes the furthest stage present
 # Both levels' final database is their timing ECO's.
 TOP_FINAL_STAGE := eco
+TOP_FINAL_GDS = $(TOP_DIR)/final.gds
 TOP_SIGNOFF_NAME := ibw_top
 CHECK_STAGE ?= latest
 CHECK_STAGES := eco final route groute cts place
