@@ -377,7 +377,7 @@ acknowledgement.
    * - 0x00
      - ``ID``
      - read
-     - 0x1B57_0104
+     - 0x1B57_0105
      - device and revision
    * - 0x01
      - ``FAILED_BANK``
@@ -446,10 +446,12 @@ bits 7:0 the minor revision.
      - 0x1B57_0103
    * - 1.4
      - 0x1B57_0104 (a metal-only change of release 1.3's layout)
+   * - 1.5
+     - 0x1B57_0105 (a new layout of the top, with release 1.4's function)
 
 A release made by a metal-only change can move the minor revision and
 nothing else. The device and the major revision change only with a new
-layout of the cells.
+layout of the cells, and a new layout may keep them, as release 1.5 does.
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +470,9 @@ layout of the cells.
      - may set any bit either way
 
 The minor revision names the release of the chip's logic that you are
-talking to. A metal-only release sets it to its own release number, so you
-can tell a chip with a late fix from one without it by reading ``ID``.
+talking to. From release 1.2 on, every release sets it to its own release
+number, a metal-only release included, so you can tell a chip with a late
+fix from one without it by reading ``ID``.
 
 Counters
 ~~~~~~~~
@@ -624,3 +627,16 @@ registers and nothing at the pins:
   acknowledged it ``OK`` with the register's value although the mark stayed,
   so the status did not show that the request had failed.
 * ``ID`` reads 0x1B57_0104, where release 1.3 read 0x1B57_0103.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 lays the top out again with release 1.4's function in the
+source. It changes one register and nothing at the pins:
+
+* ``ID`` reads 0x1B57_0105, where release 1.4 read 0x1B57_0104. The device
+  and the major revision are unchanged.
+
+Every other register and port behaves as in release 1.4. A ``FAILED_BANK``
+write with bit 3 clear while a bank is marked is still refused with
+``REFUSED`` (Changes from release 1.3).
