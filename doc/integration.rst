@@ -13,9 +13,49 @@ partition and the top, and those marked S4 from the layouts of release 1.1
 (see the table of runs). Run S5, the release's own build from an empty
 folder, recorded the same sign-off figures as S4. The power and drop
 figures below are still S4's. Release 1.3's own (run S8, corners K7) and
-release 1.4's (run S9, corners K8), which equal them, are in the README's
-Release section: each drop lies within 0.09 points of these and the power
-within 0.34%, and the die and pins are the same.
+release 1.4's (run S9, corners K8), which are equal, are in the release
+history. Each of their drops lies within 0.09 points of these and their
+power within 0.34%, and the die and pins are the same. Release 1.5's are
+in the README's targets table.
+
+Release 1.5
+-----------
+
+Release 1.5 lays the top out again from the source, which now holds
+release 1.4's function, through every stage from the floorplan to the
+timing ECO. ``FAILED_BANK`` refuses a write with bit 3 clear while a bank
+is marked, as in release 1.4, and ``ID`` reads 0x1B57_0105 (interface,
+Changes from release 1.4).
+
+Every mask of the top is new. Its cells are placed again and its clock
+tree, grid, wires and fill are drawn again, so a chip built with release
+1.4 or 1.3 takes the whole mask set of the top, base layers included. The
+partition's layout inside it is unchanged.
+
+Nothing changes at the ports, the pins or the outline. The top's sign-off
+run holds its ports, pins, pin order and outline against
+``flow/start/ibw_top.def`` (``[frozen]``). That start was written from
+release 1.2's layouts and held release 1.3, whose pins release 1.4 kept.
+The die stays 441.072 x 338.580 um, and the SDC files are release 1.4's
+(@@R15@@).
+
+Replace the top's GDS, netlist, SPEF and Liberty views, take its LEF from
+the same folder, and check the commit in its ``MANIFEST``. A netlist, SPEF
+or Liberty view of release 1.4 does not match the new GDS. The Liberty
+views carry the new layout's insertion delay, so balance the chip's clock
+tree against them again. The partition's DEF, netlist, SPEF, LEF and
+Liberty views equal release 1.4's byte for byte (@@R15@@), and they need
+not be replaced.
+
+The top's scan chains are stitched again by location, so their lengths
+change (@@R15@@), while their number, their clocks and their pins stay as
+they were. Test patterns of release 1.4 must be generated again.
+
+The top's spare cell groups are laid anew at release 1.3's share, mix and
+distance, and every spare is free. The refusal is now made of synthesized
+gates, and no spare drives logic. The next metal-only change starts from
+release 1.5's layout, whose checksums the release records (specification,
+Spare cells and metal-only changes).
 
 Release 1.4
 -----------
@@ -629,8 +669,8 @@ Open items
 Both levels pass their whole sign-off runs S4 and S5, each one build from
 an empty folder, and both levels' release runs on the S5 build pass.
 
-* The README's Release section gives the state of release 1.1 against
-  release 1.0.
+* The release history (Release 1.1) gives the state of release 1.1
+  against release 1.0.
 * The slow-max and fast-min SPEF are one extraction, since the kit's
   extraction rules hold one model.
 * Figures marked R4 and R5 come from the first routed layouts. The RTL is
