@@ -190,7 +190,7 @@ patched copy when release 1.5 took the change into the source.
 * The test of a write with bit 3 clear and no bank marked also passes on
   release 1.3's RTL, which behaves the same there, so no run shows it
   failing. ``make eco-bench-base``, which showed the other new tests
-  failing on release 1.3's RTL, was not in CI (gone).
+  failing on release 1.3's RTL, was not in CI (the target is gone).
 * ``designs/ibw_top_eco.json`` repeated the design's file list with the
   patched copy's paths and had to follow it by hand (gone).
 * The base checksums hold the router's and synthesis's versions and the
