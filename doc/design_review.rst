@@ -586,3 +586,68 @@ Its five cases follow.
        holds two.
      - ``make check-spares`` on the ECO'd top (run S9), ``make
        check-spares-bad``
+
+Release 1.5
+-----------
+
+The plan of release 1.5 (release 1.4's function in the source, the top
+laid out again from it, and a third attempt at flat timing's +20 ps) was
+reviewed before the work began. Its five cases follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The partitions hold about 64% of the registers, so taking their
+       lag behind the top out of the clock moves flat timing's reference
+       by only part of that lag, well short of the +20 ps on its own.
+     - serious
+     - The budget takes the time from the ``rd_req_`` paths' own cells,
+       whose hold buffers the extracted wires no longer need in full, and
+       leaves the partitions' clock as it is.
+     - ``runs/release15_flat.rst`` (runs X0 to X3)
+   * - Z2
+     - Flat timing reads only the top's final, ECO or metal-only
+       extraction, and before the tree there is no clock to balance, so
+       the attempt can't be judged at placement or global route.
+     - moderate
+     - Flat timing is read on the finish stage's extraction and on the
+       timing ECO's, and the hold buffers and sign-off setup after the
+       timing ECO.
+     - runs X0 and X3, ``make checks`` and ``make hold-kinds`` in run S10
+   * - Z3
+     - Without release 1.4's patched copy the metal-only proof has no
+       reference that differs from the source. Edits that name only
+       registers, spares and ties either change nothing or cut a
+       register's driver, the revision ties load synthesized gates, and
+       registers carry a suffix that each synthesis may change.
+     - serious
+     - CI proves a test change of its own (the minor revision from 0x05 to
+       0x06), synthesized from a patched copy as the reference, with its
+       edits found by query: every load of a revision tie's net, and
+       registers by their RTL names.
+     - the metal-only stage's proof, its bad case and its stop in CI
+   * - Z4
+     - ``make layout`` ended with the metal-only stage, which checks
+       release 1.3's checksums and reads release 1.4's edit file, whose
+       synthesized names would name other gates in a new synthesis, while
+       the own checks and the hand-off read that stage.
+     - serious
+     - The top's layout ends at its timing ECO again, which the own
+       checks, the hand-off, the spare check and the picture read, and the
+       metal-only stage runs only on request with an edit file and its
+       base's checksums.
+     - ``make signoff`` (run S10), ``make check-handoff``
+   * - Z5
+     - A bound of +23.4 ps on the top's sign-off setup sits above release
+       1.4's recorded +23.39 ps, so a layout equal to release 1.4's in
+       timing would miss it.
+     - minor
+     - The bound is release 1.4's recorded figure, +23.39 ps.
+     - the top's sign-off setup in run S10 against +23.39 ps

@@ -170,6 +170,23 @@ unit bench and the ``ctrl`` run do. It never writes ``FAILED_BANK``, so
 the refusal is not exercised by the X check. The refusal is tested by the
 unit bench and the ``ctrl`` run, in two-state simulation only.
 
+From a03ee8e the X check also marks bank 5 failed and then writes
+``FAILED_BANK`` with bit 3 clear, and passes only with exactly one
+``REFUSED`` acknowledgement (run U9)::
+
+    xcheck: acknowledgement of register 0x01, status 0, value 0x0000000d
+    xcheck: acknowledgement of register 0x01, status 5, value 0x00000000
+    xcheck: 900 core and 704 rx cycles checked, 8 page reports, 8 pages and 24 beats read, 7 of 7 frames acknowledged, 1 refused
+    xcheck: PASS (0 unknown output samples in 900 core cycles after reset)
+
+``make xcheck-refusal-bad`` runs it with ``refusal_left_out`` applied to a
+copy of ``ibw_ctrl`` and must fail::
+
+    xcheck: FAIL (0 refusals of FAILED_BANK writes while a bank is marked, expected 1)
+    xcheck-refusal-bad: PASS, the bad case failed as expected
+
+It still prints ``ID`` without comparing it.
+
 Not run
 -------
 

@@ -1276,3 +1276,113 @@ record, where it decided something, is named in the last column.
      - 0
      - 8,879
      - -
+   * - U4
+     - fe4232f
+     - ``ibw_top``
+     - make eco-sources at 3fdd323 in its own checkout, diff -ru against fe4232f's rtl/ and tb/: only bit 0's tie, DESIGN_ID and ID_MINOR (0x04 to 0x05)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release15_source
+   * - U5
+     - fe4232f
+     - ``ibw_top``
+     - make lint test-kit unit unit-bad on the source: PASS, ID reads 0x1b570105, unit-bad failed as expected
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release15_source
+   * - U6
+     - fe4232f
+     - ``ibw_top``
+     - make xcheck xcheck-bad on the source: PASS, 0 unknown outputs in 900 cycles, ID read, no FAILED_BANK write; the bad case failed as expected
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release15_source
+   * - U7
+     - fe4232f
+     - ``ibw_top``
+     - signoff/ibw_top.toml --only lock,design,bench,coverage,mutants,faults -j 8 on the source: PASS, rates 1000 and 1000, latency 9 and 9, 99.75% and 97.80%, mutants 28 of 30 and 20 of 20, faults 6 of 6, 12 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release15_source
+   * - U8
+     - fe4232f
+     - ``ibw_bank``
+     - signoff/ibw_bank.toml --only lock,design,bench,coverage,mutants -j 8: PASS, 100% and 100%, mutants 28 of 30 and 20 of 20, as in release 1.4, 49 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release15_source
+   * - U9
+     - a03ee8e
+     - ``ibw_top``
+     - make xcheck with the X check marking bank 5 and writing FAILED_BANK with bit 3 clear: PASS, 7 of 7 frames acknowledged, 1 refused; make xcheck-refusal-bad on refusal_left_out failed as required (0 refusals)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - X0
+     - fe4232f
+     - ``ibw_top``
+     - make synth layout, the top from the source through every stage, the partition release 1.4's: flat +20.1 ps on the finish stage, +15.7/+11.5 ps on the timing ECO; sign-off timing +21.96 ps; 1,502 hold buffers
+     - +21.96
+     - 0.0
+     - +11.67
+     - -
+     - 0
+     - -
+     - release15_flat
+   * - X1
+     - fe4232f + trial
+     - ``ibw_top``
+     - timing ECO on X0's routed database with the 57 ``rd_req_`` hold buffers taken out and hold repaired again: 134 put back, flow setup +22.6 ps; not kept
+     - +22.6 (flow)
+     - 0.0
+     - +11.6 (flow)
+     - -
+     - 0
+     - -
+     - release15_flat
+   * - X2
+     - fe4232f + trial
+     - ``ibw_top``
+     - timing ECO on X0's routed database taking out the ``rd_req_`` hold buffers that keep 8 ps of hold without them: 29 of 82 out, flat +25.0/+9.9 ps, sign-off timing +26.05 ps, hold +8.98 ps in both modes
+     - +26.05
+     - 0.0
+     - +8.98
+     - -
+     - 0
+     - -
+     - release15_flat
+   * - X3
+     - e22de21
+     - ``ibw_top``
+     - make layout with the trim: every top stage again, equal to X0 to the finish and to X2 at the timing ECO byte for byte; make checks PASS (flat +25.0/+9.9 ps, SLVT 8.0%), 1,473 hold buffers
+     - +26.05 (X2)
+     - 0.0
+     - +8.98 (X2)
+     - -
+     - 0
+     - -
+     - release15_flat
