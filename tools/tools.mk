@@ -84,7 +84,10 @@ endef
 # registers; a verdict of exit 1 is a difference shown by a trace. The differing points are named when the run
 # reaches them, which it did not in one of five runs on a loaded machine.
 EQUIV_DIFFERENCE_VERDICT := Verdict: [A-Z -]* (exit \(1)\|2): no-proof\)
-EQUIV_DIFFERING_POINTS := points that differ, with registers paired by name or behaviour ([0-9]*):
+
+# Hold every point that a run names as differing to the given registers, by RTL name with any synthesis suffix
+# $(1) folder of the run, $(2) RTL names of the registers
+equivalence_points = python3 tools/differing_points.py --report $(1)/report.json $(addprefix --register ,$(2))
 
 comma := ,
 space := $(empty) $(empty)
