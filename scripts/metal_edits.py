@@ -30,15 +30,22 @@ def fail(message):
 
 
 def read_edits(path):
+    # A line is a connection, LOAD LOAD_PIN DRIVER DRIVER_PIN, or a move of every load of one driver's net,
+    # move loads of DRIVER DRIVER_PIN to DRIVER DRIVER_PIN
     edits = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split("#", 1)[0].split()
             if not words:
                 continue
-            if len(words) != 4:
+            if words[0] == "move":
+                if len(words) != 8 or words[1:3] != ["loads", "of"] or words[5] != "to":
+                    fail(f"{path}:{number}: expected move loads of DRIVER DRIVER_PIN to DRIVER DRIVER_PIN")
+                edits.append((number, "move", words[3], words[4], words[6], words[7]))
+            elif len(words) == 4:
+                edits.append((number, "connect", *words))
+            else:
                 fail(f"{path}:{number}: expected load instance, load pin, driver instance, driver pin")
-            edits.append((number, *words))
     if not edits:
         fail(f"{path} holds no edit")
     return edits
@@ -64,7 +71,8 @@ def read_netlist(path):
         for net in instance["pins"].values():
             if net:
                 loads[net] += 1
-    return text, instances, loads
+    ports = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", text, re.M))
+    return text, instances, loads, {plain(port) for port in ports}
 
 
 def read_def_places(path):
@@ -87,6 +95,84 @@ def is_free(name, instances, loads):
     return True
 
 
+def find_register(rtl_name, instances, masters):
+    # A register goes by its RTL name and whatever suffix synthesis adds after a dollar sign
+    found = [name for name in instances if name == rtl_name or name.startswith(rtl_name + "$")]
+    return sorted(name for name in found if "CLK" in masters.get(instances[name]["master"], {}).get("inputs", []))
+
+
+def resolve_name(reference, number, netlist, masters, path):
+    if not reference.startswith("register:"):
+        return reference, None
+    rtl_name = reference[len("register:"):]
+    found = find_register(rtl_name, netlist[1], masters)
+    if len(found) != 1:
+        fail(f"line {number}: {reference} names {len(found)} registers in {path}"
+             + (f" ({', '.join(found[:4])})" if found else ""))
+    return found[0], f"line {number}: register {rtl_name} is {found[0]}"
+
+
+def net_loads(netlist, masters, path, number, driver, driver_pin):
+    # Every input pin on the net of one driver pin, less the clock and scan pins, which stay
+    _, instances, _, ports = netlist
+    if driver not in instances:
+        fail(f"line {number}: no instance {driver} in {path}")
+    net = instances[driver]["pins"].get(driver_pin, "")
+    if driver_pin not in masters.get(instances[driver]["master"], {}).get("outputs", []):
+        fail(f"line {number}: {driver}/{driver_pin} is not an output in {path}")
+    if not net:
+        fail(f"line {number}: {driver}/{driver_pin} drives no net in {path}")
+    if plain(net) in ports or plain(net.split("[")[0]) in ports:
+        fail(f"line {number}: the net {net} of {driver}/{driver_pin} reaches a port, which an edit can't move")
+    moved = []
+    kept = []
+    for name, instance in instances.items():
+        for pin, other in instance["pins"].items():
+            if other != net or (name, pin) == (driver, driver_pin):
+                continue
+            master = masters.get(instance["master"])
+            if master is None:
+                fail(f"line {number}: {name} on {net} is a {instance['master']}, which no LEF given describes")
+            if pin in master["outputs"]:
+                fail(f"line {number}: {net} has a second driver, {name}/{pin}")
+            if pin in CLOCK_AND_SCAN_PINS:
+                kept.append((name, pin))
+            elif pin in master["inputs"]:
+                moved.append((name, pin))
+    if not moved:
+        fail(f"line {number}: {driver}/{driver_pin} ({net}) has no load to move in {path}")
+    return net, sorted(moved), sorted(kept)
+
+
+def expand_edits(edits, netlist, masters, path):
+    # Resolve the registers and the moves of one netlist into connections, one load pin each
+    lines = []
+    notes = []
+    for number, kind, *words in edits:
+        if kind == "connect":
+            load, load_pin, driver, driver_pin = words
+            load, note_load = resolve_name(load, number, netlist, masters, path)
+            driver, note_driver = resolve_name(driver, number, netlist, masters, path)
+            notes += [note for note in (note_load, note_driver) if note]
+            lines.append((number, load, load_pin, driver, driver_pin))
+            continue
+        source, source_pin, driver, driver_pin = words
+        if source.startswith("spare:"):
+            fail(f"line {number}: a move takes the loads of a placed cell, not of {source}")
+        source, note = resolve_name(source, number, netlist, masters, path)
+        if note:
+            notes.append(note)
+        driver, note = resolve_name(driver, number, netlist, masters, path)
+        if note:
+            notes.append(note)
+        net, moved, kept = net_loads(netlist, masters, path, number, source, source_pin)
+        notes.append(f"line {number}: loads of {source}/{source_pin} ({net}): {' '.join(f'{name}/{pin}' for name, pin in moved)}"
+                     + (f"; kept there: {' '.join(f'{name}/{pin}' for name, pin in kept)}" if kept else ""))
+        for load, load_pin in moved:
+            lines.append((number, load, load_pin, driver, driver_pin))
+    return lines, notes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--edits", required=True)
@@ -100,10 +186,23 @@ def main():
 
     edits = read_edits(args.edits)
     masters = read_lefs(args.lef)
-    text, instances, loads = read_netlist(args.netlist)
+    text, instances, loads, ports = read_netlist(args.netlist)
     places = read_def_places(args.def_file)
-    others = [(path, read_netlist(path)[1]) for path in args.also]
+    others = [(path, read_netlist(path)) for path in args.also]
     print(f"metal edits: {len(edits)} lines from {args.edits}, netlist {args.netlist} ({len(instances)} instances)")
+
+    # Find the registers and the loads that the lines name, alike in every netlist
+    queries, notes = expand_edits(edits, (text, instances, loads, ports), masters, args.netlist)
+    for path, other in others:
+        other_queries, _ = expand_edits(edits, other, masters, path)
+        if other_queries != queries:
+            differing = sorted(set(other_queries) ^ set(queries))
+            fail(f"line {differing[0][0]} resolves to other pins in {args.netlist} and {path}: "
+                 + ", ".join(f"{load}/{load_pin}" for _, load, load_pin, _, _ in differing[:4]))
+    for note in notes:
+        print(f"metal edits: {note}")
+    edits = queries
+    others = [(path, other[1]) for path, other in others]
 
     # Resolve every named instance and pin, in the netlist and in every other one
     spare_lines = collections.defaultdict(list)
@@ -189,6 +288,8 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.write(f"# Resolved from {args.edits} on {args.netlist} by scripts/metal_edits.py\n")
+        for note in notes:
+            handle.write(f"# {note}\n")
         for line in report:
             handle.write(f"# {line}\n")
         for edit in resolved:
