@@ -225,51 +225,59 @@ macro-count:
 	  echo "macro count: $(level) $$macro $$count"; \
 	done;)
 
-# Equality of this build's base with release 1.3 rebuilt from its own checkout
-# The other checkout is given as BASE_CHECKOUT, with its build folder inside it. Its checksums and this build's are
-# recorded in BASE_CHECKSUMS, which the metal-only stage holds its base to before it starts.
+# Checksums of a release's layout, which a metal-only change holds its base to
+# RELEASE_CHECKSUMS is written from the build in LAYOUT_DIR and committed with the release. The GDS files carry
+# their write time, so each is summed over its records with the write times set to zero.
 COMPARE_DIR := $(CHECKS_DIR)/compare_base
-BASE_COMMIT := b3cda41
-BASE_RELEASE := 1.3
-BASE_CHECKSUMS := runs/base_checksums.txt
+RELEASE_NAME := 1.5
+RELEASE_CHECKSUMS ?= runs/release15_checksums.txt
+build_commit = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),-dirty)
+RELEASE_TITLE = sha256 of release $(RELEASE_NAME)'s final layout files, both levels, from the build of commit \
+  $(build_commit), written by make release-checksums (scripts/compare_builds.py)
+
+# Refuse a base whose files differ from a record; $(1) record, $(2) layout folder, this build's by default
+check_base = $(PYTHON_EXE) scripts/compare_builds.py --check $(1) --base $(or $(2),$(LAYOUT_DIR))
+
+.PHONY: release-checksums compare-base compare-base-bad check-base check-base-bad
+
+release-checksums: final-stages $(BANK_DIR)/final.gds $(TOP_DIR)/final.gds $(BANK_VIEWS)
+	$(PYTHON_EXE) scripts/compare_builds.py --record $(RELEASE_CHECKSUMS) --base $(LAYOUT_DIR) --title "$(RELEASE_TITLE)"
+
+check-base:
+	@test -n "$(METAL_BASE)" || { echo "check base: FAIL, give METAL_BASE=FILE, the checksums of the base"; exit 1; }
+	$(call check_base,$(METAL_BASE))
+
+# This build against a record of itself must pass, and with one byte of the top's DEF changed must be refused
+check-base-bad: final-stages $(BANK_DIR)/final.gds $(TOP_DIR)/final.gds $(BANK_VIEWS)
+	@rm -rf $(COMPARE_DIR)/changed && mkdir -p $(COMPARE_DIR)/changed/ibw_top
+	$(PYTHON_EXE) scripts/compare_builds.py --record $(COMPARE_DIR)/record.txt --base $(LAYOUT_DIR) \
+	  --title "sha256 of the build in $(LAYOUT_DIR), for check-base-bad" > $(COMPARE_DIR)/record.log
+	$(call check_base,$(COMPARE_DIR)/record.txt) > $(COMPARE_DIR)/unchanged.log 2>&1 \
+	  || { cat $(COMPARE_DIR)/unchanged.log; echo "check-base-bad: FAIL, the build is refused against its own record"; exit 1; }
+	@tail -n 1 $(COMPARE_DIR)/unchanged.log
+	ln -s $(abspath $(BANK_DIR)) $(COMPARE_DIR)/changed/ibw_bank
+	for file in $(abspath $(TOP_DIR))/eco.* $(abspath $(TOP_DIR))/final.gds; do ln -s $$file $(COMPARE_DIR)/changed/ibw_top/; done
+	rm $(COMPARE_DIR)/changed/ibw_top/eco.def && cp $(TOP_DIR)/eco.def $(COMPARE_DIR)/changed/ibw_top/eco.def
+	printf '7' | dd of=$(COMPARE_DIR)/changed/ibw_top/eco.def bs=1 seek=$$(($$(stat -c %s $(TOP_DIR)/eco.def) / 2)) conv=notrunc status=none
+	@test "$$(cmp -l $(TOP_DIR)/eco.def $(COMPARE_DIR)/changed/ibw_top/eco.def | wc -l)" -eq 1 \
+	  || { echo "check-base-bad: FAIL, the copy does not differ in exactly one byte"; exit 1; }
+	$(call expect_failure,$(call check_base,$(COMPARE_DIR)/record.txt,$(COMPARE_DIR)/changed),$(COMPARE_DIR)/changed.log,check-base-bad,check base: FAIL ibw_top/eco.def: sha256)
+
+# Equality of this build with another build of the same release, in its own checkout and build folder
+# The other checkout is given as BASE_CHECKOUT, with its build folder inside it, or its layout folder as
+# BASE_LAYOUT_DIR. The GDS files are compared by a layout XOR.
 BASE_LAYOUT_DIR ?= $(if $(BASE_CHECKOUT),$(BASE_CHECKOUT)/build/layout)
-BASE_TITLE = sha256 of the build of commit $(shell git rev-parse --short HEAD), then of release \
-  $(BASE_RELEASE) rebuilt from commit $(BASE_COMMIT) in its own checkout and build folder, written by make compare-base \
-  (scripts/compare_builds.py); the GDS files carry their write time and are compared by a layout XOR
-
-# Refuse a base whose files differ from the recorded ones; $(1) layout folder, this build's by default
-check_base = $(PYTHON_EXE) scripts/compare_builds.py --check $(BASE_CHECKSUMS) --base $(or $(1),$(LAYOUT_DIR))
-
-.PHONY: compare-base compare-base-bad base-checksums check-base check-base-bad
+BASE_TITLE = sha256 of the build of commit $(build_commit), then of the build in $(BASE_LAYOUT_DIR)$(if $(BASE_CHECKOUT), \
+  at commit $(shell git -C $(BASE_CHECKOUT) rev-parse --short HEAD)), written by make compare-base (scripts/compare_builds.py)
 
 compare-base:
 	@test -n "$(BASE_LAYOUT_DIR)" || { echo "compare-base: FAIL, neither BASE_CHECKOUT nor BASE_LAYOUT_DIR is set"; exit 1; }
 	@if [ -n "$(BASE_CHECKOUT)" ]; then \
-	  commit=$$(git -C $(BASE_CHECKOUT) rev-parse HEAD) && case $$commit in $(BASE_COMMIT)*) ;; \
-	    *) echo "compare-base: FAIL, $(BASE_CHECKOUT) is at $$commit, not $(BASE_COMMIT)"; exit 1;; esac; \
 	  [ -z "$$(git -C $(BASE_CHECKOUT) status --porcelain)" ] || { echo "compare-base: FAIL, $(BASE_CHECKOUT) has changes"; exit 1; }; \
 	fi
 	@mkdir -p $(COMPARE_DIR)
 	$(PYTHON_EXE) scripts/compare_builds.py --base $(LAYOUT_DIR) --other $(BASE_LAYOUT_DIR) --out $(COMPARE_DIR)/checksums.txt \
 	  --title "$(BASE_TITLE)"
-
-# Record the comparison, once it passes, as the base that the metal-only stage accepts
-base-checksums: compare-base
-	cp $(COMPARE_DIR)/checksums.txt $(BASE_CHECKSUMS)
-
-check-base:
-	$(call check_base)
-
-# The base with one byte of the top's DEF changed must be refused
-check-base-bad:
-	@rm -rf $(COMPARE_DIR)/changed && mkdir -p $(COMPARE_DIR)/changed/ibw_top
-	ln -s $(abspath $(BANK_DIR)) $(COMPARE_DIR)/changed/ibw_bank
-	for file in $(abspath $(TOP_DIR))/eco.*; do ln -s $$file $(COMPARE_DIR)/changed/ibw_top/; done
-	rm $(COMPARE_DIR)/changed/ibw_top/eco.def && cp $(TOP_DIR)/eco.def $(COMPARE_DIR)/changed/ibw_top/eco.def
-	printf '7' | dd of=$(COMPARE_DIR)/changed/ibw_top/eco.def bs=1 seek=$$(($$(stat -c %s $(TOP_DIR)/eco.def) / 2)) conv=notrunc status=none
-	@test "$$(cmp -l $(TOP_DIR)/eco.def $(COMPARE_DIR)/changed/ibw_top/eco.def | wc -l)" -eq 1 \
-	  || { echo "check-base-bad: FAIL, the copy does not differ in exactly one byte"; exit 1; }
-	$(call expect_failure,$(call check_base,$(COMPARE_DIR)/changed),$(COMPARE_DIR)/changed.log,check-base-bad,check base: FAIL ibw_top/eco.def: sha256)
 
 # A partition with one DEF line and one GDS box added must fail on both
 compare-base-bad: $(BANK_DIR)/final.gds $(BANK_VIEWS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare two builds of the layout, file by file."""
+"""Compare two builds of the layout file by file, or record one build's checksums and hold a build to them."""
 
 import argparse
 import hashlib
@@ -15,6 +15,12 @@ LEVEL_FILES = {
     "ibw_top": ["eco.odb", "eco.def", "eco.v", "eco.spef"],
 }
 GDS_FILE = "final.gds"
+GDS_NOTE = "records without their write times"
+
+# GDS record types that carry a write time, and the last record
+BGNLIB = 0x01
+BGNSTR = 0x05
+ENDLIB = 0x04
 
 
 def checksum(path):
@@ -23,6 +29,23 @@ def checksum(path):
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def gds_checksum(path):
+    """sha256 of a GDS file's records with the write times of the library and its cells set to zero"""
+    data = bytearray(pathlib.Path(path).read_bytes())
+    position = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        kind = data[position + 2]
+        if length < 4 or position + length > len(data):
+            raise ValueError(f"{path}: broken record at byte {position}")
+        if kind in (BGNLIB, BGNSTR):
+            data[position + 4:position + length] = bytes(length - 4)
+        position += length
+        if kind == ENDLIB:
+            return hashlib.sha256(data[:position]).hexdigest()
+    raise ValueError(f"{path}: no end of library")
 
 
 def xor_count(first, second):
@@ -55,36 +78,61 @@ def xor_count(first, second):
     return differences
 
 
-def check(base, record):
-    """Hold a build's files to the checksums recorded for both builds, and refuse any other base"""
+def record(base, levels, out, title):
+    """Write the checksums of one build's final files, each GDS by its records without the write times"""
+    lines = [f"# {title}"] if title else []
+    failures = 0
+    for level in levels:
+        for name in LEVEL_FILES[level] + [GDS_FILE]:
+            path = base / level / name
+            if not path.is_file():
+                print(f"record: FAIL {level}/{name}: missing {path}", flush=True)
+                failures += 1
+                continue
+            if name.endswith(".gds"):
+                lines.append(f"{gds_checksum(path)}  {level}/{name}  {GDS_NOTE}")
+            else:
+                lines.append(f"{checksum(path)}  {level}/{name}")
+            print(f"record: {lines[-1][:16]} {level}/{name}", flush=True)
+    if failures:
+        print(f"record: FAIL, {failures} files missing, nothing written")
+        return 1
+    pathlib.Path(out).write_text("\n".join(lines) + "\n")
+    print(f"record: PASS, {len(lines) - bool(title)} checksums of {base} written to {out}")
+    return 0
+
+
+def check(base, record_file):
+    """Hold a build's files to a record of checksums, and refuse any other base"""
     failures = 0
     checked = 0
-    with open(record) as stream:
+    if not pathlib.Path(record_file).is_file():
+        print(f"check base: FAIL, no record {record_file}")
+        return 1
+    with open(record_file) as stream:
         entries = [line.split() for line in stream if line.strip() and not line.startswith("#")]
     for entry in entries:
-        first, second, name = entry[:3]
-        if name.endswith(".gds"):
-            continue
+        if len(entry) < 2 or len(entry[0]) != 64:
+            print(f"check base: FAIL, {record_file} has a line that is not a checksum and a file: {' '.join(entry)}")
+            return 1
+        recorded, name = entry[:2]
         path = base / name
-        if first != second:
-            print(f"check base: FAIL {name}: the record holds two different sums", flush=True)
-            failures += 1
-        elif not path.is_file():
+        if not path.is_file():
             print(f"check base: FAIL {name}: missing {path}", flush=True)
             failures += 1
         else:
-            found = checksum(path)
-            if found != first:
-                print(f"check base: FAIL {name}: sha256 {found[:16]} is not the recorded {first[:16]}", flush=True)
+            found = gds_checksum(path) if name.endswith(".gds") else checksum(path)
+            if found != recorded:
+                print(f"check base: FAIL {name}: sha256 {found[:16]} is not the recorded {recorded[:16]}", flush=True)
                 failures += 1
             else:
                 print(f"check base: PASS {name}: {found[:16]}", flush=True)
         checked += 1
     if checked == 0:
-        print(f"check base: FAIL, {record} holds no checksums")
+        print(f"check base: FAIL, {record_file} holds no checksums")
         return 1
     if failures:
-        print(f"check base: FAIL, {failures} of {checked} files of {base} differ from the base recorded in {record}, "
+        print(f"check base: FAIL, {failures} of {checked} files of {base} differ from the base recorded in {record_file}, "
               "so no metal-only change may start from it")
         return 1
     print(f"check base: PASS ({checked} files of {base} equal to the record)")
@@ -97,14 +145,17 @@ def main():
     parser.add_argument("--other", help="layout folder of the second build")
     parser.add_argument("--levels", nargs="+", default=list(LEVEL_FILES))
     parser.add_argument("--out", help="file for the checksums")
-    parser.add_argument("--title", help="first line of the checksum file, naming the two builds")
+    parser.add_argument("--title", help="first line of the checksum file, naming the builds")
+    parser.add_argument("--record", help="checksum file to write of the first build alone")
     parser.add_argument("--check", help="checksum file to hold the first build to, in place of a second build")
     args = parser.parse_args()
 
     if args.check:
         return check(pathlib.Path(args.base), args.check)
+    if args.record:
+        return record(pathlib.Path(args.base), args.levels, args.record, args.title)
     if not args.other:
-        parser.error("--other or --check is needed")
+        parser.error("--other, --record or --check is needed")
 
     base = pathlib.Path(args.base)
     other = pathlib.Path(args.other)
