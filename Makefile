@@ -204,8 +204,8 @@ corner-reports:
 	done
 
 CI_STEPS := lint test-kit unit unit-bad xcheck signoff-ci-bank signoff-ci-top place-bank equiv-bank place-top \
-  early-bank early-top check-floorplan check-floorplan-bad check-spares-placed check-spares-bad vt-share-bad xcheck-bad \
-  scan-shift-bad
+  metal-test-synth metal-proof metal-proof-bad early-bank early-top check-floorplan check-floorplan-bad \
+  check-spares-placed check-spares-bad vt-share-bad xcheck-bad scan-shift-bad route-top metal-stop-bad
 
 # Each step prints a line "ci time: STEP RESULT SECONDS s", and the run ends with the total
 ci:
@@ -223,7 +223,7 @@ ci:
 include scripts/checks.mk
 include scripts/spares.mk
 include tb/unit.mk
-include eco/proof.mk
+include tests/metal.mk
 include flow/handoff.mk
 
 # Small layout pictures for the README, made from the final layout's picture

@@ -24,7 +24,7 @@ $(1): $(call handoff_hash,$(1))
 	@$$(call commit_stamp,$$<.commit)
 endef
 
-# Top views from the final database, the metal-only change's, written in a folder of their own
+# Top views from the final database, written in a folder of their own
 # $(1) script, $(2) log name, $(3) further variables, $(4) script shared by the levels
 define handoff_stage
 	@mkdir -p $(TOP_WORK)/logs
