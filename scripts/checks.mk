@@ -247,7 +247,8 @@ check-base:
 	@test -n "$(METAL_BASE)" || { echo "check base: FAIL, give METAL_BASE=FILE, the checksums of the base"; exit 1; }
 	$(call check_base,$(METAL_BASE))
 
-# This build against a record of itself must pass, and with one byte of the top's DEF changed must be refused
+# This build against a record of itself must pass, and must be refused with one byte of the top's DEF changed or
+# with a box added to the partition's GDS
 check-base-bad: final-stages $(BANK_DIR)/final.gds $(TOP_DIR)/final.gds $(BANK_VIEWS)
 	@rm -rf $(COMPARE_DIR)/changed && mkdir -p $(COMPARE_DIR)/changed/ibw_top
 	$(PYTHON_EXE) scripts/compare_builds.py --record $(COMPARE_DIR)/record.txt --base $(LAYOUT_DIR) \
@@ -262,6 +263,14 @@ check-base-bad: final-stages $(BANK_DIR)/final.gds $(TOP_DIR)/final.gds $(BANK_V
 	@test "$$(cmp -l $(TOP_DIR)/eco.def $(COMPARE_DIR)/changed/ibw_top/eco.def | wc -l)" -eq 1 \
 	  || { echo "check-base-bad: FAIL, the copy does not differ in exactly one byte"; exit 1; }
 	$(call expect_failure,$(call check_base,$(COMPARE_DIR)/record.txt,$(COMPARE_DIR)/changed),$(COMPARE_DIR)/changed.log,check-base-bad,check base: FAIL ibw_top/eco.def: sha256)
+	@rm -rf $(COMPARE_DIR)/changed_gds && mkdir -p $(COMPARE_DIR)/changed_gds/ibw_bank
+	ln -s $(abspath $(TOP_DIR)) $(COMPARE_DIR)/changed_gds/ibw_top
+	for file in $(abspath $(BANK_DIR))/*; do ln -s $$file $(COMPARE_DIR)/changed_gds/ibw_bank/; done
+	rm $(COMPARE_DIR)/changed_gds/ibw_bank/final.gds
+	$(PYTHON_EXE) -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' \
+	  $(BANK_DIR)/final.gds $(COMPARE_DIR)/changed_gds/ibw_bank/final.gds
+	$(call expect_failure,$(call check_base,$(COMPARE_DIR)/record.txt,$(COMPARE_DIR)/changed_gds),$(COMPARE_DIR)/changed_gds.log,check-base-bad,check base: FAIL ibw_bank/final.gds: sha256)
 
 # Equality of this build with another build of the same release, in its own checkout and build folder
 # The other checkout is given as BASE_CHECKOUT, with its build folder inside it, or its layout folder as
