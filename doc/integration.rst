@@ -37,19 +37,21 @@ run holds its ports, pins, pin order and outline against
 ``flow/start/ibw_top.def`` (``[frozen]``). That start was written from
 release 1.2's layouts and held release 1.3, whose pins release 1.4 kept.
 The die stays 441.072 x 338.580 um, and the SDC files are release 1.4's
-(@@R15@@).
+(``constraints/`` is unchanged since 3fdd323).
 
 Replace the top's GDS, netlist, SPEF and Liberty views, take its LEF from
 the same folder, and check the commit in its ``MANIFEST``. A netlist, SPEF
 or Liberty view of release 1.4 does not match the new GDS. The Liberty
 views carry the new layout's insertion delay, so balance the chip's clock
 tree against them again. The partition's DEF, netlist, SPEF, LEF and
-Liberty views equal release 1.4's byte for byte (@@R15@@), and they need
+Liberty views equal release 1.4's byte for byte (run S10), and they need
 not be replaced.
 
-The top's scan chains are stitched again by location, so their lengths
-change (@@R15@@), while their number, their clocks and their pins stay as
-they were. Test patterns of release 1.4 must be generated again.
+The top's scan chains are stitched again by location, so the flops that
+each chain passes through and their order change. Their number, clocks,
+pins and lengths stay as they were (44 chains, the top's own 1,094 to
+1,107 flops long, run X3). Test patterns of release 1.4 must be generated
+again.
 
 The top's spare cell groups are laid anew at release 1.3's share, mix and
 distance, and every spare is free. The refusal is now made of synthesized

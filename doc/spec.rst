@@ -1236,12 +1236,14 @@ a partition pin channel (42 sites).
      - 15 by 11, 28.8 by 30.0 um
      - 85
      - 1,020
-     - 2.08% placed, 1.95% final
-     - 20.5 um placed and final
+     - 2.08% placed, 1.94% final
+     - 20.8 um placed, 21.2 um final
 
 The share counts the placed standard cells without fill, tap, tie and spare
 cells, and the distance runs from each cell's centre to the centre of the
-nearest group. Figures are from release 1.3's layouts (run S8). The spare cell
+nearest group. Figures are from release 1.5's layouts (run X3, whose
+partition is release 1.4's and 1.3's). Release 1.3's top read 1.95% final
+and 20.5 um (run S8). The spare cell
 check (``make check-spares-placed`` and ``make check-spares``) holds every
 level to a share of 1 to 3% and a distance of at most 30 um, and fails a
 group that lacks a cell of the table or stands in a port-register region.
@@ -1278,26 +1280,89 @@ dont_touch at the top, together beside the cells that their bits feed in
 the register read multiplexer, so that a change of the revision field is a
 short rewire of the bits that change.
 
+Layout of release 1.5
+---------------------
+
+Release 1.5 is the top laid out again from the source, the next full mask
+set after release 1.4's metal-only change. ``rtl/`` and ``tb/`` hold
+release 1.4's function, and ``ID`` reads 0x1B57_0105 (interface, Changes
+from release 1.4). The partition's source is unchanged, and its layout,
+views and sign-off are release 1.4's, equal byte for byte in DEF, netlist,
+SPEF, LEF and Liberty.
+
+The top runs through every stage from the start DEF in ``flow/start/``,
+whose die, rows and pins are release 1.2's, and ends at its timing ECO.
+The own checks, the hand-off views, the spare check and the README's
+picture read that stage. Sign-off's ``[frozen]`` table holds the ports,
+pins, pin order and outline to the start DEF, so nothing changes at the
+pins or the outline. The spare groups are laid anew, every spare free, at
+the share, mix and distance of the grid above, and the revision ties carry
+0x05.
+
+Flat timing
+~~~~~~~~~~~
+
+Flat timing (``make flat-timing``) reads both levels' netlists in one
+session, each partition copy with the partition's own extraction, and the
+top's constraints with its clocks propagated. Its port budgets count from
+the register nearest the mean clock arrival over both levels. It must read
+at least +20 ps of setup at the slow corner and no hold miss at the fast
+one. The worst paths are the ``rd_req_`` inputs into ``u_read``, which
+carry hold buffers for the fast corner. The tree and global route stages
+repair hold on estimated wires with 10 ps of margin, and on the extracted
+wires of the first release 1.5 layout these paths kept 14 to 38 ps of hold
+in hand at the fast corner. Each ps of an RVT hold buffer's delay at the
+fast corner costs about 1.9 ps at the slow one.
+
+The top's timing ECO therefore takes out, after its own hold repair, the
+hold buffers after the ``rd_req_`` ports whose paths keep 8 ps of hold at
+the fast corner without them (``eco_trim_hold_ports`` and
+``eco_trim_hold_margin`` in the top's setup). It takes them in order of
+setup slack, one at a time, each with the timing brought up to date, and
+reroutes the nets that each removal joins. The partitions' clock is left as
+it is. Their registers arrive 5.8 ps after the top's on the mean, which
+moves the flat reference by only 3.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run S9)
+     - Release 1.5 (run S10)
+   * - flat setup, slow corner (ps)
+     - +9.9
+     - +25.0
+   * - flat hold, fast corner (ps)
+     - +12.0
+     - +9.9
+   * - top sign-off setup, SS (ps)
+     - +23.39
+     - +26.05
+   * - top hold buffers
+     - 1,907
+     - 1,473
+
 Metal-only change of release 1.4
 --------------------------------
 
-Release 1.4 changes two things in ``ibw_ctrl`` at the top by metal alone,
-on release 1.3's layout. A ``FAILED_BANK`` write with bit 3 clear is refused
-while a bank is marked, and ``ID`` reads 0x1B57_0104 (interface, Changes
-from release 1.3). The partition, its views and every base layer stay
-release 1.3's.
+Release 1.4 (commit 3fdd323) changed two things in ``ibw_ctrl`` at the top
+by metal alone, on release 1.3's layout. A ``FAILED_BANK`` write with bit 3
+clear is refused while a bank is marked, and ``ID`` reads 0x1B57_0104
+(interface, Changes from release 1.3). The partition, its views and every
+base layer stayed release 1.3's. From release 1.5 the change is in the
+source, and this section tells how release 1.4 was made.
 
-The source change is ``eco/rtl.patch``, which the build applies to a copy of
-``rtl/`` under ``build/eco/``. ``rtl/`` and ``tb/`` stay release 1.3's,
-because the base layers are built from them. The patched copy is
-synthesized once, and that netlist is the reference that the ECO'd top is
-proved equal to.
+The source change was ``eco/rtl.patch``, which release 1.4's build applied
+to a copy of ``rtl/`` under ``build/eco/``. ``rtl/`` and ``tb/`` stayed
+release 1.3's, because the base layers were built from them. The patched
+copy was synthesized once, and that netlist was the reference that the
+ECO'd top was proved equal to.
 
 The edits
 ~~~~~~~~~
 
-The edits stand in ``eco/edits.txt``, one connection a line, each a load
-pin joined to a driver pin. They are read from the difference between the
+The edits stood in ``eco/edits.txt``, one connection a line, each a load
+pin joined to a driver pin. They were read from the difference between the
 base's netlist and the patched synthesis.
 
 .. list-table::
@@ -1336,10 +1401,9 @@ The stage
 ~~~~~~~~~
 
 ``make metal-layout`` runs the stage ``metal`` after the top's timing ECO.
-It refuses a base whose DEF, netlist, SPEF or database differs from the
-checksums of release 1.3 in ``runs/base_checksums.txt``, which were taken
-from b3cda41 rebuilt in a build folder of its own. The stage then works as
-follows:
+In release 1.4 it refused a base whose DEF, netlist, SPEF or database
+differed from the checksums of release 1.3, which were taken from b3cda41
+rebuilt in a build folder of its own. The stage works as follows:
 
 * It resolves every line in the routed and the placed netlist and stops on
   a line that resolves in one only. A spare comes from the group nearest to
@@ -1372,18 +1436,48 @@ to M9 and V4 to V9.
 Making the next change
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Patch a copy of the RTL and the testbench as release 1.4 does, synthesize
-the copy and compare its logic with the base netlist. Write the edits as
-load pins joined to driver pins, naming only synthesized registers and
-gates, spares (``spare:KIND:LABEL``) and ties, because repair buffers and
-their nets are not in the placed netlist that CI proves. Prefer kinds that
-every group holds two of. ``make metal-proof`` proves the placed top with
-the edits equal to the patched synthesis. Then run ``make metal-layout``,
-read the stage's log (spares, base layers, cut and drawn shapes) and its
-path report (``reports/metal_paths.rpt``), and sign off with
-``signoff/ibw_top_eco.toml``. Every spare that is used counts as used in
-the spare check, so the next change takes its spares from other groups or
-other kinds.
+A metal-only change starts from a released layout. Release 1.5 records its
+layout's checksums in ``runs/release15_checksums.txt``, written by ``make
+release-checksums`` on the release run's build. They cover both levels'
+final database, DEF, netlist and SPEF, the partition's LEF and Liberty
+views, and each level's GDS without its write times.
+
+Write the change's RTL as a patch to a copy of ``rtl/``, synthesize the
+copy with the top's settings as the proof's reference, and compare its
+logic with the base netlist. Write the edits in a file of their own. A line
+either joins one load pin to a driver pin (``LOAD PIN DRIVER PIN``) or
+moves every load of a driver's net to another driver (``move loads of
+DRIVER PIN to DRIVER PIN``), which leaves scan and clock pins on their net.
+Name a register as ``register:RTL_NAME``, which matches whatever suffix
+synthesis added, and a spare as ``spare:KIND:LABEL``, which the resolver
+takes from the nearest group with a free cell of that kind. Name a
+synthesized gate only where no query can find it, because such names
+change with every synthesis, and prefer spare kinds that every group holds
+two of.
+
+Then run ``make metal-layout METAL_EDITS=FILE
+METAL_BASE=runs/release15_checksums.txt``. The stage refuses to start
+without both files or when a recorded file differs. It resolves every line
+in the routed and the placed netlist and stops on a line that resolves
+differently, and it stops before cutting a pin off a net with wire above
+M4. It writes ``metal.odb``, its DEF, netlist, SPEF and GDS, a picture and
+its path report (``reports/metal_paths.rpt``). Prove the edits against the
+synthesis of the patched RTL, and give the changed top a sign-off
+configuration of its own with the same limits and a ``[frozen]`` table
+that holds the base's layers, pins, pin order and outline and M5 to M9
+with V4 to V9, as release 1.4 had. Every spare that is used counts as used
+in the spare check, so a later change takes its spares from other groups
+or other kinds.
+
+CI tests the stage with a change of its own (``tests/metal.mk``): the
+minor revision from 0x05 to 0x06 (``tests/cases/revision_06.patch``), whose
+edits (``tests/cases/revision_06_edits.txt``) move the loads of two
+revision ties. ``make metal-proof`` proves the placed top with these edits
+equal to the patched synthesis, and ``make metal-proof-bad`` leaves bit
+1's line out and must see the difference at ``u_ctrl.ack_value[1]``, the
+register that captures that bit of the read value. ``make metal-stop-bad``
+moves the loads of ``u_alloc.wb_bank[1]``, whose wire on the routed top
+reaches M7, and must see the stage stop before any change.
 
 Engineering change of release 1.2
 ---------------------------------
@@ -1492,7 +1586,8 @@ twelve runs and changes these checks of release 1.1:
      - the model's total
      - the model's total less the values of the clears acknowledged so far
 
-In release 1.3 ``ID`` reads 0x1B57_0103 in both benches.
+In release 1.3 ``ID`` reads 0x1B57_0103 in both benches, in release 1.4
+0x1B57_0104 and in release 1.5 0x1B57_0105.
 
 Every run ends by checking that the acknowledged values of the clears and
 a later read add up to the model's total. The clear of a counter at its
@@ -1501,7 +1596,8 @@ testbench of ``ibw_ctrl`` (``tb/ibw_ctrl_tb.sv``, ``make unit``) deposits
 the counters at RTL. It has no gate-level run, and equivalence carries that
 logic to the netlist. ``make unit-bad`` applies the fault
 ``counter_write_refused`` to a copy of ``ibw_ctrl`` and must see the unit
-testbench fail. Five faults of the clear, each a patch of
+testbench fail. Five faults of the clear and, from release 1.5, the
+``FAILED_BANK`` refusal taken out (``refusal_left_out``), each a patch of
 ``rtl/ibw_ctrl.sv`` under ``tests/faults/``, must fail the bench in the
 top's sign-off run (check ``faults``).
 
@@ -1517,7 +1613,7 @@ revision comes from tie cells, so that a metal-only change can set it.
 The module ``ibw_revision`` (instance ``u_ctrl.u_revision``) holds one
 ``TIEHIx1`` and one ``TIELOx1`` cell for each bit N, named ``tie_high_N``
 and ``tie_low_N``. Each bit is wired to the cell of its value, and the
-other cell's output stays open. Release 1.3 reads 0x03:
+other cell's output stays open. Release 1.5 reads 0x05:
 
 .. list-table::
    :header-rows: 1
@@ -1525,12 +1621,20 @@ other cell's output stays open. Release 1.3 reads 0x03:
    * - Bits
      - Value
      - Wired to
-   * - 1:0
+   * - 0
      - 1
-     - ``tie_high_0``, ``tie_high_1``
-   * - 7:2
+     - ``tie_high_0``
+   * - 1
      - 0
-     - ``tie_low_2`` to ``tie_low_7``
+     - ``tie_low_1``
+   * - 2
+     - 1
+     - ``tie_high_2``
+   * - 7:3
+     - 0
+     - ``tie_low_3`` to ``tie_low_7``
+
+Release 1.3 read 0x03 and release 1.4, by its metal-only change, 0x04.
 
 Synthesis keeps all sixteen cells whole and fails if any is lost. The
 layout keeps them too, placed together beside the register read
@@ -1539,8 +1643,9 @@ from a tie cell to the multiplexer's gates. To move bit N, cut its net from
 the cell that drives it and join it to the open output of the other cell of
 its pair. The change redoes metal and vias only.
 
-A metal-only release sets the minor revision to its own release number and
-changes no other bit of ``ID``. A change of the device or the major
+A release sets the minor revision to its own release number, by a
+metal-only change or in the source with a new layout, and changes no other
+bit of ``ID``. A change of the device or the major
 revision needs a new layout of the cells.
 
 The cells have simulation models beside the clock gate's, which lint, the

@@ -1386,3 +1386,47 @@ record, where it decided something, is named in the last column.
      - 0
      - -
      - release15_flat
+   * - S10
+     - 02425a0
+     - both
+     - make signoff from a clean checkout with an empty build folder: SIGNOFF PASS ibw_bank (29) and ibw_top (31, ``[frozen]`` 4 of 4), own checks PASS (flat +25.0/+9.9 ps, SLVT 0.6/8.0%), 59 min; partition equal to S9's, top equal to X3's
+     - +26.05
+     - 0.0
+     - +8.98
+     - -
+     - 0
+     - 8,907
+     - release15
+   * - L17
+     - 02425a0
+     - ``ibw_bank``
+     - signoff run --release on the S10 build: PASS 30, 5 min
+     - +32.1
+     - 0.0
+     - +17.95
+     - -
+     - 0
+     - 1,687
+     - release runs
+   * - CI5
+     - d6f96e7
+     - both
+     - ``.ci/run`` in a fresh clone with no HOME, machine otherwise idle: 25 passed, 0 failed, 1,249 s (1,245 s for make ci); placed DEFs and routed top equal S10's
+     - 
+     - 
+     - 
+     - -
+     - -
+     - -
+     - release15
+   * - X4
+     - d6f96e7 + trial
+     - ``ibw_top``
+     - a VDD M5 strap 0.3 um west of the last VSS strap at the core's east edge, top laid out again from the grid: VDD drop 0.41% (S10 0.83%), flat +25.8/+8.8 ps, but 2,452 hold buffers; not kept
+     - +40.45
+     - 0.0
+     - +9.10
+     - -
+     - 0
+     - -
+     - release15
