@@ -1,6 +1,53 @@
 Release runs
 ============
 
+Runs on the S10 build (release 1.5)
+-----------------------------------
+
+Run S10 is one ``make signoff`` from a clean checkout at 02425a0 with an
+empty build folder. It built both levels from the source, the top through
+every stage to its timing ECO, ran the whole sign-off of the partition
+(SIGNOFF PASS, 29 checks) and of the top (SIGNOFF PASS, 31 checks,
+``[frozen]`` 4 of 4 on ports, pins, pin order and outline, six
+``[[fault]]`` entries), and the own checks, which passed, in 59 minutes.
+Its partition equals release 1.4's (S9) byte for byte in DEF, netlist,
+SPEF, LEF and Liberty, and its top equals run X3's. The release runs used
+the same checkout and build folder, each with an output folder of its
+own.
+
+``signoff run signoff/ibw_bank.toml --release -j 8 --out
+build/signoff_release/ibw_bank`` (run L17) ran 5 minutes and ended::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ibw_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +32.1 ps, hold +17.95 ps, 39.12 mW, as in L15.
+
+``signoff run signoff/ibw_top.toml --release -j 8 --out
+build/signoff_release/ibw_top`` (run L18) ran 60 minutes and ended::
+
+    PASS  frozen       4 of 4 items passed, 211 s
+    PASS  mutants      2 of 2 items passed, 2347 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 422 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ibw_top: 32 passed; not applicable: antenna, rebuilt
+
+Setup +26.05 ps, hold +8.98 ps, 344.59 mW, mutants 28 of 30 and 20 of 20,
+faults 6 of 6. Its verdict lines are in ``runs/signoff_ibw_top.txt``,
+and L17's in ``runs/signoff_ibw_bank.txt``. ``levels`` read L17 in the same
+build folder.
+
+``make corner-reports SIGNOFF_CORES=4`` (run K9, 38 minutes, beside L18)
+gave power and drop at SS and FF on the same build
+(``runs/signoff_ibw_top.rst``): the top 0.81% and 0.58% (VDD, VSS) at SS
+and 0.89% and 0.46% at FF, 1.08% and 0.82% and 1.18% and 0.72% with the
+partition, and 338.58 and 353.51 mW in all. The partition's figures equal
+K8's. The top's VDD drop is 0.07 points above K8's at both corners
+(``top_ir_vdd_release14`` in ``signoff/pending``).
+
 Runs on the S9 build (release 1.4)
 ----------------------------------
 

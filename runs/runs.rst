@@ -1430,3 +1430,25 @@ record, where it decided something, is named in the last column.
      - 0
      - -
      - release15
+   * - L18
+     - 02425a0
+     - ``ibw_top``
+     - signoff run --release on the S10 build: PASS 32 (faults 6 of 6, mutants 28 of 30 and 20 of 20), 60 min
+     - +26.05
+     - 0.0
+     - +8.98
+     - -
+     - 0
+     - 8,907
+     - release runs
+   * - K9
+     - 02425a0
+     - both
+     - make corner-reports SIGNOFF_CORES=4 on the S10 build, beside L18: power 338.58/353.51 mW at SS/FF, top VDD drop 0.81/0.89% (K8: 0.75/0.82%), partition equal to K8's
+     - 
+     - 
+     - 
+     - -
+     - 0
+     - -
+     - release runs

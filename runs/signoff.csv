@@ -20,19 +20,19 @@ ibw_top,bench_read_beats_per_kcycle,1000
 ibw_top,bench_read_latency_cycles,9
 ibw_top,bench_rebuild_latency_cycles,9
 ibw_top,bench_write_beats_per_kcycle,1000
-ibw_top,cell_area_um2,8879.02
+ibw_top,cell_area_um2,8906.6
 ibw_top,core_area_um2,142677
 ibw_top,die_area_um2,149338
 ibw_top,excepted_endpoints,1176
 ibw_top,exceptions,14
-ibw_top,hold_slack_ns,0.011675
+ibw_top,hold_slack_ns,0.008975
 ibw_top,max_delays_ns,12.28
 ibw_top,period_ns,1
-ibw_top,power_mw,344.328
-ibw_top,setup_slack_ns,0.023396
-ibw_top,synth_cells,42398
+ibw_top,power_mw,344.591
+ibw_top,setup_slack_ns,0.026051
+ibw_top,synth_cells,42555
 ibw_top,timed_endpoints,59774
-ibw_top,wire_length_um,784939
+ibw_top,wire_length_um,791086
 ibw_top-eco,bench_cycles,10239
 ibw_top-eco,bench_read_beats_per_kcycle,1000
 ibw_top-eco,bench_read_latency_cycles,9
