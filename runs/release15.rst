@@ -145,3 +145,17 @@ no router marker, antenna violation or wiring fault, and the flow's
 timing equal to the base's (+22.2 and +11.6 ps; the tie nets carry no
 timed path). That record was a scratch one; release 1.5's own checksums
 are in ``runs/release15_checksums.txt``.
+
+Release checksums
+-----------------
+
+Run Y3 checked 4ec39dc out on S10's checkout and build folder. ``make
+layout`` redid no stage, so the commits after 02425a0 change nothing that
+``make signoff`` builds. ``make release-checksums`` then wrote
+``runs/release15_checksums.txt`` (14 files: both levels' final database,
+DEF, netlist, SPEF and GDS, the partition's LEF and three Liberty views),
+its title naming S10's build. ``make check-base
+METAL_BASE=runs/release15_checksums.txt`` passed on that build and failed
+on a build that holds trial X4's top::
+
+    check base: FAIL ibw_top/eco.def: sha256 30084aeb52b6793e is not the recorded b8ff38351ad6a988

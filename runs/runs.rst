@@ -1452,3 +1452,14 @@ record, where it decided something, is named in the last column.
      - 0
      - -
      - release runs
+   * - Y3
+     - 4ec39dc
+     - both
+     - 4ec39dc checked out on S10's build folder: make layout redid no stage; make release-checksums wrote runs/release15_checksums.txt (14 files); make check-base with it PASS there, and FAIL on the build holding X4's top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release15
