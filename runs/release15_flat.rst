@@ -74,13 +74,14 @@ sign-off setup at or above +23.39 ps. It takes the time from the
   slow one. The next limit after the ``rd_req_`` family is the
   partitions' own ``ret_uncorrectable`` at +26.3 ps in flat timing, which
   the top can't move.
-* The reference, not used. A probe on X0's flat session (the sign-off
-  helper's clock arrivals at the slow corner, midway between early and
-  late) puts the top's registers at 498.4 ps on the mean and the
-  partitions' at 504.2 ps. Taking that 5.8 ps lag out would move the flat
-  reference by 3.7 ps, about 4 ps of setup with the late derate, short of
-  the need on its own, and would cost the write paths into the partitions
-  as much as it gave the reads.
+* The reference, not used. A probe on X0's flat session (the clock
+  arrivals that the sign-off's SDC procedures measure at the slow corner,
+  midway between early and late) puts the top's registers at 498.4 ps on
+  the mean and the partitions' at 504.2 ps. Taking that 5.8 ps lag out
+  would move the flat reference by 3.7 ps, about 4 ps of setup with the
+  late derate, short of the need on its own, and an earlier partition
+  clock would take setup from the write paths into the partitions, which
+  was not measured.
 
 Screening on X0's routed database
 ---------------------------------
