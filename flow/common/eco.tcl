@@ -53,13 +53,13 @@ proc port_hold_buffers {block patterns} {
 # Hold is repaired on estimated wires before routing, and the extracted wires leave some of these paths,
 # which are the top's slowest at the slow corner, with more hold in hand than the margin. The buffers go
 # in order of setup slack, each only where the paths through it keep the margin without its delay.
-# Returns the pins that the buffers' nets joined, and the buffers.
+# Returns the names of the buffers' nets, of which those that remain carry the joined pins, and the buffers.
 proc trim_port_hold_buffers {block patterns margin} {
   set ranked {}
   foreach inst [port_hold_buffers $block $patterns] {
     lappend ranked [list [get_property [get_pins [$inst getName]/Y] slack_max] $inst]
   }
-  set pins {}
+  set nets {}
   set removed {}
   foreach pair [lsort -real -index 0 $ranked] {
     set inst [lindex $pair 1]
@@ -72,19 +72,14 @@ proc trim_port_hold_buffers {block patterns margin} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        foreach other [$net getITerms] {
-          if {[$other getInst] ne $inst} {
-            lappend pins [list [$other getInst] $other]
-          }
-        }
+        lappend nets [$net getName]
       }
     }
     remove_buffers [get_cells $name]
     lappend removed $inst
   }
   puts "layout: eco takes out [llength $removed] of [llength $ranked] hold buffers after $patterns"
-  set kept [lmap pair $pins {expr {[lindex $pair 0] in $removed ? [continue] : [lindex $pair 1]}}]
-  return [list $kept $removed]
+  return [list [lsort -unique $nets] $removed]
 }
 
 # Time each corner on the extracted wires of the final database
@@ -152,10 +147,10 @@ foreach inst [$block getInsts] {
   }
 }
 if {[info exists rejoined]} {
-  foreach iterm $rejoined {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  foreach name $rejoined {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
 }
