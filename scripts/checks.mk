@@ -247,6 +247,10 @@ build_commit = $(shell git rev-parse --short HEAD)$(if $(shell git status --porc
 RELEASE_TITLE = sha256 of release $(RELEASE_NAME)'s final layout files, both levels, from the build of commit \
   $(build_commit), written by make release-checksums (scripts/compare_builds.py)
 
+# Copy a GDS with one box added on layer 19, for the bad cases; $(1) GDS, $(2) copy
+add_gds_box = $(PYTHON_EXE) -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+  layout.top_cell().shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' $(1) $(2)
+
 # Refuse a base whose files differ from a record; $(1) record, $(2) layout folder, this build's by default
 check_base = $(PYTHON_EXE) scripts/compare_builds.py --check $(1) --base $(or $(2),$(LAYOUT_DIR))
 
@@ -279,9 +283,7 @@ check-base-bad: final-stages $(BANK_DIR)/final.gds $(TOP_DIR)/final.gds $(BANK_V
 	ln -s $(abspath $(TOP_DIR)) $(COMPARE_DIR)/changed_gds/ibw_top
 	for file in $(abspath $(BANK_DIR))/*; do ln -s $$file $(COMPARE_DIR)/changed_gds/ibw_bank/; done
 	rm $(COMPARE_DIR)/changed_gds/ibw_bank/final.gds
-	$(PYTHON_EXE) -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  layout.top_cell().shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' \
-	  $(BANK_DIR)/final.gds $(COMPARE_DIR)/changed_gds/ibw_bank/final.gds
+	$(call add_gds_box,$(BANK_DIR)/final.gds,$(COMPARE_DIR)/changed_gds/ibw_bank/final.gds)
 	$(call expect_failure,$(call check_base,$(COMPARE_DIR)/record.txt,$(COMPARE_DIR)/changed_gds),$(COMPARE_DIR)/changed_gds.log,check-base-bad,check base: FAIL ibw_bank/final.gds: sha256)
 
 # Equality of this build with another build of the same release, in its own checkout and build folder
@@ -305,8 +307,6 @@ compare-base-bad: $(BANK_DIR)/final.gds $(BANK_VIEWS)
 	@rm -rf $(COMPARE_DIR)/bad && mkdir -p $(COMPARE_DIR)/bad/ibw_bank
 	cp $(addprefix $(BANK_DIR)/,eco.odb eco.def eco.v eco.spef abstract.lef $(notdir $(filter %.lib,$(BANK_VIEWS)))) $(COMPARE_DIR)/bad/ibw_bank/
 	sed -i '0,/^COMPONENTS/s//# changed\nCOMPONENTS/' $(COMPARE_DIR)/bad/ibw_bank/eco.def
-	$(PYTHON_EXE) -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  layout.top_cell().shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' \
-	  $(BANK_DIR)/final.gds $(COMPARE_DIR)/bad/ibw_bank/final.gds
+	$(call add_gds_box,$(BANK_DIR)/final.gds,$(COMPARE_DIR)/bad/ibw_bank/final.gds)
 	$(call expect_failure,$(PYTHON_EXE) scripts/compare_builds.py --base $(LAYOUT_DIR) --other $(COMPARE_DIR)/bad --levels ibw_bank,$(COMPARE_DIR)/bad/run.log,compare-base-bad,FAIL ibw_bank/final.gds: XOR)
 	@grep -q "FAIL ibw_bank/eco.def: DIFFERENT" $(COMPARE_DIR)/bad/run.log || { echo "compare-base-bad: FAIL, the DEF change was not caught"; exit 1; }

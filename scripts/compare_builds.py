@@ -48,6 +48,11 @@ def gds_checksum(path):
     raise ValueError(f"{path}: no end of library")
 
 
+def file_checksum(path):
+    """sha256 of a final file, a GDS by its records without the write times"""
+    return gds_checksum(path) if path.name.endswith(".gds") else checksum(path)
+
+
 def xor_count(first, second):
     """Count the polygons of the XOR on every layer of two GDS files, hierarchically."""
     layouts = []
@@ -89,10 +94,8 @@ def record(base, levels, out, title):
                 print(f"record: FAIL {level}/{name}: missing {path}", flush=True)
                 failures += 1
                 continue
-            if name.endswith(".gds"):
-                lines.append(f"{gds_checksum(path)}  {level}/{name}  {GDS_NOTE}")
-            else:
-                lines.append(f"{checksum(path)}  {level}/{name}")
+            note = f"  {GDS_NOTE}" if name.endswith(".gds") else ""
+            lines.append(f"{file_checksum(path)}  {level}/{name}{note}")
             print(f"record: {lines[-1][:16]} {level}/{name}", flush=True)
     if failures:
         print(f"record: FAIL, {failures} files missing, nothing written")
@@ -121,7 +124,7 @@ def check(base, record_file):
             print(f"check base: FAIL {name}: missing {path}", flush=True)
             failures += 1
         else:
-            found = gds_checksum(path) if name.endswith(".gds") else checksum(path)
+            found = file_checksum(path)
             if found != recorded:
                 print(f"check base: FAIL {name}: sha256 {found[:16]} is not the recorded {recorded[:16]}", flush=True)
                 failures += 1
