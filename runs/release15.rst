@@ -139,7 +139,7 @@ the register that captures that bit. The stop moves the loads of
 ``u_alloc.wb_bank[1]``, whose output net reaches M7 on the routed top.
 
 The metal-only stage was also run once with the test change's edits, on a
-build of fe4232f equal to X0 (``make metal-layout``, 81 s): 14 of 14 recorded files
+build of fe4232f equal to X0 (run W4, ``make metal-layout``, 81 s): 14 of 14 recorded files
 matched the base, 4 nets changed, no cell, 26 shapes drawn on M1 to M4,
 no router marker, antenna violation or wiring fault, and the flow's
 timing equal to the base's (+22.2 and +11.6 ps; the tie nets carry no
@@ -159,3 +159,10 @@ METAL_BASE=runs/release15_checksums.txt`` passed on that build and failed
 on a build that holds trial X4's top::
 
     check base: FAIL ibw_top/eco.def: sha256 30084aeb52b6793e is not the recorded b8ff38351ad6a988
+
+Run Y4 rebuilt the layout in this checkout's own build folder with
+8502d90's flow, which passes the trimmed hold buffers' nets to the
+rewiring by name (661a9e3). Every top stage ran again, since trial X4's
+grid change had been dropped, and ``make check-base
+METAL_BASE=runs/release15_checksums.txt`` then passed on all 14 files, so
+that commit too builds S10's layout.

@@ -1463,3 +1463,36 @@ record, where it decided something, is named in the last column.
      - -
      - -
      - release15
+   * - W4
+     - a8d35df
+     - ``ibw_top``
+     - make metal-layout with the test change's edits (minor revision 0x05 to 0x06) on a build of fe4232f equal to X0: base check 14 of 14, 4 nets changed, no cell, 26 shapes on M1 to M4, 0 markers, flow timing equal to the base's, 81 s; metal-proof PASS, metal-proof-bad and metal-stop-bad failed as required
+     - +22.2 (flow)
+     - 0.0
+     - +11.6 (flow)
+     - -
+     - 0
+     - -
+     - release15
+   * - W5
+     - a982ccc
+     - both
+     - ``.ci/run`` in a fresh clone of the metal-only stage's branch, beside other runs: 24 passed, 0 failed, 1,196 s
+     - 
+     - 
+     - 
+     - -
+     - -
+     - -
+     - -
+   * - Y4
+     - 8502d90
+     - both
+     - make layout with 661a9e3's simpler rewiring of the trimmed nets, after X4's grid change was dropped: every top stage ran again; make check-base with runs/release15_checksums.txt PASS, 14 of 14 files equal to S10's
+     - +26.05 (S10)
+     - 0.0
+     - +8.98 (S10)
+     - -
+     - 0
+     - -
+     - release15
