@@ -377,7 +377,7 @@ acknowledgement.
    * - 0x00
      - ``ID``
      - read
-     - 0x1B57_0105
+     - 0x1B57_0106
      - device and revision
    * - 0x01
      - ``FAILED_BANK``

@@ -1587,7 +1587,7 @@ twelve runs and changes these checks of release 1.1:
      - the model's total less the values of the clears acknowledged so far
 
 In release 1.3 ``ID`` reads 0x1B57_0103 in both benches, in release 1.4
-0x1B57_0104 and in release 1.5 0x1B57_0105.
+0x1B57_0104, in release 1.5 0x1B57_0105 and in release 1.6 0x1B57_0106.
 
 Every run ends by checking that the acknowledged values of the clears and
 a later read add up to the model's total. The clear of a counter at its
@@ -1613,7 +1613,7 @@ revision comes from tie cells, so that a metal-only change can set it.
 The module ``ibw_revision`` (instance ``u_ctrl.u_revision``) holds one
 ``TIEHIx1`` and one ``TIELOx1`` cell for each bit N, named ``tie_high_N``
 and ``tie_low_N``. Each bit is wired to the cell of its value, and the
-other cell's output stays open. Release 1.5 reads 0x05:
+other cell's output stays open. Release 1.6 reads 0x06:
 
 .. list-table::
    :header-rows: 1
@@ -1622,11 +1622,11 @@ other cell's output stays open. Release 1.5 reads 0x05:
      - Value
      - Wired to
    * - 0
-     - 1
-     - ``tie_high_0``
-   * - 1
      - 0
-     - ``tie_low_1``
+     - ``tie_low_0``
+   * - 1
+     - 1
+     - ``tie_high_1``
    * - 2
      - 1
      - ``tie_high_2``
@@ -1634,7 +1634,8 @@ other cell's output stays open. Release 1.5 reads 0x05:
      - 0
      - ``tie_low_3`` to ``tie_low_7``
 
-Release 1.3 read 0x03 and release 1.4, by its metal-only change, 0x04.
+Release 1.3 read 0x03, release 1.4 0x04 by its metal-only change, and
+release 1.5 0x05.
 
 Synthesis keeps all sixteen cells whole and fails if any is lost. The
 layout keeps them too, placed together beside the register read

@@ -4,15 +4,15 @@ module ibw_revision (
   output logic [7:0] revision
 );
 
-  // Tie each bit to its value, 0x05
+  // Tie each bit to its value, 0x06
   // Each bit has a tie-high and a tie-low cell, and the cell that it does not read has its output open. A
   // metal-only change moves a bit by rewiring it to the other cell of its pair.
   /* verilator lint_off PINCONNECTEMPTY */
-  TIEHIx1_ASAP7_75t_R tie_high_0 (.H(revision[0]));
-  TIELOx1_ASAP7_75t_R tie_low_0 (.L());
+  TIEHIx1_ASAP7_75t_R tie_high_0 (.H());
+  TIELOx1_ASAP7_75t_R tie_low_0 (.L(revision[0]));
 
-  TIEHIx1_ASAP7_75t_R tie_high_1 (.H());
-  TIELOx1_ASAP7_75t_R tie_low_1 (.L(revision[1]));
+  TIEHIx1_ASAP7_75t_R tie_high_1 (.H(revision[1]));
+  TIELOx1_ASAP7_75t_R tie_low_1 (.L());
 
   TIEHIx1_ASAP7_75t_R tie_high_2 (.H(revision[2]));
   TIELOx1_ASAP7_75t_R tie_low_2 (.L());
