@@ -1470,14 +1470,21 @@ in the spare check, so a later change takes its spares from other groups
 or other kinds.
 
 CI tests the stage with a change of its own (``tests/metal.mk``): the
-minor revision from 0x05 to 0x06 (``tests/cases/revision_06.patch``), whose
-edits (``tests/cases/revision_06_edits.txt``) move the loads of two
+minor revision from 0x06 to 0x0A (``tests/cases/revision_0a.patch``), whose
+edits (``tests/cases/revision_0a_edits.txt``) move the loads of two
 revision ties. ``make metal-proof`` proves the placed top with these edits
 equal to the patched synthesis, and ``make metal-proof-bad`` leaves bit
-1's line out and must see the difference at ``u_ctrl.ack_value[1]``, the
-register that captures that bit of the read value. ``make metal-stop-bad``
-moves the loads of ``u_alloc.wb_bank[1]``, whose wire on the routed top
-reaches M7, and must see the stage stop before any change.
+3's line out and must see the difference at ``u_ctrl.ack_value[3]``, the
+register that captures that bit of the read value. The change moves two
+bits because the resolver refuses an edit file with no edit, so the bad
+case of a one-bit change could not reach the proof. 0x0A is the nearest
+value above 0x06 that differs from it in exactly two bits (bit 2 to 0 and
+bit 3 to 1). Release 1.5's test change, 0x05 to 0x06
+(``tests/cases/revision_06.patch`` and its edit file), stays for release
+1.5's commit 02425a0, where it applies, and the build does not read it.
+``make metal-stop-bad`` moves the loads of ``u_alloc.wb_bank[1]``, whose
+wire on the routed top reaches M7, and must see the stage stop before any
+change.
 
 Engineering change of release 1.2
 ---------------------------------

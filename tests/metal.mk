@@ -1,10 +1,11 @@
-# Test change of the metal-only stage: minor revision 0x05 to 0x06
+# Test change of the metal-only stage: minor revision 0x06 to 0x0A
 
 # The patch applies to a copy of the RTL, whose synthesis with the top's settings is the proof's reference. The
-# edit file finds its loads and registers by query, since synthesized names change with every synthesis.
+# edit file finds its loads and registers by query, since synthesized names change with every synthesis. The
+# change moves two bits so that the bad case below keeps one edit, because the resolver refuses an empty file.
 METAL_TEST_DIR := $(BUILD)/metal_test
-METAL_TEST_PATCH := tests/cases/revision_06.patch
-METAL_TEST_EDITS := tests/cases/revision_06_edits.txt
+METAL_TEST_PATCH := tests/cases/revision_0a.patch
+METAL_TEST_EDITS := tests/cases/revision_0a_edits.txt
 METAL_TEST_RTL := $(addprefix $(METAL_TEST_DIR)/,$(RTL_FILES))
 METAL_TEST_NETLIST := $(METAL_TEST_DIR)/synth/ibw_top.v
 
@@ -51,15 +52,15 @@ metal-proof: EQUIV_WALL_S := $(METAL_PROOF_WALL_S)
 metal-proof: $(METAL_PROOF_INPUTS) | kit
 	$(call metal_proof,$(METAL_TEST_EDITS),$(METAL_PROOF_DIR))
 
-# The same proof with bit 1's edits left out must fail
-# The copy drops exactly the line of bit 1's tie. The run must end in the checker's verdict of a difference, not in
+# The same proof with bit 3's edits left out must fail
+# The copy drops exactly the line of bit 3's tie. The run must end in the checker's verdict of a difference, not in
 # a refusal or a spent budget, and every point that it names as differing must be the register that captures
-# bit 1 of the read value, found by its RTL name.
+# bit 3 of the read value, found by its RTL name.
 METAL_PROOF_BAD_DIR := $(CHECKS_DIR)/metal_proof_bad
-METAL_PROOF_BAD_LINE := u_ctrl.u_revision.tie_low_1 L to
+METAL_PROOF_BAD_LINE := u_ctrl.u_revision.tie_low_3 L to
 METAL_PROOF_BAD_EDITS := $(METAL_PROOF_BAD_DIR)/edits_short.txt
 METAL_PROOF_BAD_LOG := $(METAL_PROOF_BAD_DIR)/run.log
-METAL_PROOF_BAD_POINT := u_ctrl.ack_value[1]
+METAL_PROOF_BAD_POINT := u_ctrl.ack_value[3]
 
 metal-proof-bad: $(METAL_PROOF_INPUTS) | kit
 	@rm -rf $(METAL_PROOF_BAD_DIR) && mkdir -p $(METAL_PROOF_BAD_DIR)
