@@ -380,11 +380,15 @@ that bank's flush read, and the next flush read no earlier than that flush
 write, since the flush register holds one word. An update or flush read that meets an update of the
 same entry still in the pipeline (commanded one or two cycles before) takes
 the newer value through a bypass, so one entry may be updated on
-consecutive cycles. The poisoned flag of a slot is set by an uncorrectable
-accumulator read of any of its entries. The flush read of word 3 (a zero
-flush too) captures the flag, with any poison that this read raises, and
-clears it, because the slot can be given to a new stripe before the parity
-map entry is written.
+consecutive cycles. A value taken through the bypass is decoded like one
+read from the register file, so it is corrected, flagged on
+``ret_acc_corrected`` and ``ret_acc_uncorrectable`` and poisons its slot in
+the same way. The value register has its own lane decoders, and the hold
+register takes their corrected word and flags. The poisoned flag of a slot
+is set by an uncorrectable accumulator read of any of its entries. The
+flush read of word 3 (a zero flush too) captures the flag, with any poison
+that this read raises, and clears it, because the slot can be given to a new
+stripe before the parity map entry is written.
 
 Accumulator entries are ``4 * OPEN_STRIPES``, in sets of five 64x64
 register files: one set at 8 and 16, two at 32, the entry's top bit

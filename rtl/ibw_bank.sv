@@ -474,18 +474,49 @@ module ibw_bank
     assign acc_corrected[256 + 8*lane +: 8] = corrected_lane[71:64];
   end
 
-  // Add the operand to the newest value
+  // Correct the forwarded values
+  // The value register holds the word as it is written, injected errors
+  // included, so a read that the bypass serves is decoded like a read of the
+  // file. The value register is decoded ahead of the select, and the hold
+  // register takes its corrected word and flags one edge later, so both start
+  // from registers and settle well before the file's decoders.
+  logic [287:0] value_corrected;
+  logic [3:0]   value_lane_corrected;
+  logic [3:0]   value_lane_uncorrectable;
+  logic         hold_corrected_e3;
+  logic         hold_failed_e3;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_value_decode
+    logic [71:0] corrected_lane;
+    ibw_secded_dec u_decode (
+      .lane           ({acc_value_e2[256 + 8*lane +: 8], acc_value_e2[64*lane +: 64]}),
+      .corrected_lane (corrected_lane),
+      .corrected      (value_lane_corrected[lane]),
+      .uncorrectable  (value_lane_uncorrectable[lane])
+    );
+    assign value_corrected[64*lane +: 64] = corrected_lane[63:0];
+    assign value_corrected[256 + 8*lane +: 8] = corrected_lane[71:64];
+  end
+
+  // Select the forwarded word and its flags
   logic [287:0] acc_forward;
+  logic         forward_corrected;
+  logic         forward_failed;
+
+  assign acc_forward = (value_corrected & {288{use_value_e1}}) | (acc_hold_e3 & {288{use_hold_e1}});
+  assign forward_corrected = (use_value_e1 & |value_lane_corrected) | (use_hold_e1 & hold_corrected_e3);
+  assign forward_failed = (use_value_e1 & |value_lane_uncorrectable) | (use_hold_e1 & hold_failed_e3);
+
+  // Add the operand to the newest value
   logic [287:0] acc_result;
   logic         acc_read_corrected;
   logic         acc_read_uncorrectable;
   logic         acc_lane_failed;
 
-  assign acc_forward = (acc_value_e2 & {288{use_value_e1}}) | (acc_hold_e3 & {288{use_hold_e1}});
   assign acc_result = (use_memory_e1 ? acc_corrected : acc_forward) ^ acc_operand_e1;
-  assign acc_read_corrected = use_memory_e1 & |acc_lane_corrected;
+  assign acc_read_corrected = (use_memory_e1 & |acc_lane_corrected) | forward_corrected;
   assign acc_lane_failed = |acc_lane_uncorrectable;
-  assign acc_read_uncorrectable = use_memory_e1 & acc_lane_failed;
+  assign acc_read_uncorrectable = (use_memory_e1 & acc_lane_failed) | forward_failed;
 
   // Register the new value, written at E0+3
   logic value_clock;
@@ -512,7 +543,7 @@ module ibw_bank
     acc_value_entry_e2 <= acc_entry_e1;
   end
 
-  // Hold the value being written
+  // Hold the value being written, corrected, with its flags
   logic hold_clock;
 
   ibw_clock_gate u_hold_gate (
@@ -523,7 +554,9 @@ module ibw_bank
   );
 
   always_ff @(posedge hold_clock) begin
-    acc_hold_e3 <= acc_value_e2;
+    acc_hold_e3 <= value_corrected;
+    hold_corrected_e3 <= |value_lane_corrected;
+    hold_failed_e3 <= |value_lane_uncorrectable;
   end
 
   // Load the flush register
@@ -561,20 +594,23 @@ module ibw_bank
   end
 
   // Update the flags
-  // Each next state is one AND-OR with the decoders' flag in its last gate,
-  // and every other term is decoded from registers, because that flag closes
-  // the accumulator read path.
+  // Each next state is one AND-OR with the file decoders' flag in its last
+  // gate, because that flag closes the accumulator read path. Every other term
+  // comes from registers or from the forwarded value's decoders, which settle
+  // earlier.
   for (genvar slot = 0; slot < OPEN_STRIPES; slot++) begin : g_poison
     logic slot_read;
     logic slot_clear;
     logic slot_set;
+    logic slot_forward_set;
 
     assign slot_read = acc_slot_e1 == SLOT_BITS'(slot);
     assign slot_clear = slot_read & flush_last_e1;
     assign slot_set = slot_read & use_memory_e1 & ~flush_last_e1;
+    assign slot_forward_set = slot_read & ~flush_last_e1 & forward_failed;
 
     always_ff @(posedge clk_core) begin
-      poisoned[slot] <= rst_core_n & ((poisoned[slot] & ~slot_clear) | (acc_lane_failed & slot_set));
+      poisoned[slot] <= rst_core_n & ((poisoned[slot] & ~slot_clear) | slot_forward_set | (acc_lane_failed & slot_set));
     end
   end
 
@@ -582,6 +618,7 @@ module ibw_bank
   always_ff @(posedge clk_core) begin
     flush_poisoned <= (flush_poisoned & ~flush_last_e1)
                     | (poisoned[acc_slot_e1] & flush_last_e1)
+                    | (forward_failed & flush_last_e1)
                     | (acc_lane_failed & use_memory_e1 & flush_last_e1);
   end
 
