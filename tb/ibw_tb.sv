@@ -1164,6 +1164,41 @@ module ibw_tb;
     slot_reuse_under_flush(1, 12);
     clear_offsets();
     clear_accumulator();
+    bypassed_double_error();
+  endtask
+
+  // One subport sends one-page packets of two beats back to back, so that its updates of a word come two or
+  // three cycles apart and some of them are served by the update bypass. A double error on the first update
+  // of a stripe is read by its six later pages and its flush, and each of the seven reads counts.
+  task automatic bypassed_double_error();
+    bit [31:0] value;
+    int start_count;
+    clean_core_reset();
+    progress("a double accumulator error read through the update bypass, 70 packets of 64 bytes back to back");
+    default_settings();
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    mac_gap_pct = 0;
+    mac_lane_random = 0;
+    st_ready_pct = 100;
+    reg_write(REG_STRIPE_IDLE, 0);
+
+    // Subport 3 starts its rotation at parity bank 3, so its first stripe takes the error
+    start_count = model.acc_injections;
+    reg_write(REG_ERR_INJECT, 32'h802A_20E3);
+    for (int i = 0; i < 70; i++) mac_q.push_back(make_packet(3, 64));
+    quiesce();
+    if (model.acc_injections == start_count) model.error("the double error armed for bank 3 did not land");
+    model.acc_mode = 2;
+    reg_read(REG_CNT_UNCORRECTABLE, value);
+    progress($sformatf("CNT_UNCORRECTABLE reads %0d, expected 7", value));
+    if (value != 7) model.error($sformatf("CNT_UNCORRECTABLE reads %0d, expected 7 for the seven reads of the word", value));
+
+    model.acc_mode = 0;
+    hold_mask = 0;
+    release_held();
+    rd_auto = 1;
+    check_counters();
   endtask
 
   // A slot stays in use until the last flush read of its stripe, even when the flush waits behind reads.
