@@ -202,14 +202,23 @@ The egress read interface (``rd_``)
      - The page was rebuilt from the other banks of its row.
 
 A read returns ``rd_req_beats + 1`` beats on consecutive cycles, in word
-order. The first beat is launched at the ninth rising edge after the
-accepting edge when the read path is idle, for normal and rebuilt reads
-alike (``RD_LATENCY`` = 9). Requests are served in order. A request
-accepted while an earlier page is still being returned starts its beats on
-the cycle after the earlier page's last beat, or later. ``rd_req_ready`` is
-low only during reset and while the request queue (four entries) is full, so
-a continuous stream of three- and four-beat requests is read at one beat a
-cycle.
+order. Bytes after the last valid byte of a page's last beat are
+unspecified, and every read of the page returns the same bytes. The first
+beat is launched at the ninth rising edge after the accepting edge when the
+read path is idle, for normal and rebuilt reads alike (``RD_LATENCY`` = 9).
+Requests are served in order. A request accepted while an earlier page is
+still being returned starts its beats on the cycle after the earlier page's
+last beat, or later. ``rd_req_ready`` is low only during reset and while the
+request queue (four entries) is full.
+
+A continuous stream of three- and four-beat requests is read at one beat a
+cycle, except where a flush write holds a read. A flush write that has
+waited 16 cycles for its bank, or any flush write while no row is free or a
+page waits for a stripe context, holds the next read of that bank, and any
+rebuilt read, until it is granted. Each such flush write leaves at most two
+cycles with ``rd_data_valid`` low between two pages, because it takes the
+bank in the cycle after the page ahead, and the held read follows one idle
+cycle later.
 
 A read of the failed bank is rebuilt from the other members of the row
 once the failure has taken effect (see ``FAILED_BANK``). A rebuilt read
@@ -219,7 +228,9 @@ A release decrements the row's count of live pages. It takes effect after
 the read of the same request, if any, has read memory. The egress must
 release each reported page exactly once, and read a page only between its
 report and its release. A read of any other page returns unspecified data.
-A release of a row with no live page is ignored.
+A page is live from the edge at which its report is taken until its release
+is accepted, and a release of a row with no live page at its accepting edge
+is ignored.
 
 Requests meeting on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,13 +279,12 @@ The status stream (``st_``)
 ---------------------------
 
 ``st_valid``, ``st_ready`` and ``st_data[63:0]`` form a valid/ready stream
-in ``clk_core``. A word is taken at a rising edge where both are high, and
-``st_data`` holds while ``st_valid`` is high and ``st_ready`` is low. The
-stream carries page reports, drop reports and acknowledgements in stream
-order: everything reported for a packet comes before anything reported for
-a later packet or control frame. A page is reported only after its last beat
-and its stripe map entry have been written, so the egress can read it at
-once.
+in ``clk_core``. A word is taken at a rising edge where both are high.
+``st_valid`` and ``st_data`` hold until the word is taken. The stream
+carries page reports, drop reports and acknowledgements in stream order:
+everything reported for a packet comes before anything reported for a later
+packet or control frame. A page is reported only after its last beat and its
+stripe map entry have been written, so the egress can read it at once.
 
 .. list-table:: Status word (bits 63:62 give the kind)
    :header-rows: 1
@@ -332,9 +342,9 @@ once.
      - register address
    * -
      - 31:0
-     - value: the register as read after the frame acted, except that a
-       counter write returns the count from before its clear (0 when the
-       status is not ``OK``)
+     - value: 0 for every status but ``OK``. Otherwise the register as read
+       after the frame acted, except that a counter write returns the count
+       from before its clear.
 
 Unlisted bits are zero.
 
@@ -494,8 +504,9 @@ clearing cycle's events.
 The frame acts at one rising edge of ``clk_core``, the clearing edge. An
 event that is counted at an earlier edge is in the acknowledged value, and
 one that is counted at the clearing edge or later stays in the restarted
-counter. Each kind of event is counted a fixed number of ``clk_core`` edges
-after it shows at the ports:
+counter. A read returns the events counted before the edge at which the
+frame acts. Each kind of event is counted a fixed number of ``clk_core``
+edges after it shows at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -556,6 +567,14 @@ written their parity pages, the mark takes effect: reads of the failed bank are 
 and the frame is acknowledged. Between acting and the acknowledgement, reads
 of the failed bank are normal reads.
 
+With ``st_ready`` high, the acknowledgement is presented at most 1,460
+``clk_core`` edges after the edge at which the frame acts, whatever the
+egress reads, because each bank then has at most the last flush write of
+one stripe and 16 whole stripes to flush (one for each accumulator slot),
+and each flush write waits at most 20 cycles for reads (16, then the rest of
+a four-beat page). The frame acts only once the packets ahead of it have
+been written, which continuous reads of their banks can put off.
+
 With no bank marked, a write with bit 3 clear is ignored and acknowledged
 ``OK`` with a value of 0.
 
@@ -588,9 +607,10 @@ the marked bank with bit 3 set.
 
 While armed, the next data word written to the bank's memory, or the next
 value written to its accumulator, has the chosen bits of the chosen lane
-inverted after encoding. Only that copy is affected: data written to memory
-is XORed into parity uncorrupted. Flush writes are never affected. The
-register then reads with bit 31 clear.
+inverted after encoding. A bit named in both fields is inverted once. Only
+that copy is affected: data written to memory is XORed into parity
+uncorrupted. Flush writes are never affected. The register then reads with
+bit 31 clear.
 
 Throughput
 ----------

@@ -595,10 +595,12 @@ three cycles, and the flushes keep up only because they are spread over the
 eight parity banks. A data write loses a cycle only to a read of its bank or
 to an older flush on the same resource.
 
-A read is never refused by the scheduler. Instead the read unit holds a
-page's first word while a flush that a starved allocator needs waits for
-that page's bank, so such a flush goes ahead of normal reads and the read
-latency grows under that contention only.
+A read is never refused by the scheduler. Instead, a flush write that has
+waited 16 cycles for its bank, or that a starved allocator needs, holds the
+next read of that bank (``rq_hold``): the read unit starts no page of that
+bank, and no rebuilt page, until the flush write has been granted. The gap
+that this leaves in a stream of reads is given in the interface document
+(The egress read interface).
 
 Stripes and the allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,8 +648,8 @@ its state: free, open, flushing.
   is freed when the fourth flush write has been granted and its live page
   count is zero, whichever comes later.
 * The allocator counts as starved while a page waits for a context or no
-  row is free. Its flushes then take priority 3 of the arbitration, and
-  ``rq_hold`` holds new reads on banks where such a flush write waits.
+  row is free. Its flushes then take priority 3 of the arbitration at once,
+  without waiting 16 cycles.
 * With no free row for a new stripe, the packet is dropped at once, with
   reason 0.
 * A packet cut by an rx reset (``pk_cut``) with a partial page of ``k``
@@ -1060,7 +1062,8 @@ until it has queued the frame's acknowledgement.
        edge. The scheduler keeps these banks for it.
    * - ``rq_hold[7:0]``
      - sched
-     - banks on which a starved flush waits; no page starts on them
+     - banks on which a flush write of priority 3 waits; no page of these
+       banks starts, and no rebuilt page while any bit is set
    * - ``rd_banks[7:0]``
      - read
      - registered: the banks of every read accepted at the pin, in the
