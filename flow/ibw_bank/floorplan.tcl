@@ -120,37 +120,9 @@ tapcell -distance 25 \
   -halo_width_y $macro_keepout
 check_outline $start_die $start_rows
 
-# Put the data pins above their memories
-# Lane l holds data bits 64l+63 to 64l, and the check memory bits 287 to 256.
-set data_pins {}
-foreach inst [concat $lane_rams [list $check_ram]] first {0 64 128 192 256} count {64 64 64 64 32} {
-  set box [$inst getBBox]
-  set low [expr {max(0.0, [$box xMin] / $dbu - 2.0)}]
-  set high [expr {min($die_width, [$box xMax] / $dbu + 2.0)}]
-  set pins {}
-  for {set bit $first} {$bit < $first + $count} {incr bit} {
-    lappend pins "wr_data\[$bit\]" "ret_data\[$bit\]"
-  }
-  set_io_pin_constraint -pin_names $pins -region top:$low-$high
-  lappend data_pins {*}$pins
-}
-
-# Put the clock in the middle of the north edge and every other port along it
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names {clk_core} -region top:[expr {$middle - 4}]-[expr {$middle + 4}]
-set other_pins {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name ni $data_pins && $name ne "clk_core"} {
-    lappend other_pins $name
-  }
-}
-set_io_pin_constraint -pin_names $other_pins -region top:*
-place_pins -ver_layers $pin_ver_layers -hor_layers $pin_hor_layers \
-  -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
-
-# Stop if the pins moved from release 1.2's
-# The partition's netlist gives place_pins release 1.2's order, so its pins are not placed by name.
+# Place every pin by name where release 1.2 has it
+# The netlist is synthesized anew, and place_pins could order the pins of an edge otherwise.
+place_start_pins $start_pins {}
 check_pins $start_pins
 
 # Swap in the scan flops

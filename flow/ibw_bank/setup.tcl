@@ -27,8 +27,6 @@ set acc_check_pattern *acc_check*
 # Routing layers
 set signal_layers M2-M6
 set clock_layers M4-M6
-set pin_ver_layers {M3 M5}
-set pin_hor_layers {M4 M6}
 set signal_layer_limit 6
 set supply_layer_limit 6
 set supply_pin_layer M6
