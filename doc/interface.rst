@@ -595,10 +595,11 @@ register then reads with bit 31 clear.
 Throughput
 ----------
 
-With 65-byte packets on more subports than ``OPEN_STRIPES`` and continuous
-three-beat reads of other banks, at least 883 beats are written and at
-least 883 read every 1,000 ``clk_core`` cycles. The write path takes at most
-one aligned beat a cycle.
+With 65-byte packets sent back to back on any number of subports,
+``st_ready`` high, and each page read and released by one request as soon
+as it is reported, in report order, at least 883 beats are written and at
+least 883 read in every 1,000 consecutive ``clk_core`` cycles. The write
+path takes at most one aligned beat a cycle.
 
 Changes from release 1.1
 ------------------------

@@ -262,11 +262,11 @@ def main():
         "the reads that found the read path idle in the runs with exact timing checks, and the model's figure "
         "is ``RD_LATENCY``. Rebuilt reads are the pages read back rebuilt, and the idle ones are those of them "
         "whose latency was timed on an idle read path. Counter clears are the acknowledged writes to a "
-        "counter, each of which reads and clears it. Beat rates are taken over the measuring window of the "
-        "workload run and over the whole run elsewhere. Errors injected are the injections that landed on a "
-        "stored word. Errors counted are the words that the design counted as corrected or uncorrectable, as "
-        "read from its counters, which the bench compares with the model. A stored error is counted at each "
-        "read of it.")
+        "counter, each of which reads and clears it. Beat rates are the worst 1,000-cycle window over the "
+        "workload run's subport counts, and the mean over the whole run elsewhere. Errors injected are the "
+        "injections that landed on a stored word. Errors counted are the words that the design counted as "
+        "corrected or uncorrectable, as read from its counters, which the bench compares with the model. A "
+        "stored error is counted at each read of it.")
     out.append("")
     out += ["``ibw_top`` runs", "----------------", ""]
     if not args.gate_top:

@@ -80,6 +80,12 @@ lef = "build/kit/lef/fakeram7_64x28.lef"
 lib = { typical = "build/kit/lib/fakeram7_64x28.lib" }
 model = ["kit/models/fakeram7_64x28.v"]
 
+# Power over the workload's first part, 20 subports, ahead of the resets and the other counts
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx.u_fifo.write_gray*"]

@@ -123,13 +123,9 @@ module ibw_tb;
   int tr_next_sub;
   int frame_tags;
 
-  // Window of the summary's beat rates, the whole run unless a test sets it
-  int rate_cycle0;
-  int rate_cycle1 = -1;
-  longint rate_write0;
-  longint rate_read0;
-  longint rate_write1;
-  longint rate_read1;
+  // Beat rates of the summary, the mean over the whole run unless a test sets them
+  int summary_write_rate = -1;
+  int summary_read_rate = -1;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -876,18 +872,68 @@ module ibw_tb;
   // ---------------------------------------------------------------------------
   // Tests
 
-  task automatic test_workload();
-    longint write0;
-    longint read0;
-    int cycle0;
-    int write_rate;
-    int read_rate;
+  // Port rates of one subport count, as the worst 1,000-cycle window of a measurement
+  task automatic measure_rates(int subports, int settle, int length, output int write_worst, output int read_worst);
+    longint write_at[$];
+    longint read_at[$];
     int rx0;
     int rx_cycle0;
     int ready_low;
+    int drops0;
+    int write_mean;
+    int read_mean;
+    int cycle0;
+    int worst_cycle;
+    tr_subports = subports;
+    tr_next_sub = 0;
+    progress($sformatf("65-byte packets on %0d subports, continuous reads in report order", subports));
+    tr_on = 1;
+    clocks(settle);
+    rx0 = rx_accepts;
+    rx_cycle0 = rx_cyc;
+    ready_low = 0;
+    drops0 = model.drops_seen;
+    cycle0 = cyc;
+    write_at.push_back(model.write_beats);
+    read_at.push_back(model.read_beats);
+    repeat (length) begin
+      @(posedge clk_core);
+      if (!rx_ready) ready_low++;
+      write_at.push_back(model.write_beats);
+      read_at.push_back(model.read_beats);
+    end
+
+    // Slide a 1,000-cycle window over the measurement
+    write_worst = int'(write_at[1000] - write_at[0]);
+    read_worst = int'(read_at[1000] - read_at[0]);
+    worst_cycle = cycle0;
+    for (int i = 1001; i <= length; i++) begin
+      if (write_at[i] - write_at[i - 1000] < write_worst) begin
+        write_worst = int'(write_at[i] - write_at[i - 1000]);
+        worst_cycle = cycle0 + i - 1000;
+      end
+      if (read_at[i] - read_at[i - 1000] < read_worst) read_worst = int'(read_at[i] - read_at[i - 1000]);
+    end
+    write_mean = int'((write_at[length] - write_at[0]) * 1000 / length);
+    read_mean = int'((read_at[length] - read_at[0]) * 1000 / length);
+    progress($sformatf("%0d subports: %0d beats written and %0d read in the worst 1,000 cycles, %0d and %0d a kcycle over %0d cycles",
+                       subports, write_worst, read_worst, write_mean, read_mean, length));
+    progress($sformatf("%0d subports: fewest beats written in the 1,000 cycles from cycle %0d", subports, worst_cycle));
+    progress($sformatf("%0d subports: MAC beats taken in %0d of %0d clk_rx cycles, rx_ready low in %0d of %0d clk_core cycles, %0d drops",
+                       subports, rx_accepts - rx0, rx_cyc - rx_cycle0, ready_low, length, model.drops_seen - drops0));
+    quiesce();
+  endtask
+
+  // Run more subports than OPEN_STRIPES first, because that part alone gives the activity for power.
+  // The other counts are a channelized port's 16 subports, its four 50GbE channels and one 200GbE port.
+  task automatic test_workload();
+    int counts[$] = '{20, 16, 4, 1};
+    int only;
+    int write_rate;
+    int read_rate;
+    int write_worst = 1000;
+    int read_worst = 1000;
     default_settings();
-    tr_subports = 20;
-    void'($value$plusargs("subports=%d", tr_subports));
     tr_round_robin = 1;
     tr_fixed_len = 65;
     tr_err_pct = 0;
@@ -898,33 +944,25 @@ module ibw_tb;
     rd_gap_pct = 0;
     op_read_release_pct = 100;
     model.drops_allowed = 1;
-    progress("65-byte packets on 20 subports, continuous reads");
-    tr_on = 1;
-    clocks(2000);
-    write0 = model.write_beats;
-    read0 = model.read_beats;
-    cycle0 = cyc;
-    rx0 = rx_accepts;
-    rx_cycle0 = rx_cyc;
-    ready_low = 0;
-    repeat (8000) begin
-      @(posedge clk_core);
-      if (!rx_ready) ready_low++;
+    if ($value$plusargs("subports=%d", only)) counts = '{only};
+
+    foreach (counts[i]) begin
+      if (i == 0) begin
+        $display("FIGURE workload_start_ns %0d", int'($realtime));
+        measure_rates(counts[i], 2000, 8000, write_rate, read_rate);
+        $display("FIGURE workload_end_ns %0d", int'($realtime));
+      end else begin
+        clean_core_reset();
+        measure_rates(counts[i], 1000, 4000, write_rate, read_rate);
+      end
+      if (write_rate < write_worst) write_worst = write_rate;
+      if (read_rate < read_worst) read_worst = read_rate;
     end
-    write_rate = int'((model.write_beats - write0) * 1000 / (cyc - cycle0));
-    read_rate = int'((model.read_beats - read0) * 1000 / (cyc - cycle0));
-    rate_cycle0 = cycle0;
-    rate_write0 = write0;
-    rate_read0 = read0;
-    rate_cycle1 = cyc;
-    rate_write1 = model.write_beats;
-    rate_read1 = model.read_beats;
-    $display("FIGURE write_beats_per_kcycle %0d", write_rate);
-    $display("FIGURE read_beats_per_kcycle %0d", read_rate);
-    progress($sformatf("MAC beats taken in %0d of %0d clk_rx cycles, rx_ready low in %0d of %0d clk_core cycles",
-                       rx_accepts - rx0, rx_cyc - rx_cycle0, ready_low, cyc - cycle0));
-    progress($sformatf("%0d stripes filled, %0d pages in stripes closed early, %0d drops", model.full_stripes, model.early_pages, model.drops_seen));
-    quiesce();
+
+    summary_write_rate = write_worst;
+    summary_read_rate = read_worst;
+    $display("FIGURE write_beats_per_kcycle %0d", write_worst);
+    $display("FIGURE read_beats_per_kcycle %0d", read_worst);
   endtask
 
   task automatic test_latency();
@@ -2891,17 +2929,13 @@ module ibw_tb;
 
   // Print one line of figures for the results table
   function automatic void print_summary();
-    int cycle0 = rate_cycle1 < 0 ? 0 : rate_cycle0;
-    int cycle1 = rate_cycle1 < 0 ? cyc : rate_cycle1;
-    longint write_beats = rate_cycle1 < 0 ? model.write_beats : rate_write1 - rate_write0;
-    longint read_beats = rate_cycle1 < 0 ? model.read_beats : rate_read1 - rate_read0;
+    longint write_rate = summary_write_rate >= 0 ? summary_write_rate : cyc > 0 ? model.write_beats * 1000 / cyc : 0;
+    longint read_rate = summary_read_rate >= 0 ? summary_read_rate : cyc > 0 ? model.read_beats * 1000 / cyc : 0;
     string line;
     line = $sformatf("SUMMARY test=%s seed=%0d cycles=%0d packets=%0d frames=%0d pages=%0d stripes=%0d rebuilt_pages=%0d",
                      test_name, seed, cyc, model.packets_seen, model.frames_seen, model.pages_reported, model.stripe_ids,
                      model.rebuilt_reads);
-    line = {line, $sformatf(" write_beats_per_kcycle=%0d read_beats_per_kcycle=%0d",
-                            cycle1 > cycle0 ? write_beats * 1000 / (cycle1 - cycle0) : 0,
-                            cycle1 > cycle0 ? read_beats * 1000 / (cycle1 - cycle0) : 0)};
+    line = {line, $sformatf(" write_beats_per_kcycle=%0d read_beats_per_kcycle=%0d", write_rate, read_rate)};
     line = {line, $sformatf(" model_latency=%0d normal_timed=%0d normal_latency_min=%s normal_latency_max=%s",
                             RD_LATENCY, model.lat_normal.size(), latency_bound(model.lat_normal, 0),
                             latency_bound(model.lat_normal, 1))};
