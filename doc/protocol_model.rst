@@ -237,7 +237,9 @@ What the models leave out
 ``stripe.m`` leaves out ECC, poisoning and error injection, packets of more
 than one page, drops (a page that finds no free row does not start), the
 idle close turned off (``STRIPE_IDLE`` 0), a second ``FAILED_BANK`` frame,
-resets, and the status stream's queue. Bank choice is any unused data bank,
+resets, and the status stream's queue. A page is therefore reported with
+its last beat, and releases of rows with no live page, which the top
+ignores, are not modelled. Bank choice is any unused data bank,
 and the stripe closed to keep two contexts free is any open stripe, which
 covers the specified choices. The read unit takes one request at a time, and
 a read is one step. Reads in flight therefore meet no flush or release, which

@@ -410,7 +410,7 @@ the scheduler, which grants reads before anything else.
      - east edge
    * - A+1
      - decode and queue: rebuild decision and member mask from the row
-       table
+       table, and a release judged against the row's live pages
      - east end
    * - A+2
      - scheduler grant, command bus registers
@@ -552,11 +552,15 @@ The top-level testbench no longer runs as the partition's bench. It still
 runs at the top, where the partition's RTL is part of the design and of the
 top's mutant draw.
 
-A release is applied to the row table when the last word of its read is
-granted, or at the grant stage for a release alone, so a write to a reused
-row always follows the read in the bank. A release alone takes one issue
-cycle of the read unit, so a read queued behind it is issued one cycle
-later than it would be behind nothing.
+A release counts only if its row holds a live page at its accepting edge
+A. The row table judges it at A+1, from the row's live count and a report
+taken at edge A, and keeps the verdict until the read unit issues the
+release. A release that counts is applied to the row table when the last
+word of its read is granted, or at the grant stage for a release alone, so
+a write to a reused row always follows the read in the bank. A release
+alone takes one issue cycle of the read unit whether it counts or not, so a
+read queued behind it is issued one cycle later than it would be behind
+nothing.
 
 Write path
 ----------
@@ -643,8 +647,16 @@ its state: free, open, flushing.
   (a word never reached is read as zero), and writes each to the parity
   bank at its row; the last write carries the parity map entry. The
   context and slot are freed when the fourth flush read is granted. The row
-  is freed when the fourth flush write has been granted and its live page
+  is freed when the fourth flush write has been granted and its stored
   count is zero, whichever comes later.
+* The row table keeps two counts a row. The stored count rises a cycle
+  after the grant of the last beat of each page that is reported, and
+  falls when a release that counts is applied, so a page written but not
+  yet reported holds its row.
+  The live count rises a cycle after the page's report is taken on ``st_``
+  and falls a cycle after a release that counts is accepted. Releases are
+  judged by the live count alone, so none can count against a page whose
+  report has not been taken.
 * The allocator counts as starved while a page waits for a context or no
   row is free. Its flushes then take priority 3 of the arbitration, and
   ``rq_hold`` holds new reads on banks where such a flush write waits.
@@ -1018,6 +1030,10 @@ until it has queued the frame's acknowledgement.
    * - ``rp_valid``, ``rp_ready``, ``rp_data[63:0]``
      - alloc
      - page and drop reports into the status queue
+   * - ``taken_valid``, ``taken_row[5:0]``
+     - ctrl
+     - registered: a page report of this row was taken on ``st_`` at the
+       edge before
    * - ``alloc_idle``
      - alloc
      - no packet in progress, no beat or report waiting in the write path
@@ -1068,9 +1084,13 @@ until it has queued the frame's acknowledgement.
    * - ``rt_row[5:0]``, ``rt_members[7:0]``
      - read, alloc
      - row table lookup, combinational: the row's member banks
+   * - ``rt_release``
+     - read
+     - the input register holds a release of ``rt_row``, judged at this
+       edge
    * - ``rel_valid``, ``rel_row[5:0]``
      - read
-     - a release, applied at this edge
+     - a release issued, applied at this edge if it counted when judged
 
 .. list-table:: Counter events to ``ibw_ctrl``
    :header-rows: 1

@@ -28,8 +28,11 @@ module ibw_alloc
   input  logic [7:0]   rd_banks,
   input  logic [5:0]   rt_row,
   output logic [7:0]   rt_members,
+  input  logic         rt_release,
   input  logic         rel_valid,
   input  logic [5:0]   rel_row,
+  input  logic         taken_valid,
+  input  logic [5:0]   taken_row,
 
   output logic         wb_valid,
   output logic         wb_write,
@@ -146,6 +149,7 @@ module ibw_alloc
 
   logic [ROWS-1:0] row_busy;
   logic [ROWS-1:0] row_flushed;
+  logic [2:0]      row_stored  [ROWS];
   logic [2:0]      row_live    [ROWS];
   logic [7:0]      row_members [ROWS];
 
@@ -1022,18 +1026,49 @@ module ibw_alloc
   // ---------------------------------------------------------------
 
   logic [ROWS-1:0] row_flush_done;
-  logic            live_add;
-  logic [5:0]      live_row;
+  logic            stored_add;
+  logic [5:0]      stored_row;
 
-  // Count a reported page a cycle after its grant. Its row is still open
+  // Count a written page a cycle after its grant. Its row is still open
   // then, so the late count can never let the row go free.
   always_ff @(posedge clk_core) begin
     if (rst)
-      live_add <= 1'b0;
+      stored_add <= 1'b0;
     else
-      live_add <= grant_page;
-    live_row <= wb_row;
+      stored_add <= grant_page;
+    stored_row <= wb_row;
   end
+
+  // Judge each release against the live pages of its row at its accepting
+  // edge, which is the edge before the lookup. A report taken at that edge
+  // is still in taken_valid, so it counts too.
+  logic release_live;
+
+  assign release_live = rt_release && (row_live[rt_row] != 3'd0 || (taken_valid && taken_row == rt_row));
+
+  // Keep each release's verdict until the read unit issues it, in order
+  // behind the reads queued ahead of it. Five releases at most are between
+  // the lookup and the issue.
+  logic [7:0] verdict;
+  logic [2:0] verdict_write;
+  logic [2:0] verdict_read;
+  logic       release_apply;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      verdict_write <= 3'd0;
+      verdict_read <= 3'd0;
+    end else begin
+      if (rt_release)
+        verdict_write <= verdict_write + 3'd1;
+      if (rel_valid)
+        verdict_read <= verdict_read + 3'd1;
+    end
+    if (rt_release)
+      verdict[verdict_write] <= release_live;
+  end
+
+  assign release_apply = rel_valid && verdict[verdict_read];
 
   always_comb begin
     row_flush_done = '0;
@@ -1047,12 +1082,13 @@ module ibw_alloc
       if (rst) begin
         row_busy[r] <= 1'b0;
         row_flushed[r] <= 1'b0;
+        row_stored[r] <= 3'd0;
         row_live[r] <= 3'd0;
       end else begin
         // A row is freed once its parity is written and its pages released
         if (commit_open && new_row == 6'(r))
           row_busy[r] <= 1'b1;
-        else if (row_busy[r] && row_flushed[r] && row_live[r] == 3'd0)
+        else if (row_busy[r] && row_flushed[r] && row_stored[r] == 3'd0)
           row_busy[r] <= 1'b0;
 
         if (commit_open && new_row == 6'(r))
@@ -1060,13 +1096,17 @@ module ibw_alloc
         else if (row_flush_done[r])
           row_flushed[r] <= 1'b1;
 
+        // Pages written and not yet released hold the row
         if (commit_open && new_row == 6'(r))
-          row_live[r] <= 3'd0;
-        else if (live_add && live_row == 6'(r)) begin
-          if (!(rel_valid && rel_row == 6'(r)))
-            row_live[r] <= row_live[r] + 3'd1;
-        end else if (rel_valid && rel_row == 6'(r) && row_live[r] != 3'd0)
-          row_live[r] <= row_live[r] - 3'd1;
+          row_stored[r] <= 3'd0;
+        else if (stored_add && stored_row == 6'(r)) begin
+          if (!(release_apply && rel_row == 6'(r)))
+            row_stored[r] <= row_stored[r] + 3'd1;
+        end else if (release_apply && rel_row == 6'(r))
+          row_stored[r] <= row_stored[r] - 3'd1;
+
+        // Live pages: reports taken less releases that count
+        row_live[r] <= row_live[r] + 3'(taken_valid && taken_row == 6'(r)) - 3'(release_live && rt_row == 6'(r));
       end
     end
   end

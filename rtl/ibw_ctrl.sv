@@ -30,6 +30,8 @@ module ibw_ctrl (
   output logic         rp_ready,
   input  logic [63:0]  rp_data,
   input  logic         alloc_idle,
+  output logic         taken_valid,
+  output logic [5:0]   taken_row,
 
   output logic [15:0]  stripe_idle,
   output logic         fail_act,
@@ -534,5 +536,14 @@ module ibw_ctrl (
 
   // Force valid low as soon as the reset pin asserts, ahead of the synchronized reset
   assign st_valid = st_valid_q & rst_force_n;
+
+  // Tell the row table of each page report taken
+  always_ff @(posedge clk_core) begin
+    if (rst)
+      taken_valid <= 1'b0;
+    else
+      taken_valid <= st_valid_q & st_ready & (st_data[63:62] == 2'd0);
+    taken_row <= st_data[50:45];
+  end
 
 endmodule

@@ -23,6 +23,7 @@ module ibw_read (
 
   output logic [5:0]            rt_row,
   input  logic [7:0]            rt_members,
+  output logic                  rt_release,
 
   output logic                  rq_valid,
   output logic [7:0]            rq_mask,
@@ -111,6 +112,7 @@ module ibw_read (
   request_t decoded;
 
   assign rt_row = in_row;
+  assign rt_release = in_valid & in_release;
 
   always_comb begin
     decoded.bank = in_bank;

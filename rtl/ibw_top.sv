@@ -117,8 +117,11 @@ module ibw_top
   logic [7:0]   rd_banks;
   logic [5:0]   rt_row;
   logic [7:0]   rt_members;
+  logic         rt_release;
   logic         rel_valid;
   logic [5:0]   rel_row;
+  logic         taken_valid;
+  logic [5:0]   taken_row;
 
   // Write beats
   logic         wb_valid;
@@ -251,6 +254,8 @@ module ibw_top
     .rp_ready             (rp_ready),
     .rp_data              (rp_data),
     .alloc_idle           (alloc_idle),
+    .taken_valid          (taken_valid),
+    .taken_row            (taken_row),
     .stripe_idle          (stripe_idle),
     .fail_act             (fail_act),
     .fail_bank            (fail_bank),
@@ -300,8 +305,11 @@ module ibw_top
     .rd_banks      (rd_banks),
     .rt_row        (rt_row),
     .rt_members    (rt_members),
+    .rt_release    (rt_release),
     .rel_valid     (rel_valid),
     .rel_row       (rel_row),
+    .taken_valid   (taken_valid),
+    .taken_row     (taken_row),
     .wb_valid      (wb_valid),
     .wb_write      (wb_write),
     .wb_data       (wb_data),
@@ -428,6 +436,7 @@ module ibw_top
     .fail_bank           (fail_bank),
     .rt_row              (rt_row),
     .rt_members          (rt_members),
+    .rt_release          (rt_release),
     .rq_valid            (rq_valid),
     .rq_mask             (rq_mask),
     .rq_row              (rq_row),

@@ -89,6 +89,8 @@ module ibw_ctrl_tb;
   logic rp_ready;
   logic [63:0] rp_data = '0;
   logic alloc_idle = 1;
+  logic taken_valid;
+  logic [5:0] taken_row;
 
   logic [15:0] stripe_idle;
   logic fail_act;
@@ -143,6 +145,8 @@ module ibw_ctrl_tb;
     .rp_ready             (rp_ready),
     .rp_data              (rp_data),
     .alloc_idle           (alloc_idle),
+    .taken_valid          (taken_valid),
+    .taken_row            (taken_row),
     .stripe_idle          (stripe_idle),
     .fail_act             (fail_act),
     .fail_bank            (fail_bank),
