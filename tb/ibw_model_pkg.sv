@@ -862,13 +862,14 @@ package ibw_model_pkg;
       ibw_page page;
       ibw_read_exp e;
 
+      // A release of a row with no live page is ignored
       if (request.op >= OP_RELEASE) begin
         releases_since_read++;
-        if (!live.exists(key)) begin
-          if (!request.dummy) error($sformatf("release of bank %0d row %0d, which holds no live page", request.bank, request.row));
-        end else begin
+        if (live.exists(key))
           release_page(live[key]);
-        end
+        else if (row_live[request.row] > 0 && !request.dummy)
+          error($sformatf("release of bank %0d row %0d, which holds no live page, while %0d pages of the row are live",
+                          request.bank, request.row, row_live[request.row]));
         last_release_cycle = cycle;
         return;
       end

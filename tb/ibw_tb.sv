@@ -479,6 +479,7 @@ module ibw_tb;
   bit cur_has;
   int rd_gap;
   int rd_last_accept;
+  int rd_accepts;
 
   function automatic ibw_request make_request(ibw_page page, int op);
     ibw_request r = new();
@@ -534,6 +535,7 @@ module ibw_tb;
       @(posedge clk_core);
       if (cur_has && rd_req_valid && rd_req_ready) begin
         rd_last_accept = cyc;
+        rd_accepts++;
         if (rst_core_n) model.read_accept(cur_req, cyc);
         cur_has = 0;
         if (chance(rd_gap_pct)) rd_gap = urange(1, rd_gap_max);
@@ -2796,6 +2798,186 @@ module ibw_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Releases of rows with no live page
+
+  // Queue releases alone of the given rows and banks, and wait until all are accepted
+  task automatic release_unused(int rows[$], int banks[$], output int first_edge, output int last_edge);
+    int accepts0 = rd_accepts;
+    first_edge = -1;
+    foreach (rows[i]) begin
+      ibw_page unused = new();
+      unused.bank = banks[i];
+      unused.row = rows[i];
+      unused.beats = 1;
+      issue(unused, i % 2 ? OP_RESERVED : OP_RELEASE);
+    end
+    while (rd_accepts - accepts0 < rows.size()) begin
+      @(posedge clk_core);
+      #(drive_ns);
+      if (first_edge < 0 && rd_accepts > accepts0) first_edge = rd_last_accept;
+    end
+    last_edge = rd_last_accept;
+  endtask
+
+  // Keep every page at the egress, send without gaps, and close stripes two idle cycles after their last page
+  task automatic live_settings();
+    default_settings();
+    rd_auto = 0;
+    rd_gap_pct = 0;
+    mac_gap_pct = 0;
+    st_ready_pct = 100;
+    reg_write(REG_STRIPE_IDLE, 2);
+  endtask
+
+  // A page of subport 29 waits on the status stream while the egress releases every row. The edges count
+  // from the start of the run, so this case runs first.
+  task automatic live_report_waiting();
+    ibw_packet first;
+    ibw_packet others[$];
+    ibw_packet later;
+    ibw_page kept;
+    ibw_page page;
+    bit found;
+    int rows[$];
+    int banks[$];
+    int first_edge;
+    int last_edge;
+
+    progress("releases of rows 0 to 63 while the only written page waits for st_ready");
+    live_settings();
+
+    // Hold the status stream, then write one page
+    st_ready_pct = 0;
+    first = make_packet(29, 100);
+    mac_q.push_back(first);
+    while (st_valid !== 1'b1) @(posedge clk_core);
+    progress($sformatf("page report of subport 29 waits from edge %0d", cyc));
+
+    // Release each row once at edges 456 to 519
+    if (cyc > 454) model.error($sformatf("setup ran to edge %0d, past the releases' start", cyc));
+    while (cyc < 454) @(posedge clk_core);
+    #(drive_ns);
+    for (int r = 0; r < 64; r++) begin
+      rows.push_back(r);
+      banks.push_back((5 * r + 3) % 8);
+    end
+    release_unused(rows, banks, first_edge, last_edge);
+    progress($sformatf("64 releases accepted at edges %0d to %0d", first_edge, last_edge));
+    if (first_edge != 456 || last_edge != 519) model.error("the releases were not accepted at edges 456 to 519");
+
+    // Take the report at edge 656 and keep the page, while eight other subports send three pages each
+    while (cyc < 654) @(posedge clk_core);
+    #(drive_ns);
+    st_ready_pct = 100;
+    for (int i = 0; i < 8; i++) begin
+      others.push_back(make_packet((30 + i) % 32, 384));
+      mac_q.push_back(others[i]);
+    end
+    wait_page(first, 0, kept, found);
+    if (!found) return;
+    progress($sformatf("page of subport 29 in bank %0d row %0d reported at edge %0d", kept.bank, kept.row, last_status_cycle));
+    if (last_status_cycle != 656) model.error("the page was not reported at edge 656");
+    if (kept.row != 0) model.error($sformatf("page of subport 29 went to row %0d, where row 0 was expected", kept.row));
+
+    // Row 0 stays in use while its page is live
+    foreach (others[i]) begin
+      for (int seq = 0; seq < 3; seq++) begin
+        wait_page(others[i], seq, page, found);
+        if (found && page.row == kept.row)
+          model.error($sformatf("page %0d of %s went to row %0d while page (bank %0d, row %0d) is live",
+                                seq, others[i].name(), page.row, kept.bank, kept.row));
+      end
+    end
+    issue(kept, OP_READ);
+    wait_reads();
+    progress("row 0 kept its live page and read back intact");
+
+    // Once the page is released, the next stripe takes row 0
+    take_page(kept);
+    issue(kept, OP_RELEASE);
+    wait_reads();
+    clocks(20);
+    later = make_packet(6, 128);
+    mac_q.push_back(later);
+    wait_page(later, 0, page, found);
+    if (found && page.row != kept.row)
+      model.error($sformatf("the stripe after the release took row %0d, where row %0d was free", page.row, kept.row));
+    rd_auto = 1;
+    wait_reads();
+  endtask
+
+  // Eight releases alone of row 0, one for each bank, are sent 1 to 6 cycles after a three-page packet of
+  // subport 25 and accepted before its first page is reported. Two of its pages are released and one kept.
+  task automatic live_release_early();
+    for (int delay = 1; delay <= 6; delay++) begin
+      ibw_packet packet;
+      ibw_packet next;
+      ibw_page pages[3];
+      ibw_page page;
+      bit found;
+      int rows[$];
+      int banks[$];
+      int first_edge;
+      int last_edge;
+
+      clean_core_reset();
+      progress($sformatf("releases of row 0 sent %0d cycles after a packet, before its first report", delay));
+      live_settings();
+
+      // Send the packet, then release each bank of row 0
+      packet = make_packet(25, 384);
+      mac_q.push_back(packet);
+      clocks(delay - 1);
+      #(drive_ns);
+      for (int b = 0; b < 8; b++) begin
+        rows.push_back(0);
+        banks.push_back(b);
+      end
+      release_unused(rows, banks, first_edge, last_edge);
+      if (packet.next_seq != 0) model.error("the first page was reported before the last release was accepted");
+      while (packet.next_seq == 0) begin
+        @(posedge clk_core);
+        #(drive_ns);
+      end
+      progress($sformatf("eight releases accepted at edges %0d to %0d, the first page reported at edge %0d",
+                         first_edge, last_edge, last_status_cycle));
+
+      // Release the first two pages and keep the third
+      for (int seq = 0; seq < 3; seq++) begin
+        wait_page(packet, seq, pages[seq], found);
+        if (!found) return;
+        if (pages[seq].row != 0) model.error($sformatf("page %0d of %s went to row %0d, where row 0 was expected",
+                                                       seq, packet.name(), pages[seq].row));
+      end
+      progress($sformatf("pages in banks %0d, %0d and %0d of row %0d", pages[0].bank, pages[1].bank, pages[2].bank,
+                         pages[0].row));
+      for (int seq = 0; seq < 2; seq++) begin
+        take_page(pages[seq]);
+        issue(pages[seq], OP_READ_RELEASE);
+      end
+      wait_reads();
+      clocks(40);
+
+      // Row 0 stays in use while its third page is live
+      next = make_packet(26, 128);
+      mac_q.push_back(next);
+      wait_page(next, 0, page, found);
+      if (found && page.row == pages[2].row)
+        model.error($sformatf("a stripe of subport 26 opened in row %0d while page (bank %0d, row %0d) is live",
+                              page.row, pages[2].bank, pages[2].row));
+      issue(pages[2], OP_READ);
+      wait_reads();
+      rd_auto = 1;
+      wait_reads();
+    end
+  endtask
+
+  task automatic test_live();
+    live_report_waiting();
+    live_release_early();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
 
   task automatic start_resets();
@@ -2835,6 +3017,7 @@ module ibw_tb;
       "hold": test_hold();
       "rows": test_rows();
       "closure": test_closure();
+      "live": test_live();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     drain();
