@@ -2395,6 +2395,10 @@ module ibw_tb;
     default_settings();
     model.strict_timing = 0;
     test_closure();
+
+    drain();
+    clean_core_reset();
+    test_live();
   endtask
 
   // Pages of earlier full stripes of subport 20, held, in every bank
@@ -2902,8 +2906,9 @@ module ibw_tb;
     reg_write(REG_STRIPE_IDLE, 2);
   endtask
 
-  // A page of subport 29 waits on the status stream while the egress releases every row. The edges count
-  // from the start of the run, so this case runs first.
+  // A page of subport 29 waits on the status stream while the egress releases every row. Its edges count
+  // from the case's start, which is edge 35 in a run of this case alone, so the releases then fall at edges
+  // 456 to 519 and the report at edge 656.
   task automatic live_report_waiting();
     ibw_packet first;
     ibw_packet others[$];
@@ -2915,6 +2920,7 @@ module ibw_tb;
     int banks[$];
     int first_edge;
     int last_edge;
+    int start = cyc;
 
     progress("releases of rows 0 to 63 while the only written page waits for st_ready");
     live_settings();
@@ -2926,9 +2932,9 @@ module ibw_tb;
     while (st_valid !== 1'b1) @(posedge clk_core);
     progress($sformatf("page report of subport 29 waits from edge %0d", cyc));
 
-    // Release each row once at edges 456 to 519
-    if (cyc > 454) model.error($sformatf("setup ran to edge %0d, past the releases' start", cyc));
-    while (cyc < 454) @(posedge clk_core);
+    // Release each row once, 421 to 484 edges after the start
+    if (cyc > start + 419) model.error($sformatf("setup ran to edge %0d, past the releases' start", cyc));
+    while (cyc < start + 419) @(posedge clk_core);
     #(drive_ns);
     for (int r = 0; r < 64; r++) begin
       rows.push_back(r);
@@ -2936,10 +2942,11 @@ module ibw_tb;
     end
     release_unused(rows, banks, first_edge, last_edge);
     progress($sformatf("64 releases accepted at edges %0d to %0d", first_edge, last_edge));
-    if (first_edge != 456 || last_edge != 519) model.error("the releases were not accepted at edges 456 to 519");
+    if (first_edge != start + 421 || last_edge != start + 484)
+      model.error($sformatf("the releases were not accepted at edges %0d to %0d", start + 421, start + 484));
 
-    // Take the report at edge 656 and keep the page, while eight other subports send three pages each
-    while (cyc < 654) @(posedge clk_core);
+    // Take the report 621 edges after the start and keep the page, while eight other subports send three pages each
+    while (cyc < start + 619) @(posedge clk_core);
     #(drive_ns);
     st_ready_pct = 100;
     for (int i = 0; i < 8; i++) begin
@@ -2949,7 +2956,7 @@ module ibw_tb;
     wait_page(first, 0, kept, found);
     if (!found) return;
     progress($sformatf("page of subport 29 in bank %0d row %0d reported at edge %0d", kept.bank, kept.row, last_status_cycle));
-    if (last_status_cycle != 656) model.error("the page was not reported at edge 656");
+    if (last_status_cycle != start + 621) model.error($sformatf("the page was not reported at edge %0d", start + 621));
     if (kept.row != 0) model.error($sformatf("page of subport 29 went to row %0d, where row 0 was expected", kept.row));
 
     // Row 0 stays in use while its page is live
@@ -2982,7 +2989,7 @@ module ibw_tb;
   // Eight releases alone of row 0, one for each bank, are sent 1 to 6 cycles after a three-page packet of
   // subport 25 and accepted before its first page is reported. Two of its pages are released and one kept.
   task automatic live_release_early();
-    for (int delay = 1; delay <= 6; delay++) begin
+    for (int delay = 1; delay <= 8; delay++) begin
       ibw_packet packet;
       ibw_packet next;
       ibw_page pages[3];
