@@ -68,6 +68,7 @@
       "+test=reset_core",
       "+test=reset_both",
       "+test=review",
+      "+test=rotation",
       "+test=stress +seed=1",
       "+test=stress +seed=2"
     ]

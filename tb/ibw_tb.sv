@@ -2795,6 +2795,89 @@ module ibw_tb;
     test_hold();
   endtask
 
+  // Subport p first sends (3 - p) mod 8 stripes of one page, each closed by the idle timer, so that every
+  // subport's own rotation would give bank 3 next. Then the subports send packets in turn with nothing
+  // released, and every stripe must fill to seven pages with no drop.
+  task automatic coinciding_rotations(int subports, int min_len, int max_len, int rounds);
+    int sent[32];
+    int expect_pages = 0;
+    int expect_full = 0;
+    int pages0;
+    int full0;
+    int early0;
+    int drops0;
+    clean_core_reset();
+    progress($sformatf("%0d subports whose rotations reach bank 3 together, %0d rounds of %0d to %0d bytes",
+                       subports, rounds, min_len, max_len));
+    default_settings();
+    mac_gap_pct = 0;
+    st_ready_pct = 100;
+    rd_gap_pct = 0;
+    op_read_release_pct = 100;
+    reg_write(REG_STRIPE_IDLE, 1);
+    for (int s = 0; s < subports; s++) begin
+      for (int k = 0; k < (3 - s + 32) % 8; k++) begin
+        ibw_packet p = make_packet(s, urange(64, 96));
+        mac_q.push_back(p);
+        wait_done(p);
+        clocks(4);
+      end
+    end
+    quiesce();
+    reg_write(REG_STRIPE_IDLE, 0);
+
+    // Send the rounds with every page held
+    rd_auto = 0;
+    hold_mask = 8'hFF;
+    mac_pack_pct = 100;
+    model.strict_close = 1;
+    model.drops_allowed = 1;
+    pages0 = model.pages_reported;
+    full0 = model.full_stripes;
+    early0 = model.early_pages;
+    drops0 = model.drops_seen;
+    for (int i = 0; i < subports * rounds; i++) begin
+      int len = urange(min_len, max_len);
+      sent[i % subports] += (len + 127) / 128;
+      mac_q.push_back(make_packet(i % subports, len));
+      while (mac_q.size() > 3) @(posedge clk_rx);
+    end
+    quiesce();
+    for (int s = 0; s < subports; s++) begin
+      expect_pages += sent[s];
+      expect_full += sent[s] / DATA_PAGES;
+    end
+    progress($sformatf("%0d of %0d pages stored, %0d drops, %0d of %0d stripes filled to seven pages, %0d pages in stripes closed early",
+                       model.pages_reported - pages0, expect_pages, model.drops_seen - drops0,
+                       model.full_stripes - full0, expect_full, model.early_pages - early0));
+    if (model.drops_seen != drops0 || model.pages_reported - pages0 != expect_pages)
+      model.error($sformatf("%0d packets dropped and %0d of %0d pages stored with %0d subports",
+                            model.drops_seen - drops0, model.pages_reported - pages0, expect_pages, subports));
+    if (model.full_stripes - full0 != expect_full || model.early_pages != early0)
+      model.error($sformatf("%0d of %0d stripes filled to seven pages with %0d subports",
+                            model.full_stripes - full0, expect_full, subports));
+    model.strict_close = 0;
+    model.drops_allowed = 0;
+    hold_mask = 0;
+    release_held();
+    rd_auto = 1;
+  endtask
+
+  // The case of 16 subports, then 12 subports with one-page and two-page packets. With a subport count
+  // given, only that case runs, for builds with more stripe contexts.
+  task automatic test_rotation();
+    int subports;
+    int rounds = 20;
+    if ($value$plusargs("subports=%d", subports)) begin
+      void'($value$plusargs("rounds=%d", rounds));
+      coinciding_rotations(subports, 64, 96, rounds);
+      return;
+    end
+    coinciding_rotations(16, 64, 96, 20);
+    coinciding_rotations(12, 64, 96, 20);
+    coinciding_rotations(12, 129, 256, 16);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
 
@@ -2830,6 +2913,7 @@ module ibw_tb;
       "reset_core": test_resets(1);
       "reset_both": test_resets(2);
       "review": test_review();
+      "rotation": test_rotation();
       "stress": test_stress();
       "lru": test_lru();
       "hold": test_hold();
