@@ -48,8 +48,9 @@ kept beside them and is never read by the protocol.
 Normal operation is modelled as follows:
 
 * A page starts on its subport's open stripe, or opens a stripe on any free
-  row and context with the parity bank taken from the rotation. When fewer
-  than two contexts would stay free, another open stripe is closed.
+  row and context. Its parity bank is one whose lowest free slot is lowest,
+  the first such after the subport's previous parity bank. When fewer than
+  two contexts would stay free, another open stripe is closed.
 * Each beat is one grant of a data write and its accumulator update. The
   first beat of a stripe to reach a word writes without XOR. The page is
   reported with its last beat.
@@ -237,10 +238,12 @@ What the models leave out
 ``stripe.m`` leaves out ECC, poisoning and error injection, packets of more
 than one page, drops (a page that finds no free row does not start), the
 idle close turned off (``STRIPE_IDLE`` 0), a second ``FAILED_BANK`` frame,
-resets, and the status stream's queue. Bank choice is any unused data bank,
-and the stripe closed to keep two contexts free is any open stripe, which
-covers the specified choices. The read unit takes one request at a time, and
-a read is one step. Reads in flight therefore meet no flush or release, which
+resets, and the status stream's queue. With one slot a bank, every eligible
+bank's lowest free slot is slot 0, so the parity bank is the first eligible
+one in rotation order. Bank choice is any unused data bank, and the stripe
+closed to keep two contexts free is any open stripe, which covers the
+specified choices. The read unit takes one request at a time, and a read is
+one step. Reads in flight therefore meet no flush or release, which
 is safe because a row is not freed while one of its pages is live. The
 model's liveness property (the buffer can always drain) was too slow to prove
 at this size, so the progress invariants stand in for it.

@@ -609,12 +609,19 @@ started, the page in progress, the idle time since its last page end, and
 its state: free, open, flushing.
 
 * A subport whose page starts with no open stripe opens one. It takes the
-  lowest free row and a free context. The parity bank is the next bank
-  after the subport's previous parity bank, skipping the failed or failing
-  bank and any bank whose 16 accumulator slots are all in use. Subport
-  ``p`` starts its rotation as if its previous parity bank were
-  ``(p + 7) mod 8``, so that subports start on different banks and their
-  flushes spread out.
+  lowest free row and a free context. Its parity bank is neither the
+  subport's previous parity bank nor the failed or failing bank. Of the
+  other banks, those whose lowest free accumulator slot is lowest come
+  first, and among them the first after the previous parity bank in
+  rotation order. Subport ``p`` starts as if its previous parity bank were
+  ``(p + 7) mod 8``. Stripes open at the same time therefore spread over
+  the parity banks and their flush sequencers, also for subports whose
+  rotations meet. A bank reaches slot ``k`` only while at least ``6k``
+  contexts are in use, so the search looks at slots 0 to 2 (0 to 5 with 34
+  contexts).
+  Where no bank but the previous one has a free slot among them, which
+  needs every context in use, the first bank after it with any free slot
+  is taken.
 * Each page takes an unused data bank of its stripe from the first group
   that has one: banks with no read in ``rd_banks``, not taken by the last
   two pages and with no flush activity, then banks with no read and not

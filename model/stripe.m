@@ -134,8 +134,9 @@ begin
   error "no free slot";
 end;
 
--- Search the rotation from the bank after the previous parity bank. The
--- previous bank itself is never taken, so the search can fail.
+-- Take a bank whose lowest free slot is lowest, the first such after the
+-- previous parity bank in rotation order. The previous bank itself is never
+-- taken, so the search can fail.
 function parity_found(s: subport_t): boolean;
 var b: bank_t;
 begin
@@ -149,13 +150,24 @@ end;
 
 function parity_choice(s: subport_t): bank_t;
 var b: bank_t;
+var best: bank_t;
+var found: boolean;
 begin
+  found := false;
   b := previous_parity[s];
   for i: 1..BANKS-1 do
     b := (b + 1) % BANKS;
-    if !marked(b) & slot_free(b) then return b; end;
+    if !marked(b) & slot_free(b) then
+      if !found then
+        best := b;
+        found := true;
+      elsif lowest_free_slot(b) < lowest_free_slot(best) then
+        best := b;
+      end;
+    end;
   end;
-  error "no parity bank";
+  if !found then error "no parity bank"; end;
+  return best;
 end;
 
 function data_bank_free(c: context_t; b: bank_t): boolean;

@@ -315,16 +315,43 @@ module ibw_alloc
   logic [4:0]          lookup_subport;
   logic [CONTEXTS-1:0] lookup_hit;
   logic [7:0]          bank_has_slot;
+  logic [2:0]          lookup_previous;
   logic [2:0]          lookup_parity;
 
   assign lookup_subport = s2_replay ? s2_subport : head_subport;
+  assign lookup_previous = last_parity[lookup_subport];
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++)
       lookup_hit[c] = (ctx_state[c] == CTX_OPEN) && !ctx_close[c] && (ctx_subport[c] == lookup_subport);
     for (int b = 0; b < BANKS; b++)
       bank_has_slot[b] = !(&slot_used[b]);
-    lookup_parity = next_after(last_parity[lookup_subport], bank_has_slot & ~fail_mask);
+  end
+
+  // Banks with a free slot among slots 0 to k, for each level k
+  // A bank reaches slot k only while each other bank but the previous and the failed one holds slots
+  // 0 to k-1, so at least 6k contexts are in use. A higher level is needed only by a lookup that finds
+  // every context in use, and that lookup falls back to any bank with a free slot.
+  localparam int SLOT_LEVELS = (CONTEXTS - 1) / 6 + 1;
+
+  logic [7:0] level_free [SLOT_LEVELS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      level_free[0][b] = !slot_used[b][0] && !fail_mask[b];
+      for (int k = 1; k < SLOT_LEVELS; k++)
+        level_free[k][b] = level_free[k-1][b] || (!slot_used[b][k] && !fail_mask[b]);
+    end
+  end
+
+  // Choose the parity bank from the lowest level that holds a bank besides the previous parity bank,
+  // the first after it in rotation order. Subports whose rotations meet then still spread their
+  // stripes over the banks, so stripes that fill together do not queue their flushes on one sequencer.
+  always_comb begin
+    lookup_parity = next_after(lookup_previous, bank_has_slot & ~fail_mask);
+    for (int k = SLOT_LEVELS - 1; k >= 0; k--)
+      if ((level_free[k] & ~(8'd1 << lookup_previous)) != 8'd0)
+        lookup_parity = next_after(lookup_previous, level_free[k]);
   end
 
   assign s2_load = ib_head_valid && (!s2_valid || s2_go);

@@ -1170,7 +1170,6 @@ module ibw_tb;
   // The new stripe opens right behind the stripe's last page, or some cycles after its report, once the
   // flush has read its first word.
   task automatic slot_reuse_under_flush(int bank, int delay);
-    int subports[16];
     ibw_page base[$];
     ibw_page pages[$];
     bit tight[$];
@@ -1180,16 +1179,16 @@ module ibw_tb;
     bit found;
     string when = delay > 0 ? $sformatf("%0d cycles after", delay) : "right behind";
     clean_core_reset();
-    progress($sformatf("a new stripe opens in bank %0d %s the stripe in slot 6, which flushes behind reads", bank, when));
-    open_slot_stripes(bank, subports, 7);
+    progress($sformatf("a new stripe opens in bank %0d %s the stripe in slot 0, which flushes behind reads", bank, when));
+    open_slot_stripes(8);
     pages_in_every_bank(base);
     pages.push_back(base[page_in_bank(base, bank)]);
     tight.push_back(0);
     stream_set(pages, tight);
     stream_on = 1;
     clocks(20);
-    fill = make_packet(subports[6], 768);
-    next = make_packet(subports[7], 128);
+    fill = make_packet(bank, 768);
+    next = make_packet(bank + 8, 128);
     mac_q.push_back(fill);
     if (delay > 0) begin
       wait_done(fill);
@@ -1300,81 +1299,73 @@ module ibw_tb;
     check_counters();
   endtask
 
-  // Open one stripe on each of 16 subports whose rotation reaches the bank after 0 to 3 full stripes,
-  // so that the stripes take accumulator slots 0 to 15 of that bank in order
-  task automatic open_slot_stripes(int bank, output int subports[16], input int count = 16);
-    int n = 0;
+  // Open one stripe on each of subports 0 to count - 1 in turn, after a core reset. Each stripe takes,
+  // among the banks whose lowest free slot is lowest, the first after its subport's previous parity bank,
+  // which is bank (p + 7) mod 8 for subport p after the reset. Subport s takes slot s / 8 of bank s mod 8.
+  task automatic open_slot_stripes(input int count = 16);
     ibw_packet p;
     default_settings();
     mac_gap_pct = 0;
     st_ready_pct = 100;
     op_read_release_pct = 100;
     reg_write(REG_STRIPE_IDLE, 0);
-    for (int advance = 0; advance < 4; advance++) begin
-      for (int k = 0; k < 4; k++) begin
-        int subport = (bank - advance + 8 * k + 32) % 32;
-        subports[n++] = subport;
-        for (int a = 0; a < advance; a++) mac_q.push_back(make_packet(subport, 896));
-      end
-    end
-    quiesce();
     rd_auto = 0;
     hold_mask = 8'hFF;
-    for (int slot = 0; slot < count; slot++) begin
-      p = make_packet(subports[slot], 128);
+    for (int s = 0; s < count; s++) begin
+      p = make_packet(s, 128);
       mac_q.push_back(p);
       wait_done(p);
     end
-    progress($sformatf("%0d stripes open with parity bank %0d", count, bank));
+    progress($sformatf("%0d stripes open, subport s in slot s / 8 of bank s mod 8", count));
   endtask
 
-  // Arm a double error in the accumulator of a bank, in the lane and bits given by a slot number.
-  // Some slots take two check bits, whose syndrome of weight two lies one bit from a data column.
-  function automatic bit [31:0] double_error(int bank, int slot);
-    int first = slot * 7 % 64;
-    int second = 64 + slot % 8;
-    if (slot == 9) begin
+  // Arm a double error in the accumulator of a bank, in the lane and bits given by an index.
+  // Some indices take two check bits, whose syndrome of weight two lies one bit from a data column.
+  function automatic bit [31:0] double_error(int bank, int index);
+    int first = index * 7 % 64;
+    int second = 64 + index % 8;
+    if (index == 9) begin
       first = 68;
       second = 70;
-    end else if (slot % 4 == 3) begin
-      first = 64 + slot % 8;
-      second = 64 + (slot + 3) % 8;
+    end else if (index % 4 == 3) begin
+      first = 64 + index % 8;
+      second = 64 + (index + 3) % 8;
     end
-    return 32'h8020_2020 | bank | (slot % 4) << 3 | first << 6 | second << 14;
+    return 32'h8020_2020 | bank | (index % 4) << 3 | first << 6 | second << 14;
   endfunction
 
-  // A double accumulator error poisons the parity page of its stripe in every slot, and a core reset clears it
-  task automatic poison_slots(int bank);
-    int subports[16];
+  // A double accumulator error poisons the parity page of its stripe in slots 0 and 1 of every bank, and a
+  // core reset clears it. The stripes whose parity bank is the failed bank stay clean, so a rebuild reads
+  // every poisoned parity page.
+  task automatic poison_slots(int fail);
     bit poison[16] = '{1, 1, 0, 1, 1, 0, 1, 0, 1, 1, 0, 1, 1, 0, 1, 0};
-    int fail = (bank + 3) % 8;
     ibw_packet p;
     ibw_page page;
     bit found;
 
     clean_core_reset();
-    progress("poisoned slot 15, then a core reset before its flush");
-    open_slot_stripes(bank, subports);
-    reg_write(REG_ERR_INJECT, double_error(bank, 15));
-    p = make_packet(subports[15], 256);
+    progress("poisoned slot 1 of bank 7, then a core reset before its flush");
+    open_slot_stripes();
+    reg_write(REG_ERR_INJECT, double_error(7, 15));
+    p = make_packet(15, 256);
     mac_q.push_back(p);
     wait_done(p);
     clean_core_reset();
 
-    progress($sformatf("double accumulator errors in slots of bank %0d, rebuilt reads of bank %0d", bank, fail));
-    open_slot_stripes(bank, subports);
-    for (int slot = 0; slot < 16; slot++) begin
-      if (poison[slot]) reg_write(REG_ERR_INJECT, double_error(bank, slot));
-      p = make_packet(subports[slot], 768);
+    progress($sformatf("double accumulator errors in slots 0 and 1 of every bank, rebuilt reads of bank %0d", fail));
+    open_slot_stripes();
+    for (int s = 0; s < 16; s++) begin
+      if (poison[s]) reg_write(REG_ERR_INJECT, double_error(s % 8, s));
+      p = make_packet(s, 768);
       mac_q.push_back(p);
       wait_done(p);
       wait_page(p, 5, page, found);
       if (!found) continue;
-      if (page.stripe.parity != bank)
+      if (page.stripe.parity != s % 8)
         model.error($sformatf("stripe of subport %0d in row %0d has parity bank %0d, expected %0d",
-                              subports[slot], page.row, page.stripe.parity, bank));
+                              s, page.row, page.stripe.parity, s % 8));
       // The error lands on word 0 of the stripe's second page and is read by five updates and the flush
-      if (poison[slot]) begin
+      if (poison[s]) begin
         model.err_inject[31] = 0;
         model.acc_injections++;
         page.stripe.poisoned = 1;
@@ -1900,7 +1891,7 @@ module ibw_tb;
     stream_set(pages, tight);
     stream_on = 1;
     clocks(20);
-    for (int trial = 0; trial < 36; trial++) begin
+    for (int trial = 0; trial < 72; trial++) begin
       clocks(urange(0, 7));
       case (trial % 4)
         0, 2: address = REG_CNT_REBUILT;
@@ -2699,53 +2690,57 @@ module ibw_tb;
 
   // Reads of other banks and releases pass a flush that has waited for reads of its parity bank. A release
   // of an unused row takes one issue cycle and is ignored, so the read behind it starts one cycle later.
+  // Bank 2 takes two of the 16 stripes, so eight waves start the idle closes 29 cycles later each, a little
+  // more than one request group, and bring the release behind an urgent flush write in every queue entry.
   task automatic test_hold();
     int bank = 2;
-    int subports[16];
-    int target;
-    int other;
-    ibw_page base[$];
-    ibw_page pages[$];
-    ibw_page unused = new();
-    bit tight[$];
-    int ops[$];
-    progress($sformatf("releases and reads of other banks while 16 stripes flush in bank %0d behind its reads", bank));
-    open_slot_stripes(bank, subports);
-    pages_in_every_bank(base);
-    target = page_in_bank(base, bank);
-    other = page_in_bank(base, (bank + 3) % 8);
-    if (target < 0 || other < 0) begin
-      model.error("no four-beat page in the banks of the test");
-      return;
-    end
-    unused.bank = bank;
-    unused.row = 63;
-    unused.beats = 1;
+    for (int wave = 0; wave < 8; wave++) begin
+      int target;
+      int other;
+      ibw_page base[$];
+      ibw_page pages[$];
+      ibw_page unused = new();
+      bit tight[$];
+      int ops[$];
+      if (wave > 0) clean_core_reset();
+      progress($sformatf("releases and reads of other banks while stripes flush in bank %0d behind its reads (%0d)", bank, wave + 1));
+      open_slot_stripes();
+      pages_in_every_bank(base);
+      target = page_in_bank(base, bank);
+      other = page_in_bank(base, (bank + 3) % 8);
+      if (target < 0 || other < 0) begin
+        model.error("no four-beat page in the banks of the test");
+        return;
+      end
+      unused.bank = bank;
+      unused.row = 63;
+      unused.beats = 1;
 
-    // Five reads of the bank take 20 cycles, so a waiting flush write turns urgent in the fifth, just
-    // ahead of the release. Seven requests a group put the release in every queue entry in turn.
-    for (int k = 0; k < 5; k++) begin
-      pages.push_back(base[target]);
+      // Five reads of the bank take 20 cycles, so a waiting flush write turns urgent in the fifth, just
+      // ahead of the release. Seven requests a group put the release in every queue entry in turn.
+      for (int k = 0; k < 5; k++) begin
+        pages.push_back(base[target]);
+        tight.push_back(0);
+        ops.push_back(OP_READ);
+      end
+      pages.push_back(unused);
       tight.push_back(0);
+      ops.push_back(OP_RELEASE);
+      pages.push_back(base[other]);
+      tight.push_back(1);
       ops.push_back(OP_READ);
+      stream_set(pages, tight);
+      stream_ops = ops;
+      stream_on = 1;
+      clocks(20 + 29 * wave);
+      reg_write(REG_STRIPE_IDLE, 1);
+      clocks(500);
+      stream_on = 0;
+      wait_reads();
+      rd_auto = 1;
+      hold_mask = 0;
+      release_held();
     end
-    pages.push_back(unused);
-    tight.push_back(0);
-    ops.push_back(OP_RELEASE);
-    pages.push_back(base[other]);
-    tight.push_back(1);
-    ops.push_back(OP_READ);
-    stream_set(pages, tight);
-    stream_ops = ops;
-    stream_on = 1;
-    clocks(20);
-    reg_write(REG_STRIPE_IDLE, 1);
-    clocks(2500);
-    stream_on = 0;
-    wait_reads();
-    rd_auto = 1;
-    hold_mask = 0;
-    release_held();
     check_counters();
   endtask
 
