@@ -225,12 +225,11 @@ as stated here.
    same cycle, and so may a flush write and an update of that bank.
 #. A read is decided normal or rebuilt once, at decode. A read decided
    normal before the mark takes effect stays normal.
-#. A flush that the mark waits for counts as one that a starved allocator
-   needs, so it holds reads of its bank. Otherwise continuous reads of that
-   bank could delay the acknowledgement without limit, because normal reads
-   win over flushes younger than 16 cycles and the held write path does not
-   starve the allocator. This point needs time and fairness, which neither
-   model has, so it is argued rather than checked.
+#. A flush that the mark waits for holds reads of its bank once it has
+   waited 16 cycles, as every flush write does, so continuous reads of that
+   bank delay the acknowledgement by a bounded time (interface,
+   ``FAILED_BANK``). This point needs time, which neither model has, so it
+   is argued rather than checked.
 
 What the models leave out
 -------------------------
