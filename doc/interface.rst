@@ -158,7 +158,7 @@ is being written. With up to 16 subports (``OPEN_STRIPES``) sending
 one-page packets in turn, no stripe is closed for want of a context, and
 with up to 12 subports this holds for packets of any size. With 13 to 16
 subports and longer packets, the contexts of full stripes being flushed
-can force an early close now and then. The buffer holds up to 448 data
+can force early closes. The buffer holds up to 448 data
 pages (64 rows of seven). With more subports than ``OPEN_STRIPES``,
 stripes close early and hold fewer pages each, down to one.
 
@@ -224,13 +224,13 @@ A read of the failed bank is rebuilt from the other members of the row
 once the failure has taken effect (see ``FAILED_BANK``). A rebuilt read
 holds writes for its beats, and the write path loses those cycles.
 
-A release decrements the row's count of live pages. It takes effect after
-the read of the same request, if any, has read memory. The egress must
-release each reported page exactly once, and read a page only between its
-report and its release. A read of any other page returns unspecified data.
-A page is live from the edge at which its report is taken until its release
-is accepted, and a release of a row with no live page at its accepting edge
-is ignored.
+The egress must release each reported page exactly once, and read a page
+only between its report and its release. A read of any other page returns
+unspecified data. A page is live from the edge at which its report is taken
+until its release is accepted, and a release of a row with no live page at
+its accepting edge is ignored. Any other release counts against one live
+page of its row and takes effect after the read of the same request, if
+any, has read memory.
 
 Requests meeting on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,6 +246,12 @@ Requests meeting on one resource
    * - A release during a read of the same page
      - The release takes effect after every word of the read has been read,
        so the row is not reused under the read.
+   * - A release of a row and the report of a page in that row, taken at
+       the release's accepting edge
+     - The page is live at that edge, so the release counts against it.
+   * - A release of a row whose only pages are written but not yet reported
+     - It is ignored. Each page becomes live when its report is taken, and
+       the row is not reused until the page is released.
    * - A write and a read on one bank in one cycle
      - The read goes first. The write waits a cycle and the write path
        stalls, which can lower the write rate but never changes data.
@@ -458,10 +464,12 @@ bits 7:0 the minor revision.
      - 0x1B57_0104 (a metal-only change of release 1.3's layout)
    * - 1.5
      - 0x1B57_0105 (a new layout of the top, with release 1.4's function)
+   * - 1.6
+     - 0x1B57_0106 (new layouts of both levels, with three defects mended)
 
 A release made by a metal-only change can move the minor revision and
 nothing else. The device and the major revision change only with a new
-layout of the cells, and a new layout may keep them, as release 1.5 does.
+layout of the cells, and a new layout may keep them, as releases 1.5 and 1.6 do.
 
 .. list-table::
    :header-rows: 1
@@ -661,3 +669,26 @@ source. It changes one register and nothing at the pins:
 Every other register and port behaves as in release 1.4. A ``FAILED_BANK``
 write with bit 3 clear while a bank is marked is still refused with
 ``REFUSED`` (Changes from release 1.3).
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 mends three defects of release 1.5 and lays both levels out
+again. Nothing changes at the pins:
+
+* A release counts only against pages whose reports have been taken. In
+  release 1.5 a page was counted live from its write, so releases of rows
+  with no reported page could free a row that held a page still waiting on
+  the status stream, and a new stripe could then overwrite it.
+* A new stripe's parity bank is the bank, other than the subport's previous
+  parity bank and the failed bank, with the lowest free accumulator slot,
+  the first after the previous parity bank where banks tie. In release 1.5
+  it was the next bank after the previous one, so subports whose rotations
+  met flushed on one bank, and with 12 to 16 subports their stripes could
+  be closed after one page and packets dropped for want of a context.
+* An accumulator word read through the update bypass is decoded and
+  corrected as a read of the register file is, so a double error counts in
+  ``CNT_UNCORRECTABLE`` and poisons the parity page at each later read of
+  the word, and a single error is corrected and counted once. Release 1.5
+  decoded only reads of the register file.
+* ``ID`` reads 0x1B57_0106, where release 1.5 read 0x1B57_0105.
