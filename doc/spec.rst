@@ -1516,7 +1516,7 @@ value above 0x06 that differs from it in exactly two bits (bit 2 to 0 and
 bit 3 to 1). Release 1.5's test change, 0x05 to 0x06
 (``tests/cases/revision_06.patch`` and its edit file), stays for release
 1.5's commit 02425a0, where it applies, and the build does not read it.
-``make metal-stop-bad`` moves the loads of ``u_alloc.wb_bank[1]``, whose
+``make metal-stop-bad`` moves the loads of ``u_read.rd_data[129]``, whose
 wire on the routed top reaches M7, and must see the stage stop before any
 change.
 
