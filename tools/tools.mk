@@ -47,13 +47,16 @@ endef
 # Equivalence of two netlists (eqcheck), with hardened partitions as black boxes given by their timing views
 # Mode settled is used because, on a netlist that differs, mode replace names thousands of points that the change
 # does not reach, and with the resets named it took 14 minutes to name the right registers. Settled names them in
-# about 3 minutes. Both modes proved the metal edits in under 20 s.
+# about 3 minutes. Both modes proved the metal edits in under 20 s. The diagnosis pairs registers that act alike in
+# its runs by their order in the files, so both copies list their cells in name order (order_cells.tcl).
 # $(1) top, $(2) folder, $(3) reference netlist, $(4) netlist, $(5) clocks, $(6) inputs held, $(7) scan outputs,
 # $(8) timing views of the black boxes
 define equivalence_netlists
 	rm -rf $(2) && mkdir -p $(2)/in
 	tclsh tools/strip_ports.tcl $(3) $(2)/in/ref.v $(7)
 	tclsh tools/strip_ports.tcl $(4) $(2)/in/net.v $(7)
+	tclsh tools/order_cells.tcl $(2)/in/ref.v $(2)/in/ref.v
+	tclsh tools/order_cells.tcl $(2)/in/net.v $(2)/in/net.v
 	printf '%s\n' \
 	  "input_paths: ['in/ref.v', 'in/net.v']" \
 	  "verilog_design1_top: $(1)" \
