@@ -150,7 +150,8 @@ Second review
        active subports get one-page stripes.
      - serious
      - 18 contexts, and 16 slots in each parity bank allocated apart, with
-       the rotation moving on when a bank has none free.
+       the rotation moving on when a bank has none free. From release
+       1.6 the parity bank is the one with the lowest free slot (F2).
      - ``review`` (16 subports, stripes fill)
    * - S5
      - The idle timer closes and flushes a stripe in the middle of a page
@@ -651,3 +652,47 @@ reviewed before the work began. Its five cases follow.
      - minor
      - The bound is release 1.4's recorded figure, +23.39 ps.
      - the top's sign-off setup in run S10 against +23.39 ps
+
+Defects of release 1.5
+----------------------
+
+Three defects were found in release 1.5 at the ports of ``ibw_top``, each
+with legal input. They were not review cases. Release 1.6 mends them, and
+each has a test that fails on release 1.5's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Releases of rows with no reported page, sent while a written page
+       waits on the status stream or just before its report, are counted
+       against that page, so its row is freed while the page is live and a
+       new stripe overwrites it.
+     - serious
+     - A release counts only against pages whose reports have been taken,
+       judged at its accepting edge, and a release that finds none is
+       ignored.
+     - ``+test=review`` (the live-page cases)
+   * - F2
+     - Subports whose parity rotations meet choose one parity bank at
+       every stripe, so their flushes queue on one sequencer, contexts run
+       short, and with 12 to 16 subports stripes close after one page and
+       packets are dropped.
+     - serious
+     - A new stripe's parity bank is the allowed bank with the lowest free
+       accumulator slot, the rotation deciding ties.
+     - ``+test=review`` (the coinciding-rotation cases)
+   * - F3
+     - An accumulator word read through the update bypass is not decoded,
+       so a double error is not counted or poisoned at those reads and a
+       single error is passed on uncorrected.
+     - moderate
+     - The value register has its own decoders, and the hold register
+       takes the corrected word and flags.
+     - ``+test=ecc`` (the bypassed double error)

@@ -16,7 +16,44 @@ figures below are still S4's. Release 1.3's own (run S8, corners K7) and
 release 1.4's (run S9, corners K8), which are equal, are in the release
 history. Each of their drops lies within 0.09 points of these and their
 power within 0.34%, and the die and pins are the same. Release 1.5's are
-in the README's targets table.
+in the release history, and release 1.6's in the README's targets table.
+
+Release 1.6
+-----------
+
+Release 1.6 mends three defects of release 1.5 and lays both levels out
+again from the source through every stage. A release now counts only
+against pages whose reports have been taken, a new stripe's parity bank
+follows the accumulators' free slots, and accumulator words read through
+the update bypass are corrected and counted. ``ID`` reads 0x1B57_0106
+(interface, Changes from release 1.5). The egress and the queue manager
+see no change for traffic that follows the interface, except that a
+release of a row with no reported page is now ignored.
+
+Every mask of both levels is new, so a chip built with release 1.5 takes
+the whole mask set of the top and of the partition. Nothing changes at the
+ports, the pins or the outlines. Each level's sign-off run holds its ports,
+pins, pin order and outline against its start DEF in ``flow/start/``
+(``[frozen]``), and the partition now places its pins by name from that
+DEF, as the top does. The dies stay 441.072 x 338.580 um and 90.072 x
+135.000 um, and the SDC files are release 1.4's (``constraints/`` is
+unchanged since 3fdd323).
+
+Replace the GDS, netlist, SPEF, LEF and Liberty views of both levels, and
+check the commit in each ``MANIFEST``. The Liberty views carry the new
+layouts' insertion delays, so balance the chip's clock tree against them
+again.
+
+The scan chains of both levels are stitched again by location. Their
+number, clocks and pins are unchanged (44 chains at the top, four in each
+partition). The top's own 12 chains hold 1,094 to 1,134 flops, up to 27
+more than in release 1.5, since the row table adds 213 flops, and each
+partition chain holds 480 or 481. Test patterns must be generated again.
+
+The spare cell groups of both levels are laid anew at release 1.3's share,
+mix and distance, and every spare is free. The next metal-only change
+starts from release 1.6's layout, whose checksums the release records
+(specification, Spare cells and metal-only changes).
 
 Release 1.5
 -----------

@@ -1314,24 +1314,20 @@ dont_touch at the top, together beside the cells that their bits feed in
 the register read multiplexer, so that a change of the revision field is a
 short rewire of the bits that change.
 
-Layout of release 1.5
+Layout of release 1.6
 ---------------------
 
-Release 1.5 is the top laid out again from the source, the next full mask
-set after release 1.4's metal-only change. ``rtl/`` and ``tb/`` hold
-release 1.4's function, and ``ID`` reads 0x1B57_0105 (interface, Changes
-from release 1.4). The partition's source is unchanged, and its layout,
-views and sign-off are release 1.4's, equal byte for byte in DEF, netlist,
-SPEF, LEF and Liberty.
-
-The top runs through every stage from the start DEF in ``flow/start/``,
-whose die, rows and pins are release 1.2's, and ends at its timing ECO.
-The own checks, the hand-off views, the spare check and the README's
-picture read that stage. Sign-off's ``[frozen]`` table holds the ports,
-pins, pin order and outline to the start DEF, so nothing changes at the
-pins or the outline. The spare groups are laid anew, every spare free, at
-the share, mix and distance of the grid above, and the revision ties carry
-0x05.
+Release 1.6 lays both levels out again from the source, which mends three
+defects of release 1.5 (interface, Changes from release 1.5), and ``ID``
+reads 0x1B57_0106. Each level runs through every stage from its start DEF
+in ``flow/start/``, whose die, rows and pins are release 1.2's, and ends at
+its timing ECO. The own checks, the hand-off views, the spare check and the
+README's pictures read that stage. Both levels place every pin by name
+where the start DEF has it, and each level's sign-off holds the ports,
+pins, pin order and outline to its start DEF (``[frozen]``), so nothing
+changes at the pins or the outlines. The spare groups are laid anew, every
+spare free, at the share, mix and distance of the grid above, and the
+revision ties carry 0x06.
 
 Flat timing
 ~~~~~~~~~~~
@@ -1356,6 +1352,14 @@ setup slack, one at a time, each with the timing brought up to date, and
 reroutes the nets that each removal joins. The partitions' clock is left as
 it is. Their registers arrive 5.8 ps after the top's on the mean, which
 moves the flat reference by only 3.7 ps.
+
+In release 1.6 the worst flat path lies inside the partitions. It starts
+at the accumulator's value register (``acc_value_e2``), whose clock comes
+through its own gate, and runs through the decoders that release 1.6 adds
+for reads through the update bypass into a slot's poison flag
+(``u_bankN/poisoned``). The partition's own layout closes that path with
+14 ps at the slow corner, where release 1.5's worst partition path kept
+26 ps, and flat timing reads the same margin.
 
 .. list-table::
    :header-rows: 1
