@@ -1474,8 +1474,8 @@ to M9 and V4 to V9.
 Making the next change
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only change starts from a released layout. Release 1.5 records its
-layout's checksums in ``runs/release15_checksums.txt``, written by ``make
+A metal-only change starts from a released layout. Release 1.6 records its
+layout's checksums in ``runs/release16_checksums.txt``, written by ``make
 release-checksums`` on the release run's build. They cover both levels'
 final database, DEF, netlist and SPEF, the partition's LEF and Liberty
 views, and each level's GDS without its write times.
@@ -1494,7 +1494,7 @@ change with every synthesis, and prefer spare kinds that every group holds
 two of.
 
 Then run ``make metal-layout METAL_EDITS=FILE
-METAL_BASE=runs/release15_checksums.txt``. The stage refuses to start
+METAL_BASE=runs/release16_checksums.txt``. The stage refuses to start
 without both files or when a recorded file differs. It resolves every line
 in the routed and the placed netlist and stops on a line that resolves
 differently, and it stops before cutting a pin off a net with wire above
