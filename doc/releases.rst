@@ -20,6 +20,13 @@ section below names the other records of its release by their titles.
      - ``ID``
      - Change
      - Runs
+   * - 1.5
+     - 02425a0
+     - 0x1B57_0105
+     - release 1.4's function in the source, the top laid out again from
+       the source with new spare groups, and the timing ECO's trim of the
+       ``rd_req_`` hold buffers
+     - S10, L17, L18, K9
    * - 1.4
      - 3fdd323
      - 0x1B57_0104
@@ -54,6 +61,77 @@ section below names the other records of its release by their titles.
 In each run list, S is the ``make signoff`` from a clean checkout, L the
 release runs of the two levels, and K the power and IR runs at the slow and
 fast corners (``make corner-reports``) on the same build.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 02425a0. Its source holds release 1.4's function:
+a ``FAILED_BANK`` write with bit 3 clear is refused while a bank is
+marked, and ``ID`` reads 0x1B57_0105. The top was laid out again from the
+source through every stage, with new spare groups and release 1.2's pins
+and outline, which its sign-off held. The partition's source was unchanged,
+and its layout was release 1.4's byte for byte. The timing ECO took out
+the hold buffers after the ``rd_req_`` ports wherever the paths kept 8 ps
+of hold at the fast corner (specification, Flat timing).
+
+Run S10 took 59 minutes and gave SIGNOFF PASS for both levels, and the own
+checks passed. The release runs passed with 30 checks (L17, partition)
+and 32 (L18, top). CI run CI5 passed 25 steps in 1,249 s in a fresh clone
+at d6f96e7, whose layouts equal S10's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (S9, L15, L16; corners K8)
+     - Release 1.5 (S10, L17, L18; corners K9)
+   * - setup / hold, top, sign-off
+     - +23.39 / +11.68 ps
+     - +26.05 / +8.98 ps
+   * - worst path, top, sign-off setup
+     - ``rd_req_bank[2]`` to ``u_read.in_bank[2]``
+     - ``rd_req_valid`` to ``u_read.ready_q``
+   * - flat timing, slow corner setup / fast corner hold
+     - +9.9 / +12.0 ps
+     - +25.0 / +9.9 ps
+   * - hold buffers, a partition / the top
+     - 579 / 1,907
+     - 579 / 1,473
+   * - SLVT share, partition / top
+     - 0.6% / 3.5%
+     - 0.6% / 8.0%
+   * - static drop on VDD, top, typical / slow / fast corner
+     - 0.76 / 0.75 / 0.82%
+     - 0.83 / 0.81 / 0.89%
+   * - power in all, typical / slow / fast corner
+     - 344.33 / 338.18 / 353.18 mW
+     - 344.59 / 338.58 / 353.51 mW
+   * - spares, top
+     - 1,020 in 85 groups, 1.95%, 20.5 um, one NAND2 used
+     - 1,020 in 85 groups, 1.94%, 21.2 um, none used
+   * - write and read rate, read latency normal / rebuilt
+     - 1000 and 1000 beats a kcycle, 9 / 9 cycles
+     - the same
+   * - mutants caught, each level; faults caught, top
+     - 28 of 30 and 20 of 20; 6 of 6
+     - the same
+   * - ``ID``
+     - 0x1B57_0104
+     - 0x1B57_0105
+
+Release 1.5 left the top's static drop on VDD 0.07 points above release
+1.4's at each corner, where it allowed 0.05. Every row's VDD rail ends in
+a 4.3 um stub at the core's east edge, since the last M5 pair's VDD strap
+falls outside the core. It also left these items open: the flat timing
+budget was written after the baseline and two screening trials, the
+timing ECO's trim finds the hold buffers by the repair's instance names,
+the metal-only stop test relies on ``u_alloc.wb_bank[1]`` having wire
+above M4, and the reset X check prints ``ID`` without comparing it.
+
+Records: *Release 1.5: release 1.4's function in the source, the top laid
+out again*, *Release 1.5: the source checks after the fold*, *Release
+1.5: flat timing, third attempt* and *Release runs* (Runs on the S10
+build (release 1.5)).
 
 Release 1.4
 -----------

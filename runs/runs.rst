@@ -1496,3 +1496,135 @@ record, where it decided something, is named in the last column.
      - 0
      - -
      - release15
+   * - Y5
+     - d973bca
+     - both
+     - make synth layout of release 1.5 at d973bca in an empty build folder on this machine, 14 min: make check-base with runs/release15_checksums.txt PASS, 14 of 14 files equal to S10's
+     - +26.05 (S10)
+     - 0.0
+     - +8.98 (S10)
+     - -
+     - 0
+     - -
+     - -
+   * - U10
+     - 333a643
+     - ``ibw_top``
+     - the live-page cases on release 1.5's RTL at OPEN_STRIPES 16 and 32: BENCH FAIL (7 errors), a stripe opened in row 0 while page (bank 1, row 0) was live; on the mended RTL BENCH PASS at both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release16_source
+   * - U11
+     - e4727fc
+     - ``ibw_top``
+     - the coinciding-rotation case on release 1.5's RTL: 160 of 320 pages stored, 160 drops, BENCH FAIL; mended: 320 of 320, no drop, 32 of 32 stripes full; 12 subports 240 of 240 and 384 of 384; make model-stripe no error in 5,645,994 states
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release16_source
+   * - U12
+     - 1b666bd
+     - ``ibw_top``
+     - the bypassed double error on release 1.5's RTL: CNT_UNCORRECTABLE reads 4, expected 7, BENCH FAIL; mended: 7; partition sign-off --only lock,design,bench PASS; partition synthesis 10,815 cells (9,174)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release16_source
+   * - U13
+     - 5186f90
+     - ``ibw_top``
+     - workload at 20, 16, 4 and 1 subports, reads in report order: 999 written and 1000 read in the worst 1,000 cycles at each count; make bench 12 runs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release16_source
+   * - U14
+     - bd06e6f
+     - ``ibw_top``
+     - ID 0x1B57_0106 on a copy of release 1.5's build: make lint, unit, xcheck, bench PASS; metal-proof of the test change 0x06 to 0x0A PASS, metal-proof-bad saw only u_ctrl.ack_value[3] differ
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release16_source
+   * - U15
+     - 15f1d34
+     - ``ibw_top``
+     - make bench on the merged source: 12 runs pass, review run with the live-page and coinciding-rotation cases, ecc run 7 of 7 uncorrectable reads, workload 999 and 999 beats in the worst 1,000 cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release16_source
+   * - X5
+     - 2a4955a
+     - both
+     - make synth layout, checks, hold-kinds and metal-stop-bad on the merged source in the working build: partition flow +14.3/+19.2 ps, top flow +20.5/+8.7 ps, flat +14.2/+9.1 ps (worst u_bankN/poisoned[4]), SLVT 5.5%, hold buffers 733 / 1,854, spares 1.79% and 1.86%; the stop test needed a new register (u_read.rd_data[129])
+     - +20.5 (flow)
+     - 0.0
+     - +8.7 (flow)
+     - -
+     - -
+     - -
+     - release16
+   * - U16
+     - 15f1d34 with rtl/ of d973bca
+     - ``ibw_top``
+     - make bench with release 1.6's testbench on release 1.5's RTL: review FAIL (case A, case B at 6, 7 and 8 cycles, 160 of 320 and 136 of 240 pages stored), ecc FAIL (CNT_UNCORRECTABLE 4, expected 7); the other failing runs read ID 0x1B57_0105
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release16_source
+   * - S11
+     - 15f1d34
+     - both
+     - make signoff from a clean checkout with an empty build folder: SIGNOFF PASS ibw_bank (29) and ibw_top (31, ``[frozen]`` 4 of 4 at each level, faults 6 of 6), own checks PASS (flat +14.2/+9.1 ps, SLVT 1.7/5.5%), 139 min beside CI6 and CI7; layouts equal X5's
+     - +37.1
+     - 0.0
+     - +4.6
+     - -
+     - 0
+     - 9,140
+     - release16
+   * - CI6
+     - 15f1d34
+     - both
+     - ``.ci/run`` in a fresh clone with no HOME, beside S11: 24 passed, 1 failed (metal-proof-bad: the equivalence diagnosis named nine mispaired registers), 2,501 s
+     - 
+     - 
+     - 
+     - -
+     - -
+     - -
+     - release16
+   * - CI7
+     - 6018f5a
+     - both
+     - ``.ci/run`` in a fresh clone with no HOME, beside S11, K10 and the release runs: 25 passed, 0 failed, 2,267 s; metal-proof-bad named only u_ctrl.ack_value[3]
+     - 
+     - 
+     - 
+     - -
+     - -
+     - -
+     - release16
