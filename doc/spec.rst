@@ -70,26 +70,28 @@ fill and tap cells and the macros.
      - Synthesized
      - Placed
    * - ``ibw_bank``, one partition
-     - 9,174
-     - 11,797 (release 1.0: 13,207)
+     - 10,815
+     - 14,008 (release 1.0: 13,207)
    * - ``ibw_top``, its own cells
-     - 42,435
-     - 52,506 (release 1.0: 52,335)
+     - 43,777
+     - 56,143 (release 1.0: 52,335)
    * - total, the top and eight partitions
-     - 115,827
-     - 146,882 (release 1.0: 157,991)
+     - 130,297
+     - 168,207 (release 1.0: 157,991)
 
-The synthesized counts come from ``make synth`` (the RTL of commit 20db8f6,
-unchanged since). The placed counts come from the ECO databases of run S4
-(release 1.1) and of the final layout run C4 at commit 6ee9708 (release
-1.0). Release 1.1 carries 11,680 fewer hold buffers. The placed total is
-20.6% below the estimate. The first routed layouts (R4 and R5) held 12,878 and 79,386
+The synthesized counts come from ``make cell-count`` on release 1.6's
+source, and the placed counts from the timing ECO databases of run S11
+(release 1.6), spare groups included, as sign-off's ``[frozen]`` check
+counts them. Release 1.6 adds decoders for the accumulator's bypassed
+reads to each partition (1,641 synthesized cells) and the row table's live
+counts to the top (213 flops). The placed total is 9.1% below the
+estimate. The first routed layouts (R4 and R5) held 12,878 and 79,386
 placed cells, 182,410 in all. The top lost about 27,000 of them once the
 router's crosstalk buffers were turned off and the scan chains were
 stitched by clock leaf. Placed counts at 8 and 32 were not made.
 
-The planned size of the design is therefore about 11,800 placed cells a
-partition and 52,500 at the top, 147,000 in all, with 88 macros, at
+The planned size of the design is therefore about 14,000 placed cells a
+partition and 56,100 at the top, 168,200 in all, with 88 macros, at
 ``OPEN_STRIPES`` = 16. It replaces the requirements' estimate of about
 21,000 cells a partition, 17,000 at the top and 185,000 placed in all. The
 split between the levels differs from the estimate, since the top holds
@@ -798,7 +800,7 @@ M6, with the supply pins on M6.
    * - standard cells of the final layout (13,207, run C4)
      - 1,777
 
-The synthesized partition has about 9,100 cells, well under the plan's
+The synthesized partition has about 10,800 cells, well under the plan's
 estimate of 21,000, because the accumulator sits in register files and the
 read correction is shared by all four words. The core is therefore set by
 the macro row's width at an aspect of 1:1.5, and its utilization follows.
@@ -1184,7 +1186,7 @@ followed by its group's number (``spare_7_nand_1``, say).
 
 The mix follows the masters that the synthesized netlists use most. The
 table gives the ten commonest of each level, as read from the synthesis
-results (9,174 cells in the partition, 42,311 at the top).
+results of release 1.3 (9,174 cells in the partition, 42,311 at the top).
 
 .. list-table::
    :header-rows: 1
@@ -1264,20 +1266,20 @@ a partition pin channel (42 sites).
      - 4 by 5, 22.2 by 26.8 um
      - 20
      - 240
-     - 2.25% placed, 2.11% final
-     - 17.4 um placed, 17.5 um final
+     - 1.92% placed, 1.79% final
+     - 17.5 um placed, 17.5 um final
    * - top
      - 15 by 11, 28.8 by 30.0 um
      - 85
      - 1,020
-     - 2.08% placed, 1.94% final
-     - 20.8 um placed, 21.2 um final
+     - 2.01% placed, 1.86% final
+     - 20.5 um placed, 20.5 um final
 
 The share counts the placed standard cells without fill, tap, tie and spare
 cells, and the distance runs from each cell's centre to the centre of the
-nearest group. Figures are from release 1.5's layouts (run X3, whose
-partition is release 1.4's and 1.3's). Release 1.3's top read 1.95% final
-and 20.5 um (run S8). The spare cell
+nearest group. Figures are from release 1.6's layouts (CI7 placed, S11
+final). Release 1.5's read 2.11% and 17.5 um in the partition and 1.94%
+and 21.2 um at the top (run S10). The spare cell
 check (``make check-spares-placed`` and ``make check-spares``) holds every
 level to a share of 1 to 3% and a distance of at most 30 um, and fails a
 group that lacks a cell of the table or stands in a port-register region.
