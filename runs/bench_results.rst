@@ -5,9 +5,9 @@ Each run of the top-level testbench checks the design against the reference mode
 ``SUMMARY`` line of figures, and each run of the partition-level testbench ends with a line of
 counts. This page was generated from those lines by::
 
-    python3 scripts/bench_results.py --rtl build/signoff/ibw_top-eco/bench/run.{run}.log --gate-top build/signoff/ibw_top-eco/gatesim/final/run.{run}.seed1.log --rtl-bank build/signoff/ibw_bank/bench/run.{run}.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
+    python3 scripts/bench_results.py --rtl build/signoff/ibw_top/bench/run.{run}.log --gate-top build/signoff/ibw_top/gatesim/final/run.{run}.seed1.log --rtl-bank build/signoff/ibw_bank/bench/run.{run}.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
 
-It read the bench logs of commit 3fdd323. The RTL columns come from Verilator. The netlist columns
+It read the bench logs of commit 15f1d34. The RTL columns come from Verilator. The netlist columns
 come from the gate simulation logs given with ``--gate-top`` and ``--gate-bank``, and read "not run"
 where none were given.
 
@@ -15,11 +15,11 @@ Idle read latency is counted from the accepting edge to the edge that launches t
 the reads that found the read path idle in the runs with exact timing checks, and the model's figure
 is ``RD_LATENCY``. Rebuilt reads are the pages read back rebuilt, and the idle ones are those of
 them whose latency was timed on an idle read path. Counter clears are the acknowledged writes to a
-counter, each of which reads and clears it. Beat rates are taken over the measuring window of the
-workload run and over the whole run elsewhere. Errors injected are the injections that landed on a
-stored word. Errors counted are the words that the design counted as corrected or uncorrectable, as
-read from its counters, which the bench compares with the model. A stored error is counted at each
-read of it.
+counter, each of which reads and clears it. Beat rates are the worst 1,000-cycle window over the
+workload run's subport counts, and the mean over the whole run elsewhere. Errors injected are the
+injections that landed on a stored word. Errors counted are the words that the design counted as
+corrected or uncorrectable, as read from its counters, which the bench compares with the model. A
+stored error is counted at each read of it.
 
 ``ibw_top`` runs
 ----------------
@@ -51,10 +51,10 @@ read of it.
      - none / none
      - no idle reads
      - no idle reads
-     - 1000 / 1000
-     - 1000 / 1000
-     - 3340 / 3340 / 1261
-     - 3340 / 3340 / 1261
+     - 999 / 999
+     - 999 / 999
+     - 8364 / 8364 / 3676
+     - 8364 / 8364 / 3676
      - 0 / 0
      - 0 / 0
      - 0
@@ -85,14 +85,14 @@ read of it.
      - 9 / 9
      - yes (9)
      - yes (9)
-     - 596 / 672
-     - 596 / 672
-     - 121 / 2156 / 374
-     - 121 / 2156 / 374
-     - 27 / 4
-     - 27 / 4
-     - 50
-     - 50
+     - 592 / 664
+     - 592 / 664
+     - 129 / 2127 / 370
+     - 129 / 2127 / 370
+     - 27 / 5
+     - 27 / 5
+     - 48
+     - 48
      - 3 / 3
      - 3 / 3
    * - ``test=ecc``
@@ -102,16 +102,16 @@ read of it.
      - 9 / 9
      - yes (9)
      - yes (9)
-     - 436 / 467
-     - 436 / 467
-     - 1169 / 6425 / 489
-     - 1169 / 6425 / 489
-     - 226 / 5
-     - 226 / 5
-     - 80
-     - 80
-     - 890 / 1547
-     - 890 / 1547
+     - 411 / 457
+     - 411 / 457
+     - 1145 / 5825 / 405
+     - 1145 / 5825 / 405
+     - 398 / 5
+     - 398 / 5
+     - 116
+     - 116
+     - 891 / 1727
+     - 891 / 1727
    * - ``test=full``
      - PASS
      - PASS
@@ -119,10 +119,10 @@ read of it.
      - none / none
      - no idle reads
      - no idle reads
-     - 587 / 620
-     - 587 / 620
-     - 896 / 3158 / 472
-     - 896 / 3158 / 472
+     - 583 / 616
+     - 583 / 616
+     - 880 / 3148 / 468
+     - 880 / 3148 / 468
      - 0 / 0
      - 0 / 0
      - 6
@@ -136,10 +136,10 @@ read of it.
      - 9 / none
      - yes (9)
      - yes (9)
-     - 299 / 337
-     - 299 / 337
-     - 319 / 1001 / 215
-     - 319 / 1001 / 215
+     - 303 / 345
+     - 303 / 345
+     - 342 / 1018 / 211
+     - 342 / 1018 / 211
      - 0 / 0
      - 0 / 0
      - 15
@@ -153,10 +153,10 @@ read of it.
      - none / none
      - no idle reads
      - no idle reads
-     - 571 / 636
-     - 571 / 636
-     - 853 / 4130 / 876
-     - 853 / 4130 / 876
+     - 571 / 639
+     - 571 / 639
+     - 826 / 4187 / 863
+     - 826 / 4187 / 863
      - 11 / 0
      - 11 / 0
      - 10
@@ -170,10 +170,10 @@ read of it.
      - none / none
      - no idle reads
      - no idle reads
-     - 581 / 480
-     - 581 / 480
-     - 762 / 3817 / 686
-     - 762 / 3817 / 686
+     - 587 / 547
+     - 587 / 547
+     - 879 / 4288 / 789
+     - 879 / 4288 / 789
      - 0 / 0
      - 0 / 0
      - 10
@@ -187,10 +187,10 @@ read of it.
      - none / none
      - no idle reads
      - no idle reads
-     - 607 / 531
-     - 607 / 531
-     - 1138 / 5426 / 1029
-     - 1138 / 5426 / 1029
+     - 606 / 541
+     - 606 / 541
+     - 1151 / 5825 / 1077
+     - 1151 / 5825 / 1077
      - 0 / 0
      - 0 / 0
      - 12
@@ -204,10 +204,10 @@ read of it.
      - 9 / 9
      - yes (9)
      - yes (9)
-     - 231 / 411
-     - 231 / 411
-     - 1023 / 2915 / 736
-     - 1023 / 2915 / 736
+     - 220 / 387
+     - 220 / 387
+     - 2077 / 4098 / 1042
+     - 2077 / 4098 / 1042
      - 124 / 26
      - 124 / 26
      - 0
@@ -221,14 +221,14 @@ read of it.
      - none / none
      - no idle reads
      - no idle reads
-     - 346 / 395
-     - 346 / 395
-     - 451 / 2884 / 585
-     - 451 / 2884 / 585
+     - 487 / 550
+     - 487 / 550
+     - 523 / 3717 / 722
+     - 523 / 3717 / 722
      - 40 / 0
      - 40 / 0
-     - 18
-     - 18
+     - 17
+     - 17
      - 0 / 0
      - 0 / 0
    * - ``test=stress,seed=2``
@@ -238,14 +238,14 @@ read of it.
      - none / none
      - no idle reads
      - no idle reads
-     - 393 / 428
-     - 393 / 428
-     - 409 / 3174 / 587
-     - 409 / 3174 / 587
-     - 31 / 0
-     - 31 / 0
-     - 17
-     - 17
+     - 438 / 479
+     - 438 / 479
+     - 618 / 3838 / 771
+     - 618 / 3838 / 771
+     - 36 / 0
+     - 36 / 0
+     - 19
+     - 19
      - 0 / 0
      - 0 / 0
 
