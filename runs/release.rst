@@ -1,6 +1,40 @@
 Release runs
 ============
 
+Runs on the S11 build (release 1.6)
+-----------------------------------
+
+Run S11 is one ``make signoff`` from a clean checkout at 15f1d34 with an
+empty build folder. It built both levels from the source through every
+stage to their timing ECOs, ran the whole sign-off of the partition
+(SIGNOFF PASS, 29 checks, ``[frozen]`` 4 of 4) and of the top (SIGNOFF
+PASS, 31 checks, ``[frozen]`` 4 of 4, six ``[[fault]]`` entries), and the
+own checks, which passed, in 139 minutes beside other work. Its layouts
+equal run X5's. The release runs used the same checkout and build folder,
+each with an output folder of its own.
+
+``signoff run signoff/ibw_bank.toml --release -j 8 --out
+build/signoff_release/ibw_bank`` (run L19) ran 9 minutes beside K10 and
+ended::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ibw_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +31.3 ps, hold +19.3 ps, 39.22 mW, as in S11.
+
+The top's release run, ``signoff run signoff/ibw_top.toml --release -j 8
+--out build/signoff_release/ibw_top`` (run L20), had not ended when this
+record was written.
+
+``make corner-reports SIGNOFF_CORES=4`` (run K10, 67 minutes, beside L19
+and L20) gave power and drop at SS and FF on the same build
+(``runs/signoff_ibw_top.rst``): the top 0.65% and 0.58% (VDD, VSS) at SS
+and 0.70% and 0.53% at FF, the partition 0.31% and 0.27% at SS and 0.33%
+and 0.29% at FF, and 340.54 and 356.17 mW in all. Each of the top's drops
+lies within 0.05 points of release 1.4's (0.75% and 0.58% at SS, 0.82% and
+0.49% at FF), and its VDD drops lie below them.
+
 Runs on the S10 build (release 1.5)
 -----------------------------------
 

@@ -1628,3 +1628,25 @@ record, where it decided something, is named in the last column.
      - -
      - -
      - release16
+   * - L19
+     - 15f1d34
+     - ``ibw_bank``
+     - signoff run --release on the S11 build: PASS 30, 9 min beside K10
+     - +31.3
+     - 0.0
+     - +19.3
+     - -
+     - 0
+     - 1,890
+     - release
+   * - K10
+     - 15f1d34
+     - both
+     - make corner-reports SIGNOFF_CORES=4 on the S11 build, 67 min beside L19 and L20: top VDD/VSS 0.65/0.58% at SS, 0.70/0.53% at FF; partition 0.31/0.27% and 0.33/0.29%; 340.54 and 356.17 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release
