@@ -23,9 +23,22 @@ ended::
 
 Setup +31.3 ps, hold +19.3 ps, 39.22 mW, as in S11.
 
-The top's release run, ``signoff run signoff/ibw_top.toml --release -j 8
---out build/signoff_release/ibw_top`` (run L20), had not ended when this
-record was written.
+``signoff run signoff/ibw_top.toml --release -j 8 --out
+build/signoff_release/ibw_top`` (run L20) ran 103 minutes beside K10 and
+ended::
+
+    PASS  frozen       4 of 4 items passed, 253 s
+    PASS  mutants      2 of 2 items passed, 3724 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 676 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ibw_top: 32 passed; not applicable: antenna, rebuilt
+
+Setup +37.1 ps, hold +4.6 ps, 346.84 mW, faults 6 of 6, as in S11. Its
+verdict lines are in ``runs/signoff_ibw_top.txt``, and L19's in
+``runs/signoff_ibw_bank.txt``. ``levels`` read L19 in the same build
+folder.
 
 ``make corner-reports SIGNOFF_CORES=4`` (run K10, 67 minutes, beside L19
 and L20) gave power and drop at SS and FF on the same build

@@ -1650,3 +1650,25 @@ record, where it decided something, is named in the last column.
      - -
      - -
      - release
+   * - L20
+     - 15f1d34
+     - ``ibw_top``
+     - signoff run --release on the S11 build: PASS 32 (``[frozen]`` 4 of 4, mutants 28 of 30 and 18 of 20, faults 6 of 6), 103 min beside K10
+     - +37.1
+     - 0.0
+     - +4.6
+     - -
+     - 0
+     - 9,140
+     - release
+   * - Y6
+     - 750570b
+     - both
+     - make layout at 750570b on X5's build, whose 14 layout files equal S11's: no stage redone, so the commits after 15f1d34 change nothing that make signoff builds
+     - +37.1 (S11)
+     - 0.0
+     - +4.6 (S11)
+     - -
+     - 0
+     - -
+     - -
