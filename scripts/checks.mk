@@ -242,7 +242,7 @@ macro-count:
 # their write time, so each is summed over its records with the write times set to zero.
 COMPARE_DIR := $(CHECKS_DIR)/compare_base
 RELEASE_NAME := 1.6
-RELEASE_CHECKSUMS ?= runs/release16_checksums.txt
+RELEASE_CHECKSUMS ?= runs/release$(subst .,,$(RELEASE_NAME))_checksums.txt
 build_commit = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),-dirty)
 RELEASE_TITLE = sha256 of release $(RELEASE_NAME)'s final layout files, both levels, from the build of commit \
   $(build_commit), written by make release-checksums (scripts/compare_builds.py)
