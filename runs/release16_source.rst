@@ -203,3 +203,27 @@ and saw only ``u_ctrl.ack_value[3]`` differ. On release 1.6's routed top
 the output net of ``u_alloc.wb_bank[1]`` runs on M2 alone, so the stop
 test now moves the loads of ``u_read.rd_data[129]``, whose net reaches M7
 (run X5).
+
+Interface bounds (run U18)
+--------------------------
+
+The interface gives two bounds that the RTL's structure sets. A flush
+write that has waited 16 cycles, or that a starved allocator needs, leaves
+at most two cycles with ``rd_data_valid`` low in a stream of reads, since
+it takes the bank in the cycle after the page ahead and the held read
+follows one idle cycle later. A ``FAILED_BANK`` frame is acknowledged at
+most 1,460 edges after the edge at which it acts: at most 16 stripes a
+bank to flush, each flush write waiting at most 20 cycles for reads, 90
+cycles a stripe, and one stripe's last write left from before the act.
+Throwaway probes on a copy of the testbench, not committed, measured at
+most 2 idle cycles between pages in every case tried (16 stripes closing
+on the idle timer, a starved allocator, four-beat and mixed read streams)
+and at most 1,458 edges to the acknowledgement (16 stripes in bank 2,
+continuous reads of bank 2, the stripe's timing swept). Nothing bounds the
+time from the frame's end to the act, since continuous reads of a bank can
+hold the data writes of packets ahead of the frame.
+
+A hand-made copy of surviving mutant 98 (run U17), every live count held at
+0, failed 11 of the 12 bench runs on drops for want of a row. The mutant
+that the sign-off drew therefore differs from this copy, and its form was
+not traced. No better test for it was committed.

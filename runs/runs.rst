@@ -1672,3 +1672,25 @@ record, where it decided something, is named in the last column.
      - 0
      - -
      - -
+   * - U17
+     - 15f1d34 with a hand-made change
+     - ``ibw_top``
+     - make bench with every live count held at 0 in ibw_alloc (a copy of surviving mutant 98 as read): 11 of 12 runs FAIL (drops for want of a row), so the drawn mutant differs from this copy; a workload check of 883 beats a count was tried beside it (12 runs pass) and not committed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release16_source
+   * - U18
+     - ac73e5c
+     - ``ibw_top``
+     - throwaway probes of the interface's bounds on a copy of the testbench: read gap behind an urgent flush write at most 2 cycles in every case; FAILED_BANK acknowledgement at most 1,458 edges after the acting edge (bound 1,460)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release16_source
