@@ -4,6 +4,8 @@
     "rtl/ibw_pkg.sv",
     "rtl/ibw_secded_pkg.sv",
     "rtl/ibw_secded_enc.sv",
+    "rtl/ibw_secded_syndrome.sv",
+    "rtl/ibw_secded_fix.sv",
     "rtl/ibw_secded_dec.sv",
     "rtl/ibw_clock_gate.sv",
     "rtl/ibw_sync.sv",

@@ -133,9 +133,11 @@ Units
    * - ``ibw_bank``
      - core
      - bank memory, parity accumulator, stripe map, read correction
-   * - ``ibw_secded_enc``, ``ibw_secded_dec``
+   * - ``ibw_secded_enc``, ``ibw_secded_syndrome``, ``ibw_secded_fix``,
+       ``ibw_secded_dec``
      - core
-     - (72,64) Hsiao SEC-DED per lane
+     - (72,64) Hsiao SEC-DED per lane: encoder, syndrome, correction from a
+       syndrome, and the decoder that joins the last two
    * - wrappers
      - core
      - ``ibw_sram_256x64``, ``ibw_sram_256x32``, ``ibw_rf_64x64``,
@@ -156,7 +158,8 @@ The lane code is a Hsiao (72,64) code: each data bit has an odd-weight
 column of three or five of the eight check bits, and each check bit its own
 unit column. A decoder reports a lane as corrected when the syndrome equals
 a column, and as uncorrectable when the syndrome is non-zero and equals no
-column. ``ibw_secded_enc`` and ``ibw_secded_dec`` hold the one column table.
+column. The encoder, syndrome and correction modules take their columns
+from one table in ``ibw_secded_pkg``.
 
 Memories
 --------
@@ -385,8 +388,13 @@ the newer value through a bypass, so one entry may be updated on
 consecutive cycles. A value taken through the bypass is decoded like one
 read from the register file, so it is corrected, flagged on
 ``ret_acc_corrected`` and ``ret_acc_uncorrectable`` and poisons its slot in
-the same way. The value register has its own lane decoders, and the hold
-register takes their corrected word and flags. The poisoned flag of a slot
+the same way. The value register is not decoded from its word. A syndrome
+register is loaded beside it with the XOR of the operand's syndrome and the
+syndrome left in the word that the update read, which is zero unless a lane
+was uncorrectable, because the XOR of two words has the XOR of their
+syndromes. The value register's lane correction starts from that register,
+and the hold register takes the corrected word, its flags and the syndrome
+left in it. The poisoned flag of a slot
 is set by an uncorrectable accumulator read of any of its entries. The
 flush read of word 3 (a zero flush too) captures the flag, with any poison
 that this read raises, and clears it, because the slot can be given to a new

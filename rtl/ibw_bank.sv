@@ -340,6 +340,7 @@ module ibw_bank
   logic         acc_value_valid_e2;
   logic [ACC_ENTRY_BITS-1:0] acc_value_entry_e2;
   logic [287:0] acc_value_e2;
+  logic [31:0]  acc_syndrome_e2;
   logic [287:0] acc_hold_e3;
 
   // Select the forwarded value
@@ -458,44 +459,67 @@ module ibw_bank
   end
 
   // Correct the lanes read from the accumulator
+  // A lane that cannot be corrected passes unchanged, so its syndrome is the
+  // one left in the corrected word. Every other lane leaves none.
   logic [287:0] acc_corrected;
   logic [3:0]   acc_lane_corrected;
   logic [3:0]   acc_lane_uncorrectable;
+  logic [31:0]  acc_residual;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_acc_decode
+    logic [71:0] read_lane;
+    logic [7:0]  syndrome;
     logic [71:0] corrected_lane;
-    ibw_secded_dec u_decode (
-      .lane           ({acc_read_data[256 + 8*lane +: 8], acc_read_data[64*lane +: 64]}),
+
+    assign read_lane = {acc_read_data[256 + 8*lane +: 8], acc_read_data[64*lane +: 64]};
+
+    ibw_secded_syndrome u_syndrome (
+      .lane     (read_lane),
+      .syndrome (syndrome)
+    );
+
+    ibw_secded_fix u_fix (
+      .lane           (read_lane),
+      .syndrome       (syndrome),
       .corrected_lane (corrected_lane),
       .corrected      (acc_lane_corrected[lane]),
       .uncorrectable  (acc_lane_uncorrectable[lane])
     );
+
     assign acc_corrected[64*lane +: 64] = corrected_lane[63:0];
     assign acc_corrected[256 + 8*lane +: 8] = corrected_lane[71:64];
+    assign acc_residual[8*lane +: 8] = syndrome & {8{acc_lane_uncorrectable[lane]}};
   end
 
   // Correct the forwarded values
   // The value register holds the word as it is written, injected errors
   // included, so a read that the bypass serves is decoded like a read of the
-  // file. The value register is decoded ahead of the select, and the hold
-  // register takes its corrected word and flags one edge later, so both start
-  // from registers and settle well before the file's decoders.
+  // file. Its syndrome is not computed from the word. The syndrome register
+  // loads it with the word, as the XOR of the operand's syndrome and the one
+  // left in the chosen word, because an XOR of words adds their syndromes. The
+  // correction then starts from registers, with no syndrome tree.
   logic [287:0] value_corrected;
   logic [3:0]   value_lane_corrected;
   logic [3:0]   value_lane_uncorrectable;
+  logic [31:0]  value_residual;
   logic         hold_corrected_e3;
   logic         hold_failed_e3;
+  logic [31:0]  hold_residual_e3;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_value_decode
     logic [71:0] corrected_lane;
-    ibw_secded_dec u_decode (
+
+    ibw_secded_fix u_fix (
       .lane           ({acc_value_e2[256 + 8*lane +: 8], acc_value_e2[64*lane +: 64]}),
+      .syndrome       (acc_syndrome_e2[8*lane +: 8]),
       .corrected_lane (corrected_lane),
       .corrected      (value_lane_corrected[lane]),
       .uncorrectable  (value_lane_uncorrectable[lane])
     );
+
     assign value_corrected[64*lane +: 64] = corrected_lane[63:0];
     assign value_corrected[256 + 8*lane +: 8] = corrected_lane[71:64];
+    assign value_residual[8*lane +: 8] = acc_syndrome_e2[8*lane +: 8] & {8{value_lane_uncorrectable[lane]}};
   end
 
   // Select the forwarded word and its flags
@@ -507,6 +531,16 @@ module ibw_bank
   assign forward_corrected = (use_value_e1 & |value_lane_corrected) | (use_hold_e1 & hold_corrected_e3);
   assign forward_failed = (use_value_e1 & |value_lane_uncorrectable) | (use_hold_e1 & hold_failed_e3);
 
+  // Compute the operand's syndrome
+  logic [31:0] operand_syndrome;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_operand_syndrome
+    ibw_secded_syndrome u_syndrome (
+      .lane     ({acc_operand_e1[256 + 8*lane +: 8], acc_operand_e1[64*lane +: 64]}),
+      .syndrome (operand_syndrome[8*lane +: 8])
+    );
+  end
+
   // Add the operand to the newest value
   logic [287:0] acc_result;
   logic         acc_read_corrected;
@@ -517,6 +551,13 @@ module ibw_bank
   assign acc_read_corrected = (use_memory_e1 & |acc_lane_corrected) | forward_corrected;
   assign acc_lane_failed = |acc_lane_uncorrectable;
   assign acc_read_uncorrectable = (use_memory_e1 & acc_lane_failed) | forward_failed;
+
+  // Add the syndromes
+  logic [31:0] forward_residual;
+  logic [31:0] result_syndrome;
+
+  assign forward_residual = (value_residual & {32{use_value_e1}}) | (hold_residual_e3 & {32{use_hold_e1}});
+  assign result_syndrome = (use_memory_e1 ? acc_residual : forward_residual) ^ operand_syndrome;
 
   // Register the new value, written at E0+3
   logic value_clock;
@@ -530,6 +571,7 @@ module ibw_bank
 
   always_ff @(posedge value_clock) begin
     acc_value_e2 <= acc_result;
+    acc_syndrome_e2 <= result_syndrome;
   end
 
   always_ff @(posedge clk_core) begin
@@ -557,6 +599,7 @@ module ibw_bank
     acc_hold_e3 <= value_corrected;
     hold_corrected_e3 <= |value_lane_corrected;
     hold_failed_e3 <= |value_lane_uncorrectable;
+    hold_residual_e3 <= value_residual;
   end
 
   // Load the flush register
@@ -596,8 +639,7 @@ module ibw_bank
   // Update the flags
   // Each next state is one AND-OR with the file decoders' flag in its last
   // gate, because that flag closes the accumulator read path. Every other term
-  // comes from registers or from the forwarded value's decoders, which settle
-  // earlier.
+  // comes from registers or from the stored syndrome's classification.
   for (genvar slot = 0; slot < OPEN_STRIPES; slot++) begin : g_poison
     logic slot_read;
     logic slot_clear;
@@ -656,6 +698,10 @@ module ibw_bank
         else $error("ibw_bank: flush write without a flush read");
       assert (!(fl_valid_e0 & flush_pending & ~fw_valid_e0))
         else $error("ibw_bank: flush read before the last one was written");
+      assert (!(use_value_e1 & (acc_syndrome_e2 != ibw_secded_pkg::word_syndrome(acc_value_e2))))
+        else $error("ibw_bank: syndrome register differs from the value register's word");
+      assert (!(use_hold_e1 & (hold_residual_e3 != ibw_secded_pkg::word_syndrome(acc_hold_e3))))
+        else $error("ibw_bank: held syndrome differs from the hold register's word");
     end
   end
 

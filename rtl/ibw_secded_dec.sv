@@ -1,39 +1,24 @@
 // Lane SEC-DED decoder
-module ibw_secded_dec
-  import ibw_secded_pkg::*;
-(
+module ibw_secded_dec (
   input  logic [71:0] lane,
   output logic [71:0] corrected_lane,
   output logic        corrected,
   output logic        uncorrectable
 );
 
-  localparam logic [255:0] CORRECTABLE = correctable_syndromes();
+  logic [7:0] syndrome;
 
-  logic [7:0]  syndrome;
-  logic [71:0] error;
+  ibw_secded_syndrome u_syndrome (
+    .lane     (lane),
+    .syndrome (syndrome)
+  );
 
-  // Compute the syndrome
-  for (genvar row = 0; row < 8; row++) begin : g_syndrome
-    localparam logic [63:0] MASK = row_mask(row);
-    assign syndrome[row] = ^(lane[63:0] & MASK) ^ lane[64 + row];
-  end
-
-  // Locate a single-bit error
-  for (genvar index = 0; index < 64; index++) begin : g_data_error
-    localparam logic [7:0] COLUMN = data_column(index);
-    assign error[index] = syndrome == COLUMN;
-  end
-  for (genvar row = 0; row < 8; row++) begin : g_check_error
-    assign error[64 + row] = syndrome == 8'(1 << row);
-  end
-
-  assign corrected_lane = lane ^ error;
-
-  // Classify the syndrome
-  // The flags are taken from the syndrome alone, which is shallower than an
-  // OR of the 72 error positions.
-  assign corrected = CORRECTABLE[syndrome];
-  assign uncorrectable = |syndrome & ~corrected;
+  ibw_secded_fix u_fix (
+    .lane           (lane),
+    .syndrome       (syndrome),
+    .corrected_lane (corrected_lane),
+    .corrected      (corrected),
+    .uncorrectable  (uncorrectable)
+  );
 
 endmodule
