@@ -678,6 +678,23 @@ module ibw_bank
       flush_pending <= 1'b0;
   end
 
+  // Compute the bypass registers' syndromes for the checks
+  // Only the assertions below read these, so synthesis removes them.
+  logic [31:0] value_check_syndrome;
+  logic [31:0] hold_check_syndrome;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_syndrome_check
+    ibw_secded_syndrome u_value (
+      .lane     ({acc_value_e2[256 + 8*lane +: 8], acc_value_e2[64*lane +: 64]}),
+      .syndrome (value_check_syndrome[8*lane +: 8])
+    );
+
+    ibw_secded_syndrome u_hold (
+      .lane     ({acc_hold_e3[256 + 8*lane +: 8], acc_hold_e3[64*lane +: 64]}),
+      .syndrome (hold_check_syndrome[8*lane +: 8])
+    );
+  end
+
   // Arm the checks with a reset signature, because a random start state can hold any command before the first reset
   logic [15:0] check_armed;
 
@@ -698,9 +715,9 @@ module ibw_bank
         else $error("ibw_bank: flush write without a flush read");
       assert (!(fl_valid_e0 & flush_pending & ~fw_valid_e0))
         else $error("ibw_bank: flush read before the last one was written");
-      assert (!(use_value_e1 & (acc_syndrome_e2 != ibw_secded_pkg::word_syndrome(acc_value_e2))))
+      assert (!(use_value_e1 & (acc_syndrome_e2 != value_check_syndrome)))
         else $error("ibw_bank: syndrome register differs from the value register's word");
-      assert (!(use_hold_e1 & (hold_residual_e3 != ibw_secded_pkg::word_syndrome(acc_hold_e3))))
+      assert (!(use_hold_e1 & (hold_residual_e3 != hold_check_syndrome)))
         else $error("ibw_bank: held syndrome differs from the hold register's word");
     end
   end

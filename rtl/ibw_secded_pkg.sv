@@ -48,22 +48,4 @@ package ibw_secded_pkg;
     end
   endfunction
 
-  // Return every check bit's data mask
-  function automatic logic [7:0][63:0] row_masks();
-    for (int row = 0; row < 8; row++) begin
-      row_masks[row] = row_mask(row);
-    end
-  endfunction
-
-  localparam logic [7:0][63:0] ROW_MASKS = row_masks();
-
-  // Return the syndromes of a word's four lanes, for checks in simulation
-  function automatic logic [31:0] word_syndrome(input logic [287:0] word);
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int row = 0; row < 8; row++) begin
-        word_syndrome[8*lane + row] = ^(word[64*lane +: 64] & ROW_MASKS[row]) ^ word[256 + 8*lane + row];
-      end
-    end
-  endfunction
-
 endpackage
