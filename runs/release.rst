@@ -1,6 +1,29 @@
 Release runs
 ============
 
+Runs on the S13 build (release 1.7)
+-----------------------------------
+
+Run S13 is one ``make signoff`` from a clean checkout at 1842cc6 with an
+empty build folder. It built both levels from the source through every
+stage to their timing ECOs, ran the whole sign-off of the partition
+(SIGNOFF PASS, 29 checks, ``[frozen]`` 4 of 4) and of the top (SIGNOFF
+PASS, 31 checks, ``[frozen]`` 4 of 4, six ``[[fault]]`` entries), and the
+own checks, which passed, in 121 minutes beside CI9 and K11. Its layouts
+equal run X7's. The release runs used the same checkout and build folder,
+each with an output folder of its own.
+
+``signoff run signoff/ibw_bank.toml --release -j 8 --out
+build/signoff_release/ibw_bank`` (run L21) ran 6 minutes beside K11 and
+ended::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ibw_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +28.6 ps, hold +19.6 ps, 39.21 mW, as in S13. Its verdict lines are
+in ``runs/signoff_ibw_bank.txt``.
+
 Runs on the S11 build (release 1.6)
 -----------------------------------
 

@@ -1694,3 +1694,113 @@ record, where it decided something, is named in the last column.
      - -
      - -
      - release16_source
+   * - U19
+     - d2dc09c
+     - both
+     - signoff --only design,bench on each level: partition bench 5 of 5 runs, top bench 12 of 12 (ecc: the bypassed double error counts CNT_UNCORRECTABLE 7), with the syndrome assertions on
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release17
+   * - U20
+     - d2dc09c and 1842cc6 with a hand-made change
+     - ``ibw_top``
+     - top bench built on a copy of ibw_bank.sv whose syndrome register leaves out the operand's syndrome: ecc run stops on the hold register's syndrome assertion at 55,487 ns (u_bank3), with both forms of the assertions; the same copy passes the partition bench's workload, random and errors runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release17
+   * - X6
+     - d2dc09c
+     - both
+     - make layout and flat-timing in the working build: partition ECO +17.9/+20.2 ps (worst ret_uncorrectable, poison flags +26 ps), top ECO +22.3/+7.2 ps, flat +17.9/+8.6 ps; top synthesis equal to release 1.6's
+     - +22.3 (flow)
+     - 0.0
+     - +7.2 (flow)
+     - -
+     - -
+     - -
+     - release17
+   * - X7
+     - 7a3ce4c
+     - both
+     - X6 with the partition ECO's setup margin at 25 ps: one endpoint repaired (39 buffers, 21 resized, 87 nets rewired), partition ECO +24.4/+20.2 ps, top ECO +24.6/+7.4 ps, flat +24.4/+8.4 ps; metal-stop-bad stops on u_read.rd_data[129]
+     - +24.6 (flow)
+     - 0.0
+     - +7.4 (flow)
+     - -
+     - -
+     - -
+     - release17
+   * - S12
+     - 917958f
+     - both
+     - make signoff from a clean checkout with an empty build folder: layouts as X7; ibw_bank SIGNOFF FAIL (27 passed; rtl and mutants could not read the RTL: a package function with a packed two-dimensional result and a constant over the readers' evaluation limit); stopped during the top's sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release17
+   * - CI8
+     - 917958f
+     - both
+     - ``.ci/run`` in a fresh clone with no HOME, beside S12: 23 passed, 2 failed (signoff-ci-bank and signoff-ci-top, the RTL read of S12), 1,577 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release17
+   * - CI9
+     - 1842cc6
+     - both
+     - ``.ci/run`` in a fresh clone with no HOME, beside S13: 25 passed, 0 failed, 2,186 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release17
+   * - S13
+     - 1842cc6
+     - both
+     - make signoff from a clean checkout with an empty build folder: SIGNOFF PASS ibw_bank (29) and ibw_top (31, ``[frozen]`` 4 of 4 at each level, faults 6 of 6), own checks PASS (flat +24.4/+8.4 ps, SLVT 0.4/2.8%), 121 min beside CI9 and K11; layouts equal X7's (14 checksums)
+     - +42.5
+     - 0.0
+     - +5.7
+     - -
+     - 0
+     - 9,144
+     - release17
+   * - K11
+     - 1842cc6
+     - both
+     - make corner-reports on S13's build: top drop SS 0.70/0.58%, FF 0.75/0.51% (VDD/VSS), partition SS 0.25/0.22%, FF 0.27/0.25%; power in all 340.36 / 356.10 mW; 60 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release17
+   * - L21
+     - 1842cc6
+     - ``ibw_bank``
+     - signoff --release on S13's build: SIGNOFF PASS, 30 checks, 6 min
+     - +28.6
+     - 0.0
+     - +19.6
+     - -
+     - 0
+     - 1,929
+     - release17
