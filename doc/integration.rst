@@ -16,7 +16,36 @@ figures below are still S4's. Release 1.3's own (run S8, corners K7) and
 release 1.4's (run S9, corners K8), which are equal, are in the release
 history. Each of their drops lies within 0.09 points of these and their
 power within 0.34%, and the die and pins are the same. Release 1.5's are
-in the release history, and release 1.6's in the README's targets table.
+in the release history, as are release 1.6's, and release 1.7's are in
+the README's targets table.
+
+Release 1.7
+-----------
+
+Release 1.7 lays both levels out again with release 1.6's function, so
+that flat timing meets its +20 ps of setup again. Inside each partition a
+word read through the accumulator's update bypass is now corrected from a
+syndrome register loaded beside the value register, and the partition's
+timing ECO repairs setup to a wider margin (specification, Flat timing).
+Nothing changes at the ports, the registers, the pins or the outlines, and
+``ID`` still reads 0x1B57_0106 (interface, Changes from release 1.6). The
+egress and the queue manager see no change.
+
+Every mask of both levels is new, so a chip built with release 1.6 takes
+the whole mask set of the top and of the partition. Replace the GDS,
+netlist, SPEF, LEF and Liberty views of both levels, check the commit in
+each ``MANIFEST``, and balance the chip's clock tree against the new
+Liberty views' insertion delays. The top's synthesized netlist is release
+1.6's, but its cells are placed and routed again.
+
+Each partition holds 64 more flops (the syndrome register and the hold
+register's syndrome), so its four scan chains hold 496 or 497 flops, where
+release 1.6's held 480 or 481. The top's chains are unchanged in number and
+length. Test patterns must be generated again.
+
+The spare groups are laid anew at release 1.3's share, mix and distance,
+and every spare is free. The next metal-only change starts from release
+1.7's layout, whose checksums the release records.
 
 Release 1.6
 -----------

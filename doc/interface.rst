@@ -466,10 +466,14 @@ bits 7:0 the minor revision.
      - 0x1B57_0105 (a new layout of the top, with release 1.4's function)
    * - 1.6
      - 0x1B57_0106 (new layouts of both levels, with three defects mended)
+   * - 1.7
+     - 0x1B57_0106 (new layouts of both levels, with release 1.6's function)
 
 A release made by a metal-only change can move the minor revision and
 nothing else. The device and the major revision change only with a new
-layout of the cells, and a new layout may keep them, as releases 1.5 and 1.6 do.
+layout of the cells, and a new layout may keep them, as releases 1.5 to 1.7
+do. A new layout with the function of the release before it may keep the
+whole value, as releases 1.1 and 1.7 do.
 
 .. list-table::
    :header-rows: 1
@@ -692,3 +696,9 @@ again. Nothing changes at the pins:
   the word, and a single error is corrected and counted once. Release 1.5
   decoded only reads of the register file.
 * ``ID`` reads 0x1B57_0106, where release 1.5 read 0x1B57_0105.
+
+Changes from release 1.6
+------------------------
+
+Release 1.7 changes nothing at the ports or registers. ``ID`` still reads
+0x1B57_0106.

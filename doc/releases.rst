@@ -20,6 +20,13 @@ section below names the other records of its release by their titles.
      - ``ID``
      - Change
      - Runs
+   * - 1.6
+     - 15f1d34
+     - 0x1B57_0106
+     - three defects of release 1.5 mended (releases of rows with no
+       reported page, the parity bank choice, bypassed accumulator reads),
+       both levels laid out again from the source with new spare groups
+     - S11, L19, L20, K10
    * - 1.5
      - 02425a0
      - 0x1B57_0105
@@ -61,6 +68,60 @@ section below names the other records of its release by their titles.
 In each run list, S is the ``make signoff`` from a clean checkout, L the
 release runs of the two levels, and K the power and IR runs at the slow and
 fast corners (``make corner-reports``) on the same build.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 15f1d34. It mends three defects of release 1.5. A
+release counts only against pages whose reports have been taken, a new
+stripe's parity bank is the allowed bank with the lowest free accumulator
+slot, and an accumulator word read through the update bypass is corrected
+and counted as a read of the register file is. ``ID`` reads 0x1B57_0106.
+Both levels were laid out again from the source through every stage, with
+release 1.2's pins and outlines and new spare groups, every spare free.
+
+Run S11 took 139 minutes beside CI and gave SIGNOFF PASS for both levels,
+and the own checks passed. The release runs passed with 30 checks (L19,
+partition) and 32 (L20, top). CI run CI7 passed 25 steps in 2,267 s at
+6018f5a, which changes only the equivalence scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (S11, L19, L20; corners K10)
+   * - setup / hold, partition and top, sign-off
+     - +31.3 / +19.3 ps and +37.1 / +4.6 ps
+   * - worst path, top, sign-off setup
+     - ``u_alloc.lru_pending[1]`` to ``u_alloc.row_members[27][4]``
+   * - flat timing, slow corner setup / fast corner hold
+     - +14.2 / +9.1 ps
+   * - hold buffers, a partition / the top
+     - 733 / 1,854
+   * - SLVT share, partition / top
+     - 1.7% / 5.5%
+   * - static drop on VDD / VSS, top, typical / slow / fast corner
+     - 0.66 / 0.65 / 0.70% and 0.50 / 0.58 / 0.53%
+   * - power in all, typical / slow / fast corner
+     - 346.84 / 340.54 / 356.17 mW
+   * - spares, partition / top
+     - 1.79%, 17.5 um / 1.86%, 20.5 um, none used
+   * - write and read rate, read latency normal / rebuilt
+     - 999 and 999 beats in the worst 1,000 cycles at 20, 16, 4 and 1
+       subports, 9 / 9 cycles
+   * - mutants caught, partition / top; faults caught, top
+     - 27 of 30 and 18 of 20 / 28 of 30 and 18 of 20; 6 of 6
+   * - ``ID``
+     - 0x1B57_0106
+
+Release 1.6 left flat timing at +14.2 ps of setup, below the +20 ps that
+release 1.5 had reached. The worst path ran from the accumulator's gated
+value register through the decoders added for bypassed reads into a slot's
+poison flag. It also left five mutants surviving in the partition and
+four at the top without a better test.
+
+Records: *Release 1.6: three defects mended, both levels laid out again*,
+*Release 1.6: the source changes and their tests* and *Release runs*.
 
 Release 1.5
 -----------

@@ -70,22 +70,23 @@ fill and tap cells and the macros.
      - Synthesized
      - Placed
    * - ``ibw_bank``, one partition
-     - 10,815
-     - 14,008 (release 1.0: 13,207)
+     - 10,910
+     - 13,962 (release 1.0: 13,207)
    * - ``ibw_top``, its own cells
      - 43,777
-     - 56,143 (release 1.0: 52,335)
+     - 55,807 (release 1.0: 52,335)
    * - total, the top and eight partitions
-     - 130,297
-     - 168,207 (release 1.0: 157,991)
+     - 131,057
+     - 167,503 (release 1.0: 157,991)
 
-The synthesized counts come from ``make cell-count`` on release 1.6's
-source, and the placed counts from the timing ECO databases of run S11
-(release 1.6), spare groups included, as sign-off's ``[frozen]`` check
-counts them. Release 1.6 adds decoders for the accumulator's bypassed
+The synthesized counts come from ``make cell-count`` on release 1.7's
+source, and the placed counts from the timing ECO databases of run S13
+(release 1.7), spare groups included, as sign-off's ``[frozen]`` check
+counts them. Release 1.6 added decoders for the accumulator's bypassed
 reads to each partition (1,641 synthesized cells) and the row table's live
-counts to the top (213 flops). The placed total is 9.1% below the
-estimate. The first routed layouts (R4 and R5) held 12,878 and 79,386
+counts to the top (213 flops), and release 1.7 the accumulator's syndrome
+registers (95 synthesized cells a partition, 64 of them flops). The placed
+total is 9.5% below the estimate. The first routed layouts (R4 and R5) held 12,878 and 79,386
 placed cells, 182,410 in all. The top lost about 27,000 of them once the
 router's crosstalk buffers were turned off and the scan chains were
 stitched by clock leaf. Placed counts at 8 and 32 were not made.
@@ -1274,20 +1275,20 @@ a partition pin channel (42 sites).
      - 4 by 5, 22.2 by 26.8 um
      - 20
      - 240
-     - 1.92% placed, 1.79% final
-     - 17.5 um placed, 17.5 um final
+     - 1.93% placed, 1.80% final
+     - 17.4 um placed, 17.5 um final
    * - top
      - 15 by 11, 28.8 by 30.0 um
      - 85
      - 1,020
-     - 2.01% placed, 1.86% final
-     - 20.5 um placed, 20.5 um final
+     - 2.01% placed, 1.87% final
+     - 20.7 um placed, 20.7 um final
 
 The share counts the placed standard cells without fill, tap, tie and spare
 cells, and the distance runs from each cell's centre to the centre of the
-nearest group. Figures are from release 1.6's layouts (CI7 placed, S11
-final). Release 1.5's read 2.11% and 17.5 um in the partition and 1.94%
-and 21.2 um at the top (run S10). The spare cell
+nearest group. Figures are from release 1.7's layouts (CI9 placed, S13
+final). Release 1.6's read 1.79% and 17.5 um in the partition and 1.86%
+and 20.5 um at the top (run S11). The spare cell
 check (``make check-spares-placed`` and ``make check-spares``) holds every
 level to a share of 1 to 3% and a distance of at most 30 um, and fails a
 group that lacks a cell of the table or stands in a port-register region.
@@ -1324,12 +1325,14 @@ dont_touch at the top, together beside the cells that their bits feed in
 the register read multiplexer, so that a change of the revision field is a
 short rewire of the bits that change.
 
-Layout of release 1.6
+Layout of release 1.7
 ---------------------
 
-Release 1.6 lays both levels out again from the source, which mends three
-defects of release 1.5 (interface, Changes from release 1.5), and ``ID``
-reads 0x1B57_0106. Each level runs through every stage from its start DEF
+Release 1.7 lays both levels out again from the source, as release 1.6
+did, with release 1.6's function at the ports. The partition's accumulator
+corrects a word read through the update bypass from a syndrome register
+(Parity accumulator), and the partition's timing ECO repairs setup to a
+wider margin (Flat timing). ``ID`` still reads 0x1B57_0106. Each level runs through every stage from its start DEF
 in ``flow/start/``, whose die, rows and pins are release 1.2's, and ends at
 its timing ECO. The own checks, the hand-off views, the spare check and the
 README's pictures read that stage. Both levels place every pin by name
@@ -1363,32 +1366,38 @@ reroutes the nets that each removal joins. The partitions' clock is left as
 it is. Their registers arrive 5.8 ps after the top's on the mean, which
 moves the flat reference by only 3.7 ps.
 
-In release 1.6 the worst flat path lies inside the partitions. It starts
-at the accumulator's value register (``acc_value_e2``), whose clock comes
-through its own gate, and runs through the decoders that release 1.6 adds
-for reads through the update bypass into a slot's poison flag
-(``u_bankN/poisoned``). The partition's own layout closes that path with
-14 ps at the slow corner, where release 1.5's worst partition path kept
-26 ps, and flat timing reads the same margin.
+The worst flat path lies inside the partitions, from a bank memory through
+the read decoders into ``ret_uncorrectable``. Flat timing reads the paths
+inside a partition within 0.1 ps of the partition's timing ECO, so that ECO
+repairs setup to 25 ps beyond the SDC's (``eco_setup_margin`` in the
+partition's ECO script), where the tree and global route stages repair to
+5 ps. A word read through the accumulator's update bypass is corrected
+from registers, the value register and its syndrome register, with no
+syndrome tree after the value register's gated clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.4 (run S9)
      - Release 1.5 (run S10)
+     - Release 1.6 (run S11)
+     - Release 1.7 (run S13)
    * - flat setup, slow corner (ps)
-     - +9.9
      - +25.0
+     - +14.2
+     - +24.4
    * - flat hold, fast corner (ps)
-     - +12.0
      - +9.9
+     - +9.1
+     - +8.4
    * - top sign-off setup, SS (ps)
-     - +23.39
      - +26.05
+     - +37.1
+     - +42.5
    * - top hold buffers
-     - 1,907
      - 1,473
+     - 1,854
+     - 1,991
 
 Metal-only change of release 1.4
 --------------------------------
@@ -1484,8 +1493,8 @@ to M9 and V4 to V9.
 Making the next change
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only change starts from a released layout. Release 1.6 records its
-layout's checksums in ``runs/release16_checksums.txt``, written by ``make
+A metal-only change starts from a released layout. Release 1.7 records its
+layout's checksums in ``runs/release17_checksums.txt``, written by ``make
 release-checksums`` on the release run's build. They cover both levels'
 final database, DEF, netlist and SPEF, the partition's LEF and Liberty
 views, and each level's GDS without its write times.
@@ -1504,7 +1513,7 @@ change with every synthesis, and prefer spare kinds that every group holds
 two of.
 
 Then run ``make metal-layout METAL_EDITS=FILE
-METAL_BASE=runs/release16_checksums.txt``. The stage refuses to start
+METAL_BASE=runs/release17_checksums.txt``. The stage refuses to start
 without both files or when a recorded file differs. It resolves every line
 in the routed and the placed netlist and stops on a line that resolves
 differently, and it stops before cutting a pin off a net with wire above
@@ -1642,7 +1651,8 @@ twelve runs and changes these checks of release 1.1:
      - the model's total less the values of the clears acknowledged so far
 
 In release 1.3 ``ID`` reads 0x1B57_0103 in both benches, in release 1.4
-0x1B57_0104, in release 1.5 0x1B57_0105 and in release 1.6 0x1B57_0106.
+0x1B57_0104, in release 1.5 0x1B57_0105 and in releases 1.6 and 1.7
+0x1B57_0106.
 
 Every run ends by checking that the acknowledged values of the clears and
 a later read add up to the model's total. The clear of a counter at its
@@ -1668,7 +1678,7 @@ revision comes from tie cells, so that a metal-only change can set it.
 The module ``ibw_revision`` (instance ``u_ctrl.u_revision``) holds one
 ``TIEHIx1`` and one ``TIELOx1`` cell for each bit N, named ``tie_high_N``
 and ``tie_low_N``. Each bit is wired to the cell of its value, and the
-other cell's output stays open. Release 1.6 reads 0x06:
+other cell's output stays open. Releases 1.6 and 1.7 read 0x06:
 
 .. list-table::
    :header-rows: 1
