@@ -21,8 +21,23 @@ ended::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ibw_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Setup +28.6 ps, hold +19.6 ps, 39.21 mW, as in S13. Its verdict lines are
-in ``runs/signoff_ibw_bank.txt``.
+Setup +28.6 ps, hold +19.6 ps, 39.21 mW, as in S13.
+
+``signoff run signoff/ibw_top.toml --release -j 8 --out
+build/signoff_release/ibw_top`` (run L22) ran 113 minutes after L21,
+beside K11's last minutes, and ended::
+
+    PASS  frozen       4 of 4 items passed, 212 s
+    PASS  mutants      2 of 2 items passed, 3895 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 677 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ibw_top: 32 passed; not applicable: antenna, rebuilt
+
+Setup +42.5 ps, hold +5.7 ps, 346.78 mW, faults 6 of 6, as in S13. Its
+verdict lines are in ``runs/signoff_ibw_top.txt``, and L21's in
+``runs/signoff_ibw_bank.txt``.
 
 Runs on the S11 build (release 1.6)
 -----------------------------------

@@ -245,6 +245,18 @@ passed 30 checks in 6 minutes::
 
     SIGNOFF PASS ibw_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Run L22, ``signoff run signoff/ibw_top.toml --release`` on the same build,
+passed 32 checks in 113 minutes, with ``[frozen]`` 4 of 4, mutants 28 of
+30 and 18 of 20 and faults 6 of 6::
+
+    SIGNOFF PASS ibw_top: 32 passed; not applicable: antenna, rebuilt
+
+Run Y7, ``make synth layout`` at 9f81b10 on X7's build, redid only the
+top's synthesis, whose inputs include ``ibw_bank.sv``, and no layout
+stage, and the build still matched the release checksums (14 files). The
+commits after 1842cc6 change documents, records and the checksum file's
+name only.
+
 CI
 --
 

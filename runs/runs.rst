@@ -1804,3 +1804,25 @@ record, where it decided something, is named in the last column.
      - 0
      - 1,929
      - release17
+   * - L22
+     - 1842cc6
+     - ``ibw_top``
+     - signoff --release on S13's build: SIGNOFF PASS, 32 checks (``[frozen]`` 4 of 4, mutants 28 of 30 and 18 of 20, faults 6 of 6), 113 min
+     - +42.5
+     - 0.0
+     - +5.7
+     - -
+     - 0
+     - 9,144
+     - release17
+   * - Y7
+     - 9f81b10
+     - both
+     - make synth layout on X7's build: only the top's synthesis redone, no layout stage; check of the release 1.7 checksums PASS, 14 files
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release17
