@@ -86,8 +86,8 @@ counts them. Release 1.6 added decoders for the accumulator's bypassed
 reads to each partition (1,641 synthesized cells) and the row table's live
 counts to the top (213 flops), and release 1.7 the accumulator's syndrome
 registers (95 synthesized cells a partition, 64 of them flops). The placed
-total is 9.5% below the estimate. The first routed layouts (R4 and R5) held 12,878 and 79,386
-placed cells, 182,410 in all. The top lost about 27,000 of them once the
+total is 9.5% below the estimate. The first routed layouts (R4 and R5)
+held 12,878 and 79,386 placed cells, 182,410 in all. The top lost about 27,000 of them once the
 router's crosstalk buffers were turned off and the scan chains were
 stitched by clock leaf. Placed counts at 8 and 32 were not made.
 
@@ -1331,10 +1331,10 @@ Layout of release 1.7
 Release 1.7 lays both levels out again from the source, as release 1.6
 did, with release 1.6's function at the ports. The partition's accumulator
 corrects a word read through the update bypass from a syndrome register
-(Parity accumulator), and the partition's timing ECO repairs setup to a
-wider margin (Flat timing). ``ID`` still reads 0x1B57_0106. Each level runs through every stage from its start DEF
-in ``flow/start/``, whose die, rows and pins are release 1.2's, and ends at
-its timing ECO. The own checks, the hand-off views, the spare check and the
+(Partition timing), and the partition's timing ECO repairs setup to a
+wider margin (Flat timing). ``ID`` still reads 0x1B57_0106. Each level
+runs through every stage from its start DEF in ``flow/start/``, whose die,
+rows and pins are release 1.2's, and ends at its timing ECO. The own checks, the hand-off views, the spare check and the
 README's pictures read that stage. Both levels place every pin by name
 where the start DEF has it, and each level's sign-off holds the ports,
 pins, pin order and outline to its start DEF (``[frozen]``), so nothing
@@ -1350,8 +1350,8 @@ session, each partition copy with the partition's own extraction, and the
 top's constraints with its clocks propagated. Its port budgets count from
 the register nearest the mean clock arrival over both levels. It must read
 at least +20 ps of setup at the slow corner and no hold miss at the fast
-one. The worst paths are the ``rd_req_`` inputs into ``u_read``, which
-carry hold buffers for the fast corner. The tree and global route stages
+one. The worst hold paths are the ``rd_req_`` inputs into ``u_read``,
+which carry hold buffers for the fast corner. The tree and global route stages
 repair hold on estimated wires with 10 ps of margin, and on the extracted
 wires of the first release 1.5 layout these paths kept 14 to 38 ps of hold
 in hand at the fast corner. Each ps of an RVT hold buffer's delay at the
