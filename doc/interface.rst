@@ -393,7 +393,7 @@ acknowledgement.
    * - 0x00
      - ``ID``
      - read
-     - 0x1B57_0106
+     - 0x1B57_0108
      - device and revision
    * - 0x01
      - ``FAILED_BANK``
@@ -468,12 +468,13 @@ bits 7:0 the minor revision.
      - 0x1B57_0106 (new layouts of both levels, with three defects mended)
    * - 1.7
      - 0x1B57_0106 (new layouts of both levels, with release 1.6's function)
+   * - 1.8
+     - 0x1B57_0108 (a new layout of the top, with release 1.7's function)
 
 A release made by a metal-only change can move the minor revision and
 nothing else. The device and the major revision change only with a new
-layout of the cells, and a new layout may keep them, as releases 1.5 to 1.7
-do. A new layout with the function of the release before it may keep the
-whole value, as releases 1.1 and 1.7 do.
+layout of the cells, and a new layout may keep them, as releases 1.5 to 1.8
+do.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +495,9 @@ whole value, as releases 1.1 and 1.7 do.
 The minor revision names the release of the chip's logic that you are
 talking to. From release 1.2 on, every release sets it to its own release
 number, a metal-only release included, so you can tell a chip with a late
-fix from one without it by reading ``ID``.
+fix from one without it by reading ``ID``. Release 1.7 is the one release
+since 1.2 that kept the value of the release before it: it reads
+0x1B57_0106, as release 1.6 does.
 
 Counters
 ~~~~~~~~
@@ -702,3 +705,10 @@ Changes from release 1.6
 
 Release 1.7 changes nothing at the ports or registers. ``ID`` still reads
 0x1B57_0106.
+
+Changes from release 1.7
+------------------------
+
+Release 1.8 changes nothing at the ports and one register:
+
+* ``ID`` reads 0x1B57_0108, where release 1.7 read 0x1B57_0106.

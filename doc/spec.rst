@@ -1527,18 +1527,20 @@ in the spare check, so a later change takes its spares from other groups
 or other kinds.
 
 CI tests the stage with a change of its own (``tests/metal.mk``): the
-minor revision from 0x06 to 0x0A (``tests/cases/revision_0a.patch``), whose
-edits (``tests/cases/revision_0a_edits.txt``) move the loads of two
+minor revision from 0x08 to 0x04 (``tests/cases/revision_04.patch``), whose
+edits (``tests/cases/revision_04_edits.txt``) move the loads of two
 revision ties. ``make metal-proof`` proves the placed top with these edits
 equal to the patched synthesis, and ``make metal-proof-bad`` leaves bit
 3's line out and must see the difference at ``u_ctrl.ack_value[3]``, the
 register that captures that bit of the read value. The change moves two
 bits because the resolver refuses an edit file with no edit, so the bad
-case of a one-bit change could not reach the proof. 0x0A is the nearest
-value above 0x06 that differs from it in exactly two bits (bit 2 to 0 and
-bit 3 to 1). Release 1.5's test change, 0x05 to 0x06
-(``tests/cases/revision_06.patch`` and its edit file), stays for release
-1.5's commit 02425a0, where it applies, and the build does not read it.
+case of a one-bit change could not reach the proof. 0x04 differs from
+0x08 in exactly two bits, bit 3 among them (bit 2 to 1 and bit 3 to 0).
+Earlier test changes stay in ``tests/cases/`` for the commits where they
+apply, and the build does not read them: release 1.5's, 0x05 to 0x06
+(``revision_06.patch`` and its edit file), at commit 02425a0, and that of
+releases 1.6 and 1.7, 0x06 to 0x0A (``revision_0a.patch`` and its edit
+file), at commit 1842cc6.
 ``make metal-stop-bad`` moves the loads of ``u_read.rd_data[129]``, whose
 wire on the routed top reaches M7, and must see the stage stop before any
 change.
@@ -1651,8 +1653,8 @@ twelve runs and changes these checks of release 1.1:
      - the model's total less the values of the clears acknowledged so far
 
 In release 1.3 ``ID`` reads 0x1B57_0103 in both benches, in release 1.4
-0x1B57_0104, in release 1.5 0x1B57_0105 and in releases 1.6 and 1.7
-0x1B57_0106.
+0x1B57_0104, in release 1.5 0x1B57_0105, in releases 1.6 and 1.7
+0x1B57_0106 and in release 1.8 0x1B57_0108.
 
 Every run ends by checking that the acknowledged values of the clears and
 a later read add up to the model's total. The clear of a counter at its
@@ -1678,7 +1680,7 @@ revision comes from tie cells, so that a metal-only change can set it.
 The module ``ibw_revision`` (instance ``u_ctrl.u_revision``) holds one
 ``TIEHIx1`` and one ``TIELOx1`` cell for each bit N, named ``tie_high_N``
 and ``tie_low_N``. Each bit is wired to the cell of its value, and the
-other cell's output stays open. Releases 1.6 and 1.7 read 0x06:
+other cell's output stays open. Release 1.8 reads 0x08:
 
 .. list-table::
    :header-rows: 1
@@ -1686,21 +1688,19 @@ other cell's output stays open. Releases 1.6 and 1.7 read 0x06:
    * - Bits
      - Value
      - Wired to
-   * - 0
+   * - 2:0
      - 0
-     - ``tie_low_0``
-   * - 1
+     - ``tie_low_0`` to ``tie_low_2``
+   * - 3
      - 1
-     - ``tie_high_1``
-   * - 2
-     - 1
-     - ``tie_high_2``
-   * - 7:3
+     - ``tie_high_3``
+   * - 7:4
      - 0
-     - ``tie_low_3`` to ``tie_low_7``
+     - ``tie_low_4`` to ``tie_low_7``
 
-Release 1.3 read 0x03, release 1.4 0x04 by its metal-only change, and
-release 1.5 0x05.
+Release 1.3 read 0x03, release 1.4 0x04 by its metal-only change, release
+1.5 0x05, and releases 1.6 and 1.7 0x06. Release 1.7 is the one release
+since 1.2 that kept the value of the release before it.
 
 Synthesis keeps all sixteen cells whole and fails if any is lost. The
 layout keeps them too, placed together beside the register read

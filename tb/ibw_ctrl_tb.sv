@@ -15,7 +15,7 @@ module ibw_ctrl_tb;
   localparam bit [7:0] OP_READ = 8'd2;
   localparam bit [7:0] ADDR_ID = 8'h00;
   localparam bit [7:0] ADDR_FAILED_BANK = 8'h01;
-  localparam bit [31:0] DESIGN_ID = 32'h1B57_0106;
+  localparam bit [31:0] DESIGN_ID = 32'h1B57_0108;
   localparam bit [31:0] LARGEST = 32'hFFFF_FFFF;
 
   localparam bit [3:0] ST_OK = 4'd0;

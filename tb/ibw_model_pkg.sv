@@ -10,7 +10,7 @@ package ibw_model_pkg;
   localparam int LATE_LIMIT = 200;
   localparam logic [15:0] ID_DEVICE = 16'h1B57;
   localparam logic [7:0] ID_MAJOR = 8'h01;
-  localparam logic [7:0] ID_MINOR = 8'h06;
+  localparam logic [7:0] ID_MINOR = 8'h08;
   localparam logic [31:0] ID_VALUE = {ID_DEVICE, ID_MAJOR, ID_MINOR};
   localparam logic [31:0] INJECT_MASK = 32'h803F_FFFF;
 

@@ -1,11 +1,11 @@
-# Test change of the metal-only stage: minor revision 0x06 to 0x0A
+# Test change of the metal-only stage: minor revision 0x08 to 0x04
 
 # The patch applies to a copy of the RTL, whose synthesis with the top's settings is the proof's reference. The
 # edit file finds its loads and registers by query, since synthesized names change with every synthesis. The
 # change moves two bits so that the bad case below keeps one edit, because the resolver refuses an empty file.
 METAL_TEST_DIR := $(BUILD)/metal_test
-METAL_TEST_PATCH := tests/cases/revision_0a.patch
-METAL_TEST_EDITS := tests/cases/revision_0a_edits.txt
+METAL_TEST_PATCH := tests/cases/revision_04.patch
+METAL_TEST_EDITS := tests/cases/revision_04_edits.txt
 METAL_TEST_RTL := $(addprefix $(METAL_TEST_DIR)/,$(RTL_FILES))
 METAL_TEST_NETLIST := $(METAL_TEST_DIR)/synth/ibw_top.v
 
@@ -57,7 +57,7 @@ metal-proof: $(METAL_PROOF_INPUTS) | kit
 # a refusal or a spent budget, and every point that it names as differing must be the register that captures
 # bit 3 of the read value, found by its RTL name.
 METAL_PROOF_BAD_DIR := $(CHECKS_DIR)/metal_proof_bad
-METAL_PROOF_BAD_LINE := u_ctrl.u_revision.tie_low_3 L to
+METAL_PROOF_BAD_LINE := u_ctrl.u_revision.tie_high_3 H to
 METAL_PROOF_BAD_EDITS := $(METAL_PROOF_BAD_DIR)/edits_short.txt
 METAL_PROOF_BAD_LOG := $(METAL_PROOF_BAD_DIR)/run.log
 METAL_PROOF_BAD_POINT := u_ctrl.ack_value[3]
