@@ -942,7 +942,13 @@ Clock trees and power
 ``clk_core`` enters at the south centre and runs up the centre channel to
 the spine, where a tree along the spine feeds the eight partition clock
 pins and the top's registers. The top's tree is balanced against the
-insertion delay that each partition's timing view gives. The SRAMs' clock
+insertion delay that each partition's timing view gives. Each of the top's
+clock gates hangs on the latest net of the tree that reaches it no later
+than its aim, the registers' mean arrival less the insertion delay behind
+the gate. The balance after it adds delay buffers to every branch whose
+registers all come early, and cannot make a late branch earlier, so a gate
+hung late would keep its registers late, and every path into them from a
+register on time would need hold buffers for that skew. The SRAMs' clock
 pins are on the register tree of their partition, except the register
 files' ``wclk``. These run on a branch of their own: a buffer beside the
 tree's root buffer, fed from the partition's clock pin, drives one buffer at

@@ -156,6 +156,9 @@ proc register_clocks {net} {
 
 # Hang each clock gate higher up its tree by the insertion delay behind it
 # Trees built net by net are not balanced against that delay, so the gated registers would come late.
+# A gate hangs on the latest net that reaches it no later than its aim. The balance below can only add
+# delay, so a gate hung late keeps its registers late, and the registers that exchange data with them
+# need hold buffers for that skew.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -170,7 +173,7 @@ foreach inst [$block getInsts] {
   set behind [expr {[tcl::mathop::+ {*}[lmap pin $registers {clock_arrival $pin $clock}]] / [llength $registers] - $gate_arrival}]
   set aim [expr {[mean_clock_arrival $clock slow] - $behind}]
   set best [[$inst findITerm CLK] getNet]
-  set best_error [expr {abs($gate_arrival - $aim)}]
+  set best_arrival $gate_arrival
   set net $best
   while {1} {
     set driver ""
@@ -184,16 +187,17 @@ foreach inst [$block getInsts] {
     }
     set net [[$driver findITerm A] getNet]
     set arrival [clock_arrival [get_pins [$driver getName]/A] $clock]
-    if {abs($arrival - $aim) < $best_error} {
+    if {$best_arrival > $aim || $arrival > $best_arrival && $arrival <= $aim} {
       set best $net
-      set best_error [expr {abs($arrival - $aim)}]
+      set best_arrival $arrival
     }
   }
   if {$best ne [[$inst findITerm CLK] getNet]} {
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $best
   }
-  puts [format "layout: %s has %.1f ps behind it, hung on %s, %.1f ps from its aim" [$inst getName] $behind [$best getName] $best_error]
+  puts [format "layout: %s has %.1f ps behind it, hung on %s, %+.1f ps from its aim" [$inst getName] $behind [$best getName] \
+    [expr {$best_arrival - $aim}]]
 }
 estimate_parasitics -placement
 
