@@ -16,8 +16,36 @@ figures below are still S4's. Release 1.3's own (run S8, corners K7) and
 release 1.4's (run S9, corners K8), which are equal, are in the release
 history. Each of their drops lies within 0.09 points of these and their
 power within 0.34%, and the die and pins are the same. Release 1.5's are
-in the release history, as are release 1.6's, and release 1.7's are in
-the README's targets table.
+in the release history, as are release 1.6's and 1.7's, and release
+1.8's are in the README's targets table.
+
+Release 1.8
+-----------
+
+Release 1.8 lays the top out again with release 1.7's function, so that
+the top's hold buffers fall back under their aim, and ``ID`` reads
+0x1B57_0108 (interface, Changes from release 1.7). The top's clock gates
+now hang no later than their aims on the top's tree (specification, Clock
+trees and power). Nothing else changes at the ports, the registers, the
+pins or the outlines. The egress and the queue manager see no change but
+``ID``.
+
+The partition is release 1.7's layout, and its GDS, netlist, SPEF, LEF and
+Liberty views are release 1.7's. Every mask of the top outside the
+partitions is new, so a chip built with release 1.7 takes the top's mask
+set. Replace the top's GDS, netlist, SPEF, LEF and Liberty views, check the
+commit in each ``MANIFEST``, and balance the chip's clock tree against the
+top's new Liberty view, whose insertion delay changed with its tree.
+
+The top's own chains are stitched again by location: the four ``clk_rx``
+chains hold 1,094 or 1,095 flops and the eight ``clk_core`` chains 1,133
+or 1,134 (S14). Their number, clocks and pins are unchanged, and the
+partitions' chains are release 1.7's. Test patterns for the top must be
+generated again.
+
+The top's spare groups are laid anew at release 1.3's share, mix and
+distance, and every spare is free. The next metal-only change starts from
+release 1.8's layout, whose checksums the release records.
 
 Release 1.7
 -----------

@@ -20,6 +20,13 @@ section below names the other records of its release by their titles.
      - ``ID``
      - Change
      - Runs
+   * - 1.7
+     - 1842cc6
+     - 0x1B57_0106
+     - release 1.6's function, a word read through the accumulator's
+       update bypass corrected from a syndrome register, and a wider setup
+       margin in the partition's timing ECO, both levels laid out again
+     - S13, L21, L22, K11
    * - 1.6
      - 15f1d34
      - 0x1B57_0106
@@ -68,6 +75,56 @@ section below names the other records of its release by their titles.
 In each run list, S is the ``make signoff`` from a clean checkout, L the
 release runs of the two levels, and K the power and IR runs at the slow and
 fast corners (``make corner-reports``) on the same build.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 1842cc6. It keeps release 1.6's function at the
+ports and lays both levels out again, so that flat timing meets +20 ps of
+setup. A word read through the accumulator's update bypass is corrected
+from a syndrome register loaded beside the value register, so no syndrome
+tree follows that gated register, and the partition's timing ECO repairs
+setup to 25 ps. ``ID`` reads 0x1B57_0106, as in release 1.6; release 1.7
+is the one release since 1.2 that kept the value of the release before it.
+
+Run S13 took 121 minutes beside CI and the corner runs and gave SIGNOFF
+PASS for both levels, and the own checks passed. The release runs passed
+with 30 checks (L21, partition) and 32 (L22, top). CI run CI9 passed 25
+steps in 2,186 s at the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7 (S13, L21, L22; corners K11)
+   * - setup / hold, partition and top, sign-off
+     - +28.6 / +19.6 ps and +42.5 / +5.7 ps
+   * - flat timing, slow corner setup / fast corner hold
+     - +24.4 / +8.4 ps
+   * - hold buffers, a partition / the top
+     - 722 / 1,991
+   * - SLVT share, partition / top
+     - 0.4% / 2.8%
+   * - static drop on VDD / VSS, top, typical / slow / fast corner
+     - 0.70 / 0.70 / 0.75% and 0.47 / 0.58 / 0.51%
+   * - power in all, typical / slow / fast corner
+     - 346.78 / 340.36 / 356.10 mW
+   * - spares, partition / top
+     - 1.80%, 17.5 um / 1.87%, 20.7 um, none used
+   * - write and read rate, read latency normal / rebuilt
+     - 999 and 999 beats in the worst 1,000 cycles at 20, 16, 4 and 1
+       subports, 9 / 9 cycles
+   * - mutants caught, partition / top; faults caught, top
+     - 27 of 30 and 18 of 20 / 28 of 30 and 18 of 20; 6 of 6
+   * - ``ID``
+     - 0x1B57_0106
+
+Release 1.7 left the top with 1,991 hold buffers, above the aim of 1,883
+that release 1.6 met, and ``ID`` at release 1.6's value. It also left five
+mutants surviving in the partition and four at the top without a better
+test.
+
+Records: *Release 1.7: flat timing back to +20 ps* and *Release runs*.
 
 Release 1.6
 -----------

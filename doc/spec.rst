@@ -73,20 +73,22 @@ fill and tap cells and the macros.
      - 10,910
      - 13,962 (release 1.0: 13,207)
    * - ``ibw_top``, its own cells
-     - 43,777
-     - 55,807 (release 1.0: 52,335)
+     - 43,819
+     - 54,112 (release 1.0: 52,335)
    * - total, the top and eight partitions
-     - 131,057
-     - 167,503 (release 1.0: 157,991)
+     - 131,099
+     - 165,808 (release 1.0: 157,991)
 
-The synthesized counts come from ``make cell-count`` on release 1.7's
-source, and the placed counts from the timing ECO databases of run S13
-(release 1.7), spare groups included, as sign-off's ``[frozen]`` check
+The synthesized counts come from ``make cell-count`` on release 1.8's
+source, and the placed counts from the timing ECO databases of run S14
+(release 1.8), spare groups included, as sign-off's ``[frozen]`` check
 counts them. Release 1.6 added decoders for the accumulator's bypassed
 reads to each partition (1,641 synthesized cells) and the row table's live
 counts to the top (213 flops), and release 1.7 the accumulator's syndrome
-registers (95 synthesized cells a partition, 64 of them flops). The placed
-total is 9.5% below the estimate. The first routed layouts (R4 and R5)
+registers (95 synthesized cells a partition, 64 of them flops). Release
+1.8 changed only the revision ties' wiring, and the top's synthesis came
+out 42 cells larger than release 1.7's. The placed total is 10.4% below
+the estimate. The first routed layouts (R4 and R5)
 held 12,878 and 79,386 placed cells, 182,410 in all. The top lost about 27,000 of them once the
 router's crosstalk buffers were turned off and the scan chains were
 stitched by clock leaf. Placed counts at 8 and 32 were not made.
@@ -1287,14 +1289,14 @@ a partition pin channel (42 sites).
      - 15 by 11, 28.8 by 30.0 um
      - 85
      - 1,020
-     - 2.01% placed, 1.87% final
-     - 20.7 um placed, 20.7 um final
+     - 2.01% placed, 1.93% final
+     - 20.7 um placed, 22.1 um final
 
 The share counts the placed standard cells without fill, tap, tie and spare
 cells, and the distance runs from each cell's centre to the centre of the
-nearest group. Figures are from release 1.7's layouts (CI9 placed, S13
-final). Release 1.6's read 1.79% and 17.5 um in the partition and 1.86%
-and 20.5 um at the top (run S11). The spare cell
+nearest group. Figures are from release 1.8's layouts (CI10 placed, S14
+final); the partition's are release 1.7's layout. Release 1.7's top read
+1.87% and 20.7 um (run S13). The spare cell
 check (``make check-spares-placed`` and ``make check-spares``) holds every
 level to a share of 1 to 3% and a distance of at most 30 um, and fails a
 group that lacks a cell of the table or stands in a port-register region.
@@ -1331,22 +1333,25 @@ dont_touch at the top, together beside the cells that their bits feed in
 the register read multiplexer, so that a change of the revision field is a
 short rewire of the bits that change.
 
-Layout of release 1.7
+Layout of release 1.8
 ---------------------
 
-Release 1.7 lays both levels out again from the source, as release 1.6
-did, with release 1.6's function at the ports. The partition's accumulator
-corrects a word read through the update bypass from a syndrome register
-(Partition timing), and the partition's timing ECO repairs setup to a
-wider margin (Flat timing). ``ID`` still reads 0x1B57_0106. Each level
-runs through every stage from its start DEF in ``flow/start/``, whose die,
-rows and pins are release 1.2's, and ends at its timing ECO. The own checks, the hand-off views, the spare check and the
-README's pictures read that stage. Both levels place every pin by name
+Release 1.8 lays the top out again from the source, with release 1.7's
+function at the ports and ``ID`` at 0x1B57_0108, and keeps release 1.7's
+layout of the partition. The partition's accumulator corrects a word read
+through the update bypass from a syndrome register (Partition timing), and
+the partition's timing ECO repairs setup to a wider margin (Flat timing).
+The top's clock gates hang no later than their aims (Clock trees and
+power). Each level runs through every stage from its start DEF in
+``flow/start/``, whose die, rows and pins are release 1.2's, and ends at
+its timing ECO. The own checks, the hand-off views, the spare check and
+the README's pictures read that stage. Both levels place every pin by name
 where the start DEF has it, and each level's sign-off holds the ports,
 pins, pin order and outline to its start DEF (``[frozen]``), so nothing
-changes at the pins or the outlines. The spare groups are laid anew, every
-spare free, at the share, mix and distance of the grid above, and the
-revision ties carry 0x06.
+changes at the pins or the outlines. The top's spare groups are laid
+anew, every spare free, at the share, mix and distance of the grid above,
+the partition's stay as release 1.7 laid them, every spare free, and the
+revision ties carry 0x08.
 
 Flat timing
 ~~~~~~~~~~~
@@ -1388,22 +1393,27 @@ syndrome tree after the value register's gated clock.
      - Release 1.5 (run S10)
      - Release 1.6 (run S11)
      - Release 1.7 (run S13)
+     - Release 1.8 (run S14)
    * - flat setup, slow corner (ps)
      - +25.0
      - +14.2
+     - +24.4
      - +24.4
    * - flat hold, fast corner (ps)
      - +9.9
      - +9.1
      - +8.4
+     - +9.9
    * - top sign-off setup, SS (ps)
      - +26.05
      - +37.1
      - +42.5
+     - +36.3
    * - top hold buffers
      - 1,473
      - 1,854
      - 1,991
+     - 1,224
 
 Metal-only change of release 1.4
 --------------------------------
