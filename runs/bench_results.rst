@@ -7,7 +7,7 @@ counts. This page was generated from those lines by::
 
     python3 scripts/bench_results.py --rtl build/signoff/ibw_top/bench/run.{run}.log --gate-top build/signoff/ibw_top/gatesim/final/run.{run}.seed1.log --rtl-bank build/signoff/ibw_bank/bench/run.{run}.log --gate-bank build/signoff/ibw_bank/gatesim/final/run.{run}.seed1.log --out runs/bench_results.rst
 
-It read the bench logs of commit 1842cc6. The RTL columns come from Verilator. The netlist columns
+It read the bench logs of commit 9830633. The RTL columns come from Verilator. The netlist columns
 come from the gate simulation logs given with ``--gate-top`` and ``--gate-bank``, and read "not run"
 where none were given.
 

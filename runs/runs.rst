@@ -1826,3 +1826,91 @@ record, where it decided something, is named in the last column.
      - -
      - -
      - release17
+   * - U21
+     - fa0e47f with the RTL of 1842cc6
+     - both
+     - top bench and unit bench with the reference model at minor revision 0x08 and the RTL still at 0x06: top ctrl run BENCH FAIL (10 errors, "ID: minor revision 06, expected 08"), unit bench fails its reset read (read 0x1b570106, expected 0x1b570108)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release18
+   * - U22
+     - fa0e47f
+     - both
+     - make bench and make unit with the RTL at 0x08: 12 of 12 bench runs pass, unit PASS; metal-proof PASS and metal-proof-bad fails as expected at u_ctrl.ack_value[3] on the new placed top (test change 0x08 to 0x04)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release18
+   * - X8
+     - d188c98
+     - ``ibw_top``
+     - top laid out with each clock gate hung no later than its aim, on release 1.7's partition layout: hold buffers 430 after the tree, 965 at global route, 1,224 after the timing ECO (rd_data 195), flow +32.4/+8.0 ps; flat timing +24.4/+9.9 ps; signoff --only timing of the top PASS, +36.3 ps setup (SS), +5.8 ps hold (FF)
+     - +32.4 (flow)
+     - 0.0
+     - +8.0 (flow)
+     - -
+     - -
+     - -
+     - release18
+   * - X9
+     - fa0e47f
+     - ``ibw_top``
+     - X8's netlist with release 1.7's tree script (gates hung nearest their aims): hold buffers 579 after the tree, 1,609 at global route, 1,654 after the timing ECO (rd_data 545), flow +31.0/+8.1 ps
+     - +31.0 (flow)
+     - 0.0
+     - +8.1 (flow)
+     - -
+     - -
+     - -
+     - release18
+   * - CI10
+     - 9830633
+     - both
+     - ``.ci/run`` in a fresh clone with no HOME, beside S14: 25 passed, 0 failed, 2,373 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release18
+   * - S14
+     - 9830633
+     - both
+     - make signoff from a clean checkout with an empty build folder: SIGNOFF PASS ibw_bank (29) and ibw_top (31, ``[frozen]`` 4 of 4 at each level, faults 6 of 6), own checks PASS (flat +24.4/+9.9 ps, SLVT 0.4/7.3%, hold buffers 722/1,224), 120 min beside CI10 and K12; layouts equal X8's (14 checksums), partition layout release 1.7's (its nine checksums)
+     - +36.3
+     - 0.0
+     - +5.8
+     - -
+     - 0
+     - 9,015
+     - release18
+   * - K12
+     - 9830633
+     - both
+     - make corner-reports on S14's build: top drop SS 0.81/0.58%, FF 0.89/0.54% (VDD/VSS), partition SS 0.25/0.22%, FF 0.27/0.25%; power in all 340.23 / 355.74 mW; 60 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release18
+   * - L23
+     - 9830633
+     - ``ibw_bank``
+     - signoff --release on S14's build: SIGNOFF PASS, 30 checks, 8 min
+     - +28.6
+     - 0.0
+     - +19.6
+     - -
+     - 0
+     - 1,929
+     - release18

@@ -22,19 +22,19 @@ ibw_top,bench_rebuild_latency_cycles,9
 ibw_top,bench_workload_end_ns,10188
 ibw_top,bench_workload_start_ns,36
 ibw_top,bench_write_beats_per_kcycle,999
-ibw_top,cell_area_um2,9143.66
+ibw_top,cell_area_um2,9015.09
 ibw_top,core_area_um2,142677
 ibw_top,die_area_um2,149338
 ibw_top,excepted_endpoints,1176
 ibw_top,exceptions,14
-ibw_top,hold_slack_ns,0.00568
+ibw_top,hold_slack_ns,0.005822
 ibw_top,max_delays_ns,12.28
 ibw_top,period_ns,1
-ibw_top,power_mw,346.783
-ibw_top,setup_slack_ns,0.042455
-ibw_top,synth_cells,43777
+ibw_top,power_mw,346.446
+ibw_top,setup_slack_ns,0.036317
+ibw_top,synth_cells,43819
 ibw_top,timed_endpoints,60626
-ibw_top,wire_length_um,842076
+ibw_top,wire_length_um,836753
 ibw_top-eco,bench_cycles,10239
 ibw_top-eco,bench_read_beats_per_kcycle,1000
 ibw_top-eco,bench_read_latency_cycles,9
