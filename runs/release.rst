@@ -1,6 +1,44 @@
 Release runs
 ============
 
+Runs on the S14 build (release 1.8)
+-----------------------------------
+
+Run S14 is one ``make signoff`` from a clean checkout at 9830633 with an
+empty build folder. It built both levels from the source through every
+stage to their timing ECOs, ran the whole sign-off of the partition
+(SIGNOFF PASS, 29 checks, ``[frozen]`` 4 of 4) and of the top (SIGNOFF
+PASS, 31 checks, ``[frozen]`` 4 of 4, six ``[[fault]]`` entries), and the
+own checks, which passed, in 120 minutes beside CI10 and K12. Its top
+layout equals run X8's, and its partition layout release 1.7's. The
+release runs used the same checkout and build folder, each with an output
+folder of its own.
+
+``signoff run signoff/ibw_bank.toml --release -j 8 --out
+build/signoff_release/ibw_bank`` (run L23) ran 8 minutes and ended::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ibw_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +28.6 ps, hold +19.6 ps, 39.21 mW, as in S14.
+
+``signoff run signoff/ibw_top.toml --release -j 8 --out
+build/signoff_release/ibw_top`` (run L24) ran 104 minutes after L23 and
+ended::
+
+    PASS  frozen       4 of 4 items passed, 215 s
+    PASS  mutants      2 of 2 items passed, 3930 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 724 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ibw_top: 32 passed; not applicable: antenna, rebuilt
+
+Setup +36.3 ps, hold +5.8 ps, 346.45 mW, faults 6 of 6, as in S14. Its
+verdict lines are in ``runs/signoff_ibw_top.txt``, and L23's in
+``runs/signoff_ibw_bank.txt``.
+
 Runs on the S13 build (release 1.7)
 -----------------------------------
 

@@ -1914,3 +1914,14 @@ record, where it decided something, is named in the last column.
      - 0
      - 1,929
      - release18
+   * - L24
+     - 9830633
+     - ``ibw_top``
+     - signoff --release on S14's build: SIGNOFF PASS, 32 checks (``[frozen]`` 4 of 4, mutants 28 of 30 and 18 of 20, faults 6 of 6), 104 min
+     - +36.3
+     - 0.0
+     - +5.8
+     - -
+     - 0
+     - 9,015
+     - release18

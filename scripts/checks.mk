@@ -241,7 +241,7 @@ macro-count:
 # RELEASE_CHECKSUMS is written from the build in LAYOUT_DIR and committed with the release. The GDS files carry
 # their write time, so each is summed over its records with the write times set to zero.
 COMPARE_DIR := $(CHECKS_DIR)/compare_base
-RELEASE_NAME := 1.7
+RELEASE_NAME := 1.8
 RELEASE_CHECKSUMS ?= runs/release$(subst .,,$(RELEASE_NAME))_checksums.txt
 build_commit = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),-dirty)
 RELEASE_TITLE = sha256 of release $(RELEASE_NAME)'s final layout files, both levels, from the build of commit \
