@@ -283,7 +283,10 @@ CI (CI10)
 
 Run CI10 ran ``.ci/run`` in a fresh clone at 9830633 with no HOME, beside
 S14: 25 steps passed, 0 failed, in 2,373 s. ``metal-proof`` and
-``metal-proof-bad`` ran on the new test change (0x08 to 0x04).
+``metal-proof-bad`` ran on the new test change (0x08 to 0x04). Run CI11
+ran it again at 6baf9fb, which changes only documents, records and the
+release name of the checksum file, on an otherwise idle machine: 25
+passed, 0 failed, in 2,436 s, over the 20 minutes that CI aims at.
 
 The corners (K12)
 -----------------

@@ -1925,3 +1925,14 @@ record, where it decided something, is named in the last column.
      - 0
      - 9,015
      - release18
+   * - CI11
+     - 6baf9fb
+     - both
+     - ``.ci/run`` in a fresh clone with no HOME, on an otherwise idle machine: 25 passed, 0 failed, 2,436 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release18
