@@ -288,6 +288,15 @@ ran it again at 6baf9fb, which changes only documents, records and the
 release name of the checksum file, on an otherwise idle machine: 25
 passed, 0 failed, in 2,436 s, over the 20 minutes that CI aims at.
 
+The landing check at df53efa stopped with 23 passed and 2 failed in
+2,121 s. ``route-top`` and ``metal-stop-bad`` both failed as the router
+wrote the top's routed database, for want of disk space, after its own
+check had found 0 markers. The machine's disk was then nearly full of
+kept build folders of earlier runs. Once they were deleted, run CI12 ran
+``.ci/run`` in a fresh clone at df53efa on an otherwise idle machine: 25
+passed, 0 failed, in 2,455 s (``route-top`` 412 s), with a build folder
+of 3.7 GB at its end.
+
 The corners (K12)
 -----------------
 

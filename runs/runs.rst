@@ -1936,3 +1936,25 @@ record, where it decided something, is named in the last column.
      - -
      - -
      - release18
+   * - CI (landing)
+     - df53efa
+     - both
+     - ``.ci/run`` at landing: 23 passed, 2 failed (``route-top``, ``metal-stop-bad``: no space left on device writing the routed top), 2,121 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release18
+   * - CI12
+     - df53efa
+     - both
+     - ``.ci/run`` in a fresh clone with no HOME, on an otherwise idle machine with the disk cleared: 25 passed, 0 failed, 2,455 s, build folder 3.7 GB
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release18
