@@ -278,8 +278,8 @@ the worst drop on VDD sits at the same place as release 1.7's, on the
 east edge among the output band's cells (x 436.5, y 144.45 um, the east
 end of rows 518 and 519).
 
-CI (CI10)
----------
+CI (CI10 to CI12)
+-----------------
 
 Run CI10 ran ``.ci/run`` in a fresh clone at 9830633 with no HOME, beside
 S14: 25 steps passed, 0 failed, in 2,373 s. ``metal-proof`` and
